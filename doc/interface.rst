@@ -55,9 +55,10 @@ The minimum length covers the reset synchronizer of the reset's own domain (two
 cycles), the flush request into the other FIFO side (two cycles of that clock),
 its flush and acknowledge (two cycles of each clock), and the regional clock
 gates turning on. Resets asserted together, in any order and overlap, leave the
-block in the state of all of them. In every case, mem_valid and mem_data change
-only on clk_mem edges, and no register or interrupt output changes except on an
-edge of its own clock.
+block in the state of all of them. A reset clears the outputs of its own domain
+at once, except mem_valid and mem_data, which change only on clk_mem edges. A
+reset never changes an output of another domain except on an edge of that
+domain's clock.
 
 No port accepts a transfer while the logic behind it is in reset, and the first
 transfer after a reset is accepted normally. An AXI request presented in the first
@@ -123,23 +124,23 @@ Input and output delays are 4.0 ns.
 
 The register file is an AXI4-Lite slave with a 12-bit byte address and 32-bit data.
 
-=========================== ===== ===== =================================================
-Port                        Dir   Width Function
-=========================== ===== ===== =================================================
-axi_awaddr                  in    12    write address
-axi_awvalid, axi_awready    in/out 1    write address handshake
-axi_wdata                   in    32    write data
-axi_wstrb                   in    4     write byte strobes
-axi_wvalid, axi_wready      in/out 1    write data handshake
-axi_bresp                   out   2     00 OKAY, 10 SLVERR
-axi_bvalid, axi_bready      out/in 1    write response handshake
-axi_araddr                  in    12    read address
-axi_arvalid, axi_arready    in/out 1    read address handshake
-axi_rdata                   out   32    read data
-axi_rresp                   out   2     00 OKAY
-axi_rvalid, axi_rready      out/in 1    read data handshake
-axi_irq                     out   1     level interrupt, high while IRQ_STATUS & IRQ_ENABLE is not zero
-=========================== ===== ===== =================================================
+=========================== ====== ===== =================================================
+Port                        Dir    Width Function
+=========================== ====== ===== =================================================
+axi_awaddr                  in     12    write address
+axi_awvalid, axi_awready    in/out 1     write address handshake
+axi_wdata                   in     32    write data
+axi_wstrb                   in     4     write byte strobes
+axi_wvalid, axi_wready      in/out 1     write data handshake
+axi_bresp                   out    2     00 OKAY, 10 SLVERR
+axi_bvalid, axi_bready      out/in 1     write response handshake
+axi_araddr                  in     12    read address
+axi_arvalid, axi_arready    in/out 1     read address handshake
+axi_rdata                   out    32    read data
+axi_rresp                   out    2     00 OKAY
+axi_rvalid, axi_rready      out/in 1     read data handshake
+axi_irq                     out    1     level interrupt, high while IRQ_STATUS & IRQ_ENABLE is not zero
+=========================== ====== ===== =================================================
 
 Input and output delays are 5.8 ns. The address bits 1:0 are ignored. axi_awprot
 and axi_arprot are not implemented.
@@ -168,7 +169,9 @@ ports held high.
 
 Registers are 32 bits wide. A write with a strobe bit low leaves that byte
 unchanged. A read of an unmapped address returns zero with OKAY, and a write to
-one is ignored with OKAY. Bits not listed read as zero.
+one is ignored with OKAY, as is a write to a read-only register. Bits not listed
+read as zero. STREAM_WORDS has 26 bits, enough for the longest run, and
+RECORDS_DONE 16 bits.
 
 ======== ================ ====== ============ ====================================================
 Offset   Name             Access Reset        Function
@@ -202,12 +205,14 @@ STATUS        0     RUN_ACTIVE        a run (clear, records, drain) is in progre
 STATUS        1     READBACK_ACTIVE   a read-back is in progress
 STATUS        2     ARMED             waiting for a trigger
 ERROR         0     STREAM_OVERFLOW   a stream word met a full FIFO; the stream stopped for the run
-ERROR         1     STREAM_FLUSHED    rst_mem_n flushed the FIFO during a streaming run
+ERROR         1     STREAM_FLUSHED    rst_mem_n flushed the FIFO during a run with streaming
+                                          (STREAM_ENABLE and R >= 16), whether or not the stream
+                                          had already stopped
 ERROR         2     VALID_MISMATCH    during a run, the enabled channels' valids differed in a clock
 ERROR         3     READBACK_FLUSHED  rst_mem_n flushed the FIFO during a read-back; it stopped
 IRQ_STATUS    0     RUN_DONE          a run ended, normally or by ABORT
 IRQ_STATUS    1     READBACK_DONE     a read-back ended, normally, by ABORT or by a flush
-IRQ_STATUS    2     ERROR             a bit of ERROR was set
+IRQ_STATUS    2     ERROR             an error event occurred, whether or not its ERROR bit was set
 IRQ_ENABLE    2:0   (as IRQ_STATUS)   enables for axi_irq
 ============= ===== ================= =============================================================
 
@@ -295,12 +300,13 @@ record at the lane smp_trig_lane. A clock is valid when the valid of every enabl
 channel is high. Samples before the trigger lane are not part of the record. The
 record closes RECORD_LENGTH intervals of R samples each. A clock that is not valid
 is skipped: its lanes are not counted and the interval phase does not advance.
-During a run, a clock in which the enabled channels' valids differ also sets
-VALID_MISMATCH.
+During a run, in any of its states, a clock in which the enabled channels'
+valids differ also sets VALID_MISMATCH.
 
 After a record's last interval closes, triggers are ignored for a hold-off of 4
-clk_smp cycles, counted from the clock of the last interval's end. The block is
-then armed again if more records remain. A trigger marker while the block is not
+clk_smp cycles. If the last end falls in clock n, triggers in clocks n + 1 to
+n + 4 are ignored, and a trigger in clock n + 5 can start the next record if
+more records remain. A trigger marker while the block is not
 armed, during a clear or during the hold-off, is ignored and is not counted.
 Samples outside records never reach the envelope or the stream.
 
@@ -339,8 +345,9 @@ ABORT during a run ends it. The interval open at the abort is discarded, pairs
 already closed are folded and streamed, the pad word is written, and RUN_DONE is
 raised. ABORT during a clear stops the clear, leaving the envelope partly cleared.
 ABORT during a read-back stops it after the words already read, pads the last word
-and raises READBACK_DONE. A reset of clk_cfg is taken as ABORT. ABORT while nothing
-is active has no effect.
+and raises READBACK_DONE. A reset of clk_cfg is taken as ABORT, and its done event is lost, because the
+register file is in reset when it arrives. ABORT while nothing is active has no
+effect.
 
 6 Concurrent requests
 =====================
@@ -361,6 +368,7 @@ RW1C write and a new event in one cycle              the bit stays set
 RUN_START or READBACK_START while either is active   ignored
 ABORT and RUN_START in one write                     ABORT is taken and RUN_START ignored while a run is active;
                                                      while idle, the run starts
+RUN_START and READBACK_START in one write            while idle, the run starts and READBACK_START is ignored
 Trigger during a clear, hold-off or while not armed  ignored, not counted
 Trigger in a clock that is not valid                 ignored
 Read-back and streaming                              never overlap: a read-back starts only with no run active

@@ -1,0 +1,1620 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# generate.py: generates the testbench cases from the reference model
+# -----------------------------------------------------------------------------
+"""Generated every file in tests/cases/<case>/ from the reference model.
+
+Each case is a script for the testbench (script.hex), the sample clocks it
+plays (stimulus.hex) and the mem_data words it expects (words.hex).
+Run it from anywhere; it rewrites the case folders beside itself.
+"""
+
+import inspect
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, '..', '..', 'model'))
+
+import gadwall_model as gm                                         # noqa: E402
+from gadwall_model import Line                                     # noqa: E402
+
+# -----------------------------------------------------------------------------
+# Script operations, as in tb/gadwall_tb.sv
+# -----------------------------------------------------------------------------
+
+OP_END          = 0
+OP_WRITE        = 1
+OP_READ         = 2
+OP_WAIT_REG     = 3
+OP_STIMULUS     = 4
+OP_WAIT_CLOCK   = 5
+OP_EXPECT       = 6
+OP_DRAIN        = 7
+OP_READY        = 8
+OP_RESET        = 9
+OP_WAIT_RESETS  = 10
+OP_IDLE_MODE    = 11
+OP_WAIT_SMP     = 12
+OP_READ_COMPARE = 13
+OP_CHECK_IRQ    = 14
+OP_WAIT_IRQ     = 15
+OP_FIGURE       = 16
+OP_THROUGHPUT   = 17
+OP_WRITE_READ   = 18
+OP_OUTSTANDING  = 19
+OP_RESET_ACCESS = 20
+OP_MARK         = 21
+OP_CHECK_MARK   = 22
+OP_CHECK_QUIET  = 23
+OP_WAIT_NS      = 24
+OP_WINDOW_END   = 25
+OP_WATCHDOG     = 26
+OP_NOTE         = 27
+OP_WAIT_WORDS   = 28
+
+EXACT  = 0
+PADDED = 1
+PREFIX = 2
+
+# comparisons of OP_READ_COMPARE
+EQUALS_COUNT   = 0
+AT_LEAST_COUNT = 1
+BELOW          = 2
+ABOVE          = 3
+SET_IF_SHORT   = 4
+MASKED_EQUALS  = 5
+
+SMP = 0
+CFG = 1
+MEM = 2
+
+END           = 0xFFFF_FFFF
+RESET_PS      = 233_000
+ALL           = 0xF
+WORD_MASK     = (1 << 32) - 1
+SMP_PERIOD_NS = 7.2727
+
+# with GADWALL_LISTING set to a folder, each script line is listed there with its source line
+LISTING       = os.environ.get('GADWALL_LISTING')
+
+
+def words_for(pairs, channels):
+    return -(-24 * pairs * channels // 128)
+
+
+# -----------------------------------------------------------------------------
+# Case builder
+# -----------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, seed, watchdog_us):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.seed = seed
+        self.model = gm.GadwallModel()
+        self.script = []
+        self.lines = []
+        self.words = []
+        self.hash_base = 0
+        self.listing = []
+        self.op(OP_WATCHDOG, watchdog_us)
+
+    # -------------------------------------------------------------------------
+    # Script primitives
+    # -------------------------------------------------------------------------
+
+    def op(self, code, a0=0, a1=0, a2=0, a3=0):
+        self.script.append((code, a0 & WORD_MASK, a1 & WORD_MASK, a2 & WORD_MASK, a3 & WORD_MASK))
+        if LISTING:
+            lines = [frame.lineno for frame in inspect.stack() if frame.function.startswith('case_')]
+            self.listing.append(lines[0] if lines else 0)
+
+    def note(self, step):
+        self.op(OP_NOTE, step)
+
+    def write(self, address, data, strobe=0xF, variant=0):
+        response = self.model.write(address, data, strobe)
+        self.op(OP_WRITE, address, data, strobe | (variant << 8), 0xFF if response is None else response)
+        return response
+
+    def read(self, address, expected=None, mask=WORD_MASK):
+        if expected is None:
+            expected = self.model.read(address)
+        self.op(OP_READ, address, expected, mask)
+
+    def compare(self, address, operation, mask=0, constant=0):
+        self.op(OP_READ_COMPARE, address, operation, mask, constant)
+
+    def wait_register(self, address, mask, value, timeout=4000):
+        self.op(OP_WAIT_REG, address, mask, value, timeout)
+
+    def ready(self, mode, chance=256, gap_chance=0, gap_length=1):
+        self.op(OP_READY, mode, chance, gap_chance, gap_length)
+
+    def wait_clock(self, clock):
+        self.op(OP_WAIT_CLOCK, clock)
+
+    def wait_ns(self, time):
+        self.op(OP_WAIT_NS, int(time))
+
+    def reset(self, which, delay_ps=0, length_ps=RESET_PS):
+        self.op(OP_RESET, which, delay_ps, length_ps)
+
+    def expect(self, words, mode=EXACT):
+        base = len(self.words)
+        self.words.extend(words)
+        self.op(OP_EXPECT, base, len(words), mode)
+        return base
+
+    def drain(self, timeout_ns=60_000, quiet_ns=600):
+        self.op(OP_DRAIN, timeout_ns, quiet_ns)
+
+    def play(self, lines):
+        first = len(self.lines)
+        for line in lines:
+            repeat = line.repeat
+            base = line.base
+            while repeat > 0:
+                chunk = min(repeat, 65536)
+                self.lines.append(Line(data=line.data, valid=line.valid, trigger=line.trigger, lane=line.lane,
+                                       repeat=chunk, seed=line.seed, base=base, keep=line.keep,
+                                       force=line.force))
+                repeat -= chunk
+                base += chunk
+        self.op(OP_STIMULUS, first, len(self.lines) - first)
+
+    # -------------------------------------------------------------------------
+    # Register groups
+    # -------------------------------------------------------------------------
+
+    def configure(self, ratio=None, length=None, count=None, channels=None, stream=None, clear=None):
+        config = self.model.registers[gm.CONFIG]
+        if channels is not None:
+            config = (config & 0x0F) | (channels << 4)
+        if stream is not None:
+            config = (config & ~gm.STREAM_ENABLE) | (gm.STREAM_ENABLE if stream else 0)
+        if clear is not None:
+            config = (config & ~gm.CLEAR_ON_START) | (gm.CLEAR_ON_START if clear else 0)
+        if config != self.model.registers[gm.CONFIG]:
+            assert self.write(gm.CONFIG, config) == gm.OKAY
+        for address, value in ((gm.RATIO, ratio), (gm.RECORD_LENGTH, length), (gm.RECORD_COUNT, count)):
+            if value is not None and value != self.model.registers[address]:
+                assert self.write(address, value) == gm.OKAY
+
+    def clear_events(self):
+        self.write(gm.ERROR, 0xF)
+        self.write(gm.IRQ_STATUS, 0x7)
+
+    def check_registers(self, *addresses):
+        for address in addresses:
+            if self.model.read(address) is not None:
+                self.read(address)
+
+    def check_reset_values(self, events=True):
+        addresses = [gm.ID, gm.CONTROL, gm.CONFIG, gm.RATIO, gm.RECORD_LENGTH, gm.RECORD_COUNT, gm.IRQ_ENABLE]
+        if events:
+            addresses += [gm.ERROR, gm.IRQ_STATUS]
+        for address in addresses:
+            self.read(address, gm.ID_VALUE if address == gm.ID else gm.RESET_VALUES.get(address, 0))
+        self.op(OP_CHECK_IRQ, 0)
+
+    # -------------------------------------------------------------------------
+    # Runs and read-backs
+    # -------------------------------------------------------------------------
+
+    def start_run(self, pre=None):
+        """RUN_START, optional stimulus during the clear, then wait until armed."""
+        self.write(gm.CONTROL, gm.RUN_START)
+        if pre:
+            self.play(pre)
+            self.read(gm.STATUS, gm.RUN_ACTIVE)
+            self.wait_clock(END)
+        self.wait_register(gm.STATUS, gm.ARMED, gm.ARMED)
+        self.read(gm.STATUS, gm.RUN_ACTIVE | gm.ARMED)
+
+    def run(self, lines, pre=None, abort_clock=None, mode=EXACT, events=(), finish=True):
+        self.op(OP_IDLE_MODE, 1)
+        self.start_run(pre)
+        result = self.model.acquire(lines, abort_clock, end=False)
+        self.expect(result.words, mode)
+        self.play(lines)
+        for clock, action in sorted(events, key=lambda event: event[0]):
+            self.wait_clock(clock)
+            action()
+        if abort_clock is not None:
+            self.wait_clock(abort_clock)
+            self.op(OP_WRITE, gm.CONTROL, gm.ABORT, 0xF, gm.OKAY)
+        self.model.end_run()
+        self.wait_clock(END)
+        if finish:
+            self.finish_run(mode)
+        return result
+
+    def finish_run(self, mode=EXACT):
+        self.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+        self.read(gm.STATUS, 0)
+        self.drain()
+        self.check_registers(gm.RECORDS_DONE, gm.STREAM_WORDS, gm.ERROR, gm.IRQ_STATUS)
+        self.op(OP_CHECK_IRQ, int(self.model.irq_line()))
+        self.write(gm.IRQ_STATUS, gm.IRQ_RUN_DONE)
+        self.op(OP_CHECK_IRQ, int(self.model.irq_line()))
+
+    def readback(self, mode=EXACT, events=(), at_once=False, wild=False):
+        if not at_once:
+            self.op(OP_IDLE_MODE, 0 if wild else 1)
+        self.write(gm.CONTROL, gm.READBACK_START)
+        words = self.model.readback()
+        self.expect(words, mode)
+        for action in events:
+            action()
+        self.wait_register(gm.IRQ_STATUS, gm.IRQ_READBACK_DONE, gm.IRQ_READBACK_DONE, timeout=40_000)
+        self.drain()
+        self.read(gm.STATUS, 0)
+        self.check_registers(gm.ERROR, gm.IRQ_STATUS, gm.RECORDS_DONE, gm.STREAM_WORDS)
+        self.op(OP_CHECK_IRQ, int(self.model.irq_line()))
+        self.write(gm.IRQ_STATUS, gm.IRQ_READBACK_DONE)
+        self.op(OP_CHECK_IRQ, int(self.model.irq_line()))
+        return words
+
+    def idle(self, clocks, wild=True):
+        self.op(OP_IDLE_MODE, 0 if wild else 1)
+        self.op(OP_WAIT_SMP, clocks)
+        self.op(OP_IDLE_MODE, 1)
+
+    # -------------------------------------------------------------------------
+    # Stimulus helpers
+    # -------------------------------------------------------------------------
+
+    def random_lines(self, clocks, valid=ALL, trigger=False, lane=0, keep=0xFFF, force=0):
+        """Random samples from the shared hash; a trigger marks the first clock."""
+        lines = []
+        if trigger:
+            lines.append(Line(seed=self.seed, base=self.hash_base, valid=valid, trigger=True, lane=lane,
+                              keep=keep, force=force))
+            self.hash_base += 1
+            clocks -= 1
+        if clocks > 0:
+            lines.append(Line(seed=self.seed, base=self.hash_base, valid=valid, repeat=clocks, keep=keep,
+                              force=force))
+            self.hash_base += clocks
+        return lines
+
+    def masked_lines(self, clocks, **options):
+        """Random samples under a random bit mask, so that extremes take every bit value."""
+        keep = self.rng.randrange(0x1000)
+        force = self.rng.randrange(0x1000) & ~keep
+        return self.random_lines(clocks, keep=keep, force=force, **options)
+
+    def band(self):
+        return self.rng.randint(0x100, 0xEFF)
+
+    def outside(self):
+        draw = self.rng.random()
+        if draw < 0.2:
+            return 0x000
+        if draw < 0.4:
+            return 0xFFF
+        return self.rng.randint(0, 0xFFF)
+
+    def outside_data(self):
+        return [[self.outside() for _ in range(16)] for _ in range(4)]
+
+    def record_lines(self, ratio, length, lane, samples, invalid=0, valid_pattern=None):
+        """Explicit clocks of one record from samples[channel][position].
+
+        Lanes before the start and after the last end carry outside values.
+        invalid clocks (all valids low) are spread inside the record.
+        Returns the lines, the clock of the last end and its lane.
+        """
+        total = ratio * length
+        position = 0
+        lines = []
+        first = True
+        spots = set(self.rng.sample(range(1, max(2, total // 16)), min(invalid, max(1, total // 16 - 1))))
+        valid_clock = 0
+        while position < total:
+            if not first and valid_clock in spots:
+                spots.discard(valid_clock)
+                lines.append(Line(data=self.outside_data(), valid=0))
+                continue
+            data = self.outside_data()
+            start = lane if first else 0
+            last_lane = 15
+            for current in range(start, 16):
+                if position < total:
+                    for channel in range(4):
+                        data[channel][current] = samples[channel][position]
+                    position += 1
+                    last_lane = current
+            valid = ALL if valid_pattern is None else valid_pattern(valid_clock)
+            lines.append(Line(data=data, valid=valid, trigger=first, lane=lane))
+            first = False
+            valid_clock += 1
+        return lines, last_lane
+
+    def gap_lines(self, clocks, holdoff_triggers=True):
+        """Dead time after a record: outside values and triggers inside the hold-off."""
+        lines = []
+        for clock in range(clocks):
+            trigger = holdoff_triggers and 1 <= clock + 1 <= 3 and self.rng.random() < 0.7
+            lines.append(Line(data=self.outside_data(), valid=ALL, trigger=trigger, lane=self.rng.randrange(16)))
+        return lines
+
+    # -------------------------------------------------------------------------
+    # Output
+    # -------------------------------------------------------------------------
+
+    def finish(self):
+        self.drain()
+        self.op(OP_END)
+        folder = os.path.join(HERE, self.name)
+        os.makedirs(folder, exist_ok=True)
+        header = '// generated by tests/cases/generate.py from model/gadwall_model.py\n'
+        with open(os.path.join(folder, 'script.hex'), 'w') as handle:
+            handle.write(header)
+            for code, a0, a1, a2, a3 in self.script:
+                handle.write(f'{a3:08x}{a2:08x}{a1:08x}{a0:08x}{code:08x}\n')
+        with open(os.path.join(folder, 'stimulus.hex'), 'w') as handle:
+            handle.write(header)
+            for line in self.lines or [Line(data=gm.constant_data(0))]:
+                handle.write(f'{encode(line):0200x}\n')
+        with open(os.path.join(folder, 'words.hex'), 'w') as handle:
+            handle.write(header)
+            for word in self.words or [0]:
+                handle.write(f'{word:032x}\n')
+        if LISTING:
+            with open(os.path.join(LISTING, f'{self.name}.lst'), 'w') as handle:
+                for index, (entry, line) in enumerate(zip(self.script, self.listing)):
+                    handle.write(f'{index:6d} generate.py:{line:<5d} op {entry[0]:2d} ' +
+                                 ' '.join(f'{value:08x}' for value in entry[1:]) + '\n')
+
+
+def encode(line):
+    value = 0
+    if line.seed is not None:
+        value = (line.seed & WORD_MASK) | ((line.base & WORD_MASK) << 32) | (line.keep << 64) | (line.force << 76)
+        hashed = 1
+    else:
+        for channel in range(4):
+            for lane in range(16):
+                value |= (line.data[channel][lane] & 0xFFF) << (192 * channel + 12 * lane)
+        hashed = 0
+    value |= line.valid << 768
+    value |= int(line.trigger) << 772
+    value |= line.lane << 773
+    value |= hashed << 777
+    value |= (line.repeat - 1) << 784
+    return value
+
+
+def pair_has(close, channel, value, high):
+    low_value, high_value = close.pairs[channel]
+    return (high_value if high else low_value) == value
+
+
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+
+def case_ratios():
+    """Every ratio of the list with a high and a low glitch at every lane."""
+    case = Case('ratios', 11, 4_000)
+    case.write(gm.IRQ_ENABLE, 0x7)
+    case.idle(40)
+    case.read(gm.ERROR, 0)
+
+    for ratio in (4, 5, 7, 16, 17):
+        length = 40
+        case.note(ratio)
+        case.configure(ratio=ratio, length=length, count=2, channels=ALL, stream=True, clear=True)
+        lines = []
+        glitches = []
+        for record in range(2):
+            lane = case.rng.randrange(16)
+            samples = [[case.band() for _ in range(ratio * length)] for _ in range(4)]
+            for channel in range(4):
+                taken = set()
+                for high in (True, False):
+                    used = set()
+                    for target in range(16):
+                        while True:
+                            interval = case.rng.randrange(length)
+                            offsets = [offset for offset in range(ratio)
+                                       if (lane + interval * ratio + offset) % 16 == target
+                                       and interval * ratio + offset not in taken]
+                            if interval not in used and offsets:
+                                break
+                        used.add(interval)
+                        position = interval * ratio + case.rng.choice(offsets)
+                        taken.add(position)
+                        value = 0xF00 + len(glitches) % 0xFF if high else 1 + len(glitches) % 0xFF
+                        samples[channel][position] = value
+                        glitches.append((record, channel, interval, value, high))
+            record_lines, _ = case.record_lines(ratio, length, lane, samples, invalid=3)
+            lines += record_lines
+            lines += case.gap_lines(case.rng.randint(4, 9))
+        lines += case.gap_lines(4, holdoff_triggers=False)
+        result = case.run(lines)
+        for record, channel, interval, value, high in glitches:
+            close = result.closes[record * length + interval]
+            assert close.bucket == interval and pair_has(close, channel, value, high)
+        case.readback()
+
+    # many interval alignments at every ratio below 16, and streamed ratios above it
+    for ratio in (4, 5, 6, 7, 9, 11, 13, 15, 18, 23, 31):
+        streamed = ratio > 16
+        length = 300 if streamed else 512
+        case.note(ratio)
+        case.configure(ratio=ratio, length=length, count=1, channels=ALL, stream=streamed, clear=True)
+        clocks = -(-ratio * length // 16) + 2
+        lines = case.random_lines(2)
+        segment = case.rng.randint(4, 40)
+        lines += case.masked_lines(segment, trigger=True, lane=case.rng.randrange(16))
+        while segment < clocks:
+            size = case.rng.randint(4, 40)
+            lines += case.masked_lines(size)
+            segment += size
+        result = case.run(lines)
+        assert len(result.closes) == length
+        if not streamed:
+            case.readback()
+    case.finish()
+
+
+def case_trigger():
+    """Glitches around the trigger and after the previous record's end."""
+    case = Case('trigger', 12, 4_000)
+    case.write(gm.IRQ_ENABLE, 0x7)
+
+    for ratio in (4, 5, 16, 17):
+        length = 3
+        case.note(ratio)
+        case.configure(ratio=ratio, length=length, count=16, channels=ALL, stream=True, clear=True)
+        lanes = list(range(16))
+        case.rng.shuffle(lanes)
+        lines = case.gap_lines(3, holdoff_triggers=False)
+        for record, lane in enumerate(lanes):
+            before = 0xFFF if record % 2 == 0 else 0x000
+            after = 0x000 if record % 2 == 0 else 0xFFF
+            samples = [[case.band() for _ in range(ratio * length)] for _ in range(4)]
+            record_lines, end_lane = case.record_lines(ratio, length, lane, samples)
+
+            # lane before the trigger
+            if lane > 0:
+                for channel in range(4):
+                    record_lines[0].data[channel][lane - 1] = before
+            else:
+                for channel in range(4):
+                    lines[-1].data[channel][15] = before
+            lines += record_lines
+
+            # lane after the last end
+            gap = case.gap_lines(4 if record % 3 == 0 else case.rng.randint(5, 8))
+            for channel in range(4):
+                if end_lane < 15:
+                    lines[-1].data[channel][end_lane + 1] = after
+                else:
+                    gap[0].data[channel][0] = after
+            lines += gap
+        result = case.run(lines)
+        for channel in range(4):
+            low, high, count = gm.bucket_fields(case.model.envelope[channel][0])
+            assert low not in (0x000, 0xFFF) and high not in (0x000, 0xFFF) and count == 16
+        assert len(result.record_starts) == 16
+        case.readback()
+    case.finish()
+
+
+def case_envelope():
+    """Hit counts, clear and accumulation, channel subsets and packing."""
+    case = Case('envelope', 13, 6_000)
+    case.write(gm.IRQ_ENABLE, 0x7)
+
+    def records(ratio, length, count, lanes=None):
+        lines = case.random_lines(2)
+        clocks = -(-ratio * length // 16) + 1
+        for record in range(count):
+            lane = case.rng.randrange(16) if lanes is None else lanes[record % len(lanes)]
+            lines += case.random_lines(clocks, trigger=True, lane=lane)
+            lines += case.random_lines(6)
+        return lines
+
+    # several acquisitions, then accumulation without clear
+    case.configure(ratio=4, length=16, count=3, channels=ALL, stream=False, clear=True)
+    case.run(records(4, 16, 3))
+    case.readback()
+    case.configure(ratio=5, count=2, clear=False)
+    case.run(records(5, 16, 2))
+    case.readback()
+
+    # clear of two channels only; the others keep their envelope
+    case.configure(ratio=7, count=1, channels=0x5, clear=True)
+    case.run(records(7, 16, 1))
+    case.configure(channels=ALL)
+    case.readback()
+
+    # hit counts saturate at 255
+    case.configure(ratio=4, length=2, count=260, clear=False)
+    case.run(records(4, 2, 260, lanes=[0, 5, 11, 15]))
+    assert gm.bucket_fields(case.model.envelope[0][0])[2] == 255
+    case.configure(length=16)
+    case.readback()
+
+    # subsets stream densely and read back densely
+    for channels, length in ((0x4, 7), (0xA, 8), (0xB, 5), (0x7, 11), (0x1, 16)):
+        case.configure(ratio=16, length=length, count=2, channels=channels, stream=True, clear=True)
+        result = case.run(records(16, length, 2))
+        assert len(result.words) == words_for(2 * length, bin(channels).count('1'))
+        case.readback()
+
+    # a clear reaches every bucket
+    case.configure(ratio=4, length=1024, count=1, channels=ALL, stream=False, clear=True)
+    case.run(case.random_lines(2) + case.masked_lines(258, trigger=True, lane=1) + case.random_lines(6))
+    case.configure(length=16)
+    case.run(records(4, 16, 1))
+    case.configure(length=1024)
+    case.readback()
+
+    # no stream without STREAM_ENABLE or below R = 16
+    case.configure(ratio=16, length=8, count=1, channels=ALL, stream=False, clear=True)
+    assert case.run(records(16, 8, 1)).words == []
+    case.configure(ratio=15, stream=True)
+    assert case.run(records(15, 8, 1)).words == []
+    case.readback()
+    case.finish()
+
+
+def case_stream():
+    """Sustained stream at R = 16 with all channels and the throughput figure."""
+    case = Case('stream', 14, 3_000)
+    case.write(gm.IRQ_ENABLE, 0x7)
+    case.configure(ratio=16, length=1024, count=3, channels=ALL, stream=True, clear=True)
+    case.ready(1, chance=230)
+
+    lines = case.random_lines(4)
+    starts = []
+    clock = 4
+    for record in range(3):
+        starts.append(clock)
+        lines += case.random_lines(1024, trigger=True, lane=0)
+        lines += case.random_lines(7)
+        clock += 1024 + 7
+    window_first = starts[1] + 100
+    window = 800
+    first_pair = 1024 + 100
+
+    base = len(case.words)
+    result = case.run(lines, finish=False, events=[
+        (window_first + window - 1, lambda: case.op(OP_WINDOW_END)),
+        (starts[1] + 500, lambda: case.read(gm.STATUS, gm.RUN_ACTIVE)),
+        (starts[1] + 500, lambda: case.read(gm.RECORDS_DONE, 1)),
+    ])
+    assert result.closes[first_pair].clock == window_first
+    assert len(result.words) == 3 * 768
+    case.finish_run()
+    case.op(OP_THROUGHPUT, base, first_pair, window, 4 | (3000 << 8))
+    case.readback()
+    case.finish()
+
+
+def case_readback():
+    """Read-back under random and gapped mem_ready, at once after a run, with flush and abort."""
+    case = Case('readback', 15, 8_000)
+    case.write(gm.IRQ_ENABLE, 0x7)
+
+    # full envelope under long ready gaps
+    case.configure(ratio=4, length=1024, count=2, channels=ALL, stream=False, clear=True)
+    lines = case.random_lines(3)
+    for record in range(2):
+        lines += case.random_lines(257, trigger=True, lane=case.rng.randrange(16))
+        lines += case.random_lines(6)
+    case.run(lines)
+    case.ready(3, chance=200, gap_chance=200, gap_length=700)
+    case.readback(wild=True)
+
+    # read-back at once after the last fold
+    case.ready(0)
+    for length in (1, 4):
+        case.configure(ratio=4, length=length, count=3, clear=False)
+        lines = case.random_lines(2)
+        for record in range(3):
+            lines += case.random_lines(1, trigger=True, lane=case.rng.choice([0, 12, 15]))
+            lines += case.random_lines(6)
+        case.write(gm.IRQ_ENABLE, gm.IRQ_RUN_DONE)
+        case.run(lines, finish=False)
+        case.op(OP_WAIT_IRQ, 20_000)
+        case.readback(at_once=True)
+        case.drain()
+        case.check_registers(gm.STATUS, gm.RECORDS_DONE, gm.IRQ_STATUS)
+        case.write(gm.IRQ_STATUS, 0x7)
+        case.write(gm.IRQ_ENABLE, 0x7)
+
+    # rst_mem_n during a read-back stops it; a new read-back returns every word
+    case.configure(length=1024)
+    case.ready(1, chance=180)
+    case.write(gm.CONTROL, gm.READBACK_START)
+    words = case.model.readback()
+    case.expect(words, PREFIX)
+    case.op(OP_MARK)
+    case.op(OP_WAIT_WORDS, 200, 40_000)
+    case.ready(0)
+    case.reset(MEM, 0)
+    case.op(OP_WAIT_RESETS)
+    case.model.error_event(gm.READBACK_FLUSHED)
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_READBACK_DONE, gm.IRQ_READBACK_DONE)
+    case.drain()
+    case.compare(gm.ERROR, MASKED_EQUALS, 0xF, gm.READBACK_FLUSHED)
+    case.read(gm.IRQ_STATUS)
+    case.read(gm.STATUS, 0)
+    case.clear_events()
+    case.readback()
+
+    # ABORT during a read-back of three channels pads the last word
+    case.configure(channels=0x7)
+    case.ready(1, chance=128)
+    case.write(gm.CONTROL, gm.READBACK_START)
+    words = case.model.readback()
+    case.expect(words, PADDED)
+    case.op(OP_MARK)
+    case.op(OP_WAIT_WORDS, 100, 40_000)
+    case.write(gm.CONTROL, gm.ABORT)
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_READBACK_DONE, gm.IRQ_READBACK_DONE)
+    case.drain()
+    case.read(gm.STATUS, 0)
+    case.read(gm.IRQ_STATUS)
+    case.clear_events()
+    case.ready(0)
+    case.readback()
+
+    # ABORT swept across the end of a short read-back
+    case.configure(channels=0x7, length=6)
+    words = case.model.readback_words()
+    for delay in range(0, 48, 3):
+        case.write(gm.CONTROL, gm.READBACK_START)
+        case.expect(words, PADDED)
+        case.op(OP_WAIT_SMP, delay)
+        case.write(gm.CONTROL, gm.ABORT)
+        case.wait_register(gm.IRQ_STATUS, gm.IRQ_READBACK_DONE, gm.IRQ_READBACK_DONE)
+        case.drain(quiet_ns=300)
+        case.read(gm.STATUS, 0)
+        case.read(gm.IRQ_STATUS, gm.IRQ_READBACK_DONE)
+        case.write(gm.IRQ_STATUS, 0x7)
+    case.model.active = None
+
+    # one channel, padded last word
+    case.configure(channels=0x2, length=5)
+    case.readback()
+
+    # sparse and periodic mem_ready
+    case.configure(channels=ALL, length=300)
+    for mode, chance, gap in ((1, 64, 0), (4, 2, 1), (4, 3, 2), (4, 5, 1), (1, 16, 0)):
+        case.ready(mode, chance=chance, gap_chance=gap)
+        case.readback()
+
+    # slow and half-rate streams under random mem_ready
+    case.ready(1, chance=100)
+    case.configure(ratio=64, length=200, count=1, channels=0x8, stream=True, clear=True)
+    lines = case.random_lines(2) + case.random_lines(802, trigger=True, lane=3) + case.random_lines(8)
+    case.run(lines)
+    case.ready(4, chance=3, gap_chance=2)
+    case.configure(ratio=16, length=400, channels=0x5)
+    lines = case.random_lines(2) + case.random_lines(402, trigger=True, lane=12) + case.random_lines(8)
+    case.run(lines)
+    case.ready(0)
+    case.readback()
+    case.finish()
+
+
+def case_overflow():
+    """Stream overflow, rst_mem_n mid-stream and idle, rst_smp_n with a word offered."""
+    case = Case('overflow', 16, 6_000)
+    case.write(gm.IRQ_ENABLE, 0x7)
+
+    def stream_lines(records, length=1024):
+        lines = case.random_lines(3)
+        for record in range(records):
+            lines += case.random_lines(length + 1, trigger=True, lane=case.rng.randrange(16))
+            lines += case.random_lines(7)
+        return lines
+
+    # mem_ready low for 3 us
+    case.configure(ratio=16, length=1024, count=2, channels=ALL, stream=True, clear=True)
+    case.ready(0)
+    result = case.run(stream_lines(2), mode=PREFIX, finish=False, events=[
+        (150, lambda: case.ready(2)),
+        (150, lambda: case.op(OP_MARK)),
+        (150, lambda: case.wait_ns(3000)),
+        (150, lambda: case.ready(0)),
+    ])
+    case.model.error_event(gm.STREAM_OVERFLOW)
+    case.model.stream_words = None
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+    case.drain()
+    case.compare(gm.STREAM_WORDS, EQUALS_COUNT)
+    case.compare(gm.STREAM_WORDS, BELOW, constant=len(result.words))
+    case.compare(gm.STREAM_WORDS, ABOVE, constant=gm.FIFO_WORDS)
+    case.op(OP_CHECK_MARK, 2, gm.FIFO_WORDS)
+    case.read(gm.ERROR, gm.STREAM_OVERFLOW)
+    case.read(gm.IRQ_STATUS)
+    case.read(gm.RECORDS_DONE, 2)
+    case.read(gm.STATUS, 0)
+    case.clear_events()
+    case.ready(1, chance=230)
+    case.readback()
+
+    # an overflow of three channels, then a stream of two at once
+    case.configure(ratio=16, length=1000, count=1, channels=0xD, stream=True, clear=True)
+    case.ready(0)
+    result = case.run(stream_lines(1, 1000), mode=PREFIX, finish=False, events=[
+        (100, lambda: case.ready(2)),
+        (100, lambda: case.wait_ns(5000)),
+        (100, lambda: case.ready(1, chance=240)),
+    ])
+    case.model.error_event(gm.STREAM_OVERFLOW)
+    case.model.stream_words = None
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+    case.drain()
+    case.compare(gm.STREAM_WORDS, EQUALS_COUNT)
+    case.compare(gm.STREAM_WORDS, BELOW, constant=len(result.words))
+    case.read(gm.ERROR, gm.STREAM_OVERFLOW)
+    case.clear_events()
+    case.configure(length=37, channels=0x6)
+    case.run(stream_lines(1, 37))
+    case.configure(channels=0xF, length=1000)
+    case.readback()
+
+    # rst_mem_n in mid-stream
+    case.configure(count=1, length=1021)
+    result = case.run(stream_lines(1), mode=PREFIX, finish=False, events=[(300, lambda: case.reset(MEM, 1700))])
+    case.op(OP_WAIT_RESETS)
+    case.model.error_event(gm.STREAM_FLUSHED)
+    case.model.stream_words = None
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+    case.drain()
+    case.compare(gm.STREAM_WORDS, AT_LEAST_COUNT)
+    case.compare(gm.STREAM_WORDS, BELOW, constant=len(result.words))
+    case.read(gm.ERROR, gm.STREAM_FLUSHED)
+    case.read(gm.IRQ_STATUS)
+    case.read(gm.RECORDS_DONE, 1)
+    case.clear_events()
+    case.configure(length=13, channels=0x1)
+    case.run(stream_lines(1, 13))
+    case.configure(length=1021, channels=ALL)
+    case.readback()
+
+    # rst_mem_n with the block idle; the next run streams every word
+    case.ready(0)
+    case.reset(MEM, 900)
+    case.op(OP_WAIT_RESETS)
+    case.read(gm.ERROR, 0)
+    case.configure(length=64, count=2)
+    case.run(stream_lines(2, 64))
+
+    # rst_smp_n while a word waits on mem_data with mem_ready low
+    case.configure(length=1024, count=1)
+    case.run(stream_lines(1), mode=PREFIX, finish=False, events=[
+        (120, lambda: case.ready(2)),
+        (120, lambda: case.wait_ns(400)),
+        (120, lambda: case.op(OP_MARK)),
+        (120, lambda: case.reset(SMP, 2100)),
+        (120, lambda: case.op(OP_WAIT_RESETS)),
+        (120, lambda: case.wait_ns(400)),
+        (120, lambda: case.op(OP_CHECK_MARK, 0, 0)),
+        (120, lambda: case.ready(0)),
+        (120, lambda: case.wait_ns(400)),
+        (120, lambda: case.op(OP_CHECK_MARK, 0, 1)),
+    ])
+    case.model.registers[gm.IRQ_STATUS] &= ~gm.IRQ_RUN_DONE
+    case.model.records_done = None
+    case.model.stream_words = None
+    case.model.forget_envelope()
+    case.drain()
+    case.op(OP_CHECK_QUIET, 1000)
+    case.read(gm.STATUS, 0)
+    case.read(gm.IRQ_STATUS)
+    case.read(gm.ERROR, 0)
+
+    # the next run is complete
+    case.configure(length=200, count=2, clear=True)
+    case.ready(1, chance=230)
+    case.run(stream_lines(2, 200))
+    case.readback()
+    case.finish()
+
+
+def case_resets():
+    """Each reset alone in mid-traffic, accesses right after, combined resets from random states."""
+    case = Case('resets', 17, 12_000)
+    case.write(gm.IRQ_ENABLE, 0x7)
+    case.ready(1, chance=230)
+
+    def stream_lines(length, lane=None):
+        lines = case.random_lines(3)
+        lines += case.random_lines(length + 1, trigger=True, lane=case.rng.randrange(16) if lane is None else lane)
+        lines += case.random_lines(8)
+        return lines
+
+    # rst_smp_n alone in mid-stream, with AXI traffic during it
+    case.configure(ratio=16, length=1024, count=1, channels=ALL, stream=True, clear=True)
+    lines = stream_lines(1024)
+    case.op(OP_IDLE_MODE, 1)
+    case.start_run()
+    result = case.model.acquire(lines)
+    case.expect(result.words, PREFIX)
+    case.play(lines)
+    case.wait_clock(400)
+    case.write(gm.RECORD_LENGTH, 32)
+    case.reset(SMP, 1300)
+    case.read(gm.ID)
+    case.read(gm.CONFIG)
+    case.read(gm.RATIO)
+    case.op(OP_WAIT_RESETS)
+    case.model.registers[gm.IRQ_STATUS] &= ~gm.IRQ_RUN_DONE
+    case.model.forget_envelope()
+
+    # RUN_START at once after rst_smp_n
+    case.write(gm.CONTROL, gm.RUN_START)
+    case.drain()
+    case.read(gm.IRQ_STATUS, 0)
+    case.read(gm.ERROR, 0)
+    case.wait_register(gm.STATUS, gm.ARMED, gm.ARMED)
+    lines = stream_lines(32)
+    result = case.model.acquire(lines)
+    case.expect(result.words)
+    case.play(lines)
+    case.wait_clock(END)
+    case.finish_run()
+    case.readback()
+
+    # rst_smp_n while idle: samples and triggers during and right after it are ignored
+    case.op(OP_IDLE_MODE, 0)
+    case.reset(SMP, 300)
+    case.op(OP_WAIT_RESETS)
+    case.configure(clear=False, ratio=16, length=32)
+    case.run(stream_lines(32, lane=3))
+    case.readback()
+
+    # rst_cfg_n alone in mid-run is taken as ABORT
+    case.configure(ratio=1024, length=16, count=1, channels=ALL, stream=True, clear=True)
+    lines = case.random_lines(2)
+    lines += case.random_lines(1100, trigger=True, lane=6)
+    abort_clock = 2 + 64 * 5 + 30
+    case.op(OP_IDLE_MODE, 1)
+    case.start_run()
+    result = case.model.acquire(lines, abort_clock)
+    assert len(result.closes) == 5
+    case.expect(result.words)
+    case.play(lines)
+    case.wait_clock(abort_clock)
+    case.reset(CFG, 0)
+    case.op(OP_WAIT_RESETS)
+    case.model.reset_cfg()
+    case.wait_register(gm.STATUS, 0x7, 0)
+    case.check_reset_values(events=False)
+    case.write(gm.IRQ_STATUS, 0x7)
+    case.wait_clock(END)
+    case.drain()
+    case.configure(length=16)
+    case.readback()
+
+    # AXI write and read in the first clk_cfg cycle after rst_cfg_n
+    case.write(gm.RATIO, 99)
+    case.write(gm.IRQ_ENABLE, 0x5)
+    case.model.reset_cfg()
+    case.model.write(gm.RECORD_COUNT, 5)
+    case.op(OP_RESET_ACCESS, gm.RECORD_COUNT, 5, gm.RATIO, 16)
+    case.read(gm.RECORD_COUNT, 5)
+    case.read(gm.RATIO, 16)
+    case.read(gm.IRQ_ENABLE, 0)
+    case.op(OP_RESET_ACCESS, gm.IRQ_ENABLE, 7, gm.ID, gm.ID_VALUE)
+    case.model.reset_cfg()
+    case.model.write(gm.IRQ_ENABLE, 7)
+    case.read(gm.RECORD_COUNT, 1)
+
+    # rst_mem_n alone with rb_in and mem_ready active right after it
+    case.configure(ratio=4, length=256, count=1, channels=ALL, stream=False, clear=True)
+    case.run(case.random_lines(2) + case.random_lines(65, trigger=True, lane=9) + case.random_lines(6))
+    case.ready(0)
+    case.reset(MEM, 500)
+    case.op(OP_WAIT_RESETS)
+    case.readback(at_once=True)
+
+    # a run without stream and a read-back started while rst_mem_n is asserted
+    case.configure(ratio=4, length=64, count=2, channels=ALL, stream=False, clear=True)
+    lines = case.random_lines(2)
+    for record in range(2):
+        lines += case.random_lines(18, trigger=True, lane=case.rng.randrange(16)) + case.random_lines(6)
+    case.reset(MEM, 40_000, 600_000)
+    case.wait_ns(100)
+    case.run(lines)
+    case.op(OP_WAIT_RESETS)
+    case.readback()
+    case.reset(MEM, 20_000, 600_000)
+    case.wait_ns(60)
+    case.write(gm.CONTROL, gm.READBACK_START)
+    words = case.model.readback()
+    case.expect(words, PREFIX)
+    case.op(OP_WAIT_RESETS)
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_READBACK_DONE, gm.IRQ_READBACK_DONE)
+    case.drain()
+    case.read(gm.STATUS, 0)
+    case.clear_events()
+    case.model.registers[gm.ERROR] = 0
+    case.model.registers[gm.IRQ_STATUS] = 0
+    case.readback()
+
+    # ABORT of a run and of a read-back that wait for the flush of rst_mem_n
+    case.configure(ratio=16, length=64, count=1, channels=ALL, stream=True, clear=False)
+    for command, done in ((gm.RUN_START, gm.IRQ_RUN_DONE), (gm.READBACK_START, gm.IRQ_READBACK_DONE)):
+        case.reset(MEM, 20_000, 900_000)
+        case.wait_ns(60)
+        case.write(gm.CONTROL, command)
+        case.write(gm.CONTROL, gm.ABORT)
+        case.model.active = None
+        case.expect(case.model.readback_words() if command == gm.READBACK_START else [], PADDED)
+        case.op(OP_WAIT_RESETS)
+        case.wait_register(gm.IRQ_STATUS, done, done)
+        case.drain()
+        case.read(gm.STATUS, 0)
+        case.compare(gm.ERROR, MASKED_EQUALS, 0x5, 0)
+        case.clear_events()
+        case.model.registers[gm.ERROR] = 0
+        case.model.registers[gm.IRQ_STATUS] = 0
+    case.readback()
+
+    # combined resets at the minimum length from random states
+    for trial in range(8):
+        case.note(100 + trial)
+        which = case.rng.choice([[SMP, CFG, MEM], [SMP, MEM], [CFG, MEM], [SMP, CFG], [SMP, CFG, MEM]])
+        delays = {reset: case.rng.randrange(0, 150_000) for reset in which}
+        in_readback = trial % 3 == 2
+        case.ready(1, chance=case.rng.choice([230, 240, 250]))
+        if in_readback:
+            case.configure(ratio=16, length=1024, count=1, channels=ALL, stream=True, clear=True)
+            case.run(stream_lines(1024))
+            case.ready(3, chance=case.rng.choice([100, 180, 250]), gap_chance=200, gap_length=300)
+            case.write(gm.CONTROL, gm.READBACK_START)
+            words = case.model.readback()
+            case.expect(words, PADDED)
+            case.op(OP_MARK)
+            case.op(OP_WAIT_WORDS, case.rng.randrange(20, 300), 40_000)
+        else:
+            case.configure(ratio=16, length=512, count=2, channels=ALL, stream=True, clear=True)
+            lines = case.random_lines(2)
+            for record in range(2):
+                lines += case.random_lines(513, trigger=True, lane=case.rng.randrange(16))
+                lines += case.random_lines(7)
+            case.op(OP_IDLE_MODE, 1)
+            case.start_run()
+            result = case.model.acquire(lines)
+            case.expect(result.words, PADDED)
+            case.play(lines)
+            case.wait_clock(case.rng.randrange(50, 900))
+        for reset in which:
+            case.reset(reset, delays[reset])
+        case.op(OP_WAIT_RESETS)
+        case.wait_ns(300)
+        if CFG in which:
+            case.model.reset_cfg()
+            case.wait_register(gm.STATUS, 0x7, 0)
+            case.check_reset_values(events=False)
+        else:
+            case.wait_register(gm.STATUS, 0x7, 0)
+        case.wait_clock(END)
+        case.drain()
+        case.op(OP_CHECK_QUIET, 500)
+        case.model.registers[gm.IRQ_STATUS] = 0
+        case.model.registers[gm.ERROR] = 0
+        case.model.records_done = None
+        case.model.stream_words = None
+        case.model.forget_envelope()
+        case.write(gm.ERROR, 0xF)
+        case.write(gm.IRQ_STATUS, 0x7)
+        case.write(gm.IRQ_ENABLE, 0x7)
+
+    # the block is whole afterwards
+    case.configure(ratio=16, length=128, count=2, channels=ALL, stream=True, clear=True)
+    lines = case.random_lines(2)
+    for record in range(2):
+        lines += case.random_lines(129, trigger=True, lane=case.rng.randrange(16))
+        lines += case.random_lines(7)
+    case.run(lines)
+    case.readback()
+    case.finish()
+
+
+def case_sweep():
+    """rst_mem_n and rst_smp_n swept across the crossing of stream words."""
+    case = Case('sweep', 18, 12_000)
+    case.write(gm.IRQ_ENABLE, 0x7)
+    case.ready(0)
+    length = 24
+    case.configure(ratio=16, length=length, count=1, channels=0x1, stream=True, clear=True)
+    lines = case.random_lines(1, trigger=True, lane=0) + case.random_lines(length + 8)
+    case.run(lines)
+    case.configure(clear=False)
+    total = words_for(length, 1)
+    step_ps = 1900
+
+    for which in (MEM, SMP):
+        for point in range(0, 22 * 7272 // step_ps):
+            delay = 5 * 7272 + point * step_ps
+            case.op(OP_IDLE_MODE, 1)
+            case.start_run()
+            result = case.model.acquire(lines)
+            case.expect(result.words, PREFIX)
+            case.play(lines)
+            case.wait_clock(0)
+            case.reset(which, delay)
+            case.op(OP_WAIT_RESETS)
+            case.wait_register(gm.STATUS, 0x7, 0)
+            case.wait_clock(END)
+            case.drain(quiet_ns=300)
+            if which == MEM:
+                case.compare(gm.STREAM_WORDS, AT_LEAST_COUNT)
+                case.compare(gm.STREAM_WORDS, BELOW, constant=total + 1)
+                case.compare(gm.ERROR, SET_IF_SHORT, gm.STREAM_FLUSHED, total)
+                case.compare(gm.ERROR, MASKED_EQUALS, 0xD, 0)
+                case.compare(gm.IRQ_STATUS, MASKED_EQUALS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+            else:
+                case.compare(gm.ERROR, MASKED_EQUALS, 0xF, 0)
+            case.model.registers[gm.IRQ_STATUS] = 0
+            case.model.registers[gm.ERROR] = 0
+            case.model.records_done = None
+            case.model.stream_words = None
+            case.write(gm.ERROR, 0xF)
+            case.write(gm.IRQ_STATUS, 0x7)
+        case.model.forget_envelope()
+
+    # rst_smp_n swept while mem_ready is low: only a word already offered comes out
+    for point in range(0, 16 * 7272 // step_ps):
+        delay = 8 * 7272 + point * step_ps
+        case.ready(2)
+        case.op(OP_IDLE_MODE, 1)
+        case.start_run()
+        result = case.model.acquire(lines)
+        case.expect(result.words, PREFIX)
+        case.play(lines)
+        case.wait_clock(0)
+        case.reset(SMP, delay)
+        case.op(OP_WAIT_RESETS)
+        case.op(OP_MARK)
+        case.wait_ns(200)
+        case.ready(0)
+        case.wait_register(gm.STATUS, 0x7, 0)
+        case.wait_clock(END)
+        case.drain(quiet_ns=300)
+        case.op(OP_CHECK_MARK, 1, 1)
+        case.compare(gm.ERROR, MASKED_EQUALS, 0xF, 0)
+        case.model.registers[gm.IRQ_STATUS] = 0
+        case.model.records_done = None
+        case.model.stream_words = None
+        case.write(gm.IRQ_STATUS, 0x7)
+    case.model.forget_envelope()
+
+    case.configure(clear=True, channels=ALL, length=64)
+    lines = case.random_lines(1, trigger=True, lane=7) + case.random_lines(72)
+    case.run(lines)
+    case.readback()
+    case.finish()
+
+
+def case_registers():
+    """Register file: values, strobes, ranges, RW1C, concurrent requests and commands."""
+    case = Case('registers', 19, 4_000)
+    case.check_reset_values()
+    for address in (gm.STATUS, gm.RECORDS_DONE, gm.STREAM_WORDS, 0x030, 0x100, 0xFFC):
+        case.read(address)
+
+    # read and write of every writable register
+    for address, value in ((gm.CONFIG, 0x0000_0031), (gm.RATIO, 0x0001_2345), (gm.RECORD_LENGTH, 0x0155),
+                           (gm.RECORD_COUNT, 0xAAAA), (gm.IRQ_ENABLE, 0x5), (gm.RATIO, 0x000F_FFFF),
+                           (gm.RECORD_COUNT, 0x5555), (gm.RECORD_LENGTH, 0x2AA), (gm.CONFIG, 0xC2)):
+        case.write(address, value)
+        case.read(address)
+    case.write(gm.CONFIG, 0xFFFF_FFFF)
+    case.read(gm.CONFIG, 0xF3)
+    case.write(gm.IRQ_ENABLE, 0xFFFF_FFFF)
+    case.read(gm.IRQ_ENABLE, 0x7)
+    case.write(gm.IRQ_ENABLE, 0)
+
+    # byte strobes and ignored address bits
+    case.write(gm.RATIO, 0x10)
+    case.write(gm.RATIO, 0x0000_0300, strobe=0x2)
+    case.read(gm.RATIO, 0x310)
+    case.write(gm.RATIO, 0x000A_0000, strobe=0x4)
+    case.read(gm.RATIO, 0xA0310)
+    case.write(gm.RATIO, 0xFF00_00FF, strobe=0x1)
+    case.read(gm.RATIO, 0xA03FF)
+    case.write(gm.RECORD_COUNT, 0x0000_1234, strobe=0x3)
+    case.write(gm.RECORD_COUNT, 0x0000_9900, strobe=0x2)
+    case.read(gm.RECORD_COUNT, 0x9934)
+    case.write(gm.CONFIG, 0x0000_0000, strobe=0x0)
+    case.read(gm.CONFIG)
+    case.read(gm.RATIO + 3)
+    case.write(gm.RECORD_LENGTH + 2, 0x300)
+    case.read(gm.RECORD_LENGTH, 0x300)
+    case.read(gm.ID + 1, gm.ID_VALUE)
+
+    # every byte strobe of every writable register
+    limits = {gm.CONFIG: (0x10, 0xFF), gm.RATIO: (4, 1 << 20), gm.RECORD_LENGTH: (1, 1024),
+              gm.RECORD_COUNT: (1, 65535), gm.IRQ_ENABLE: (0, WORD_MASK)}
+    for address, (low, high) in limits.items():
+        for strobe in (0x1, 0x2, 0x4, 0x8, 0xE, 0x7, 0x0):
+            for attempt in range(50):
+                value = case.rng.randint(low, high)
+                mask = sum(0xFF << (8 * byte) for byte in range(4) if (strobe >> byte) & 1)
+                merged = (case.model.registers[address] & ~mask) | (value & mask)
+                if address == gm.CONFIG:
+                    value |= 0x10
+                    merged |= 0x10 if strobe & 1 else 0
+                if low <= merged <= high:
+                    break
+            else:
+                continue
+            assert case.write(address, value, strobe) == gm.OKAY
+            case.read(address)
+
+    # ranges
+    for address, value in ((gm.RATIO, 3), (gm.RATIO, 0), (gm.RATIO, 1), (gm.RATIO, (1 << 20) + 1),
+                           (gm.RATIO, 0xFFFF_FFFF), (gm.RATIO, 0x0010_0010), (gm.RATIO, 4), (gm.RATIO, 1 << 20),
+                           (gm.RATIO, 5), (gm.RECORD_LENGTH, 0), (gm.RECORD_LENGTH, 1025),
+                           (gm.RECORD_LENGTH, 0x8000_0001), (gm.RECORD_LENGTH, 1), (gm.RECORD_LENGTH, 1024),
+                           (gm.RECORD_COUNT, 0), (gm.RECORD_COUNT, 65536), (gm.RECORD_COUNT, 0x0001_0001),
+                           (gm.RECORD_COUNT, 65535), (gm.RECORD_COUNT, 1), (gm.CONFIG, 0x03), (gm.CONFIG, 0x0F),
+                           (gm.CONFIG, 0x100), (gm.CONFIG, 0x83)):
+        response = case.write(address, value)
+        case.read(address)
+        if value == 3 and address == gm.RATIO:
+            assert response == gm.SLVERR
+
+    # unmapped and read-only addresses
+    case.write(0x030, 0xFFFF_FFFF)
+    case.write(0x800, 0x1234_5678)
+    case.read(0x030, 0)
+    case.read(0x800, 0)
+    case.write(gm.ID, 0)
+    case.write(gm.STATUS, 0x7)
+    case.write(gm.RECORDS_DONE, 0x55)
+    case.write(gm.STREAM_WORDS, 0x55)
+    case.read(gm.ID)
+    case.read(gm.STATUS)
+    case.read(gm.RECORDS_DONE)
+    case.read(gm.STREAM_WORDS)
+    case.read(gm.CONTROL, 0)
+
+    # AW before W, W before AW, write and read in one cycle
+    case.write(gm.RECORD_LENGTH, 0x123, variant=1)
+    case.read(gm.RECORD_LENGTH)
+    case.write(gm.RECORD_COUNT, 0x321, variant=2)
+    case.read(gm.RECORD_COUNT)
+    case.write(gm.RATIO, 2, variant=1)
+    case.read(gm.RATIO)
+    case.write(gm.RATIO, 6, variant=2)
+    case.read(gm.RATIO)
+    for address, value in ((gm.RATIO, 77), (gm.CONFIG, 0x52), (gm.RECORD_COUNT, 3), (gm.RATIO, 2)):
+        before = case.model.read(address)
+        response = case.model.write(address, value)
+        case.op(OP_WRITE_READ, address, value, before, response)
+        case.read(address)
+
+    # one write and one read outstanding at a time
+    case.model.write(gm.RECORD_LENGTH, 0x77)
+    case.model.write(gm.RECORD_LENGTH, 0x99)
+    case.op(OP_OUTSTANDING, 0, gm.RECORD_LENGTH, 0x77, 0x99)
+    case.read(gm.RECORD_LENGTH, 0x99)
+    case.op(OP_OUTSTANDING, 1, gm.RECORD_LENGTH, 0x99)
+    case.op(OP_OUTSTANDING, 1, gm.ID, gm.ID_VALUE)
+
+    # RW1C and the interrupt line, with mismatching valids in a run
+    case.configure(ratio=16, length=4, count=1, channels=0x3, stream=False, clear=False)
+    case.write(gm.IRQ_ENABLE, gm.IRQ_ERROR)
+    case.op(OP_CHECK_IRQ, 0)
+    case.op(OP_IDLE_MODE, 1)
+    case.start_run()
+    mismatch = [Line(seed=19, base=clock, valid=0x1 if clock % 2 else 0x2) for clock in range(300)]
+    quiet = case.random_lines(40, valid=0xF)
+    record = case.random_lines(6, trigger=True, lane=2) + case.random_lines(6)
+    result = case.model.acquire(mismatch + quiet + record)
+    case.expect(result.words)
+    case.play(mismatch)
+    case.wait_clock(40)
+    case.read(gm.ERROR, gm.VALID_MISMATCH)
+    case.read(gm.IRQ_STATUS, gm.IRQ_ERROR)
+    case.op(OP_CHECK_IRQ, 1)
+    case.write(gm.ERROR, gm.VALID_MISMATCH)
+    case.read(gm.ERROR, gm.VALID_MISMATCH)
+    case.wait_clock(END)
+    case.play(quiet)
+    case.write(gm.ERROR, 0x0)
+    case.read(gm.ERROR, gm.VALID_MISMATCH)
+    case.write(gm.ERROR, gm.VALID_MISMATCH, strobe=0x2)
+    case.read(gm.ERROR, gm.VALID_MISMATCH)
+    case.write(gm.IRQ_STATUS, 0x7, strobe=0xE)
+    case.read(gm.IRQ_STATUS, gm.IRQ_ERROR)
+    case.write(gm.ERROR, gm.VALID_MISMATCH)
+    case.read(gm.ERROR, 0)
+    case.op(OP_CHECK_IRQ, 1)
+    case.write(gm.IRQ_STATUS, gm.IRQ_RUN_DONE | gm.IRQ_READBACK_DONE)
+    case.read(gm.IRQ_STATUS, gm.IRQ_ERROR)
+    case.write(gm.IRQ_STATUS, gm.IRQ_ERROR)
+    case.read(gm.IRQ_STATUS, 0)
+    case.op(OP_CHECK_IRQ, 0)
+    case.wait_clock(END)
+    case.model.registers[gm.ERROR] = 0
+    case.model.registers[gm.IRQ_STATUS] = gm.IRQ_RUN_DONE
+    case.play(record)
+    case.wait_clock(END)
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+    case.read(gm.IRQ_STATUS, gm.IRQ_RUN_DONE)
+    case.op(OP_CHECK_IRQ, 0)
+    case.write(gm.IRQ_ENABLE, gm.IRQ_RUN_DONE | gm.IRQ_ERROR)
+    case.op(OP_CHECK_IRQ, 1)
+    case.write(gm.IRQ_STATUS, gm.IRQ_RUN_DONE)
+    case.op(OP_CHECK_IRQ, 0)
+    case.drain()
+
+    # configuration written during a run is used from the next run
+    case.write(gm.IRQ_ENABLE, 0x7)
+    case.configure(ratio=16, length=8, count=2, channels=ALL, stream=True, clear=True)
+    lines = case.random_lines(2)
+    for record in range(2):
+        lines += case.random_lines(60, trigger=True, lane=record * 5)
+        lines += case.random_lines(300)
+    case.run(lines, events=[
+        (30, lambda: case.write(gm.RATIO, 32)),
+        (30, lambda: case.write(gm.RECORD_LENGTH, 3)),
+        (30, lambda: case.write(gm.CONFIG, 0x23)),
+        (30, lambda: case.read(gm.RATIO, 32)),
+        (150, lambda: case.read(gm.RECORDS_DONE, 1)),
+        (150, lambda: case.write(gm.CONTROL, gm.RUN_START)),
+        (150, lambda: case.write(gm.CONTROL, gm.READBACK_START)),
+        (150, lambda: case.read(gm.RECORDS_DONE, 1)),
+        (150, lambda: case.read(gm.STATUS, gm.RUN_ACTIVE | gm.ARMED)),
+    ])
+    lines = case.random_lines(3) + case.random_lines(10, trigger=True, lane=1) + case.random_lines(8)
+    lines += case.random_lines(10, trigger=True, lane=14) + case.random_lines(8)
+    result = case.run(lines)
+    assert len(result.closes) == 6 and len(result.words) == words_for(6, 1)
+    case.readback()
+
+    # stream, ratio and channels rewritten during a streaming run
+    case.configure(ratio=16, length=16, count=2, channels=ALL, stream=True, clear=True)
+    lines = case.random_lines(2)
+    for record in range(2):
+        lines += case.random_lines(18, trigger=True, lane=record * 7) + case.random_lines(200)
+    case.run(lines, events=[
+        (22, lambda: case.write(gm.CONFIG, 0x11)),
+        (22, lambda: case.write(gm.RATIO, 4)),
+        (22, lambda: case.write(gm.RECORD_COUNT, 1)),
+        (22, lambda: case.write(gm.RECORD_LENGTH, 5)),
+    ])
+    lines = case.random_lines(2) + case.random_lines(3, trigger=True, lane=9) + case.random_lines(8)
+    result = case.run(lines)
+    assert result.words == [] and len(result.closes) == 5
+    case.readback()
+    case.configure(channels=ALL, length=16)
+    case.readback()
+
+    # commands while a read-back is active are ignored
+    case.configure(length=1024, channels=ALL)
+    case.ready(2)
+    case.op(OP_IDLE_MODE, 1)
+    case.write(gm.CONTROL, gm.READBACK_START)
+    case.expect(case.model.readback_words(case.model.run_config))
+    case.wait_ns(2000)
+    case.read(gm.STATUS, gm.READBACK_ACTIVE)
+    case.write(gm.CONTROL, gm.RUN_START)
+    case.write(gm.CONTROL, gm.READBACK_START)
+    case.write(gm.RATIO, 64)
+    case.read(gm.STATUS, gm.READBACK_ACTIVE)
+    case.ready(1, chance=220)
+    case.model.end_readback()
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_READBACK_DONE, gm.IRQ_READBACK_DONE, timeout=20_000)
+    case.drain()
+    case.read(gm.STATUS, 0)
+    case.read(gm.IRQ_STATUS)
+    case.write(gm.IRQ_STATUS, 0x7)
+    case.ready(0)
+
+    # ABORT while idle, ABORT with RUN_START while armed and while idle
+    case.write(gm.CONTROL, gm.ABORT)
+    case.wait_ns(500)
+    case.read(gm.IRQ_STATUS, 0)
+    case.read(gm.STATUS, 0)
+    case.configure(ratio=16, length=4, count=1, clear=False)
+    case.start_run()
+    case.write(gm.CONTROL, gm.ABORT | gm.RUN_START)
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+    case.wait_ns(300)
+    case.read(gm.STATUS, 0)
+    case.read(gm.IRQ_STATUS, gm.IRQ_RUN_DONE)
+    case.write(gm.IRQ_STATUS, 0x7)
+    case.write(gm.CONTROL, gm.ABORT | gm.RUN_START)
+    case.wait_register(gm.STATUS, gm.ARMED, gm.ARMED)
+    lines = case.random_lines(8, trigger=True, lane=0) + case.random_lines(8)
+    result = case.model.acquire(lines)
+    case.expect(result.words)
+    case.play(lines)
+    case.wait_clock(END)
+    case.finish_run()
+    case.readback()
+    case.finish()
+
+
+def case_control():
+    """Valid mismatch, ABORT in a record and in a clear, triggers in the clear."""
+    case = Case('control', 20, 4_000)
+    case.write(gm.IRQ_ENABLE, 0x7)
+    case.idle(60)
+    case.read(gm.ERROR, 0)
+    case.read(gm.IRQ_STATUS, 0)
+
+    # mismatching valids inside records are skipped
+    for ratio, stream in ((16, True), (5, False), (17, True)):
+        case.configure(ratio=ratio, length=12, count=2, channels=0x7, stream=stream, clear=True)
+        lines = []
+
+        def pattern(clock):
+            draw = case.rng.random()
+            if draw < 0.15:
+                return case.rng.choice([0x1, 0x2, 0x4, 0x3, 0x5, 0x6, 0x9, 0xE])
+            if draw < 0.25:
+                return 0x7
+            if draw < 0.30:
+                return case.rng.choice([0x0, 0x8])
+            return 0xF
+        for record in range(2):
+            samples = [[case.band() for _ in range(ratio * 12 + 64)] for _ in range(4)]
+            record_lines = []
+            position = 0
+            first = True
+            lane = case.rng.randrange(16)
+            while position < ratio * 12:
+                valid = pattern(len(record_lines)) if not first else 0xF
+                data = case.outside_data()
+                enabled_valid = (valid & 0x7) == 0x7
+                start = lane if first else 0
+                if enabled_valid:
+                    for current in range(start, 16):
+                        for channel in range(4):
+                            data[channel][current] = samples[channel][position]
+                        position += 1
+                record_lines.append(Line(data=data, valid=valid, trigger=first or case.rng.random() < 0.3,
+                                         lane=lane if first else case.rng.randrange(16)))
+                first = False
+            lines += record_lines + case.gap_lines(8)
+        lines[-1].valid = 0xF
+        lines += case.gap_lines(4, holdoff_triggers=False)
+        case.run(lines)
+        assert case.model.read(gm.ERROR) == gm.VALID_MISMATCH
+        case.clear_events()
+        case.readback()
+
+    # triggers in clocks that are not valid are ignored while armed
+    case.configure(ratio=16, length=4, count=2, channels=0x6, stream=True, clear=True)
+    lines = case.random_lines(2)
+    for record in range(2):
+        lines += case.random_lines(1, trigger=True, lane=3, valid=0x0)
+        lines += case.random_lines(1, trigger=True, lane=5, valid=0x2)
+        lines += case.random_lines(1, trigger=True, lane=7, valid=0x9)
+        lines += case.random_lines(6, trigger=True, lane=10 + record)
+        lines += case.random_lines(8)
+    result = case.run(lines)
+    assert [start[1] for start in result.record_starts] == [10, 11]
+    case.clear_events()
+    case.readback()
+
+    # triggers during the clear are ignored; ABORT in a record discards the open interval
+    case.configure(ratio=1024, length=16, count=2, channels=ALL, stream=True, clear=True)
+    pre = [Line(seed=20, base=clock, valid=0xF, trigger=True, lane=clock % 16) for clock in range(150)]
+    lines = case.random_lines(5) + case.random_lines(64 * 7 + 2, trigger=True, lane=11)
+    abort_clock = 5 + 64 * 7 - 30
+    result = case.run(lines, pre=pre, abort_clock=abort_clock, events=[
+        (100, lambda: case.read(gm.STATUS, gm.RUN_ACTIVE)),
+    ])
+    assert len(result.closes) == 6 and result.records_done == 0
+    case.readback()
+
+    # ABORT after one whole record
+    case.configure(ratio=512, length=4, count=3, clear=False)
+    lines = case.random_lines(3) + case.random_lines(129, trigger=True, lane=0) + case.random_lines(10)
+    lines += case.random_lines(200, trigger=True, lane=8)
+    abort_clock = 3 + 129 + 10 + 32 * 2 + 16
+    result = case.run(lines, abort_clock=abort_clock, events=[(3 + 129 + 20, lambda: case.read(gm.RECORDS_DONE, 1))])
+    assert result.records_done == 1 and len(result.closes) == 6
+    case.readback()
+
+    # ABORT during the clear, ABORT while armed
+    case.configure(clear=True)
+    case.write(gm.CONTROL, gm.RUN_START)
+    case.op(OP_WAIT_SMP, 60)
+    case.read(gm.STATUS, gm.RUN_ACTIVE)
+    case.write(gm.CONTROL, gm.ABORT)
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+    case.read(gm.STATUS, 0)
+    case.read(gm.IRQ_STATUS)
+    case.read(gm.STREAM_WORDS, 0)
+    case.write(gm.IRQ_STATUS, 0x7)
+    case.configure(clear=False)
+    case.start_run()
+    case.write(gm.CONTROL, gm.ABORT)
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+    case.read(gm.STATUS, 0)
+    case.read(gm.RECORDS_DONE, 0)
+    case.write(gm.IRQ_STATUS, 0x7)
+
+    # ABORT swept across the end of the clear and the arming
+    case.configure(ratio=16, length=4, count=1, channels=0x9, stream=True, clear=True)
+    for delay in range(230, 300, 4):
+        case.write(gm.CONTROL, gm.RUN_START)
+        case.op(OP_WAIT_SMP, delay)
+        case.write(gm.CONTROL, gm.ABORT)
+        case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+        case.read(gm.STATUS, 0)
+        case.read(gm.IRQ_STATUS, gm.IRQ_RUN_DONE)
+        case.write(gm.IRQ_STATUS, 0x7)
+    case.op(OP_CHECK_QUIET, 300)
+
+    # ABORT while armed between records, with part of a word in the packer
+    case.ready(0)
+    for channels, length in ((0xF, 5), (0x7, 3), (0x2, 7), (0xC, 9)):
+        case.configure(ratio=32, length=length, count=3, channels=channels, stream=True, clear=True)
+        lines = case.random_lines(2)
+        lines += case.random_lines(2 * length + 2, trigger=True, lane=case.rng.randrange(16))
+        lines += case.random_lines(120)
+        lines += case.random_lines(2 * length + 2, trigger=True, lane=case.rng.randrange(16))
+        abort_clock = 2 + 2 * length + 2 + 60
+        result = case.run(lines, abort_clock=abort_clock, events=[(abort_clock - 20, lambda: case.read(gm.STATUS, 5))])
+        assert result.records_done == 1 and len(result.closes) == length
+        case.readback()
+
+    # ABORT swept across closes, hold-off and the end of the run; the stream is a padded prefix
+    for ratio, channels, length, count in ((16, 0x7, 12, 2), (64, 0xF, 6, 2), (32, 0x3, 9, 3), (16, 0x1, 30, 1)):
+        case.configure(ratio=ratio, length=length, count=count, channels=channels, stream=True, clear=True)
+        for offset in range(0, 60):
+            lines = case.random_lines(2)
+            for record in range(count):
+                lines += case.random_lines(-(-ratio * length // 16) + 1, trigger=True, lane=case.rng.randrange(16))
+                lines += case.random_lines(6)
+            lines += case.random_lines(40)
+            case.op(OP_IDLE_MODE, 1)
+            case.start_run()
+            result = case.model.acquire(lines)
+            case.expect(result.words, PADDED)
+            case.play(lines)
+            case.wait_clock(offset)
+            case.op(OP_WRITE, gm.CONTROL, gm.ABORT, 0xF, gm.OKAY)
+            case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+            case.read(gm.STATUS, 0)
+            case.wait_clock(END)
+            case.drain(quiet_ns=300)
+            case.write(gm.IRQ_STATUS, 0x7)
+            case.model.registers[gm.IRQ_STATUS] = 0
+            case.model.records_done = None
+            case.model.stream_words = None
+    case.model.forget_envelope()
+
+    # a full run afterwards
+    case.configure(ratio=64, length=20, count=2, channels=ALL, stream=True, clear=True)
+    lines = case.random_lines(2)
+    for record in range(2):
+        lines += case.random_lines(82, trigger=True, lane=case.rng.randrange(16)) + case.random_lines(7)
+    case.run(lines)
+    case.readback()
+    case.finish()
+
+
+def case_workload():
+    """Power workload at R = 4 with a full-load window and an idle window."""
+    case = Case('workload', 21, 3_000)
+    case.write(gm.IRQ_ENABLE, 0x7)
+    case.ready(1, chance=230)
+    records = 6
+    case.configure(ratio=4, length=1024, count=records, channels=ALL, stream=True, clear=True)
+    lines = case.random_lines(4)
+    clock = 4
+    starts = []
+    for record in range(records):
+        starts.append(clock)
+        lines += case.random_lines(257, trigger=True, lane=case.rng.randrange(16))
+        lines += case.random_lines(6)
+        clock += 263
+    result = case.run(lines, finish=False, events=[
+        (starts[0], lambda: case.op(OP_FIGURE, 0)),
+        (starts[-1] + 255, lambda: case.op(OP_FIGURE, 1)),
+    ])
+    assert result.record_ends[-1][0] <= starts[-1] + 256
+    case.finish_run()
+    case.op(OP_IDLE_MODE, 0)
+    case.op(OP_WAIT_SMP, 200)
+    case.op(OP_FIGURE, 2)
+    case.op(OP_WAIT_SMP, 2000)
+    case.op(OP_FIGURE, 3)
+    case.op(OP_IDLE_MODE, 1)
+    case.read(gm.STATUS, 0)
+    case.read(gm.ERROR, 0)
+    case.readback()
+    case.finish()
+
+
+def case_large_ratio():
+    """R = 2^20 and R = 65,537 over short records."""
+    case = Case('large_ratio', 22, 6_000)
+    case.write(gm.IRQ_ENABLE, 0x7)
+
+    def glitched(base, changes):
+        data = [row[:] for row in base]
+        for channel, lane, value in changes:
+            data[channel][lane] = value
+        return Line(data=data)
+
+    ratio = 1 << 20
+    case.configure(ratio=ratio, length=2, count=1, channels=ALL, stream=True, clear=True)
+    base = gm.constant_data(0x555)
+    lane = 5
+    per_interval = ratio // 16
+    lines = [Line(data=base, valid=ALL, trigger=True, lane=lane)]
+    lines += [Line(data=base, repeat=999)]
+    lines += [glitched(base, [(0, 9, 0xABC), (3, 0, 0x0AB)])]
+    lines += [Line(data=base, repeat=20_000)]
+    lines += [Line(data=gm.constant_data(0xFFF), valid=0)]
+    lines += [Line(data=gm.constant_data(0x000), valid=0)]
+    lines += [Line(data=base, repeat=per_interval - 21_001)]
+    end = [(2, lane - 1, 0xFF0), (2, lane, 0x00F), (1, 15, 0x7FF), (0, 0, 0x0C0)]
+    lines += [glitched(base, end)]
+    lines += [Line(data=base, repeat=30_000)]
+    lines += [glitched(base, [(1, 3, 0x001), (3, 12, 0xFFE)])]
+    lines += [Line(data=base, repeat=per_interval - 30_002)]
+    lines += [glitched(base, [(3, lane - 1, 0x123), (3, lane, 0x000), (0, lane, 0xFFF)])]
+    lines += [Line(data=base, repeat=8)]
+    result = case.run(lines)
+    pairs = [close.pairs for close in result.closes]
+    assert pairs[0] == {0: (0x0C0, 0xABC), 1: (0x555, 0x555), 2: (0x555, 0xFF0), 3: (0x0AB, 0x555)}
+    assert pairs[1] == {0: (0x555, 0x555), 1: (0x001, 0x7FF), 2: (0x00F, 0x555), 3: (0x123, 0xFFE)}
+    case.readback()
+
+    case.configure(length=1, count=2)
+    lines = [Line(data=base, trigger=True, lane=0), Line(data=base, repeat=per_interval - 2)]
+    lines += [glitched(base, [(1, 15, 0xFFF), (2, 15, 0x000)])]
+    lines += [glitched(base, [(1, 0, 0x000), (2, 0, 0xFFF)])]
+    lines += [Line(data=base, repeat=5)]
+    lines += [Line(data=base, trigger=True, lane=15), Line(data=base, repeat=per_interval - 1)]
+    lines += [glitched(base, [(0, 14, 0x001), (3, 14, 0xFFE)])]
+    lines += [glitched(base, [(0, 15, 0xFFE), (3, 15, 0x001)])]
+    lines += [Line(data=base, repeat=8)]
+    result = case.run(lines)
+    assert [close.pairs[1] for close in result.closes] == [(0x555, 0xFFF), (0x555, 0x555)]
+    assert [close.pairs[2] for close in result.closes] == [(0x000, 0x555), (0x555, 0x555)]
+    assert [close.pairs[3] for close in result.closes] == [(0x555, 0x555), (0x555, 0xFFE)]
+    assert [close.pairs[0] for close in result.closes] == [(0x555, 0x555), (0x001, 0x555)]
+    case.readback()
+
+    ratio = 65_537
+    case.configure(ratio=ratio, length=3, count=1)
+    lines = case.random_lines(2)
+    lines += [Line(data=base, trigger=True, lane=14), Line(data=base, repeat=3 * ratio // 16 + 4)]
+    lines += case.random_lines(4)
+    case.run(lines)
+    case.readback()
+    case.finish()
+
+
+CASES = [case_ratios, case_trigger, case_envelope, case_stream, case_readback, case_overflow, case_resets,
+         case_sweep, case_registers, case_control, case_workload, case_large_ratio]
+
+
+def main():
+    selected = sys.argv[1:]
+    for function in CASES:
+        name = function.__name__[len('case_'):]
+        if selected and name not in selected:
+            continue
+        function()
+        print(f'{name}: written')
+
+
+if __name__ == '__main__':
+    main()
