@@ -336,3 +336,18 @@ def test_commands_while_active():
     assert model.active is None
     model.write(gm.CONTROL, gm.ABORT | gm.RUN_START)
     assert model.active == 'run'
+
+
+# -----------------------------------------------------------------------------
+# Sample generator shared with the testbench
+# -----------------------------------------------------------------------------
+
+def test_sample_hash_values():
+    assert [gm.sample_hash(1, 0, 0), gm.sample_hash(0x12345678, 77, 63),
+            gm.sample_hash(0xFFFFFFFF, 0xFFFFFFFF, 5)] == [192, 2551, 3886]
+
+
+def test_masked_line():
+    line = Line(seed=3, base=10, repeat=2, keep=0x0F0, force=0x801)
+    for data in line.clocks():
+        assert all(value & ~0x0F1 == 0x800 and value & 1 for row in data for value in row)

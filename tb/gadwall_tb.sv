@@ -835,6 +835,7 @@ module gadwall_tb;
     logic [31:0] data;
     logic [1:0]  response;
     realtime     deadline;
+    realtime     quiet_from;
     pc = 0;
     forever begin
       {a3, a2, a1, a0, code} = script[pc];
@@ -883,11 +884,14 @@ module gadwall_tb;
           end
         end
 
+        // a group that may stop early closes after a1 ns without mem_valid, counted from now at the earliest
         OP_DRAIN: begin
           deadline = $realtime + a0;
+          quiet_from = $realtime;
           forever begin
             if (item_head == item_tail) break;
-            if (item_mode[item_head] != EXPECT_EXACT && $realtime - last_offer > a1) begin
+            if (last_offer > quiet_from) quiet_from = last_offer;
+            if (item_mode[item_head] != EXPECT_EXACT && $realtime - quiet_from > a1) begin
               close_item();
               continue;
             end

@@ -164,6 +164,10 @@ class Case:
                 repeat -= chunk
                 base += chunk
         self.op(OP_STIMULUS, first, len(self.lines) - first)
+        return first, len(self.lines) - first
+
+    def replay(self, segment):
+        self.op(OP_STIMULUS, *segment)
 
     # -------------------------------------------------------------------------
     # Register groups
@@ -681,7 +685,6 @@ def case_readback():
         case.read(gm.STATUS, 0)
         case.read(gm.IRQ_STATUS, gm.IRQ_READBACK_DONE)
         case.write(gm.IRQ_STATUS, 0x7)
-    case.model.active = None
 
     # one channel, padded last word
     case.configure(channels=0x2, length=5)
@@ -952,7 +955,6 @@ def case_resets():
         case.wait_ns(60)
         case.write(gm.CONTROL, command)
         case.write(gm.CONTROL, gm.ABORT)
-        case.model.active = None
         case.expect(case.model.readback_words() if command == gm.READBACK_START else [], PADDED)
         case.op(OP_WAIT_RESETS)
         case.wait_register(gm.IRQ_STATUS, done, done)
@@ -1037,6 +1039,7 @@ def case_sweep():
     case.configure(clear=False)
     total = words_for(length, 1)
     step_ps = 1900
+    segment = None
 
     for which in (MEM, SMP):
         for point in range(0, 22 * 7272 // step_ps):
@@ -1045,7 +1048,10 @@ def case_sweep():
             case.start_run()
             result = case.model.acquire(lines)
             case.expect(result.words, PREFIX)
-            case.play(lines)
+            if segment is None:
+                segment = case.play(lines)
+            else:
+                case.replay(segment)
             case.wait_clock(0)
             case.reset(which, delay)
             case.op(OP_WAIT_RESETS)
@@ -1076,7 +1082,7 @@ def case_sweep():
         case.start_run()
         result = case.model.acquire(lines)
         case.expect(result.words, PREFIX)
-        case.play(lines)
+        case.replay(segment)
         case.wait_clock(0)
         case.reset(SMP, delay)
         case.op(OP_WAIT_RESETS)
@@ -1474,17 +1480,21 @@ def case_control():
     # ABORT swept across closes, hold-off and the end of the run; the stream is a padded prefix
     for ratio, channels, length, count in ((16, 0x7, 12, 2), (64, 0xF, 6, 2), (32, 0x3, 9, 3), (16, 0x1, 30, 1)):
         case.configure(ratio=ratio, length=length, count=count, channels=channels, stream=True, clear=True)
+        lines = case.random_lines(2)
+        for record in range(count):
+            lines += case.random_lines(-(-ratio * length // 16) + 1, trigger=True, lane=case.rng.randrange(16))
+            lines += case.random_lines(6)
+        lines += case.random_lines(40)
+        segment = None
         for offset in range(0, 60):
-            lines = case.random_lines(2)
-            for record in range(count):
-                lines += case.random_lines(-(-ratio * length // 16) + 1, trigger=True, lane=case.rng.randrange(16))
-                lines += case.random_lines(6)
-            lines += case.random_lines(40)
             case.op(OP_IDLE_MODE, 1)
             case.start_run()
             result = case.model.acquire(lines)
             case.expect(result.words, PADDED)
-            case.play(lines)
+            if segment is None:
+                segment = case.play(lines)
+            else:
+                case.replay(segment)
             case.wait_clock(offset)
             case.op(OP_WRITE, gm.CONTROL, gm.ABORT, 0xF, gm.OKAY)
             case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
@@ -1496,6 +1506,31 @@ def case_control():
             case.model.records_done = None
             case.model.stream_words = None
     case.model.forget_envelope()
+
+    # a trigger in every clock: records start as soon as the block is armed. The lanes repeat in
+    # every clock, so the pairs do not depend on the clock that starts each record.
+    case.configure(ratio=16, length=64, count=1, channels=ALL, stream=True, clear=True)
+    case.run(case.random_lines(2) + case.random_lines(66, trigger=True, lane=0) + case.random_lines(6))
+    for ratio, channels, length, count in ((24, 0x7, 7, 4), (16, 0xF, 3, 5), (32, 0x1, 5, 3), (16, 0x3, 1, 6)):
+        case.configure(ratio=ratio, length=length, count=count, channels=channels, stream=True, clear=False)
+        lane = case.rng.randrange(16)
+        data = [[case.band() for _ in range(16)] for _ in range(4)]
+        clocks = -(-ratio * length // 16) + 2
+        model_lines = []
+        for record in range(count):
+            model_lines.append(Line(data=data, trigger=True, lane=lane))
+            model_lines.append(Line(data=data, repeat=clocks + 5))
+        case.write(gm.CONTROL, gm.RUN_START)
+        case.play([Line(data=data, trigger=True, lane=lane, repeat=count * (clocks + 6) + 10)])
+        result = case.model.acquire(model_lines)
+        case.expect(result.words)
+        case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+        case.wait_clock(END)
+        case.drain()
+        case.check_registers(gm.STATUS, gm.RECORDS_DONE, gm.STREAM_WORDS, gm.ERROR, gm.IRQ_STATUS)
+        case.write(gm.IRQ_STATUS, 0x7)
+    case.configure(channels=ALL, length=64)
+    case.readback()
 
     # a full run afterwards
     case.configure(ratio=64, length=20, count=2, channels=ALL, stream=True, clear=True)
