@@ -1,0 +1,187 @@
+# -----------------------------------------------------------------------------
+# gadwall.mk: physical flow of the block top
+# -----------------------------------------------------------------------------
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME   ?= /opt/orfs/flow
+PYTHON      ?= python3
+OPENROAD    ?= openroad
+SIGNOFF     ?= signoff
+
+.PHONY: FORCE
+FORCE:
+
+# The root Makefile defines these helpers. They are repeated here for a run
+# of this file alone.
+ifeq ($(origin content_stamp),undefined)
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) $(3); yosys -V; $(OPENROAD) -version; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+endif
+
+ifeq ($(origin timed),undefined)
+define timed
+	@start=$$(date +%s); \
+	$(3); \
+	echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(1)
+endef
+endif
+
+# =============================================================================
+# Block top
+# =============================================================================
+TOP_NUM_CORES ?= 4
+TOP_BUILD      = build/gadwall
+TOP_CONFIG     = flow/gadwall/config.mk
+TOP_RESULTS    = $(TOP_BUILD)/results/ihp-sg13g2/gadwall/base
+TOP_LOGS       = $(TOP_BUILD)/logs/ihp-sg13g2/gadwall/base
+TOP_REPORTS    = $(TOP_BUILD)/reports/ihp-sg13g2/gadwall/base
+TOP_STAMPS     = $(TOP_BUILD)/stamps
+TOP_TIMES      = $(TOP_BUILD)/stage_times.txt
+export TOP_PLAN = $(TOP_BUILD)/plan
+
+export TOP_RTL ?= $(addprefix rtl/,   \
+                    gadwall_sram_2p256x32.sv \
+                    gadwall_sync.sv \
+                    gadwall_reset_sync.sv \
+                    gadwall_clock_gate.sv \
+                    gadwall_register_file.sv \
+                    gadwall_record_sequencer.sv \
+                    gadwall_packer.sv \
+                    gadwall_stream_fifo.sv \
+                    gadwall_readback_pipe.sv \
+                    gadwall.sv)
+
+# =============================================================================
+# Partition views
+# =============================================================================
+# The partition enters as a hardened macro. Its own abstract is used once its
+# build has written one. Until then an early abstract is made here from its
+# latest database, one corner per session: detailed placement first, since
+# only there are its port nets buffered, then global placement, then the
+# floorplan.
+PARTITION_BUILD   = build/gadwall_channel
+PARTITION_RESULTS = $(PARTITION_BUILD)/results/ihp-sg13g2/gadwall_channel/base
+PARTITION_VIEWS   = $(TOP_BUILD)/partition_views
+PARTITION_SOURCE ?= $(firstword $(wildcard $(PARTITION_RESULTS)/3_5_place_dp.odb \
+                                           $(PARTITION_RESULTS)/3_3_place_gp.odb \
+                                           $(PARTITION_RESULTS)/2_floorplan.odb))
+
+ifneq ($(wildcard $(PARTITION_RESULTS)/gadwall_channel.lef),)
+  PARTITION_DIR = $(PARTITION_RESULTS)
+else
+  PARTITION_DIR = $(PARTITION_VIEWS)
+endif
+export PARTITION_LEF      = $(PARTITION_DIR)/gadwall_channel.lef
+export PARTITION_SLOW_LIB = $(PARTITION_DIR)/gadwall_channel_slow.lib
+export PARTITION_FAST_LIB = $(PARTITION_DIR)/gadwall_channel_fast.lib
+export PARTITION_TYP_LIB  = $(PARTITION_DIR)/gadwall_channel_typ.lib
+export PARTITION_GDS      = $(wildcard $(PARTITION_RESULTS)/6_final.gds)
+PARTITION_VIEW_FILES      = $(PARTITION_LEF) $(PARTITION_SLOW_LIB) \
+                            $(PARTITION_FAST_LIB) $(PARTITION_TYP_LIB)
+
+$(TOP_STAMPS)/partition.hash: FORCE
+	$(call content_stamp,$@,$(PARTITION_SOURCE) constraints/gadwall_channel.sdc \
+	       flow/gadwall/partition_views.tcl,)
+
+$(PARTITION_VIEWS)/gadwall_channel.lef: $(TOP_STAMPS)/partition.hash
+	@test -n "$(PARTITION_SOURCE)" || { echo "no partition database under $(PARTITION_RESULTS)"; exit 1; }
+	@mkdir -p $(PARTITION_VIEWS)
+	for corner in slow fast typ; do \
+	  VIEW_CORNER=$$corner VIEW_SOURCE=$(PARTITION_SOURCE) VIEW_OUT=$(PARTITION_VIEWS) \
+	  VIEW_SDC=constraints/gadwall_channel.sdc \
+	  $(OPENROAD) -exit -no_init -threads $(TOP_NUM_CORES) -log $(PARTITION_VIEWS)/$$corner.log \
+	    flow/gadwall/partition_views.tcl > /dev/null; \
+	done
+
+.PHONY: top-partition-views
+top-partition-views: $(if $(filter $(PARTITION_VIEWS),$(PARTITION_DIR)),$(PARTITION_VIEWS)/gadwall_channel.lef)
+
+# =============================================================================
+# Stages
+# =============================================================================
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
+             NUM_CORES=$(TOP_NUM_CORES)
+
+TOP_SYNTH_INPUTS     = $(TOP_RTL) $(TOP_CONFIG) constraints/gadwall.sdc \
+                       flow/common/synth.tcl
+TOP_FLOORPLAN_INPUTS = flow/gadwall/floorplan.py \
+                       flow/gadwall/preserve.tcl \
+                       flow/gadwall/floorplan.tcl \
+                       flow/gadwall/gates.tcl \
+                       flow/gadwall/tapcell.tcl \
+                       flow/gadwall/pdn.tcl \
+                       flow/gadwall/check_supplies.tcl \
+                       flow/common/make_tracks.tcl \
+                       flow/common/fastroute.tcl
+TOP_PLACE_INPUTS     = flow/gadwall/resize.tcl flow/gadwall/place_repair.tcl \
+                       flow/gadwall/region_members.tcl flow/gadwall/detail_repair.tcl
+
+top_missing = $(if $(wildcard $(TOP_RESULTS)/$(1)),,FORCE)
+
+.PHONY: top-synth top-floorplan top-place ci-top top-clean
+
+top-synth:     $(TOP_STAMPS)/synth.done
+top-floorplan: $(TOP_STAMPS)/floorplan.done
+top-place:     $(TOP_STAMPS)/place.done
+
+$(TOP_STAMPS)/synth.hash: top-partition-views FORCE
+	$(call content_stamp,$@,$(TOP_SYNTH_INPUTS) $(PARTITION_VIEW_FILES),)
+
+$(TOP_STAMPS)/floorplan.hash: $(TOP_STAMPS)/synth.hash FORCE
+	$(call content_stamp,$@,$(TOP_FLOORPLAN_INPUTS),$<)
+
+$(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/floorplan.hash FORCE
+	$(call content_stamp,$@,$(TOP_PLACE_INPUTS),$<)
+
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash $(call top_missing,1_synth.odb)
+	$(call timed,$(TOP_TIMES),synth,$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+	cp $< $@
+
+# The plan is derived from the synthesized database, so that every object
+# it places is found there by query.
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash $(TOP_STAMPS)/synth.done \
+                              $(call top_missing,2_floorplan.odb)
+	@mkdir -p $(TOP_PLAN)
+	$(OPENROAD) -python -exit -no_init flow/gadwall/floorplan.py \
+	  --odb $(TOP_RESULTS)/1_synth.odb --out $(TOP_PLAN) > $(TOP_PLAN)/floorplan.log
+	tail -n 3 $(TOP_PLAN)/floorplan.log
+	$(call timed,$(TOP_TIMES),floorplan,$(TOP_ORFS) do-floorplan)
+	cp $< $@
+
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash $(TOP_STAMPS)/floorplan.done \
+                          $(call top_missing,3_5_place_dp.odb)
+	$(call timed,$(TOP_TIMES),global_place,$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call timed,$(TOP_TIMES),resize,$(TOP_ORFS) do-3_4_place_resized)
+	$(call timed,$(TOP_TIMES),detail_place,$(TOP_ORFS) do-3_5_place_dp)
+	cp $< $@
+
+# =============================================================================
+# Checks
+# =============================================================================
+# The placed top fails CI on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or an unconnected supply, and is held to
+# its floorplan targets.
+TOP_CHECKS = $(TOP_BUILD)/checks
+
+ci-top: top-place
+	@mkdir -p $(TOP_CHECKS)
+	CHECK_ODB=$(TOP_RESULTS)/3_5_place_dp.odb CHECK_SDC=constraints/gadwall.sdc \
+	CHECK_REPORT=$(TOP_CHECKS)/place.json \
+	  $(OPENROAD) -exit -no_init -threads $(TOP_NUM_CORES) -log $(TOP_CHECKS)/place.log \
+	    flow/gadwall/check_place.tcl > /dev/null
+	! grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*not found" $(TOP_CHECKS)/place.log
+	grep -q "check_place: PASS" $(TOP_CHECKS)/place.log
+	$(OPENROAD) -python -exit -no_init scripts/check_floorplan_top.py \
+	  --odb $(TOP_RESULTS)/3_5_place_dp.odb --plan $(TOP_PLAN)/plan.json --config $(TOP_CONFIG)
+	bash tests/check_floorplan_top_bad.sh
+	$(SIGNOFF) run signoff/gadwall.toml --early $(TOP_RESULTS)/3_5_place_dp.odb \
+	  -D partition_views=$(PARTITION_DIR)
+
+top-clean:
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports \
+	       $(TOP_BUILD)/objects $(TOP_STAMPS) $(TOP_PLAN) $(TOP_CHECKS)

@@ -1,0 +1,97 @@
+# gadwall.toml: sign-off configuration of the block top
+include = "signoff/gadwall.limits.toml"
+design  = "design.json"
+
+# clk_cfg is clk_smp divided by two with rising edges aligned, and the two
+# are timed together.
+related_clocks = [["clk_smp", "clk_cfg"]]
+
+# The partition's views come from its own build. An early run of the top
+# may point them at the abstract that the top's flow writes until then:
+# -D partition_views=build/gadwall/partition_views
+[vars]
+partition_views = "build/gadwall_channel/results/ihp-sg13g2/gadwall_channel/base"
+
+[files]
+synth = "build/gadwall/results/ihp-sg13g2/gadwall/base/1_2_yosys.v"
+odb   = "build/gadwall/results/ihp-sg13g2/gadwall/base/6_final.odb"
+gds   = "build/gadwall/results/ihp-sg13g2/gadwall/base/6_final.gds"
+
+# =============================================================================
+# Macros
+# =============================================================================
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "gadwall_channel"
+lef  = "$partition_views/gadwall_channel.lef"
+gds  = "build/gadwall_channel/results/ihp-sg13g2/gadwall_channel/base/6_final.gds"
+lib  = { slow = "$partition_views/gadwall_channel_slow.lib", typical = "$partition_views/gadwall_channel_typ.lib", fast = "$partition_views/gadwall_channel_fast.lib" }
+
+# =============================================================================
+# Modes
+# =============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/gadwall_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gadwall_shift.sdc"]
+
+# =============================================================================
+# Scan ports in functional mode
+# =============================================================================
+# The specification times the scan ports in shift mode only. In functional
+# mode they are held to a clk_smp budget of the project's own, so that the
+# partitions' scan inputs stay constrained.
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 1.0]
+
+# =============================================================================
+# Crossings
+# =============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*write_gray_q", "*smp_request_q", "*smp_acknowledge_q"]
+reason = "stream FIFO write pointer (Gray) and write-side flush handshake into clk_mem"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*read_gray_q", "*mem_request_q", "*mem_acknowledge_q"]
+reason = "stream FIFO read pointer (Gray) and read-side flush handshake into clk_smp"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_smp_n", "rst_cfg_n", "rst_mem_n"]
+modes  = ["func"]
+reason = "asynchronous resets, each released through the two-stage synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_smp_n", "rst_cfg_n", "rst_mem_n"]
+modes  = ["shift"]
+reason = "the tester holds every reset high while it shifts, and test_mode bypasses the synchronizers"
+
+# =============================================================================
+# Scan
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops, the top's chains and the clock gates' scan enables are added after synthesis"
+
+# =============================================================================
+# Power
+# =============================================================================
+[power]
+workload = "test=workload,mem_phase_ps=4700,seed=7"
