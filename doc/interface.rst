@@ -145,6 +145,10 @@ axi_irq                     out    1     level interrupt, high while IRQ_STATUS 
 Input and output delays are 5.8 ns. The address bits 1:0 are ignored. axi_awprot
 and axi_arprot are not implemented.
 
+axi_bresp holds the response of the last write until the next write response is
+presented, and axi_rdata and axi_rresp hold the last read data until the next read
+data are presented. rst_cfg_n clears all three to zero.
+
 2.5 Test (south)
 ----------------
 
@@ -326,6 +330,11 @@ clk_smp cycle. The FIFO holds 256 words and its read side can deliver one word p
 clk_mem cycle, so the stream is sustained while mem_ready is high on at least
 82.5% of clk_mem cycles on average. Below R = 16 the run folds the envelope only,
 and no stream word is written.
+
+While mem_ready is low the block holds up to 260 stream words, 256 in the FIFO and
+four in its output stage, counting a word offered on mem_data. A run that starts
+with k words held and keeps mem_ready low to its end writes at most 260 - k stream
+words. If it has more, the next word meets a full FIFO (section 4.2).
 
 5.5 Read-back
 -------------

@@ -123,16 +123,16 @@ pipeline is listed below.
 Edge Unit             Registered at this edge
 ==== ================ ============================================================
 E0   input            smp_data and smp_valid, at the north edge
-E1   network          first levels of the range-extremum tables over the 16 lanes,
+E1   network          prefix and suffix extremes inside each group of four lanes,
                       and the control word on the sequencer's output flops
-E2   network          remaining table levels, and the control word at the
+E2   network          extremes across groups, and the control word at the
                       partition's ctl input flops, with no logic before them
-E3   network          up to CLOSES_PER_CLOCK closed intervals selected by the end
-                      mask, with the head (lanes before the first end, or from
-                      ctl_start_lane in a start clock) and the tail (lanes after
-                      the last end)
-E4   running extremum first closed interval merged with the carry, and the new
-                      carry
+E3   network          end decode and, for each of up to CLOSES_PER_CLOCK closed
+                      intervals and for the tail, the two table pieces that
+                      cover it (the head starts at ctl_start_lane in a start
+                      clock)
+E4   running extremum pieces joined, first closed interval merged with the carry,
+                      and the new carry
 E5   pair output      pairs with their bucket numbers, and the stream pair on
                       out_*
 E6   bank rotator     each pair with its bank row, in that bank's logic channel
@@ -141,6 +141,11 @@ E8   envelope merge   A_DOUT, registered at the macro with no logic in between
 E9   envelope merge   merged word, and a read-back word on out_*
 E10  envelope merge   port B write of the merged word
 ==== ================ ============================================================
+
+The pieces are joined at E4 rather than E3, because the end decode, a 16-way
+select and a compare do not fit one cycle together. Every stage then holds a
+single compare level, and the carry loop of E4 remains one 12-bit compare and
+select.
 
 The latency from lane input to pair output is fixed at 5 cycles (E0 to E5),
 against a limit of 8. Because it is fixed, the sequencer derives the bucket of

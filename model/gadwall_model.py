@@ -18,6 +18,7 @@ WORD_BITS      = 128
 PAIR_BITS      = 24
 BUCKET_BITS    = 32
 FIFO_WORDS     = 256
+HELD_WORDS     = 260   # FIFO and its output stage, with mem_ready low
 
 RATIO_MIN      = 4
 RATIO_MAX      = 1 << 20
@@ -331,12 +332,14 @@ class GadwallModel:
         self.active = None
         self.registers[IRQ_STATUS] |= IRQ_RUN_DONE
 
-    def acquire(self, lines, abort_clock=None, end=True):
+    def acquire(self, lines, abort_clock=None, end=True, held=None):
         """Runs the active run over the stimulus, the block armed at clock 0.
 
         abort_clock is the clock at which ABORT takes effect; the stimulus
         must then have no interval end near it. With end False the run stays
-        active until end_run(), for register accesses made during it.
+        active until end_run(), for register accesses made during it. held
+        is the number of words the block holds at RUN_START when mem_ready
+        stays low for the whole run.
         """
         assert self.active == 'run'
         config = self.run_config
@@ -378,11 +381,8 @@ class GadwallModel:
                 if mismatch:
                     self.error_event(VALID_MISMATCH)
 
-                if state == 'holdoff':
-                    if index == last_end + HOLDOFF_CLOCKS and valid_clock and line.trigger:
-                        raise Ambiguous(f'trigger at clock {index} on the edge of the hold-off')
-                    if index > last_end + HOLDOFF_CLOCKS:
-                        state = 'armed'
+                if state == 'holdoff' and index > last_end + HOLDOFF_CLOCKS:
+                    state = 'armed'
 
                 first_lane = 0
                 if state == 'armed' and valid_clock and line.trigger:
@@ -442,6 +442,9 @@ class GadwallModel:
         result.records_done = self.records_done
         if streaming:
             result.words = pack(stream_items, PAIR_BITS)
+        if held is not None and len(result.words) > HELD_WORDS - held:
+            result.words = result.words[:HELD_WORDS - held]
+            self.error_event(STREAM_OVERFLOW)
         self.stream_words = len(result.words)
         if end:
             self.end_run()

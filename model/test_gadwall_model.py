@@ -124,13 +124,27 @@ def test_holdoff():
     assert [close.pairs[0] for close in result.closes] == [(0, 15), (105, 120)]
 
 
-def test_holdoff_edge_is_rejected():
+def test_holdoff_edge():
     model = configured(16, length=1, count=2)
     lines = ramp(8)
     lines[0].trigger = True
     lines[4].trigger = True
-    with pytest.raises(gm.Ambiguous):
-        run(model, lines)
+    lines[4].lane = 3
+    lines[5].trigger = True
+    lines[5].lane = 7
+    result = run(model, lines)
+    assert result.record_starts == [(0, 0), (5, 7)]
+    assert result.closes[1].pairs[0] == (87, 102)
+
+
+def test_holdoff_counts_invalid_clocks():
+    model = configured(16, length=1, count=2)
+    lines = ramp(8)
+    lines[0].trigger = True
+    lines[2].valid = 0
+    lines[5].trigger = True
+    result = run(model, lines)
+    assert result.record_starts == [(0, 0), (5, 0)]
 
 
 def test_large_ratio_repeated_lines():
@@ -223,6 +237,29 @@ def test_three_channels_and_pad():
     second = gm.pair_word(16, 31)
     assert result.words[0] == first | first << 24 | first << 48 | second << 72 | second << 96 | (second & 0xFF) << 120
     assert result.words[1] == second >> 8
+
+
+def test_held_words_with_ready_low():
+    model = configured(16, length=1024)
+    lines = ramp(1026)
+    lines[0].trigger = True
+    full = gm.GadwallModel()
+    full.registers = dict(model.registers)
+    expected = run(full, lines).words
+    result = run(model, lines, held=1)
+    assert result.words == expected[:259]
+    assert model.read(gm.STREAM_WORDS) == 259
+    assert model.read(gm.ERROR) == gm.STREAM_OVERFLOW
+    assert model.read(gm.IRQ_STATUS) == gm.IRQ_RUN_DONE | gm.IRQ_ERROR
+
+
+def test_short_stream_fits_with_ready_low():
+    model = configured(16, length=40)
+    lines = ramp(41)
+    lines[0].trigger = True
+    result = run(model, lines, held=0)
+    assert len(result.words) == 30
+    assert model.read(gm.ERROR) == 0
 
 
 def test_no_stream_below_sixteen():

@@ -497,6 +497,10 @@ module gadwall_tb;
   logic [33:0] r_last;
   int          cfg_low_age = 0;
   bit          cfg_fell = 1'b0;
+  bit          bvalid_before = 1'b0;
+  logic [1:0]  bresp_before = 2'b00;
+  bit          rvalid_before = 1'b0;
+  logic [33:0] read_before = '0;
 
   always @(negedge rst_cfg_n) cfg_fell = 1'b1;
 
@@ -507,6 +511,8 @@ module gadwall_tb;
           if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)
             fail("AXI ready or valid output high during rst_cfg_n");
           if (axi_irq) fail("axi_irq high during rst_cfg_n");
+          if (axi_bresp !== 2'b00 || {axi_rresp, axi_rdata} !== '0)
+            fail("axi_bresp or axi_rdata not zero during rst_cfg_n");
         end
         aw_held = 1'b0;
         w_held = 1'b0;
@@ -523,6 +529,12 @@ module gadwall_tb;
         if (axi_rvalid && axi_rresp !== 2'b00) fail("axi_rresp not OKAY");
         if (axi_bvalid && axi_bresp[0]) fail("axi_bresp neither OKAY nor SLVERR");
         if (ar_held && axi_arready) fail("axi_arready high while a read is outstanding");
+
+        // responses change only as they are presented
+        if (axi_bresp !== bresp_before && !(axi_bvalid && !bvalid_before))
+          fail("axi_bresp changed without a new write response");
+        if ({axi_rresp, axi_rdata} !== read_before && !(axi_rvalid && !rvalid_before))
+          fail("axi_rdata changed without new read data");
 
         // handshakes
         if (axi_bvalid && axi_bready) begin
@@ -545,6 +557,10 @@ module gadwall_tb;
         r_last = {axi_rresp, axi_rdata};
       end
     end
+    bvalid_before = axi_bvalid;
+    bresp_before = axi_bresp;
+    rvalid_before = axi_rvalid;
+    read_before = {axi_rresp, axi_rdata};
     cfg_fell = 1'b0;
     if (!rst_cfg_n) cfg_low_age = 0;
     else if (cfg_low_age < 1000) cfg_low_age++;

@@ -218,10 +218,10 @@ class Case:
         self.wait_register(gm.STATUS, gm.ARMED, gm.ARMED)
         self.read(gm.STATUS, gm.RUN_ACTIVE | gm.ARMED)
 
-    def run(self, lines, pre=None, abort_clock=None, mode=EXACT, events=(), finish=True):
+    def run(self, lines, pre=None, abort_clock=None, mode=EXACT, events=(), finish=True, held=None):
         self.op(OP_IDLE_MODE, 1)
         self.start_run(pre)
-        result = self.model.acquire(lines, abort_clock, end=False)
+        result = self.model.acquire(lines, abort_clock, end=False, held=held)
         self.expect(result.words, mode)
         self.play(lines)
         for clock, action in sorted(events, key=lambda event: event[0]):
@@ -342,7 +342,7 @@ class Case:
         """Dead time after a record: outside values and triggers inside the hold-off."""
         lines = []
         for clock in range(clocks):
-            trigger = holdoff_triggers and 1 <= clock + 1 <= 3 and self.rng.random() < 0.7
+            trigger = holdoff_triggers and clock < gm.HOLDOFF_CLOCKS and self.rng.random() < 0.7
             lines.append(Line(data=self.outside_data(), valid=ALL, trigger=trigger, lane=self.rng.randrange(16)))
         return lines
 
@@ -507,6 +507,24 @@ def case_trigger():
             low, high, count = gm.bucket_fields(case.model.envelope[channel][0])
             assert low not in (0x000, 0xFFF) and high not in (0x000, 0xFFF) and count == 16
         assert len(result.record_starts) == 16
+        case.readback()
+
+    # a trigger in every clock: each record starts in the first valid clock from n + 5 after the
+    # last end n of the record before, because clocks that are not valid count in the hold-off
+    for ratio, length, channels in ((16, 2, ALL), (17, 1, 0x5), (4, 3, ALL), (5, 2, 0xA)):
+        count = 4
+        case.note(200 + ratio)
+        case.configure(ratio=ratio, length=length, count=count, channels=channels, stream=True, clear=True)
+        lines = []
+        for clock in range(count * (-(-ratio * length // 16) + 12)):
+            valid = ALL if clock == 0 or case.rng.random() < 0.8 else 0
+            lines.append(Line(seed=case.seed, base=case.hash_base, valid=valid, trigger=True,
+                              lane=case.rng.randrange(16)))
+            case.hash_base += 1
+        result = case.run(lines)
+        assert len(result.record_starts) == count
+        for (end, _), (start, _) in zip(result.record_ends, result.record_starts[1:]):
+            assert start == min(clock for clock in range(end + 5, len(lines)) if lines[clock].valid == ALL)
         case.readback()
     case.finish()
 
@@ -818,6 +836,47 @@ def case_overflow():
     case.read(gm.STATUS, 0)
     case.read(gm.IRQ_STATUS)
     case.read(gm.ERROR, 0)
+
+    # with mem_ready held low the block holds 260 words: all of a short run and the start of the next
+    case.ready(2)
+    case.configure(length=40, count=1, clear=True)
+    result = case.run(stream_lines(1, 40), held=0, finish=False)
+    assert len(result.words) == 30
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+    case.check_registers(gm.STREAM_WORDS, gm.ERROR, gm.IRQ_STATUS)
+    case.write(gm.IRQ_STATUS, gm.IRQ_RUN_DONE)
+    case.configure(length=1024, clear=False)
+    result = case.run(stream_lines(1), held=30, finish=False)
+    assert len(result.words) == gm.HELD_WORDS - 30
+    case.ready(0)
+    case.finish_run()
+    case.clear_events()
+
+    # a word kept on mem_data through rst_smp_n counts among them
+    case.ready(2)
+    lines = stream_lines(1)
+    case.op(OP_IDLE_MODE, 1)
+    case.start_run()
+    result = case.model.acquire(lines, end=False)
+    case.expect(result.words[:1])
+    case.play(lines)
+    case.wait_clock(120)
+    case.reset(SMP, 2100)
+    case.op(OP_WAIT_RESETS)
+    case.model.end_run()
+    case.model.registers[gm.IRQ_STATUS] &= ~gm.IRQ_RUN_DONE
+    case.model.records_done = None
+    case.model.stream_words = None
+    case.model.forget_envelope()
+    case.wait_clock(END)
+    case.read(gm.STATUS, 0)
+    case.read(gm.ERROR, 0)
+    case.configure(clear=True)
+    result = case.run(stream_lines(1), held=1, finish=False)
+    assert len(result.words) == gm.HELD_WORDS - 1
+    case.ready(0)
+    case.finish_run()
+    case.clear_events()
 
     # the next run is complete
     case.configure(length=200, count=2, clear=True)
@@ -1205,6 +1264,17 @@ def case_registers():
         response = case.model.write(address, value)
         case.op(OP_WRITE_READ, address, value, before, response)
         case.read(address)
+
+    # the held half of a write meets the other half of the previous one; axi_bresp keeps its value
+    case.write(gm.CONTROL, gm.ABORT)
+    case.write(gm.RATIO, 24, variant=1)
+    case.write(gm.RATIO, 3)
+    case.write(gm.CONTROL, 0, variant=1)
+    case.write(gm.RATIO, 40, variant=2)
+    case.write(gm.CONTROL, 0, variant=2)
+    case.write(gm.RECORD_COUNT, 0, variant=1)
+    case.write(gm.RATIO, 48, variant=1)
+    case.read(gm.RATIO, 48)
 
     # one write and one read outstanding at a time
     case.model.write(gm.RECORD_LENGTH, 0x77)
