@@ -378,7 +378,9 @@ The FIFO holds 256 words of 128 bits in four gadwall_sram_2p256x32, one for each
 writes, so the FIFO writes through port B on the packer branch of clk_smp and
 reads through port A on clk_mem. The write and read pointers are Gray-coded and
 pass to the other side through gadwall_sync. A_DOUT is registered at the macro, and
-an output register with a skid buffer drives mem_data and mem_valid from flops. The
+an output register with a skid buffer drives mem_data and mem_valid from flops.
+That output stage holds up to four words, so with mem_ready low the block holds
+260 stream words. The
 write side keeps a free count in clk_smp from its write pointer and the synchronized
 read pointer, and the sequencer paces read-back by it.
 
@@ -436,7 +438,7 @@ stream words per clock            0.75            96 / 128
 stream rate                       103.1 M words/s 0.75 x 137.5 MHz
 FIFO read rate                    125 M words/s   one word per clk_mem cycle
 mem_ready duty needed             82.5%           103.1 / 125, on average
-FIFO fill time with mem_ready low 2.48 us         256 / 103.1 M words/s
+FIFO fill time with mem_ready low 2.52 us         260 / 103.1 M words/s (256 + output stage)
 rate with pairs padded to 32 bits 137.5 M words/s above the read rate, so pairs are packed densely
 ================================= =============== ================================================
 
