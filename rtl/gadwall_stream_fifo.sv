@@ -256,8 +256,14 @@ module gadwall_stream_fifo (
   // be in flight or held when mem_ready falls: one at the port, three in the
   // skid entries.
 
+  // Data registers are cleared too, so that no scan chain ends on an unknown
+  // value in functional mode
   always_ff @(posedge clk_mem) begin
-    fetch_data_q <= sram_data;
+    if (!mem_reset_n) begin
+      fetch_data_q <= '0;
+    end else begin
+      fetch_data_q <= sram_data;
+    end
   end
 
   assign take           = port_valid_q & mem_ready;
@@ -306,7 +312,9 @@ module gadwall_stream_fifo (
   end
 
   always_ff @(posedge clk_mem) begin
-    if (fetch_valid_q && !mem_busy && (skid_count_q != 2'd0 || !port_free)) begin
+    if (!mem_reset_n) begin
+      skid_data_q <= '{default: '0};
+    end else if (fetch_valid_q && !mem_busy && (skid_count_q != 2'd0 || !port_free)) begin
       skid_data_q[skid_tail_q] <= fetch_data_q;
     end
   end
