@@ -61,13 +61,19 @@ override.
 The first synthesis of the partition at each accepted value gives the counts
 below. Logic cells are counted, with buffers and ties left aside.
 
-================ ========= ============== ==============
-CLOSES_PER_CLOCK Minimum R Cells          Flops
-================ ========= ============== ==============
-2                8         to be measured to be measured
-3                6         to be measured to be measured
-4                4         to be measured to be measured
-================ ========= ============== ==============
+================ ========= ====== ======
+CLOSES_PER_CLOCK Minimum R Cells  Flops
+================ ========= ====== ======
+2                8         13,017 2,627
+3                6         14,091 2,726
+4                4         14,827 2,825
+================ ========= ====== ======
+
+These counts come from one quick mapping of each value onto the slow-corner
+library, with clock gating and without placement. The flow's own synthesis at 4
+(run R2) gives 13,895 logic cells and 2,831 flops, with 1,270 buffers and 13 ties
+left aside. The partition is therefore smaller than the 17,000 cells first
+estimated, and its outline was resized from this count (section 7).
 
 2 Clocks and modes
 ==================
@@ -506,6 +512,13 @@ without fill plus macros, over the core, on the final layout, and must be 48% wi
 2 points. The outline ratio must hold within 1%. The outline is resized after the
 first synthesis (DR-11).
 
+The first synthesis (run R2) gave 13,895 logic cells, fewer than estimated, and
+about 308,000 um2 of placed standard cells. The outline is therefore
+1003.68 x 1606.50 um, 2,091 sites by 425 rows at 1.6006:1, with a core margin of
+10 sites and 2 rows. Utilization at placement is 43.8%, and the clock tree and
+repair are expected to add 15 to 20% of cell area, for 46.7 to 47.7% on the final
+layout.
+
 7.2 Partition regions
 ---------------------
 
@@ -542,13 +555,18 @@ south ctl_*, out_*, the scan ports, rst_smp_n, and clk_smp beside the east side 
 
 The block is sized on the chip's abutment grid of 30.24 um, which is 8 rows of
 3.78 um and 63 sites of 0.48 um. Its height is the partition row with a north
-margin and the south strip, 18.90 + 1625.40 + 321.30 = 1965.60 um, or 65 units. At
+margin and the south strip. With the first outline this was 18.90 + 1625.40 +
+321.30 = 1965.60 um, and with the resized one it is 18.90 + 1606.50 + 340.20 um,
+still 65 units. At
 2.7:1 the width would be 175.5 units. With 175 units the outline is
 5292.00 x 1965.60 um at 2.692:1, 0.3% below the target, which holds within 1%.
-The block outline follows the partition outline when that is resized.
+The block outline stays at 175 by 65 units with the resized partition. The
+partition row then has a pitch of 1,044.00 um (2,175 sites) with 40.32 um channels,
+starting at x = 1,100.16 um, and ends 56 um from the east edge.
 
 The four partitions stand in channel order from west to east in orientation R0, at
-a pitch of 1,056.48 um (2,201 sites). The plain channels between them are 40.32 um
+a pitch of 1,044.00 um (2,175 sites), which was 1,056.48 um (2,201 sites) with
+the first outline. The plain channels between them are 40.32 um
 (84 sites) wide and hold only routing and the clock spine. Each origin is a whole
 number of sites and rows from the block origin, so that the partitions' pins fall
 on the top's tracks (DR-10). The origins are listed below.
@@ -556,22 +574,22 @@ on the top's tracks (DR-10). The origins are listed below.
 ========== ======== ========= ====== ========
 Instance   x (um)   x (sites) y (um) y (rows)
 ========== ======== ========= ====== ========
-u_channel0 1,059.84 2,208     321.30 85
-u_channel1 2,116.32 4,409     321.30 85
-u_channel2 3,172.80 6,610     321.30 85
-u_channel3 4,229.28 8,811     321.30 85
+u_channel0 1,100.16 2,292     340.20 90
+u_channel1 2,144.16 4,467     340.20 90
+u_channel2 3,188.16 6,642     340.20 90
+u_channel3 4,232.16 8,817     340.20 90
 ========== ======== ========= ====== ========
 
-The partition row ends at x = 5,245.44 um and leaves 46.56 um (97 sites) at the
-east edge. Its top lies 18.90 um below the north edge. The regions of the block are
-listed below.
+The partition row ends at x = 5,235.84 um and leaves 56.16 um at the east edge.
+Its top lies 18.90 um below the north edge. A 40.32 um channel separates
+u_channel0 from the west region. The regions of the block are listed below.
 
 ============= =========================== ============================== ==================================================
 Region        Place                       Size                           Contents
 ============= =========================== ============================== ==================================================
-partition row north, from x = 1,059.84 um 4,185.60 x 1,625.40 um         u_channel0 to u_channel3 and the three channels
+partition row north, from x = 1,100.16 um 4,135.68 x 1,606.50 um         u_channel0 to u_channel3 and the three channels
                                                                          between them
-south strip   below the partition row     5,292.00 x 321.30 um           the trunk root, regional gates, sequencer and
+south strip   below the partition row     5,292.00 x 340.20 um           the trunk root, regional gates, sequencer and
                                                                          register file below channel 1-2, the packer at the
                                                                          west end beside the FIFO column, and the read-back
                                                                          corridor along the south edge

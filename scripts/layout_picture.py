@@ -2,12 +2,13 @@
 # layout_picture.py: small PNG of a placed or routed level
 # -----------------------------------------------------------------------------
 # Run as: klayout -zz -r scripts/layout_picture.py -rd layout=FILE.def -rd lefs=A,B -rd out=FILE.png
-import sys
+import os
 
 import pya
 
 width = int(globals().get("width", "640"))
-lefs = [path for path in lefs.split(",") if path]
+# KLayout reads LEF paths from the DEF's folder, so make them absolute
+lefs = [os.path.abspath(path) for path in lefs.split(",") if path]
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.macro_resolution_mode = 1

@@ -1,0 +1,31 @@
+========
+Runs
+========
+
+Each run that decided something is listed below with its stage, its figures at
+the slow corner and its record. Timing at placement uses ideal clocks and
+placement parasitics, with scan flops, clock gates, 5% derates and the
+specification's uncertainty. Hold is not repaired before the clock tree, so the
+hold column shows the unrepaired figure.
+
+==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
+Run  Commit     Level and change                 Stage reached     WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Cell area (um2)
+==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
+R1   (before    gadwall_channel, stock placement global route      not read  not read  not read  1,124    -     not read
+     3142e5a)                                    (trial)
+R2   3142e5a    gadwall_channel, bank fences     detailed place    -0.08     -1.60     -0.68     0        -     308,131
+                and east column                  (trial GR)
+R3   2a48221    gadwall, first placement         detailed place    -0.013    -0.013    -0.42     -        -     221,154
+R4   3142e5a    gadwall, placed against views    detailed place    -0.74     -1.40     not read  -        -     not read
+                of the resized partition (CI)
+==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
+
+The records are r1_r2_channel_place.rst and r3_r4_top_place.rst. The pictures
+channel_place.png (R2) and top_place.png (a placement of the top made while its
+scan stitching was being written, after R4, with the resized partition) are small
+views of the placed layouts.
+
+Mutants of the bench, run by signoff on commit 41eed39 and again in CI on commit
+3142e5a, catch 23 of 30 over all modules against a bar of 26, and 18 of 20 in
+control logic against 14. The seven survivors of the all-modules draw change
+nothing at the block's ports; each is explained in signoff/pending.
