@@ -67,11 +67,23 @@ set_output_delay {*}$cfg_clock -min 0.0 $axi_outputs
 # scan chains (south)
 # Scan ports are signed off in shift mode at 40 ns. At the functional period
 # they only need a bound, so that every endpoint behind them is constrained
-# and the shift paths get hold repair.
-set_input_delay  {*}$smp_clock -max 1.0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$smp_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$smp_clock -max 1.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$smp_clock -min 0.0 [get_ports {scan_out[*]}]
+# and the shift paths get hold repair. Bits 39:0 carry the partitions'
+# chains. The top's own chains each stay in one domain and are timed
+# against its clock, in the order that the flow stitches them.
+set scan_chain_clocks {clk_smp clk_smp clk_smp clk_cfg clk_mem clk_mem clk_mem clk_mem}
+set scan_ports [dict create clk_smp {} clk_cfg {} clk_mem {}]
+for {set bit 0} {$bit < 48} {incr bit} {
+  set clock [expr {$bit < 40 ? "clk_smp" : [lindex $scan_chain_clocks [expr {$bit - 40}]]}]
+  dict lappend scan_ports $clock "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+foreach {clock reference} [list clk_smp $smp_clock clk_cfg $cfg_clock clk_mem $mem_clock] {
+  set chain_inputs  [get_ports [dict get $scan_ports $clock] -filter "direction == input"]
+  set chain_outputs [get_ports [dict get $scan_ports $clock] -filter "direction == output"]
+  set_input_delay  {*}$reference -max 1.0 $chain_inputs
+  set_input_delay  {*}$reference -min 0.0 $chain_inputs
+  set_output_delay {*}$reference -max 1.0 $chain_outputs
+  set_output_delay {*}$reference -min 0.0 $chain_outputs
+}
 
 # test controls (south), in the flow only
 # test_mode and scan_en change only on tester edges and reach all three

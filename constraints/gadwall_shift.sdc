@@ -40,7 +40,8 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Every port is timed by the tester at 10 ns in and out, against the clock of
-# its interface. Scan ports go with clk_smp, which clocks every partition.
+# its interface. The partitions' scan ports go with clk_smp, which clocks
+# every partition, and each of the top's own chains with its own domain.
 set smp_clock [at_mean_arrival clk_smp]
 set mem_clock [at_mean_arrival clk_mem]
 set cfg_clock [at_mean_arrival clk_cfg]
@@ -67,10 +68,20 @@ set_output_delay {*}$cfg_clock -max 10.0 $axi_outputs
 set_output_delay {*}$cfg_clock -min 0.0  $axi_outputs
 
 # scan chains (south)
-set_input_delay  {*}$smp_clock -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$smp_clock -min 0.0  [get_ports {scan_in[*]}]
-set_output_delay {*}$smp_clock -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$smp_clock -min 0.0  [get_ports {scan_out[*]}]
+set scan_chain_clocks {clk_smp clk_smp clk_smp clk_cfg clk_mem clk_mem clk_mem clk_mem}
+set scan_ports [dict create clk_smp {} clk_cfg {} clk_mem {}]
+for {set bit 0} {$bit < 48} {incr bit} {
+  set clock [expr {$bit < 40 ? "clk_smp" : [lindex $scan_chain_clocks [expr {$bit - 40}]]}]
+  dict lappend scan_ports $clock "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+foreach {clock reference} [list clk_smp $smp_clock clk_cfg $cfg_clock clk_mem $mem_clock] {
+  set chain_inputs  [get_ports [dict get $scan_ports $clock] -filter "direction == input"]
+  set chain_outputs [get_ports [dict get $scan_ports $clock] -filter "direction == output"]
+  set_input_delay  {*}$reference -max 10.0 $chain_inputs
+  set_input_delay  {*}$reference -min 0.0  $chain_inputs
+  set_output_delay {*}$reference -max 10.0 $chain_outputs
+  set_output_delay {*}$reference -min 0.0  $chain_outputs
+}
 
 # =============================================================================
 # Crossings of clk_mem

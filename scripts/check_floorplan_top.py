@@ -23,6 +23,9 @@ ASPECT_TOLERANCE = 0.01
 UNIT = 30.24
 CHANNEL_MAX = 50.0
 GATE_REACH = 100.0
+SCAN_FIRST_BIT = 40
+SCAN_CHAINS = 8
+SCAN_MAX = 400
 ENABLE_REACH = 150.0
 TOP_LAYER = "TopMetal2"
 BOTTOM_LAYER = "Metal2"
@@ -44,11 +47,104 @@ def config_value(path, name):
     return None
 
 
+# =============================================================================
+# Scan chains
+# =============================================================================
+def clock_root(iterm):
+    """The clock port that reaches a clock pin, through buffers and gates."""
+    for _ in range(64):
+        net = iterm.getNet()
+        if net is None:
+            return None
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+        if not drivers:
+            return None
+        inst = drivers[0].getInst()
+        upstream = inst.findITerm("CLK") or inst.findITerm("A")
+        if upstream is None:
+            return None
+        iterm = upstream
+    return None
+
+
+def next_scan_flops(net):
+    """Scan flops whose SCD hangs on a net, through buffers that repair added."""
+    found, seen, stack = [], set(), [net]
+    while stack:
+        net = stack.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            name = iterm.getMTerm().getName()
+            inst = iterm.getInst()
+            if name == "SCD":
+                found.append(inst)
+            elif name == "A" and not inst.getMaster().isSequential():
+                outputs = [pin for pin in inst.getITerms() if pin.isOutputSignal()]
+                if len(outputs) == 1 and not any(other.getMTerm().getName() != "A" and other.isInputSignal()
+                                                 for other in inst.getITerms()):
+                    stack.append(outputs[0].getNet())
+    return found
+
+
+def reaches_port(net, port):
+    seen, stack = set(), [net]
+    while stack:
+        net = stack.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            return True
+        for iterm in net.getITerms():
+            if iterm.isInputSignal() and iterm.getMTerm().getName() == "A" and not iterm.getInst().getMaster().isSequential():
+                stack += [pin.getNet() for pin in iterm.getInst().getITerms() if pin.isOutputSignal()]
+    return False
+
+
+def check_chains(block, limit):
+    findings = []
+    for bit in range(SCAN_FIRST_BIT, SCAN_FIRST_BIT + SCAN_CHAINS):
+        scan_in, scan_out = block.findBTerm(f"scan_in[{bit}]"), block.findBTerm(f"scan_out[{bit}]")
+        if scan_in is None or scan_out is None or scan_in.getNet() is None:
+            findings.append(f"chain {bit} has no scan_in or scan_out port")
+            continue
+        members, clocks = [], set()
+        following = next_scan_flops(scan_in.getNet())
+        while len(following) == 1 and len(members) <= 10 * limit:
+            flop = following[0]
+            members.append(flop)
+            clocks.add(clock_root(flop.findITerm("CLK")))
+            following = next_scan_flops(flop.findITerm("Q").getNet())
+        if following:
+            findings.append(f"chain {bit} forks after {len(members)} flops")
+            continue
+        if not members:
+            findings.append(f"chain {bit} holds no flop")
+            continue
+        if len(members) > limit:
+            findings.append(f"chain {bit} holds {len(members)} flops, over {limit}")
+        if len(clocks) != 1 or None in clocks:
+            findings.append(f"chain {bit} is clocked from {sorted(str(clock) for clock in clocks)}, not one clock port")
+        last = members[-1]
+        if re.search(r"stage1_q", last.getName()):
+            findings.append(f"chain {bit} ends on synchronizer stage {last.getName()}")
+        if not reaches_port(last.findITerm("Q").getNet(), f"scan_out[{bit}]"):
+            findings.append(f"chain {bit} does not reach scan_out[{bit}]")
+    return findings
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--odb", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--scan-max", type=int, default=SCAN_MAX)
     args = parser.parse_args()
 
     findings = []
@@ -173,6 +269,9 @@ def main():
         layers = {box.getTechLayer().getName() for pin in (bterm.getBPins() if bterm else []) for box in pin.getBoxes()}
         if layers != {TOP_LAYER}:
             findings.append(f"supply pins of {net} are on {sorted(layers) or 'no layer'}, not {TOP_LAYER}")
+
+    # the top's own scan chains
+    findings += check_chains(block, args.scan_max)
 
     for finding in findings:
         print(f"check_floorplan_top: FAIL {finding}")

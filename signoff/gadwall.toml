@@ -86,9 +86,9 @@ reason = "the tester holds every reset high while it shifts, and test_mode bypas
 # =============================================================================
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_out*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops, the top's chains and the clock gates' scan enables are added after synthesis"
+reason = "scan flops, the top's chains on scan_in[47:40] and scan_out[47:40] and the clock gates' scan enables are added after synthesis"
 
 # =============================================================================
 # Power

@@ -10,10 +10,10 @@ plan=build/gadwall/plan/plan.json
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 
-# expect_failure NAME PATTERN CONFIG PLAN
+# expect_failure NAME PATTERN CONFIG PLAN [OPTION ...]
 expect_failure() {
   if openroad -python -exit -no_init scripts/check_floorplan_top.py \
-       --odb "$odb" --plan "$4" --config "$3" > "$scratch/$1.log" 2>&1; then
+       --odb "$odb" --plan "$4" --config "$3" "${@:5}" > "$scratch/$1.log" 2>&1; then
     echo "check_floorplan_top_bad: $1 passed, expected a failure"
     exit 1
   fi
@@ -34,3 +34,6 @@ expect_failure top_layer "signals route up to Metal5" "$scratch/config.mk" "$pla
 python3 -c 'import json, sys; plan = json.load(open(sys.argv[1])); plan["west_region"] = 500.0; json.dump(plan, open(sys.argv[2], "w"))' \
   "$plan" "$scratch/plan.json"
 expect_failure west_region "leaves the west region" flow/gadwall/config.mk "$scratch/plan.json"
+
+# scan chains held to a hundred flops
+expect_failure scan_max "flops, over 100" flow/gadwall/config.mk "$plan" --scan-max 100

@@ -12,6 +12,7 @@ export PLATFORM        = ihp-sg13g2
 # gadwall.mk passes the file list, the partition's views and the plan folder.
 export VERILOG_FILES   = $(TOP_RTL)
 export SDC_FILE        = constraints/gadwall.sdc
+export TOP_SDC         = $(SDC_FILE)
 
 export TOP_FLOW        = flow/gadwall
 COMMON_FLOW            = flow/common
@@ -100,10 +101,20 @@ export POST_RESIZE_TCL        = $(TOP_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/detail_repair.tcl
 export SETUP_SLACK_MARGIN     = 0.05
 
+# The top's own flops form eight chains on scan_in[47:40], each in one clock
+# domain. The clocks are listed from bit 40 up, and constraints/gadwall.sdc
+# times each chain's ports against the same clock.
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
+export SCAN_FIRST_BIT         = 40
+export SCAN_CHAIN_CLOCKS      = clk_smp clk_smp clk_smp clk_cfg clk_mem clk_mem clk_mem clk_mem
+export SCAN_MAX_LENGTH        = 400
+export SCAN_STRIP             = 60.48
+export SCAN_SYNC_FIRST_STAGE  = */stage1_q*
+export SCAN_PORT_BUFFER       = sg13g2_buf_1
+
 # =============================================================================
-# Clock tree and routing
+# Clock trunk, tree and routing
 # =============================================================================
-export HOLD_SLACK_MARGIN      = 0.03
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
-export SKIP_CTS_REPAIR_TIMING = 1
+# These settings live in a file of their own, so that a change to them
+# reruns the flow from the clock tree on.
+include $(TOP_FLOW)/cts.mk

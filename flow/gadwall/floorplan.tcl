@@ -95,29 +95,97 @@ foreach bterm [$block getBTerms] {
 }
 puts "floorplan: $joined port buffers joined the groups of their registers"
 
-# =============================================================================
-# Clock gate test inputs
-# =============================================================================
-# Synthesis ties the test input of every inferred clock gate low. Those are
-# joined to scan_en here, while the regional gates keep test_mode.
-set scan_enable [[$block findBTerm scan_en] getNet]
-set tie_cell    [lindex $::env(TIELO_CELL_AND_PORT) 0]
-set joined 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
-  set test_pin [$inst findITerm $::env(CLOCK_GATE_TEST_PIN)]
-  set tie [$test_pin getNet]
-  set tied 0
-  foreach iterm [$tie getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $tie_cell} { set tied 1 }
-  }
-  if {!$tied} continue
-  $test_pin disconnect
-  $test_pin connect $scan_enable
-  incr joined
-  if {[llength [$tie getITerms]] == 1} {
-    odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
-    odb::dbNet_destroy $tie
+# An input whose port buffer feeds a partition pin and logic in the south
+# strip (smp_chK_valid) would have that buffer drawn 1.6 mm south to the
+# logic, and the partition pin fed back over the same wire. The far loads
+# get a buffer of their own in their group, and gates.tcl fixes the port
+# buffer in the top row at its pin.
+set split 0
+set split_master [[ord::get_db] findMaster sg13g2_buf_4]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {![string match "input*" [$buffer getName]]} continue
+    set out [[lindex [lmap pin [$buffer getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }] 0] getNet]
+    set near {}
+    set far {}
+    foreach load [$out getITerms] {
+      if {[$load isOutputSignal]} continue
+      if {[[[$load getInst] getMaster] isBlock]} { lappend near $load } else { lappend far $load }
+    }
+    if {![llength $near] || ![llength $far]} continue
+
+    set far_buffer [odb::dbInst_create $block $split_master "[$buffer getName]_far"]
+    set far_net [odb::dbNet_create $block "[$out getName]_far"]
+    set groups {}
+    foreach load $far {
+      $load disconnect
+      $load connect $far_net
+      if {[[$load getInst] getGroup] ne "NULL"} { lappend groups [[$load getInst] getGroup] }
+    }
+    [$far_buffer findITerm A] connect $out
+    [$far_buffer findITerm X] connect $far_net
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1} { [lindex $groups 0] addInst $far_buffer }
+    if {[$buffer getGroup] ne "NULL"} { [$buffer getGroup] removeInst $buffer }
+    incr split
   }
 }
-puts "floorplan: $joined inferred clock gates take scan_en"
+puts "floorplan: $split port buffers split from their far loads"
+
+# =============================================================================
+# Scan flops and test enables
+# =============================================================================
+# Flops become scan flops here, ahead of the power grid, because scan_replace
+# fails on a database that has one. Their chains are stitched after global
+# placement.
+scan_replace
+
+# scan_replace makes new instances, and the SDC's exceptions lose the
+# synchronizer and pointer registers that they name. The constraints are
+# cleared and read again, so that the floorplan's SDC names the scan flops.
+sta::clear_sta
+read_sdc $::env(TOP_SDC)
+
+# Synthesis ties the test input of every inferred clock gate low. Those and
+# the scan enables of the flops are joined to scan_en, while the regional
+# gates keep test_mode.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set tie_cell    [lindex $::env(TIELO_CELL_AND_PORT) 0]
+set gates 0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $::env(CLOCK_GATE_CELL)} {
+    set test_pin [$inst findITerm $::env(CLOCK_GATE_TEST_PIN)]
+    set tied 0
+    foreach iterm [[$test_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $tie_cell} { set tied 1 }
+    }
+    if {!$tied} continue
+    incr gates
+  } elseif {[$master isSequential] && [$inst findITerm SCE] ne "NULL"} {
+    set test_pin [$inst findITerm SCE]
+    incr flops
+  } else {
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+}
+
+# tie cells left without loads
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tie_cell} continue
+  set net [[lindex [$inst getITerms] 0] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+  }
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+puts "floorplan: scan_en drives $flops scan flops and $gates inferred clock gates"

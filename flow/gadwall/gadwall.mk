@@ -60,13 +60,14 @@ export TOP_RTL ?= $(addprefix rtl/,   \
 # =============================================================================
 # The partition enters as a hardened macro. Its own abstract is used once its
 # build has written one. Until then an early abstract is made here from its
-# latest database, one corner per session: detailed placement first, since
-# only there are its port nets buffered, then global placement, then the
-# floorplan.
+# latest database, one corner per session: the clock tree first, whose
+# latency the view then carries, then detailed placement, since only there
+# are its port nets buffered, then global placement, then the floorplan.
 PARTITION_BUILD   = build/gadwall_channel
 PARTITION_RESULTS = $(PARTITION_BUILD)/results/ihp-sg13g2/gadwall_channel/base
 PARTITION_VIEWS   = $(TOP_BUILD)/partition_views
-PARTITION_SOURCE ?= $(firstword $(wildcard $(PARTITION_RESULTS)/3_5_place_dp.odb \
+PARTITION_SOURCE ?= $(firstword $(wildcard $(PARTITION_RESULTS)/4_cts.odb \
+                                           $(PARTITION_RESULTS)/3_5_place_dp.odb \
                                            $(PARTITION_RESULTS)/3_3_place_gp.odb \
                                            $(PARTITION_RESULTS)/2_floorplan.odb))
 
@@ -83,16 +84,26 @@ export PARTITION_GDS      = $(wildcard $(PARTITION_RESULTS)/6_final.gds)
 PARTITION_VIEW_FILES      = $(PARTITION_LEF) $(PARTITION_SLOW_LIB) \
                             $(PARTITION_FAST_LIB) $(PARTITION_TYP_LIB)
 
-$(TOP_STAMPS)/partition.hash: FORCE
+# A partition database without a clock tree is given the specification's
+# planned 2.0 ns of internal latency at the slow corner, scaled to the
+# others by the kit's buffer delays (sg13g2_buf_8 into 50 fF takes 0.181,
+# 0.130 and 0.096 ns at slow, typical and fast).
+PARTITION_PLANNED_LATENCY = slow 2.00 typ 1.44 fast 1.06
+
+$(TOP_STAMPS)/partition.latency: FORCE
+	@mkdir -p $(dir $@)
+	@echo "$(PARTITION_PLANNED_LATENCY)" | cmp -s - $@ || echo "$(PARTITION_PLANNED_LATENCY)" > $@
+
+$(TOP_STAMPS)/partition.hash: $(TOP_STAMPS)/partition.latency FORCE
 	$(call content_stamp,$@,$(PARTITION_SOURCE) constraints/gadwall_channel.sdc \
-	       flow/gadwall/partition_views.tcl,)
+	       flow/gadwall/partition_views.tcl $(TOP_STAMPS)/partition.latency,)
 
 $(PARTITION_VIEWS)/gadwall_channel.lef: $(TOP_STAMPS)/partition.hash
 	@test -n "$(PARTITION_SOURCE)" || { echo "no partition database under $(PARTITION_RESULTS)"; exit 1; }
 	@mkdir -p $(PARTITION_VIEWS)
 	for corner in slow fast typ; do \
 	  VIEW_CORNER=$$corner VIEW_SOURCE=$(PARTITION_SOURCE) VIEW_OUT=$(PARTITION_VIEWS) \
-	  VIEW_SDC=constraints/gadwall_channel.sdc \
+	  VIEW_SDC=constraints/gadwall_channel.sdc VIEW_PLANNED_LATENCY="$(PARTITION_PLANNED_LATENCY)" \
 	  $(OPENROAD) -exit -no_init -threads $(TOP_NUM_CORES) -log $(PARTITION_VIEWS)/$$corner.log \
 	    flow/gadwall/partition_views.tcl > /dev/null; \
 	done
@@ -118,16 +129,22 @@ TOP_FLOORPLAN_INPUTS = flow/gadwall/floorplan.py \
                        flow/gadwall/check_supplies.tcl \
                        flow/common/make_tracks.tcl \
                        flow/common/fastroute.tcl
-TOP_PLACE_INPUTS     = flow/gadwall/resize.tcl flow/gadwall/place_repair.tcl \
+TOP_PLACE_INPUTS     = flow/gadwall/scan_stitch.tcl \
+                       flow/gadwall/resize.tcl flow/gadwall/place_repair.tcl \
                        flow/gadwall/region_members.tcl flow/gadwall/detail_repair.tcl
+
+TOP_CTS_INPUTS       = flow/gadwall/cts.mk flow/gadwall/set_rc.tcl \
+                       flow/gadwall/trunk_procs.tcl flow/gadwall/trunk.tcl \
+                       flow/gadwall/post_cts.tcl flow/gadwall/region_members.tcl
 
 top_missing = $(if $(wildcard $(TOP_RESULTS)/$(1)),,FORCE)
 
-.PHONY: top-synth top-floorplan top-place ci-top top-clean
+.PHONY: top-synth top-floorplan top-place top-cts ci-top top-clean
 
 top-synth:     $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place:     $(TOP_STAMPS)/place.done
+top-cts:       $(TOP_STAMPS)/cts.done
 
 $(TOP_STAMPS)/synth.hash: top-partition-views FORCE
 	$(call content_stamp,$@,$(TOP_SYNTH_INPUTS) $(PARTITION_VIEW_FILES),)
@@ -137,6 +154,9 @@ $(TOP_STAMPS)/floorplan.hash: $(TOP_STAMPS)/synth.hash FORCE
 
 $(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/floorplan.hash FORCE
 	$(call content_stamp,$@,$(TOP_PLACE_INPUTS),$<)
+
+$(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.hash FORCE
+	$(call content_stamp,$@,$(TOP_CTS_INPUTS),$<)
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash $(call top_missing,1_synth.odb)
 	$(call timed,$(TOP_TIMES),synth,$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -157,7 +177,12 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash $(TOP_STAMPS)/floorplan.done 
                           $(call top_missing,3_5_place_dp.odb)
 	$(call timed,$(TOP_TIMES),global_place,$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$(call timed,$(TOP_TIMES),resize,$(TOP_ORFS) do-3_4_place_resized)
-	$(call timed,$(TOP_TIMES),detail_place,$(TOP_ORFS) do-3_5_place_dp)
+	$(call timed,$(TOP_TIMES),detail_place,$(TOP_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc)
+	cp $< $@
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done \
+                        $(call top_missing,4_cts.odb)
+	$(call timed,$(TOP_TIMES),cts,$(TOP_ORFS) do-4_1_cts do-4_cts)
 	cp $< $@
 
 # =============================================================================
@@ -181,6 +206,15 @@ ci-top: top-place
 	bash tests/check_floorplan_top_bad.sh
 	$(SIGNOFF) run signoff/gadwall.toml --early $(TOP_RESULTS)/3_5_place_dp.odb \
 	  -D partition_views=$(PARTITION_DIR)
+
+# The trunk report judges the clock trunk of the tree's database at the slow
+# corner, and its own test shows that it fails on a missed target.
+.PHONY: top-trunk-report
+top-trunk-report: top-cts
+	@mkdir -p $(TOP_CHECKS)
+	$(PYTHON) scripts/trunk_report.py --odb $(TOP_RESULTS)/4_cts.odb --views $(PARTITION_DIR) \
+	  --json $(TOP_CHECKS)/trunk.json | tee $(TOP_CHECKS)/trunk.txt
+	bash tests/trunk_report_bad.sh $(TOP_RESULTS)/4_cts.odb
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports \

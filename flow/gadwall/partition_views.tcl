@@ -38,18 +38,81 @@ close $sdc_out
 read_sdc $out/gadwall_channel_view.sdc
 source $platform/setRC.tcl
 
+set block [ord::get_db_block]
 set placed 0
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [$inst isPlaced]} { set placed 1; break }
 }
 if {$placed} { estimate_parasitics -placement }
 set_clock_latency -source 0 [all_clocks]
 
 # =============================================================================
+# Clock latency inside the partition
+# =============================================================================
+# A database with a clock tree is timed with it. One without a tree, whose
+# clock port still reaches the registers directly, is given the latency that
+# the specification plans for the partition's tree (section 8) at this
+# corner, so that the view's arcs and the top's trunk count it.
+set planned_latency [dict get $::env(VIEW_PLANNED_LATENCY) $corner]
+set direct 0
+foreach iterm [[[$block findBTerm clk_smp] getNet] getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isSequential] || [$master isBlock]} { incr direct }
+}
+set clock_tree [expr {$direct <= 8}]
+if {$clock_tree} {
+  set_propagated_clock [all_clocks]
+  set times [lmap {pin corners} [dict get [::clock_arrival::latencies] clk_smp] {
+    sta::time_sta_ui [lindex [dict values $corners] 0]
+  }]
+  set latency [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  set basis measured
+} else {
+  set_clock_latency $planned_latency [all_clocks]
+  set latency [list $planned_latency $planned_latency]
+  set basis planned
+}
+
+# =============================================================================
 # Views
 # =============================================================================
-write_timing_model -library_name gadwall_channel_$corner -cell_name gadwall_channel \
-  $out/gadwall_channel_$corner.lib
+set library $out/gadwall_channel_$corner.lib
+write_timing_model -library_name gadwall_channel_$corner -cell_name gadwall_channel $library
+
+# The clock pin carries the internal latency as clock tree path arcs, which
+# the top's timing reports and trunk report read, unless the timing model
+# wrote its own.
+set in [open $library r]
+set text [read $in]
+close $in
+if {![string match "*clock_tree_path*" $text]} {
+  set groups ""
+  foreach {kind value} [list min [lindex $latency 0] max [lindex $latency 1]] {
+    append groups [format {      timing() {
+        timing_sense : positive_unate;
+        timing_type : %s_clock_tree_path;
+        cell_rise(scalar) {
+          values("%.5f");
+        }
+        cell_fall(scalar) {
+          values("%.5f");
+        }
+      }
+} $kind $value $value]
+  }
+  set start [string first "pin(\"clk_smp\") \{" $text]
+  set end [string first "\n    \}\n" $text $start]
+  if {$start < 0 || $end < 0} { error "partition_views: no clk_smp pin in $library" }
+  set text "[string range $text 0 $end]$groups[string range $text [expr {$end + 1}] end]"
+  set lib_out [open $library w]
+  puts -nonewline $lib_out $text
+  close $lib_out
+}
+
+set record [open $out/gadwall_channel_${corner}_clock.json w]
+puts $record [format {{"source": "%s", "clock_tree": %s, "basis": "%s", "internal_latency_ns": [%.4f, %.4f]}} \
+  $::env(VIEW_SOURCE) [expr {$clock_tree ? "true" : "false"}] $basis {*}$latency]
+close $record
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/gadwall_channel.lef

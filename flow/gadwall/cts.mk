@@ -1,0 +1,50 @@
+# -----------------------------------------------------------------------------
+# cts.mk: ORFS settings of the top from the clock tree on
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Clock trunk and tree
+# =============================================================================
+# trunk.tcl builds the trunk, its taps and delay chains before the tree, and
+# post_cts.tcl trims the chains once the tree is built and repairs timing.
+# Targets are at the slow corner.
+export LAYER_PARASITICS_FILE   = $(TOP_FLOW)/set_rc.tcl
+export PRE_CTS_TCL             = $(TOP_FLOW)/trunk.tcl
+export POST_CTS_TCL            = $(TOP_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+
+export TRUNK_CORNER            = slow
+export TRUNK_GATE_DRIVER       = sg13g2_buf_16
+export TRUNK_ROOT_BUFFER       = sg13g2_buf_8
+export TRUNK_HEAD_BUFFER       = sg13g2_buf_16
+export TRUNK_TAP_BUFFER        = sg13g2_buf_8
+export TRUNK_CHAIN_BUFFER      = sg13g2_buf_2
+export TRUNK_NDR_WIDTH         = Metal2 0.40 Metal3 0.40 Metal4 0.40 Metal5 0.40 TopMetal1 3.28 TopMetal2 4.00
+export TRUNK_NDR_SPACING       = Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.28 TopMetal2 4.00
+
+# The regional gates are reached at the middle of their 1.5 to 2.0 ns
+# window. A partition's flops lie its internal latency behind its clock port,
+# which its Liberty view gives as clock tree path arcs, or 2.0 ns as planned.
+export TRUNK_GATE_LATENCY      = 1.75
+export TRUNK_PARTITION_LATENCY = 2.0
+
+# First guesses for the delay below a tap, the extra delay of an inferred
+# gate and the delay of one chain buffer. The chains are trimmed on the
+# built tree.
+export TRUNK_TREE_ESTIMATE     = 0.50
+export TRUNK_GATE_ESTIMATE     = 0.30
+export TRUNK_STEP_ESTIMATE     = 0.11
+
+# The IHP fanout limit of 8 binds the clock tree too.
+export CTS_CLUSTER_SIZE        = 8
+export CTS_CLUSTER_DIAMETER    = 60
+export CTS_BUF_DISTANCE        = 100
+
+# =============================================================================
+# Timing repair
+# =============================================================================
+export HOLD_SLACK_MARGIN       = 0.03
+
+# Placement estimates with the trunk wires priced on top metal, written
+# here as SPEF by set_rc.tcl.
+export TRUNK_SPEF              = $(OBJECTS_DIR)/trunk_estimate.spef

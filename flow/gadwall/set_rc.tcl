@@ -1,0 +1,135 @@
+# -----------------------------------------------------------------------------
+# set_rc.tcl: wire parasitics for estimates, trunk wires on top metal
+# -----------------------------------------------------------------------------
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# =============================================================================
+# Top metals
+# =============================================================================
+# The platform gives no figures above Metal5. These follow the technology
+# LEF at minimum width (resistance per square over width, area and edge
+# capacitance).
+set_layer_rc -layer TopMetal1 -resistance 1.28049E-05 -capacitance 1.10850E-04
+set_layer_rc -layer TopMetal2 -resistance 7.25000E-06 -capacitance 9.00600E-05
+
+# =============================================================================
+# Trunk wires
+# =============================================================================
+# The placement estimate prices a clock net that ends on a clock pin, such
+# as a partition branch, like a thin signal wire, and misses the trunk rule.
+# trunk_estimate writes the estimate as SPEF, gives every net on the trunk
+# rule a star of TopMetal1 wire at the rule's width from its driver to each
+# load (kohm and pF per um, with a via stack at each end), and reads it back.
+namespace eval ::trunk_rc {
+  variable resistance 6.40244E-06
+  variable capacitance 1.20379E-04
+  variable via_stack  0.010
+}
+
+proc ::trunk_rc::pin_place {object} {
+  if {[string match "*dbBTerm*" $object]} {
+    set box [[lindex [$object getBPins] 0] getBBox]
+  } else {
+    set box [$object getBBox]
+  }
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc ::trunk_rc::star {net} {
+  variable resistance
+  variable capacitance
+  variable via_stack
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set driver ""
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set driver $bterm } else { lappend loads $bterm }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || ![llength $loads]} { return {} }
+  lassign [pin_place $driver] x0 y0
+  set branches {}
+  foreach load $loads {
+    lassign [pin_place $load] x y
+    set length [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+    lappend branches [list $load [expr {$length * $resistance + 2 * $via_stack}] [expr {$length * $capacitance}]]
+  }
+  return [list $driver $branches]
+}
+
+proc ::trunk_rc::spef_node {object} {
+  if {[string match "*dbBTerm*" $object]} { return [$object getName] }
+  return "[[$object getInst] getName]:[[$object getMTerm] getName]"
+}
+
+proc ::trunk_rc::d_net {net} {
+  lassign [star $net] driver branches
+  if {$driver eq ""} { return "" }
+  set total 0.0
+  set caps {}
+  set resistors {}
+  set index 0
+  set driver_cap 0.0
+  foreach branch $branches {
+    lassign $branch load r c
+    set driver_cap [expr {$driver_cap + $c / 2}]
+    lappend caps "[spef_node $load] [format %.6g [expr {$c / 2}]]"
+    lappend resistors "[spef_node $driver] [spef_node $load] [format %.6g $r]"
+    set total [expr {$total + $c}]
+  }
+  set lines [list "*CAP" "1 [spef_node $driver] [format %.6g $driver_cap]"]
+  set count 1
+  foreach cap $caps { lappend lines "[incr count] $cap" }
+  lappend lines "*RES"
+  set count 0
+  foreach resistor $resistors { lappend lines "[incr count] $resistor" }
+  return [list [format %.6g $total] [join $lines "\n"]]
+}
+
+proc ::trunk_rc::trunk_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "trunk"} { lappend nets $net }
+  }
+  return $nets
+}
+
+proc trunk_estimate {} {
+  set nets [::trunk_rc::trunk_nets]
+  if {![llength $nets]} {
+    estimate_parasitics -placement
+    return
+  }
+  set root [file join [pwd] [file rootname $::env(TRUNK_SPEF)]]
+  file mkdir [file dirname $root]
+  estimate_parasitics -placement -spef_file $root.spef
+  set corners [sta::scenes]
+  foreach corner $corners {
+    set path [expr {[llength $corners] > 1 ? "${root}_$corner.spef" : "$root.spef"}]
+    set file [open $path r]
+    set text [read $file]
+    close $file
+    foreach net $nets {
+      set name [$net getName]
+      set start [string first "\n*D_NET $name " $text]
+      if {$start < 0} {
+        set name [string map {\\ ""} $name]
+        set start [string first "\n*D_NET $name " $text]
+      }
+      if {$start < 0} { error "trunk_estimate: $name is not in the estimate" }
+      set cap [string first "\n*CAP" $text $start]
+      set end [string first "\n*END" $text $start]
+      set header [string first "\n" $text [expr {$start + 1}]]
+      lassign [::trunk_rc::d_net $net] total body
+      set block "\n*D_NET $name $total[string range $text $header [expr {$cap - 1}]]\n$body"
+      set text "[string range $text 0 [expr {$start - 1}]]$block[string range $text $end end]"
+    }
+    set file [open $path w]
+    puts -nonewline $file $text
+    close $file
+    if {[llength $corners] > 1} { read_spef -corner $corner $path } else { read_spef $path }
+  }
+}
