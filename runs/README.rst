@@ -18,9 +18,15 @@ R2   3142e5a    gadwall_channel, bank fences     detailed place    -0.08     -1.
 R3   2a48221    gadwall, first placement         detailed place    -0.013    -0.013    -0.42     -        -     221,154
 R4   3142e5a    gadwall, placed against views    detailed place    -0.74     -1.40     not read  -        -     not read
                 of the resized partition (CI)
+R5   e13fd18    gadwall, clock trunk, tree and   clock tree and    +0.070    0         +0.032    -        -     not read
+                repair (estimates)               repair
+R6   e13fd18    gadwall, placement with its own  detailed place    -0.20     -4.94     not read  -        -     not read
+                scan chains (CI)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
-The records are r1_r2_channel_place.rst and r3_r4_top_place.rst. The pictures
+The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
+R6 is the CI run of the top flow that R5 continues; its placement is recorded in
+r5_top_cts.rst. The pictures
 channel_place.png (R2) and top_place.png (a placement of the top made while its
 scan stitching was being written, after R4, with the resized partition) are small
 views of the placed layouts.

@@ -12,7 +12,9 @@ the top gadwall.
 ![Top level placed with the resized partitions (runs/README.rst)](runs/top_place.png)
 
 **The design is not signed off.** Both levels are placed at full size at the
-specification's clock. Routing, GDS and a whole sign-off run are the next work.
+specification's clock, and the top's clock trunk and tree are built. Routing,
+GDS and a whole sign-off run are the next work. Clock figures below rest on
+placement estimates and are marked so.
 
 ## Targets and results
 
@@ -27,15 +29,15 @@ given there. CI figures are from commit 3142e5a. A dash means the figure needs a
 | Lane input to pair output latency | <= 8 cycles | 5 cycles | bench |
 | Partition cells at first synthesis | about 17,000 | 13,895 logic cells, 2,831 flops | R2 |
 | Partition placed setup WNS, slow corner | >= -0.36 ns at placement, 0 at sign-off | -0.08 ns (reset recovery), -0.01 ns (clk_smp) | R2 |
-| Top placed setup WNS, slow corner | >= -0.36 ns at placement, 0 at sign-off | -0.013 ns on early views; -0.74 ns on the resized partition's views (open) | R3, R4 |
+| Top placed setup WNS, slow corner | >= -0.36 ns at placement, 0 at sign-off | -0.20 ns in CI (placement); +0.070 ns after the tree and repair (estimate) | R6, R5 |
 | Partition utilization | 48% +- 2 on the final layout | 43.8% at placement | R2 |
 | Partition outline | 1.6:1 portrait within 1% | 1003.68 x 1606.50 um, 1.6006 | R2 |
 | Block outline | 2.7:1 landscape within 1%, on the 30.24 um grid | 5292.00 x 1965.60 um, 2.692, 175 x 65 units | R3 |
 | Channels between partitions | <= 50 um | 40.32 um | R3 |
-| clk_smp insertion to any flop or SRAM | <= 5.1 ns | - | |
-| Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | - | |
-| clk_smp skew, partition / block | 0.6 / 0.8 ns | - | |
-| clk_mem insertion / skew | 2.7 / 0.6 ns | - | |
+| clk_smp insertion to any flop or SRAM | <= 5.1 ns | 4.03 ns (estimate: placement wires, partition from its view) | R5 |
+| Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.783 ns, spread 0.000 ns (estimate) | R5 |
+| clk_smp skew, partition / block | 0.6 / 0.8 ns | 0.469 / 0.523 ns (estimate) | R5 |
+| clk_mem insertion / skew | 2.7 / 0.6 ns | 1.957 / 0.272 ns (estimate) | R5 |
 | Regional gate enables, both modes | met with no exception | - | |
 | Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | - | |
 | Static IR drop | 2.0% partition, 1.0% top | - | |
@@ -78,5 +80,5 @@ line that counts the passed and failed steps. build/ can be a link to a folder
 outside the checkout. Stages are rebuilt when the content of their inputs changes.
 
 Other targets: `channel-synth`, `channel-floorplan`, `channel-place`, `top-synth`,
-`top-floorplan`, `top-place`, `scan-shift-channel`, `scan-shift-top`,
-`four-state`.
+`top-floorplan`, `top-place`, `top-cts`, `top-trunk-report`, `scan-shift-channel`,
+`scan-shift-top`, `four-state`.
