@@ -54,9 +54,10 @@ R6 is CI's run of the same flow through placement from a clean checkout of
 commit e13fd18, with the partition's placed database as its view and the planned
 2.0 ns of partition latency. It placed at -0.20 ns (clk_mem, period_min 8.20 ns)
 and -0.10 ns on clk_smp (period_min 7.37 ns), TNS -4.94 ns, within the -0.36 ns
-allowed at placement. R4's -0.74 ns came from the register file's decode left
-with weak drivers; with the region membership of repair buffers and the pinned
-valid-port buffers that R5's work added, those paths are no longer the worst.
+allowed at placement. clk_cfg has 5.7 ns to spare in R6 (period_min 8.79 ns), so
+the register-file paths of R4 no longer fail. Which of the flow's changes between
+R4 and R6 cured them (repair buffers joining their regions, pinned valid-port
+buffers, the scan stitching) was not isolated.
 
 Open after R5: the spine reached TopMetal1 only in a trial global route with the
 clock layer range raised, and the four partition branches' layers were not
