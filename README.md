@@ -26,6 +26,7 @@ given there. CI figures are from commit 3142e5a. A dash means the figure needs a
 | Bench on RTL, 12 runs | pass | pass | CI |
 | Stream throughput at R = 16, four channels | >= 1000 pairs per channel per kcycle | 1000 | CI (bench, test=stream) |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 23 of 30 (listed miss) / 18 of 20 | CI |
+| RTL coverage, lines / branches | 90% / 90% | 99.8% / 99.5% | signoff --only coverage on commit 6c27b1d |
 | Lane input to pair output latency | <= 8 cycles | 5 cycles | bench |
 | Partition cells at first synthesis | about 17,000 | 13,895 logic cells, 2,831 flops | R2 |
 | Partition placed setup WNS, slow corner | >= -0.36 ns at placement, 0 at sign-off | -0.08 ns (reset recovery), -0.01 ns (clk_smp) | R2 |
