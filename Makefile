@@ -37,6 +37,8 @@ CHANNEL_CONFIG   = flow/gadwall_channel/config.mk
 CHANNEL_RESULTS  = $(CHANNEL_BUILD)/results/ihp-sg13g2/gadwall_channel/base
 CHANNEL_STAMPS   = $(CHANNEL_BUILD)/stamps
 CHANNEL_TIMES    = $(CHANNEL_BUILD)/stage_times.txt
+CHANNEL_LOGS     = $(CHANNEL_BUILD)/logs/ihp-sg13g2/gadwall_channel/base
+CHANNEL_REPORTS  = $(CHANNEL_BUILD)/reports/ihp-sg13g2/gadwall_channel/base
 
 export CHANNEL_RTL  ?= $(addprefix rtl/,   \
                          gadwall_channel.sv \
@@ -69,15 +71,31 @@ CHANNEL_PLACE_INPUTS     = flow/gadwall_channel/global_place.tcl \
                            flow/gadwall_channel/resize.tcl \
                            flow/common/fence_members.tcl \
                            flow/common/scan_stitch.tcl
+CHANNEL_CTS_INPUTS       = flow/gadwall_channel/cts.mk \
+                           flow/gadwall_channel/pre_cts.tcl \
+                           flow/gadwall_channel/reset_tree.tcl \
+                           flow/gadwall_channel/region_legalizer.tcl \
+                           flow/gadwall_channel/post_cts.tcl \
+                           constraints/gadwall_channel.sdc
+CHANNEL_ROUTE_INPUTS     = flow/gadwall_channel/open_fences.tcl \
+                           flow/gadwall_channel/route_repair.tcl
+CHANNEL_VIEW_INPUTS      = flow/gadwall_channel/views.tcl \
+                           constraints/gadwall_channel.sdc \
+                           scripts/layout_picture.py
 
 # rebuild a stage whose result went missing
 channel_missing = $(if $(wildcard $(CHANNEL_RESULTS)/$(1)),,FORCE)
 
-.PHONY: channel-synth channel-floorplan channel-place channel-check ci-channel channel-clean
+.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-route channel-final \
+        channel-views channel-check ci-channel channel-clean
 
 channel-synth:     $(CHANNEL_STAMPS)/synth.done
 channel-floorplan: $(CHANNEL_STAMPS)/floorplan.done
 channel-place:     $(CHANNEL_STAMPS)/place.done
+channel-cts:       $(CHANNEL_STAMPS)/cts.done
+channel-route:     $(CHANNEL_STAMPS)/route.done
+channel-final:     $(CHANNEL_STAMPS)/final.done
+channel-views:     $(CHANNEL_STAMPS)/views.done
 
 $(CHANNEL_STAMPS)/synth.hash: FORCE
 	$(call content_stamp,$@,$(CHANNEL_SYNTH_INPUTS),)
@@ -87,6 +105,15 @@ $(CHANNEL_STAMPS)/floorplan.hash: $(CHANNEL_STAMPS)/synth.hash FORCE
 
 $(CHANNEL_STAMPS)/place.hash: $(CHANNEL_STAMPS)/floorplan.hash FORCE
 	$(call content_stamp,$@,$(CHANNEL_PLACE_INPUTS),$<)
+
+$(CHANNEL_STAMPS)/cts.hash: $(CHANNEL_STAMPS)/place.hash FORCE
+	$(call content_stamp,$@,$(CHANNEL_CTS_INPUTS),$<)
+
+$(CHANNEL_STAMPS)/route.hash: $(CHANNEL_STAMPS)/cts.hash FORCE
+	$(call content_stamp,$@,$(CHANNEL_ROUTE_INPUTS),$<)
+
+$(CHANNEL_STAMPS)/views.hash: $(CHANNEL_STAMPS)/route.hash FORCE
+	$(call content_stamp,$@,$(CHANNEL_VIEW_INPUTS),$<)
 
 $(CHANNEL_STAMPS)/synth.done: $(CHANNEL_STAMPS)/synth.hash \
                               $(call channel_missing,1_synth.odb)
@@ -107,6 +134,57 @@ $(CHANNEL_STAMPS)/place.done: $(CHANNEL_STAMPS)/place.hash \
 	$(call timed,$(CHANNEL_TIMES),detail_place,$(CHANNEL_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc)
 	cp $< $@
 
+$(CHANNEL_STAMPS)/cts.done: $(CHANNEL_STAMPS)/cts.hash \
+                            $(CHANNEL_STAMPS)/place.done \
+                            $(call channel_missing,4_cts.odb)
+	$(call timed,$(CHANNEL_TIMES),cts,$(CHANNEL_ORFS) do-4_1_cts do-4_cts)
+	cp $< $@
+
+# The router's own markers must be none, after the first route and after
+# the repair on extracted wires, which writes 5_route.odb.
+channel_markers = @markers=$$(grep -c "violation type" $(CHANNEL_REPORTS)/$(1) || true); \
+	echo "router markers in $(1): $$markers"; test "$$markers" -eq 0
+
+$(CHANNEL_STAMPS)/route.done: $(CHANNEL_STAMPS)/route.hash \
+                              $(CHANNEL_STAMPS)/cts.done \
+                              $(call channel_missing,5_route.odb)
+	$(call timed,$(CHANNEL_TIMES),global_route,$(CHANNEL_ORFS) do-5_1_grt)
+	$(call timed,$(CHANNEL_TIMES),detail_route,$(CHANNEL_ORFS) do-5_2_route)
+	$(call channel_markers,5_route_drc.rpt)
+	$(call timed,$(CHANNEL_TIMES),fill,$(CHANNEL_ORFS) do-5_3_fillcell)
+	$(call timed,$(CHANNEL_TIMES),route_repair,$(CHANNEL_ORFS) run \
+	  RUN_SCRIPT=flow/gadwall_channel/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair)
+	$(call channel_markers,5_4_route_repair_drc.rpt)
+	$(CHANNEL_ORFS) do-5_route.sdc
+	cp $< $@
+
+$(CHANNEL_STAMPS)/final.done: $(CHANNEL_STAMPS)/route.done \
+                              $(call channel_missing,6_final.gds)
+	$(call timed,$(CHANNEL_TIMES),final_report,$(CHANNEL_ORFS) do-finish)
+	$(call timed,$(CHANNEL_TIMES),gds,$(CHANNEL_ORFS) do-gds)
+	cp $(CHANNEL_STAMPS)/route.hash $@
+
+# Timing views, one openroad session a corner, the abstract and a picture of
+# the routed layout
+CHANNEL_CORNERS = slow typ fast
+CHANNEL_PICTURE = $(CHANNEL_BUILD)/gadwall_channel_route.png
+CHANNEL_LEF_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+CHANNEL_LEFS    = $(CHANNEL_LEF_DIR)/sg13g2_tech.lef,$(CHANNEL_LEF_DIR)/sg13g2_stdcell.lef,$(strip \
+                  )$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+$(CHANNEL_STAMPS)/views.done: $(CHANNEL_STAMPS)/views.hash \
+                              $(CHANNEL_STAMPS)/final.done \
+                              $(call channel_missing,gadwall_channel_fast.lib)
+	for corner in $(CHANNEL_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_RESULTS=$(CHANNEL_RESULTS) VIEW_SDC=constraints/gadwall_channel.sdc \
+	  FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(CHANNEL_LOGS)/7_views_$$corner.log \
+	    flow/gadwall_channel/views.tcl > /dev/null; \
+	done
+	klayout -zz -r scripts/layout_picture.py -rd layout=$(CHANNEL_RESULTS)/6_final.def \
+	  -rd lefs=$(CHANNEL_LEFS) -rd out=$(CHANNEL_PICTURE) -rd width=400
+	cp $< $@
+
 # floorplan and scan targets, the check's own failure cases, and the early
 # sign-off of the constraints on the placed database
 channel-check: channel-place
@@ -117,6 +195,12 @@ channel-check: channel-place
 	$(SIGNOFF) run signoff/gadwall_channel.toml --early $(CHANNEL_RESULTS)/3_place.odb
 
 ci-channel: channel-check
+
+# the routed layout against the floorplan and the final utilization
+.PHONY: channel-final-check
+channel-final-check: channel-final
+	$(OPENROAD) -python -exit scripts/check_floorplan.py \
+	  --odb $(CHANNEL_RESULTS)/6_final.odb --config $(CHANNEL_CONFIG) --final
 
 channel-clean:
 	rm -rf $(CHANNEL_BUILD)/results $(CHANNEL_BUILD)/logs $(CHANNEL_BUILD)/reports \

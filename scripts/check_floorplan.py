@@ -2,7 +2,7 @@
 # -----------------------------------------------------------------------------
 # check_floorplan.py: placed channel held to its floorplan and scan plan
 # -----------------------------------------------------------------------------
-"""Run as: openroad -python scripts/check_floorplan.py --odb PLACED.odb --config CONFIG.mk"""
+"""Run as: openroad -python scripts/check_floorplan.py --odb PLACED.odb --config CONFIG.mk [--final]"""
 
 import argparse
 import os
@@ -60,7 +60,7 @@ def flow_settings(config, overrides):
 # ============================================================================
 
 
-def check_utilization(block, settings):
+def check_utilization(block, settings, final):
     dbu = block.getDbUnitsPerMicron()
     fill = set(settings["FILL_CELLS"].split())
     core = block.getCoreArea()
@@ -74,16 +74,21 @@ def check_utilization(block, settings):
         elif master.getName() not in fill and master.getType() != "CORE_SPACER":
             cells += area
 
-    # The window is what the final target allows before the clock tree and
-    # repair add their growth to the standard cells.
     target = float(settings["CHANNEL_UTIL_TARGET"])
     margin = float(settings["CHANNEL_UTIL_MARGIN"])
+    placed = 100.0 * (cells + macros) / core_area
+    if final:
+        check("utilization", target - margin <= placed <= target + margin,
+              f"{placed:.2f} % on the final layout against {target:g} +- {margin:g} %")
+        return
+
+    # Before the clock tree, the window is what the final target allows once
+    # the tree and repair add their growth to the standard cells.
     growth_low = float(settings["CHANNEL_GROWTH_MIN"]) / 100.0
     growth_high = float(settings["CHANNEL_GROWTH_MAX"]) / 100.0
     macro_pct = 100.0 * macros / core_area
     low = macro_pct + (target - margin - macro_pct) / (1.0 + growth_high)
     high = macro_pct + (target + margin - macro_pct) / (1.0 + growth_low)
-    placed = 100.0 * (cells + macros) / core_area
     final_low = macro_pct + (placed - macro_pct) * (1.0 + growth_low)
     final_high = macro_pct + (placed - macro_pct) * (1.0 + growth_high)
     check("utilization", low <= placed <= high,
@@ -351,6 +356,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="override a flow setting")
+    parser.add_argument("--final", action="store_true",
+                        help="hold a routed database to the final utilization window")
     args = parser.parse_args()
 
     settings = flow_settings(args.config, args.set)
@@ -359,7 +366,7 @@ def main():
     database = odb.read_db(odb.dbDatabase.create(), args.odb)
     block = database.getChip().getBlock()
 
-    check_utilization(block, settings)
+    check_utilization(block, settings, args.final)
     check_outline(block)
     banks = check_banks(block, settings)
     check_keepouts(block, banks, settings)

@@ -70,3 +70,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and the clock gates' test enables are added in the floorplan and after placement"
+
+# Test mode acts only on the top's reset synchronizers and regional clock
+# gates. The partition has neither, and keeps the port for the top's wiring.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "test mode is used only by the top's reset synchronizers and regional clock gates, and the partition holds neither"

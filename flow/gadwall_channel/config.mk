@@ -115,3 +115,6 @@ export SCAN_PORT_BUFFER     = sg13g2_buf_1
 # Clock nets are left to the tree.
 export BANK_TAP_BUFFER      = sg13g2_buf_2
 export BANK_TAP_SKIP_PINS   = CLK A_CLK B_CLK
+
+# Settings from the clock tree on
+include $(CHANNEL_FLOW)/cts.mk

@@ -1,0 +1,53 @@
+# -----------------------------------------------------------------------------
+# cts.mk: ORFS settings of the channel from the clock tree on
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+# The IHP fanout limit of 8 binds the clock tree too.
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 100
+
+export PRE_CTS_TCL          = $(CHANNEL_FLOW)/pre_cts.tcl
+export CHANNEL_SHIFT_CLOCK  = clk_shift
+
+# The reset is rebuilt as a tree of at most 8 loads a buffer before the
+# clock tree, since the placer's fanout chain misses recovery. Roots further
+# than the repeat distance (um) from the port get a repeater.
+export RESET_TREE_PORT          = rst_smp_n
+export RESET_TREE_FANOUT        = 8
+export RESET_TREE_ROOT_BUFFER   = sg13g2_buf_16
+export RESET_TREE_REPEAT        = 600
+export RESET_TREE_LEAF_BUFFER   = sg13g2_buf_4
+export RESET_TREE_BRANCH_BUFFER = sg13g2_buf_8
+
+# Timing is repaired in the hook, once the SDC has been read again on the
+# built tree and the port budgets count from the mean clock arrival. ORFS
+# unsets SDC_FILE by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL         = $(CHANNEL_FLOW)/post_cts.tcl
+export CHANNEL_SDC          = constraints/gadwall_channel.sdc
+export HOLD_SLACK_MARGIN    = 0.05
+
+# The banks are clocked this far ahead of the flops' mean (ns, slow corner),
+# and no further ahead of the latest flop than the skew limit. The
+# specification allows 0.6 ns. One delay buffer on a bank clock is about the
+# step.
+export SRAM_CLOCK_LEAD      = 0.35
+export SRAM_CLOCK_SKEW      = 0.55
+export SRAM_CLOCK_STEP      = 0.10
+export SRAM_CLOCK_CORNER    = slow
+export SRAM_CLOCK_ROUNDS    = 12
+
+# =============================================================================
+# Routing
+# =============================================================================
+export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/open_fences.tcl
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Plain fill after detailed routing. Decap cells break M1.b on this kit.
+export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
