@@ -22,11 +22,13 @@ R5   e13fd18    gadwall, clock trunk, tree and   clock tree and    +0.070    0  
                 repair (estimates)               repair
 R6   e13fd18    gadwall, placement with its own  detailed place    -0.20     -4.94     not read  -        -     not read
                 scan chains (CI)
+R7   b7cf71a    gadwall_channel, tree, reset     GDS, whole        -0.525    -8.44     +0.048    0        0     363,669
+                tree, route, fill, views         sign-off
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
 R6 is the CI run of the top flow that R5 continues; its placement is recorded in
-r5_top_cts.rst. The pictures
+r5_top_cts.rst. R7 is recorded in r7_channel_route.rst, with channel_route.png. The pictures
 channel_place.png (R2) and top_place.png (a placement of the top made while its
 scan stitching was being written, after R4, with the resized partition) are small
 views of the placed layouts.

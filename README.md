@@ -12,8 +12,10 @@ the top gadwall.
 ![Top level placed with the resized partitions (runs/README.rst)](runs/top_place.png)
 
 **The design is not signed off.** Both levels are placed at full size at the
-specification's clock, and the top's clock trunk and tree are built. Routing,
-GDS and a whole sign-off run are the next work. Clock figures below rest on
+specification's clock, and the top's clock trunk and tree are built. The
+partition is routed to GDS and has had a whole sign-off run, which failed on
+setup (-0.525 ns), clock skew, one clock pin's slew and SRAM output loads; drc
+and lvs passed. The top is not yet routed. Clock figures below rest on
 placement estimates and are marked so.
 
 ## Targets and results
@@ -29,19 +31,21 @@ given there. CI figures are from commit 3142e5a. A dash means the figure needs a
 | RTL coverage, lines / branches | 90% / 90% | 99.8% / 99.5% | signoff --only coverage on commit 6c27b1d |
 | Lane input to pair output latency | <= 8 cycles | 5 cycles | bench |
 | Partition cells at first synthesis | about 17,000 | 13,895 logic cells, 2,831 flops | R2 |
-| Partition placed setup WNS, slow corner | >= -0.36 ns at placement, 0 at sign-off | -0.08 ns (reset recovery), -0.01 ns (clk_smp) | R2 |
+| Partition setup WNS, slow corner | >= -0.36 ns at placement, 0 at sign-off | -0.08 ns at placement (R2); -0.525 ns at sign-off (R7, open) | R2, R7 |
+| Partition hold WNS, all corners | 0 at sign-off | +0.048 ns | R7 |
+| Partition DRC, LVS, antennas, router markers | clean | clean | R7 |
 | Top placed setup WNS, slow corner | >= -0.36 ns at placement, 0 at sign-off | -0.20 ns in CI (placement); +0.070 ns after the tree and repair (estimate) | R6, R5 |
-| Partition utilization | 48% +- 2 on the final layout | 43.8% at placement | R2 |
+| Partition utilization | 48% +- 2 on the final layout | 47.33% | R7 |
 | Partition outline | 1.6:1 portrait within 1% | 1003.68 x 1606.50 um, 1.6006 | R2 |
 | Block outline | 2.7:1 landscape within 1%, on the 30.24 um grid | 5292.00 x 1965.60 um, 2.692, 175 x 65 units | R3 |
 | Channels between partitions | <= 50 um | 40.32 um | R3 |
 | clk_smp insertion to any flop or SRAM | <= 5.1 ns | 4.03 ns (estimate: placement wires, partition from its view) | R5 |
 | Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.783 ns, spread 0.000 ns (estimate) | R5 |
-| clk_smp skew, partition / block | 0.6 / 0.8 ns | 0.469 / 0.523 ns (estimate) | R5 |
+| clk_smp skew, partition / block | 0.6 / 0.8 ns | partition 0.75 ns at sign-off (R7, open); block 0.523 ns (estimate, R5) | R7, R5 |
 | clk_mem insertion / skew | 2.7 / 0.6 ns | 1.957 / 0.272 ns (estimate) | R5 |
 | Regional gate enables, both modes | met with no exception | - | |
 | Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | - | |
-| Static IR drop | 2.0% partition, 1.0% top | - | |
+| Static IR drop | 2.0% partition, 1.0% top | partition 0.05%; top not run | R7 |
 | Scan shift through every chain | pass | partition: pass, 10 chains of 275 to 284 flops; top: not yet on a committed flow | R2 |
 | Four-state reset simulation, RTL | no unknown output | pass, 8 release orders | CI |
 
