@@ -54,6 +54,9 @@ ungated control registers launch at 2.51 ns while flops behind clock gates
 capture at 1.90 ns. The fix for the next run is to hang the SRAM clock pins on an
 early net after the tree instead, drop those buffers, and repair on extracted
 wires with margin for sign-off's extraction, with a repair of the A_DOUT loads.
-The record check had no row yet; a second whole run with --record writes it.
+The record check had no row yet. A second whole run with --record wrote
+runs/signoff.csv; it failed on the same slack, clocks and electrical items, and
+structure passed once test_mode was listed as an unread input of the partition
+(it acts only on the top's reset synchronizers and regional gates).
 
 channel_route.png is a small picture of the routed partition.
