@@ -21,7 +21,8 @@ placement estimates and are marked so.
 ## Targets and results
 
 Figures come from the runs named beside them (runs/README.rst), whose commits are
-given there. CI figures are from commit 3142e5a. A dash means the figure needs a stage not reached yet.
+given there. CI last ran from a clean checkout of commit b7cf71a (5 steps passed,
+0 failed, 15 minutes). A dash means the figure needs a stage not reached yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,10 +47,15 @@ given there. CI figures are from commit 3142e5a. A dash means the figure needs a
 | Regional gate enables, both modes | met with no exception | - | |
 | Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | - | |
 | Static IR drop | 2.0% partition, 1.0% top | partition 0.05%; top not run | R7 |
-| Scan shift through every chain | pass | partition: pass, 10 chains of 275 to 284 flops; top: not yet on a committed flow | R2 |
+| Scan shift through every chain | pass | partition: pass, 10 chains of 275 to 284 flops; top: pass on 48 chains of a netlist made while its stitching was written, not rerun on commit e13fd18 | R2 |
 | Four-state reset simulation, RTL | no unknown output | pass, 8 release orders | CI |
 
 Open items with their figures are listed in signoff/pending and runs/README.rst.
+Known weaknesses: the partition's Liberty views carry no clock-tree path arcs, so
+the top still assumes the planned 2.0 ns of partition latency; the top's delay
+chains are trimmed at the slow corner only; the trunk spine reached TopMetal1
+only in a trial global route; and the top's scan stitcher repeats part of the
+partition's (flow/common/scan_stitch.tcl and flow/gadwall/scan_stitch.tcl).
 
 ## Layout of the repository
 
