@@ -75,6 +75,7 @@ CHANNEL_CTS_INPUTS       = flow/gadwall_channel/cts.mk \
                            flow/gadwall_channel/pre_cts.tcl \
                            flow/gadwall_channel/reset_tree.tcl \
                            flow/gadwall_channel/region_legalizer.tcl \
+                           flow/gadwall_channel/clock_balance.tcl \
                            flow/gadwall_channel/post_cts.tcl \
                            constraints/gadwall_channel.sdc
 CHANNEL_ROUTE_INPUTS     = flow/gadwall_channel/open_fences.tcl \

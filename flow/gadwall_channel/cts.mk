@@ -30,21 +30,36 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(CHANNEL_FLOW)/post_cts.tcl
 export CHANNEL_SDC          = constraints/gadwall_channel.sdc
 export HOLD_SLACK_MARGIN    = 0.05
+export CTS_SETUP_MARGIN     = 0.10
 
-# The banks are clocked this far ahead of the flops' mean (ns, slow corner),
-# and no further ahead of the latest flop than the skew limit. The
-# specification allows 0.6 ns. One delay buffer on a bank clock is about the
-# step.
-export SRAM_CLOCK_LEAD      = 0.35
-export SRAM_CLOCK_SKEW      = 0.55
-export SRAM_CLOCK_STEP      = 0.10
-export SRAM_CLOCK_CORNER    = slow
-export SRAM_CLOCK_ROUNDS    = 12
+# Clock gates whose flops miss the flops' median by more than the tolerance
+# (ns, slow corner, placement estimates) move to a tap of the ungated tree
+# within reach (um), each micron counted as the given delay (ns).
+export CLOCK_PORT               = clk_smp
+export CLOCK_BALANCE_TOLERANCE  = 0.04
+export CLOCK_BALANCE_REACH      = 250
+export CLOCK_BALANCE_WIRE_COST  = 0.0004
+export CLOCK_BALANCE_ROUNDS     = 4
+
+# The banks are clocked this far ahead of the flops' median, and no further
+# ahead of the latest flop than the skew limit. The specification allows
+# 0.6 ns. Each bank gets its own clock buffer.
+export SRAM_CLOCK_PINS          = A_CLK B_CLK
+export SRAM_CLOCK_LEAD          = 0.35
+export SRAM_CLOCK_SKEW          = 0.55
+export SRAM_CLOCK_BUFFER        = sg13g2_buf_8
+export SRAM_CLOCK_BUFFER_DELAY  = 0.12
 
 # =============================================================================
 # Routing
 # =============================================================================
 export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/open_fences.tcl
+
+# Repair on extracted wires, with margins (ns and percent) for sign-off's
+# own extraction.
+export ROUTE_SETUP_MARGIN   = 0.10
+export ROUTE_CAP_MARGIN     = 25
+export ROUTE_SLEW_MARGIN    = 15
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

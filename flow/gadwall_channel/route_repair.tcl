@@ -35,9 +35,12 @@ extracted_timing "routed"
 # sizing and pin swaps alone. Hold buffers go at the endpoints. Without an
 # incremental global route open, repair_timing crashes on the extracted
 # database.
+# Loads and slews first, with margins for sign-off's extraction: the bank
+# outputs (A_DOUT) have a 64 fF limit and were over it by up to 26 fF.
 remove_fillers
 global_route -start_incremental
-repair_timing_helper -setup -sequence "sizeup,swap"
+repair_design -cap_margin $::env(ROUTE_CAP_MARGIN) -slew_margin $::env(ROUTE_SLEW_MARGIN) -verbose
+repair_timing_helper -setup -sequence "sizeup,swap" -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
