@@ -18,12 +18,13 @@ set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL" && ![$net isSpecial]} { set routed 1; break }
 }
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(TRUNK_RCX_RULES)
-  write_spef $::env(TRUNK_OUT).spef
-  read_spef $::env(TRUNK_OUT).spef
-  set parasitics "extracted from the routed layout"
+
+# =============================================================================
+# Parasitics
+# =============================================================================
+if {$::env(TRUNK_PARASITICS) ne ""} {
+  read_spef $::env(TRUNK_PARASITICS)
+  set parasitics "read from SPEF [file tail $::env(TRUNK_PARASITICS)]"
 } else {
   set_propagated_clock [all_clocks]
   trunk_estimate
@@ -129,44 +130,53 @@ proc sinks {clock} {
 # =============================================================================
 # Slew on the clock network
 # =============================================================================
-# The walk starts at each clock port and follows every cell's output. Nets
-# driven by the tree builder's own cells (clkbuf, clkload) belong to the
-# tree, and the rest above them to the trunk.
+# The walk starts at each clock port and follows every cell's output, clock
+# gates included, up to the flops, SRAMs and partitions. Nets driven by the
+# tree builder's own cells (clkbuf, clkload) belong to the tree, and the
+# rest above them to the trunk. Every pin on those nets is recorded with its
+# master and clock, so that its limit can be looked up.
 proc tree_cell {inst} {
   return [expr {$inst ne "NULL" && [regexp {^(clkbuf|clkload)} [$inst getName]]}]
 }
 
-set trunk_worst {0 ""}
-set tree_worst {0 ""}
-set trunk_pins 0
-set tree_pins 0
+proc json_text {text} {
+  return [string map {\\ \\\\ \" \\\"} $text]
+}
+
+set slews {}
 set visited {}
-set stack {}
-foreach port {clk_smp clk_cfg clk_mem} { lappend stack [[$block findBTerm $port] getNet] }
-while {[llength $stack]} {
-  set net [lindex $stack end]
-  set stack [lrange $stack 0 end-1]
-  if {[dict exists $visited [$net getName]]} continue
-  dict set visited [$net getName] 1
-  set driver "NULL"
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  set kind [expr {[tree_cell $driver] ? "tree" : "trunk"}]
-  foreach iterm [$net getITerms] {
-    set pin [sta_pin $iterm]
-    set slew [get_property $pin slew_max]
-    incr ${kind}_pins
-    if {$slew > [lindex [set ${kind}_worst] 0]} { set ${kind}_worst [list $slew [get_full_name $pin]] }
-    if {[$iterm isInputSignal]} {
+foreach port {clk_smp clk_cfg clk_mem} {
+  set stack [list [[$block findBTerm $port] getNet]]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set kind [expr {[tree_cell $driver] ? "tree" : "trunk"}]
+    foreach iterm [$net getITerms] {
+      set pin [sta_pin $iterm]
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend stack [$out getNet] }
+      lappend slews [format "\{\"pin\": \"%s\", \"master\": \"%s\", \"mterm\": \"%s\", \"clock\": \"%s\", \"kind\": \"%s\", \"slew\": %.4f\}" \
+        [json_text [get_full_name $pin]] [[$inst getMaster] getName] [[$iterm getMTerm] getName] $port $kind \
+        [get_property $pin slew_max]]
+      if {[$iterm isInputSignal]} {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend stack [$out getNet] }
+        }
       }
     }
   }
 }
+
+# The SDC as the tool holds it, for its slew limits
+write_sdc -no_timestamp $::env(TRUNK_OUT).sdc
 
 # =============================================================================
 # Result
@@ -178,11 +188,7 @@ puts $out "  \"gates\": \[[join $gates ",\n"]\],"
 puts $out "  \"clk_smp\": [sinks clk_smp],"
 puts $out "  \"clk_cfg\": [sinks clk_cfg],"
 puts $out "  \"clk_mem\": [sinks clk_mem],"
-set slews {}
-foreach kind {trunk tree} {
-  lassign [set ${kind}_worst] worst pin
-  lappend slews [format "\"%s\": \{\"worst\": %.4f, \"pin\": \"%s\", \"pins\": %d\}" $kind $worst $pin [set ${kind}_pins]]
-}
-puts $out "  \"slew\": \{[join $slews ", "]\}"
+puts $out "  \"routed\": $routed,"
+puts $out "  \"slews\": \[[join $slews ",\n"]\]"
 puts $out "\}"
 close $out

@@ -5,8 +5,10 @@
 """Measures the clock trunk of the block top and judges it at the slow corner.
 
 Run it from the project's root as `python3 scripts/trunk_report.py`, with
---odb for a database other than the one after the clock tree. Each corner is
-measured by openroad in a session of its own. The exit status is 1 when a
+--odb for a database other than the one after the clock tree and --spef for
+the extracted parasitics of a routed database. Without --spef the wires are
+placement estimates. Each corner is measured by openroad in a session of its
+own, and the first corner given is judged. The exit status is 1 when a
 target is missed and 2 when the report can't be made.
 """
 
@@ -48,6 +50,9 @@ LIMITS = {
     "mem_clusters": 0.3,        # clk_mem west and east clusters within
 }
 LATE_DERATE = 1.05
+
+LIBERTY_TOKEN = re.compile(r'(\w+)\s*\(([^()]*)\)\s*\{|\}|(\w+)\s*:\s*([^;{}]*);')
+SLEW_REPORT_LIMIT = 20
 
 
 class ReportError(Exception):
@@ -101,7 +106,7 @@ def measure(args, corner, views, scratch):
                TRUNK_CORNER=corner,
                TRUNK_LIBS=" ".join(str(path) for path in liberty_files(corner, views)),
                TRUNK_ODB=str(args.odb), TRUNK_SDC=str(args.sdc), TRUNK_RC=str(args.rc),
-               TRUNK_RCX_RULES=str(PLATFORM / "rcx_patterns.rules"),
+               TRUNK_PARASITICS=str(args.spef or ""),
                TRUNK_PARTITION=PARTITION, TRUNK_OUT=str(out),
                TRUNK_SPEF=str(Path(scratch) / f"{corner}_estimate.spef"), PLATFORM_DIR=str(PLATFORM))
     command = [args.openroad, "-exit", "-no_init", "-threads", str(args.threads),
@@ -116,17 +121,125 @@ def measure(args, corner, views, scratch):
         tail = "\n".join((run.stdout + run.stderr).strip().splitlines()[-5:])
         raise ReportError(f"openroad failed on the {corner} corner:\n{tail}")
     try:
-        return json.loads(out.read_text())
+        data = json.loads(out.read_text())
     except json.JSONDecodeError as error:
         raise ReportError(f"unreadable measurement of the {corner} corner: {error}")
+    data["sdc_limits"] = sdc_slew_limits(Path(f"{out}.sdc"))
+    return data
 
 
-def liberty_slew_limit(corner):
-    text = (PLATFORM / "lib" / f"{CORNERS[corner][0]}.lib").read_text()
-    match = re.search(r"default_max_transition\s*:\s*([0-9.]+)", text)
-    if not match:
-        raise ReportError(f"no default_max_transition in the {corner} standard cell library")
-    return float(match.group(1))
+# =============================================================================
+# Slew limits
+# =============================================================================
+def liberty_limits(path):
+    """Cells of a library, each with the max_transition of its pins and buses,
+    and the library's default_max_transition (None where it sets none)."""
+    text = re.sub(r"/\*.*?\*/", "", path.read_text(), flags=re.S).replace("\\\n", " ")
+    default = None
+    cells = {}
+    stack = []
+    for match in LIBERTY_TOKEN.finditer(text):
+        group, name, attribute, value = match.groups()
+        if group:
+            stack.append((group, name.strip().strip('"')))
+            if group == "cell" and len(stack) == 2:
+                cells[stack[1][1]] = {}
+        elif attribute is None:
+            if stack:
+                stack.pop()
+        elif attribute == "default_max_transition" and len(stack) == 1:
+            default = float(value.strip().strip('"'))
+        elif (attribute == "max_transition" and len(stack) >= 3 and stack[1][0] == "cell"
+              and stack[-1][0] in ("pin", "bus")):
+            cells[stack[1][1]][stack[-1][1]] = float(value.strip().strip('"'))
+    if not cells:
+        raise ReportError(f"no cell found in the Liberty file {path}")
+    return {cell: (pins, default) for cell, pins in cells.items()}
+
+
+def sdc_slew_limits(path):
+    """Clock-path slew limits of each clock and the design's own limit, as
+    the tool writes the SDC back."""
+    if not path.is_file():
+        raise ReportError(f"openroad wrote no SDC to {path}")
+    clocks = {}
+    design = None
+    text = path.read_text().replace("\\\n", " ")
+    for line in text.splitlines():
+        words = line.split()
+        if not words or words[0] != "set_max_transition":
+            continue
+        values = [word for word in words[1:] if re.fullmatch(r"[0-9.]+(e-?[0-9]+)?", word)]
+        if not values:
+            raise ReportError(f"no value in the SDC line: {line}")
+        value = float(values[0])
+        if "-data_path" in words:
+            continue
+        if "-clock_path" in words:
+            names = re.findall(r"get_clocks\s+\{?([^}\]]*)", line)
+            if not names:
+                raise ReportError(f"no clock in the SDC line: {line}")
+            for name in names[0].split():
+                clocks[name] = min(value, clocks.get(name, value))
+        elif "[current_design]" in line:
+            design = value if design is None else min(design, value)
+        else:
+            raise ReportError(f"a slew limit on objects the report does not judge: {line}")
+    return {"clocks": clocks, "design": design}
+
+
+def slew_rows(data, corner, views):
+    """Rows of the clock-network slews, the pins over their limit, and the
+    statement of where the limits come from."""
+    libraries = {}
+    for path in liberty_files(corner, views):
+        libraries.update(liberty_limits(path))
+    sdc = data["sdc_limits"]
+    checked = {"trunk": [], "tree": []}
+    unlimited = []
+    for entry in data["slews"]:
+        if entry["master"] not in libraries:
+            raise ReportError(f"no Liberty cell {entry['master']} for {entry['pin']}")
+        pins, default = libraries[entry["master"]]
+        bus = entry["mterm"].split("[")[0]
+        limits = [(value, basis) for value, basis in
+                  ((sdc["clocks"].get(entry["clock"]), "SDC clock-path limit"),
+                   (sdc["design"], "SDC design limit"),
+                   (pins.get(entry["mterm"], pins.get(bus, default)), "Liberty max_transition"))
+                  if value is not None]
+        if not limits:
+            unlimited.append(entry)
+            continue
+        limit, basis = min(limits)
+        checked[entry["kind"]].append(dict(entry, limit=limit, basis=basis))
+    if not checked["trunk"] or not checked["tree"]:
+        raise ReportError("no slew found on the clock trunk or the clock tree")
+
+    rows = []
+    over = []
+    for kind, entries in checked.items():
+        tightest = min(entries, key=lambda entry: entry["limit"] - entry["slew"])
+        slowest = max(entries, key=lambda entry: entry["slew"])
+        failing = [entry for entry in entries if entry["slew"] > entry["limit"]]
+        over += failing
+        rows.append((f"slew on the clock {kind}", f"{tightest['limit']:.3f}", tightest["slew"], not failing,
+                     f"{len(entries)} pins, {len(failing)} over their limit, least margin at "
+                     f"{tightest['pin']} ({tightest['basis']}), worst slew {slowest['slew']:.3f} "
+                     f"at {slowest['pin']}"))
+    if unlimited:
+        worst = max(unlimited, key=lambda entry: entry["slew"])
+        rows.append(("clock pins without a slew limit", "none", worst["slew"], None,
+                     f"{len(unlimited)} pins, worst at {worst['pin']}, neither the SDC nor the Liberty sets one"))
+    if sdc["clocks"] or sdc["design"] is not None:
+        parts = [f"{name} {value:.3f} ns" for name, value in sorted(sdc["clocks"].items())]
+        if sdc["design"] is not None:
+            parts.append(f"the whole design {sdc['design']:.3f} ns")
+        statement = ("slew limits set in the SDC: " + ", ".join(parts)
+                     + ", each pin held to the lower of these and its Liberty max_transition")
+    else:
+        statement = ("no clock-path slew limit is set in the SDC, so every clock pin is judged "
+                     "against its Liberty max_transition")
+    return rows, over, statement
 
 
 # =============================================================================
@@ -220,12 +333,6 @@ def figures(data, corner, views):
                  apart <= LIMITS["mem_clusters"],
                  f"means {sum(west) / len(west):.3f} ({len(west)}) and {sum(east) / len(east):.3f} ({len(east)})"))
 
-    # slew
-    limit = liberty_slew_limit(corner)
-    for kind in ("trunk", "tree"):
-        slew = data["slew"][kind]
-        rows.append((f"slew on the clock {kind}", f"{limit:.2f}", slew["worst"], slew["worst"] <= limit,
-                     f"{slew['pins']} pins, worst at {slew['pin']}, Liberty limit (the SDC sets none)"))
     return rows
 
 
@@ -238,7 +345,8 @@ def main():
     parser.add_argument("--sdc", type=Path, default=Path("constraints/gadwall.sdc"))
     parser.add_argument("--rc", type=Path, default=Path("flow/gadwall/set_rc.tcl"))
     parser.add_argument("--views", type=Path, default=None)
-    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--spef", type=Path)
+    parser.add_argument("--corners", "--corner", nargs="+", default=["slow", "fast"])
     parser.add_argument("--limit", action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--json", type=Path)
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
@@ -253,7 +361,7 @@ def main():
                 raise ReportError(f"no limit named {name}; limits are {', '.join(LIMITS)}")
             LIMITS[name] = float(value)
         views = args.views or default_views()
-        for path in (args.odb, args.sdc, args.rc):
+        for path in (args.odb, args.sdc, args.rc) + ((args.spef,) if args.spef else ()):
             if not path.is_file():
                 raise ReportError(f"no file {path}")
         results = {}
@@ -262,16 +370,26 @@ def main():
                 if corner not in CORNERS:
                     raise ReportError(f"no corner {corner}")
                 data = measure(args, corner, views, scratch)
-                results[corner] = (data, figures(data, corner, views))
+                rows, over, statement = slew_rows(data, corner, views)
+                results[corner] = (data, figures(data, corner, views) + rows, over, statement)
     except (ReportError, OSError, KeyError, ValueError) as error:
         print(f"trunk_report: ERROR {error}")
         return 2
 
+    # The same SPEF serves every corner, since the extraction has one corner.
+    if args.spef:
+        print(f"trunk_report: parasitics read from {args.spef} at every corner")
+    else:
+        routed = any(data["routed"] for data, *_ in results.values())
+        print("trunk_report: no SPEF given (--spef), so the wires are placement estimates"
+              + (", although the database is routed" if routed else ""))
+
     failed = 0
     judged = args.corners[0]
-    for corner, (data, rows) in results.items():
+    for corner, (data, rows, over, statement) in results.items():
         role = "judged" if corner == judged else "for reference"
         print(f"trunk_report: {args.odb}, {corner} corner ({role}), {data['parasitics']}")
+        print(f"  {statement}")
         print(f"  {'target':<50} {'limit':>12} {'figure':>8}  result  note")
         for target, limit, value, passed, note in rows:
             if passed is None:
@@ -282,12 +400,20 @@ def main():
                 result = "PASS" if passed else "FAIL"
                 failed += not passed
             print(f"  {target:<50} {limit:>12} {value:8.3f}  {result:<6}  {note}")
+        for entry in sorted(over, key=lambda entry: entry["limit"] - entry["slew"])[:SLEW_REPORT_LIMIT]:
+            print(f"  over its slew limit: {entry['pin']} {entry['slew']:.3f} ns against "
+                  f"{entry['limit']:.3f} ns ({entry['basis']})")
+        if len(over) > SLEW_REPORT_LIMIT:
+            print(f"  and {len(over) - SLEW_REPORT_LIMIT} more pins over their slew limit")
     print("  Latencies are midway between early and late, insertion is the late arrival,")
     print("  and the partitions' flops follow their clock ports by the internal latency of the view.")
     if args.json:
         args.json.write_text(json.dumps({corner: {"parasitics": data["parasitics"],
-                                                  "rows": [list(row) for row in rows]}
-                                         for corner, (data, rows) in results.items()}, indent=2) + "\n")
+                                                  "slew_limits": statement,
+                                                  "rows": [list(row) for row in rows],
+                                                  "slew_over": over}
+                                         for corner, (data, rows, over, statement) in results.items()},
+                                        indent=2) + "\n")
     print(f"trunk_report: {'FAIL' if failed else 'PASS'} ({failed} targets missed at the {judged} corner)")
     return 1 if failed else 0
 

@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-BUILD=build/four_state/bad_input
+BUILD=${FOUR_STATE_BUILD:-build/four_state}/bad_input
 
 # Mutations: name, file, and the exact reset line that is removed from a copy
 MUTATIONS=(

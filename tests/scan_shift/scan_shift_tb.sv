@@ -133,13 +133,15 @@ module scan_shift_tb;
   // ===========================================================================
 
   // scan_out is sampled and scan_in driven at the falling edge, so the
-  // sample of cycle t holds the bit that went in at cycle t - length.
+  // sample of cycle t holds the bit that went in at cycle t - length. When
+  // the ones are about to enter, every chain is full of zeros.
   logic [CHAINS-1:0] captured [SHIFT_CYCLES];
 
   initial begin
     for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
       @(negedge clock);
       captured[cycle] = scan_out;
+      if (cycle == ONES_START) check_sync_stages();
       for (int chain = 0; chain < CHAINS; chain++) begin
         scan_in[chain] = pattern(chain, cycle);
       end
@@ -151,6 +153,9 @@ module scan_shift_tb;
   // ===========================================================================
   // Check
   // ===========================================================================
+
+  // synchronizer stage probes, written by run.sh from the netlist
+`include "sync_stages.svh"
 
   // The length is where the first one after the zero run comes out, with
   // a known zero in each of the MAXIMUM_LENGTH samples before it. Every
