@@ -273,8 +273,11 @@ def buffered_nets(port):
     return nets
 
 
-def shift_loads(net, end, flops):
-    """Whether the net reaches the end port, and the scan flops it shifts into."""
+def shift_loads(net, end, flops, enable_nets):
+    """Whether the net reaches the end port, and the scan flops it shifts into.
+
+    Buffers are followed, and the scan_out gate, whose other input is on
+    scan_en."""
     seen = set()
     front = [net]
     reached_end = False
@@ -293,8 +296,11 @@ def shift_loads(net, end, flops):
             outputs = [other for other in inst.getITerms() if other.isOutputSignal()]
             if pin.getMTerm().getName() == "SCD" and inst.getName() in flops:
                 following.append(inst)
-            elif (len(inputs) == 1 and len(outputs) == 1 and not inst.getMaster().isSequential()
-                  and outputs[0].getNet() is not None):
+            elif (len(outputs) == 1 and not inst.getMaster().isSequential()
+                  and outputs[0].getNet() is not None
+                  and all(other.getMTerm().getName() == pin.getMTerm().getName()
+                          or (other.getNet() is not None and other.getNet().getName() in enable_nets)
+                          for other in inputs)):
                 front.append(outputs[0].getNet())
     return reached_end, following
 
@@ -330,7 +336,7 @@ def check_scan(block, settings):
         length = 0
         reached_end = False
         while net is not None and not reached_end:
-            reached_end, following = shift_loads(net, end, flops)
+            reached_end, following = shift_loads(net, end, flops, enable_nets)
             following = [inst for inst in following if inst.getName() not in visited]
             if reached_end or len(following) != 1:
                 if not reached_end:

@@ -5,6 +5,8 @@ set block  [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set strip  [ord::microns_to_dbu $::env(SCAN_STRIP)]
 set buffer [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+set gate   [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+set enable [[$block findBTerm scan_en] getNet]
 set core   [$block getCoreArea]
 
 # =============================================================================
@@ -34,8 +36,10 @@ if {$length > $::env(SCAN_MAX_LENGTH)} {
 # Stitching
 # =============================================================================
 # A chain runs from its scan_in port through a port buffer to the first SCD,
-# from every Q to the next SCD, and from the last Q through a port buffer to
-# scan_out, which then no longer takes the RTL's tie-off.
+# from every Q to the next SCD, and from the last Q to scan_out, which then
+# no longer takes the RTL's tie-off. The last Q passes an AND gate with
+# scan_en, so that scan_out stays low in functional mode as in the RTL and
+# never shows a chain end loaded from unread bank data.
 proc port_buffer {block master name port} {
   set box  [$port getBBox]
   set core [$block getCoreArea]
@@ -79,12 +83,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # scan_out port buffer, replacing the tie-off
+  # scan_out gate, replacing the tie-off
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  set output [port_buffer $block $buffer "scan_out_buffer_$chain" $scan_out]
+  set output [port_buffer $block $gate "scan_out_gate_$chain" $scan_out]
   set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
   [$output findITerm A] connect $shift
+  [$output findITerm B] connect $enable
   [$output findITerm X] connect $port_net
   $scan_out connect $port_net
 

@@ -111,6 +111,7 @@ export SCAN_MAX_LENGTH        = 400
 export SCAN_STRIP             = 60.48
 export SCAN_SYNC_FIRST_STAGE  = */stage1_q*
 export SCAN_PORT_BUFFER       = sg13g2_buf_1
+export SCAN_OUT_GATE          = sg13g2_and2_1
 
 # =============================================================================
 # Clock trunk, tree and routing

@@ -6,6 +6,8 @@ set first_bit $::env(SCAN_FIRST_BIT)
 set clocks    $::env(SCAN_CHAIN_CLOCKS)
 set strip     [ord::microns_to_dbu $::env(SCAN_STRIP)]
 set buffer    [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+set out_gate  [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+set enable    [[$block findBTerm scan_en] getNet]
 
 # =============================================================================
 # Scan flops by clock domain
@@ -118,8 +120,10 @@ foreach clock [dict keys $chain_count] {
 # Stitching
 # =============================================================================
 # A chain runs from its scan_in port through a port buffer to the first SCD,
-# from every Q to the next SCD, and from the last Q through a port buffer to
-# scan_out, which then no longer takes the RTL's tie-off.
+# from every Q to the next SCD, and from the last Q to scan_out, which then
+# no longer takes the RTL's tie-off. The last Q passes an AND gate with
+# scan_en, so that scan_out stays low in functional mode as in the RTL and
+# never shows a chain end loaded from unread bank data.
 proc port_buffer {block master name port} {
   set box  [$port getBBox]
   set core [$block getCoreArea]
@@ -169,12 +173,13 @@ foreach clock $clocks {
     }
   }
 
-  # scan_out port buffer, replacing the tie-off
+  # scan_out gate, replacing the tie-off
   set tie_net [$scan_out getNet]
   $scan_out disconnect
-  set output [port_buffer $block $buffer "scan_out_buffer_$bit" $scan_out]
+  set output [port_buffer $block $out_gate "scan_out_gate_$bit" $scan_out]
   set port_net [odb::dbNet_create $block "scan_out_port_$bit"]
   [$output findITerm A] connect $shift
+  [$output findITerm B] connect $enable
   [$output findITerm X] connect $port_net
   $scan_out connect $port_net
 
@@ -195,11 +200,15 @@ foreach clock $clocks {
 # =============================================================================
 # The SDC times each chain's ports against that chain's clock. A chain whose
 # ports the SDC gives to another clock would show as a crossing, so the two
-# are compared here.
+# are compared here, on scan_out through the chain's side of its gate.
 set bit $first_bit
 foreach clock $clocks {
   foreach {port direction} [list "scan_in\[$bit\]" -from "scan_out\[$bit\]" -to] {
-    set path [lindex [find_timing_paths $direction [get_ports $port] -path_delay max -unconstrained] 0]
+    set through {}
+    if {$direction eq "-to"} {
+      set through [list -through [get_pins scan_out_gate_$bit/A]]
+    }
+    set path [lindex [find_timing_paths $direction [get_ports $port] {*}$through -path_delay max -unconstrained] 0]
     if {$path eq ""} { utl::error FLW 928 "no timing path through $port" }
     foreach side {startpoint_clock endpoint_clock} {
       set found [get_property $path $side]

@@ -110,6 +110,7 @@ export SCAN_CHAINS          = 10
 export SCAN_MAX_LENGTH      = 400
 export SCAN_STRIP           = 30.24
 export SCAN_PORT_BUFFER     = sg13g2_buf_1
+export SCAN_OUT_GATE        = sg13g2_and2_1
 
 # Nets into the channels from past a bank get a buffer beside the channel.
 # Clock nets are left to the tree.
