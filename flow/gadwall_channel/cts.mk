@@ -11,6 +11,11 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 100
 
 export PRE_CTS_TCL          = $(CHANNEL_FLOW)/pre_cts.tcl
+
+# Clock nets are routed on these layers, and priced on them from the tree on.
+# The platform's clock wire estimate (2.5 ohm/um) left the tree's balance
+# 0.4 ns off once routed.
+export CLOCK_ROUTING_LAYERS = Metal4 Metal5
 export CHANNEL_SHIFT_CLOCK  = clk_shift
 
 # The reset is rebuilt as a tree of at most 8 loads a buffer before the
@@ -53,7 +58,7 @@ export SRAM_CLOCK_BUFFER_DELAY  = 0.12
 # =============================================================================
 # Routing
 # =============================================================================
-export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/open_fences.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(CHANNEL_FLOW)/global_route.tcl
 
 # Repair on extracted wires, with margins (ns and percent) for sign-off's
 # own extraction.

@@ -9,6 +9,9 @@ detailed_placement
 # clock is dropped here, and comes back when the SDC is read after the tree.
 delete_clock [get_clocks $::env(CHANNEL_SHIFT_CLOCK)]
 
+# Clock wire estimates on the clock routing layers
+set_wire_rc -clock -layers $::env(CLOCK_ROUTING_LAYERS)
+
 # Bank clocks
 # The tree builder would balance the bank clock pins with the clock gates,
 # and its delay buffers then stayed at the register tree's root. The banks

@@ -10,6 +10,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock [join $::env(CLOCK_ROUTING_LAYERS) -]
 set block [ord::get_db_block]
 
 # The extractor's result reaches the timer only through a SPEF file.
@@ -29,6 +31,18 @@ proc extracted_timing {label} {
 # Repair
 # =============================================================================
 extracted_timing "routed"
+
+# Clock balance on extracted wires
+# The tree's estimates miss the routed clock arrivals by up to 0.3 ns, so
+# the gates and leaf buffers are balanced again before everything is
+# routed anew.
+source flow/gadwall_channel/clock_balance.tcl
+set port_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+balance_gates $port_net 1 {}
+balance_leaves $port_net
+lassign [flop_target $port_net] target earliest latest
+utl::info FLW 953 [format "clock after the balance on extracted wires: flops %.3f to %.3f ns (median %.3f)" \
+  $earliest $latest $target]
 
 # New buffers on a routed net would be planned along its global route, which
 # a fresh session holds only in part (RSZ-0074), so setup is repaired by

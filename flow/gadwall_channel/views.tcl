@@ -47,8 +47,34 @@ set_clock_latency -source 0 [all_clocks]
 # =============================================================================
 # Views
 # =============================================================================
-write_timing_model -library_name gadwall_channel_$corner -cell_name gadwall_channel \
-  $results/gadwall_channel_$corner.lib
+set library $results/gadwall_channel_$corner.lib
+write_timing_model -library_name gadwall_channel_$corner -cell_name gadwall_channel $library
+
+# Internal latency of the flops, banks and clock gates left out
+set times {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [$master findMTerm GCLK] ne "NULL"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set time [get_property [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    if {$time ne "" && $time ne "INF" && $time ne "-INF"} {
+      lappend times $time
+    }
+  }
+}
+if {![llength $times]} {
+  error "views: no flop clock arrivals"
+}
+set low  [tcl::mathfunc::min {*}$times]
+set high [tcl::mathfunc::max {*}$times]
+source flow/common/clock_tree_arcs.tcl
+add_clock_tree_arcs $library clk_smp $low $high
+utl::info FLW 970 [format "%s view: %d flops, internal latency %.3f to %.3f ns" $corner [llength $times] $low $high]
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/gadwall_channel.lef
