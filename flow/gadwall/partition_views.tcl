@@ -80,34 +80,9 @@ set library $out/gadwall_channel_$corner.lib
 write_timing_model -library_name gadwall_channel_$corner -cell_name gadwall_channel $library
 
 # The clock pin carries the internal latency as clock tree path arcs, which
-# the top's timing reports and trunk report read, unless the timing model
-# wrote its own.
-set in [open $library r]
-set text [read $in]
-close $in
-if {![string match "*clock_tree_path*" $text]} {
-  set groups ""
-  foreach {kind value} [list min [lindex $latency 0] max [lindex $latency 1]] {
-    append groups [format {      timing() {
-        timing_sense : positive_unate;
-        timing_type : %s_clock_tree_path;
-        cell_rise(scalar) {
-          values("%.5f");
-        }
-        cell_fall(scalar) {
-          values("%.5f");
-        }
-      }
-} $kind $value $value]
-  }
-  set start [string first "pin(\"clk_smp\") \{" $text]
-  set end [string first "\n    \}\n" $text $start]
-  if {$start < 0 || $end < 0} { error "partition_views: no clk_smp pin in $library" }
-  set text "[string range $text 0 $end]$groups[string range $text [expr {$end + 1}] end]"
-  set lib_out [open $library w]
-  puts -nonewline $lib_out $text
-  close $lib_out
-}
+# the top's timing reports and trunk report read.
+source flow/common/clock_tree_arcs.tcl
+add_clock_tree_arcs $library clk_smp {*}$latency
 
 set record [open $out/gadwall_channel_${corner}_clock.json w]
 puts $record [format {{"source": "%s", "clock_tree": %s, "basis": "%s", "internal_latency_ns": [%.4f, %.4f]}} \
