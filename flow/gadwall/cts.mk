@@ -48,3 +48,17 @@ export HOLD_SLACK_MARGIN       = 0.03
 # Placement estimates with the trunk wires priced on top metal, written
 # here as SPEF by set_rc.tcl.
 export TRUNK_SPEF              = $(OBJECTS_DIR)/trunk_estimate.spef
+
+# =============================================================================
+# Routing
+# =============================================================================
+# Diodes guard the partition boundary, whose abstract has no antenna values.
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/global_route.tcl
+export ANTENNA_GUARD_CELL      = sg13g2_antennanp
+export ANTENNA_GUARD_OFFSET    = 2.0
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Plain fill after detailed routing. Decap cells break M1.b on this kit.
+export FILL_CELLS              = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -17,7 +17,7 @@ FORCE:
 ifeq ($(origin content_stamp),undefined)
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) $(3); yosys -V; $(OPENROAD) -version; } > $(1).new
+	@{ sha256sum $(2); cat $(3) /dev/null; yosys -V; $(OPENROAD) -version; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 endif
@@ -137,14 +137,18 @@ TOP_CTS_INPUTS       = flow/gadwall/cts.mk flow/gadwall/set_rc.tcl \
                        flow/gadwall/trunk_procs.tcl flow/gadwall/trunk.tcl \
                        flow/gadwall/post_cts.tcl flow/gadwall/region_members.tcl
 
+TOP_ROUTE_INPUTS     = flow/gadwall/global_route.tcl flow/gadwall/antenna_guard.tcl
+
 top_missing = $(if $(wildcard $(TOP_RESULTS)/$(1)),,FORCE)
 
-.PHONY: top-synth top-floorplan top-place top-cts ci-top top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final ci-top top-clean
 
 top-synth:     $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place:     $(TOP_STAMPS)/place.done
 top-cts:       $(TOP_STAMPS)/cts.done
+top-route:     $(TOP_STAMPS)/route.done
+top-final:     $(TOP_STAMPS)/final.done
 
 $(TOP_STAMPS)/synth.hash: top-partition-views FORCE
 	$(call content_stamp,$@,$(TOP_SYNTH_INPUTS) $(PARTITION_VIEW_FILES),)
@@ -157,6 +161,9 @@ $(TOP_STAMPS)/place.hash: $(TOP_STAMPS)/floorplan.hash FORCE
 
 $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.hash FORCE
 	$(call content_stamp,$@,$(TOP_CTS_INPUTS),$<)
+
+$(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/cts.hash FORCE
+	$(call content_stamp,$@,$(TOP_ROUTE_INPUTS),$<)
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash $(call top_missing,1_synth.odb)
 	$(call timed,$(TOP_TIMES),synth,$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -184,6 +191,23 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done \
                         $(call top_missing,4_cts.odb)
 	$(call timed,$(TOP_TIMES),cts,$(TOP_ORFS) do-4_1_cts do-4_cts)
 	cp $< $@
+
+# The router's own markers must be none.
+top_markers = @markers=$$(grep -c "violation type" $(TOP_REPORTS)/$(1) || true); \
+	echo "router markers in $(1): $$markers"; test "$$markers" -eq 0
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done \
+                          $(call top_missing,5_route.odb)
+	$(call timed,$(TOP_TIMES),global_route,$(TOP_ORFS) do-5_1_grt)
+	$(call timed,$(TOP_TIMES),detail_route,$(TOP_ORFS) do-5_2_route)
+	$(call top_markers,5_route_drc.rpt)
+	$(call timed,$(TOP_TIMES),fill,$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $< $@
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(call top_missing,6_final.gds)
+	$(call timed,$(TOP_TIMES),final_report,$(TOP_ORFS) do-finish)
+	$(call timed,$(TOP_TIMES),gds,$(TOP_ORFS) do-gds)
+	cp $(TOP_STAMPS)/route.hash $@
 
 # =============================================================================
 # Checks
@@ -214,7 +238,18 @@ top-trunk-report: top-cts
 	@mkdir -p $(TOP_CHECKS)
 	$(PYTHON) scripts/trunk_report.py --odb $(TOP_RESULTS)/4_cts.odb --views $(PARTITION_DIR) \
 	  --json $(TOP_CHECKS)/trunk.json | tee $(TOP_CHECKS)/trunk.txt
-	bash tests/trunk_report_bad.sh $(TOP_RESULTS)/4_cts.odb
+	bash tests/trunk_report_bad.sh $(TOP_RESULTS)/4_cts.odb $(PARTITION_DIR)
+
+# The same on the routed top with its extracted wires, at the slow corner
+# and the fast one for reference
+.PHONY: top-trunk-final
+top-trunk-final: top-final
+	@mkdir -p $(TOP_CHECKS)
+	for corner in slow fast; do \
+	  $(PYTHON) scripts/trunk_report.py --odb $(TOP_RESULTS)/6_final.odb --spef $(TOP_RESULTS)/6_final.spef \
+	    --views $(PARTITION_DIR) --corner $$corner --json $(TOP_CHECKS)/trunk_final_$$corner.json \
+	    | tee $(TOP_CHECKS)/trunk_final_$$corner.txt || exit 1; \
+	done
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports \
