@@ -18,7 +18,7 @@ FORCE:
 # versions changes, so a checkout with new dates rebuilds nothing.
 define content_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2) $(3); yosys -V; $(OPENROAD) -version; } > $(1).new
+	@{ sha256sum $(2); cat $(3) /dev/null; yosys -V; $(OPENROAD) -version; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
@@ -76,11 +76,15 @@ CHANNEL_CTS_INPUTS       = flow/gadwall_channel/cts.mk \
                            flow/gadwall_channel/reset_tree.tcl \
                            flow/gadwall_channel/region_legalizer.tcl \
                            flow/gadwall_channel/clock_balance.tcl \
+                           flow/gadwall_channel/bank_clocks.tcl \
                            flow/gadwall_channel/post_cts.tcl \
                            constraints/gadwall_channel.sdc
-CHANNEL_ROUTE_INPUTS     = flow/gadwall_channel/open_fences.tcl \
-                           flow/gadwall_channel/route_repair.tcl
+CHANNEL_ROUTE_INPUTS     = flow/gadwall_channel/global_route.tcl \
+                           flow/gadwall_channel/open_fences.tcl \
+                           flow/gadwall_channel/route_repair.tcl \
+                           flow/gadwall_channel/clock_balance.tcl
 CHANNEL_VIEW_INPUTS      = flow/gadwall_channel/views.tcl \
+                           flow/common/clock_tree_arcs.tcl \
                            constraints/gadwall_channel.sdc \
                            scripts/layout_picture.py
 
@@ -220,10 +224,11 @@ include flow/gadwall/gadwall.mk
 model-test:
 	$(PYTHON) -m pytest -q model
 
-# The bench, with the mutants over every module of the block, and the
-# partition's bench as it stands inside the top
+# The bench, with the mutants over every module of the block and the RTL's
+# coverage (run in CI since the RTL freeze), and the partition's bench as it
+# stands inside the top
 bench-signoff:
-	$(SIGNOFF) run signoff/gadwall.toml --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/gadwall.toml --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/gadwall_bench -j $(NUM_CORES)
 	$(SIGNOFF) run signoff/gadwall_channel.toml --only lock,design,bench \
 	  --out build/signoff/gadwall_channel_bench -j $(NUM_CORES)
@@ -232,11 +237,83 @@ four-state:
 	bash tests/four_state/run.sh
 	bash tests/four_state/bad_input.sh
 
-scan-shift-channel: channel-place
+# Scan shift and the four-state run on each level's routed database, the
+# top with the partition's netlist in each instance
+scan-shift-channel: channel-final
 	bash tests/scan_shift/run.sh gadwall_channel
+	bash tests/scan_shift/bad_input.sh
 
-scan-shift-top: top-place
+scan-shift-top: top-final channel-final
 	bash tests/scan_shift/run.sh gadwall
+	bash tests/scan_shift/bad_input.sh --top
+
+.PHONY: four-state-netlist
+four-state-netlist: top-final channel-final
+	FOUR_STATE_BUILD=build/four_state/netlist FOUR_STATE_JOBS=4 bash tests/four_state/run.sh --netlist
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+# Every level is rebuilt to GDS, the partition first, and judged by the
+# signoff command and by the project's own checks of the targets that the
+# command does not measure. Each step runs even when an earlier one fails,
+# and the closing line counts them. Not part of CI.
+SIGNOFF_OUT = build/signoff
+
+.PHONY: signoff signoff-channel signoff-top top-final-check own-final-checks
+
+signoff-channel: channel-views
+	$(SIGNOFF) run signoff/gadwall_channel.toml --out $(SIGNOFF_OUT)/gadwall_channel -j $(NUM_CORES)
+
+signoff-top: top-final
+	$(SIGNOFF) run signoff/gadwall.toml --out $(SIGNOFF_OUT)/gadwall -j $(NUM_CORES)
+
+# TopMetal2 spacing on both GDS, the routed top's outline, channels, origins
+# and routing layers, and the partition's final utilization
+top-final-check: top-final channel-final
+	@mkdir -p $(TOP_CHECKS)
+	$(PYTHON) scripts/check_topmetal2.py --gds $(CHANNEL_RESULTS)/6_final.gds --top gadwall_channel \
+	  --allow-empty --report $(TOP_CHECKS)/topmetal2_gadwall_channel.txt
+	$(PYTHON) scripts/check_topmetal2.py --gds $(TOP_RESULTS)/6_final.gds --top gadwall \
+	  --report $(TOP_CHECKS)/topmetal2_gadwall.txt
+	bash tests/check_topmetal2_bad.sh
+	$(OPENROAD) -python -exit -no_init scripts/check_final_top.py --odb $(TOP_RESULTS)/6_final.odb
+	bash tests/check_final_top_bad.sh $(TOP_RESULTS)/6_final.odb
+
+# Flat timing of both levels from the sign-off runs' netlists and SPEF
+.PHONY: flat-timing
+flat-timing:
+	bash tests/flat_timing_bad.sh $(SIGNOFF_OUT)/gadwall $(SIGNOFF_OUT)/gadwall_channel
+	bash scripts/flat_timing.sh $(SIGNOFF_OUT)/gadwall $(SIGNOFF_OUT)/gadwall_channel build/flat_timing/results
+
+# Idle-power ratio over the workload's windows, from the sign-off runs'
+# netlists and SPEF
+.PHONY: idle-power
+idle-power:
+	bash tests/idle_power_bad.sh
+	bash scripts/idle_power.sh \
+	  --top-netlist $(SIGNOFF_OUT)/gadwall/layout/final.v \
+	  --top-spef $(SIGNOFF_OUT)/gadwall/parasitics/typ_1p20V_25C.spef \
+	  --partition-netlist $(SIGNOFF_OUT)/gadwall_channel/layout/final.v \
+	  --partition-spef $(SIGNOFF_OUT)/gadwall_channel/parasitics/typ_1p20V_25C.spef
+
+SIGNOFF_STEPS = channel-final-check signoff-channel scan-shift-channel \
+                top-final-check signoff-top top-trunk-final flat-timing idle-power \
+                scan-shift-top four-state-netlist
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "=== $$step failed"; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # =============================================================================
 # Continuous integration
