@@ -76,13 +76,11 @@ CHANNEL_CTS_INPUTS       = flow/gadwall_channel/cts.mk \
                            flow/gadwall_channel/reset_tree.tcl \
                            flow/gadwall_channel/region_legalizer.tcl \
                            flow/gadwall_channel/clock_balance.tcl \
-                           flow/gadwall_channel/bank_clocks.tcl \
                            flow/gadwall_channel/post_cts.tcl \
                            constraints/gadwall_channel.sdc
 CHANNEL_ROUTE_INPUTS     = flow/gadwall_channel/global_route.tcl \
                            flow/gadwall_channel/open_fences.tcl \
-                           flow/gadwall_channel/route_repair.tcl \
-                           flow/gadwall_channel/clock_balance.tcl
+                           flow/gadwall_channel/route_repair.tcl
 CHANNEL_VIEW_INPUTS      = flow/gadwall_channel/views.tcl \
                            flow/common/clock_tree_arcs.tcl \
                            constraints/gadwall_channel.sdc \

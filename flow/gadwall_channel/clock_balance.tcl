@@ -1,10 +1,12 @@
 # -----------------------------------------------------------------------------
-# clock_balance.tcl: clock gates and leaf buffers moved between taps
+# clock_balance.tcl: clock gate taps and bank clocks after the tree
 # -----------------------------------------------------------------------------
 # The tree builder balances the clock gates coarsely: the flops behind small
-# gates arrived up to 0.4 ns after those behind the large ones. Each gate, or
-# leaf buffer, whose flops miss the median is moved to a tap of its tree that
-# arrives earlier or later by the difference.
+# gates arrive up to 0.4 ns after those behind the large ones. Each gate
+# whose flops miss the target is moved to a tap of the ungated tree that
+# arrives earlier or later by the difference. The banks' clock pins were
+# taken off the net before the tree, and each bank now gets one buffer fed
+# from the tap that clocks it a set lead before the flops.
 
 # =============================================================================
 # Tree queries
@@ -60,8 +62,7 @@ proc pin_point {pin} {
 }
 
 # Nets of a tree down to the clock gates, each with its driver's output
-# arrival and place. Only buffer outputs are taps: a clock gate (drive 1)
-# or the port takes no further load.
+# arrival and place.
 proc ungated_taps {port_net} {
   set taps {}
   set queue [list $port_net]
@@ -69,7 +70,7 @@ proc ungated_taps {port_net} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
     set driver [net_driver $net]
-    if {$driver ne "NULL" && [is_tree_buffer [$driver getInst]]} {
+    if {$driver ne "NULL"} {
       set time [clock_arrival [$driver getInst] [[$driver getMTerm] getName]]
       if {$time ne ""} {
         dict set taps $net [list $time {*}[pin_point $driver] [llength [net_loads $net]]]
@@ -169,8 +170,14 @@ proc retap {pin net} {
 }
 
 # =============================================================================
-# Balance
+# Clock gate taps
 # =============================================================================
+set block      [ord::get_db_block]
+set port_net   [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+set tolerance  $::env(CLOCK_BALANCE_TOLERANCE)
+set reach      $::env(CLOCK_BALANCE_REACH)
+set wire_cost  $::env(CLOCK_BALANCE_WIRE_COST)
+
 proc flop_target {port_net} {
   set times {}
   foreach net [dict keys [ungated_taps $port_net]] {
@@ -192,110 +199,104 @@ proc flop_target {port_net} {
   return [list [median $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-# Moves one tree input (a clock gate's CLK or a leaf buffer's A) to the tap
-# of its tree that makes up the error of the flops behind it. A move must
-# gain at least half the tolerance.
-proc move_input {taps_name pin times target exclude} {
-  upvar $taps_name taps
-  set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
-  set error [expr {[mean $times] - $target}]
-  if {abs($error) <= $tolerance} {
-    return 0
-  }
-  set inst   [$pin getInst]
-  set wanted [expr {[clock_arrival $inst [[$pin getMTerm] getName]] - $error}]
-  lassign [pin_point $pin] x y
-  set net [best_tap $taps $wanted $x $y $::env(CLOCK_BALANCE_REACH) $::env(CLOCK_BALANCE_WIRE_COST) $exclude]
-  if {$net eq ""} {
-    return 0
-  }
-  set tap_time [lindex [dict get $taps $net] 0]
-  if {abs($error) - abs($tap_time - $wanted) < $tolerance / 2} {
-    return 0
-  }
-  utl::info FLW 946 [format "%s: %d flops at %.3f ns, input at %.3f ns moved to a tap at %.3f ns" \
-    [$inst getName] [llength $times] [mean $times] [clock_arrival $inst [[$pin getMTerm] getName]] $tap_time]
-  retap $pin $net
-  dict set taps $net [lreplace [dict get $taps $net] 3 3 [expr {[lindex [dict get $taps $net] 3] + 1}]]
-  return 1
-}
-
-# Clock gates move within the ungated tree. With an estimate command, the
-# wires are estimated again each round; with extracted wires there is one
-# round, since a moved pin has no parasitics until it is routed.
-proc balance_gates {port_net rounds estimate} {
-  for {set round 0} {$round < $rounds} {incr round} {
-    if {$estimate ne ""} {
-      {*}$estimate
-    }
-    lassign [flop_target $port_net] target earliest latest
-    utl::info FLW 940 [format "gate balance round %d: flops %.3f to %.3f ns, median %.3f ns" \
-      $round $earliest $latest $target]
-    set taps  [ungated_taps $port_net]
-    set moved 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![is_clock_gate $inst]} {
-        continue
-      }
-      set times [flop_arrivals [[$inst findITerm GCLK] getNet]]
-      if {[llength $times]} {
-        set pin [$inst findITerm CLK]
-        incr moved [move_input taps $pin $times $target [list [$pin getNet]]]
-      }
-    }
-    utl::info FLW 941 "gate balance round $round: $moved clock gates moved"
-    if {!$moved} {
-      break
-    }
-  }
-}
-
-# Leaf buffers move within the tree they are in, so that their flops stay
-# behind the same clock gate.
-proc leaf_buffers {root_net} {
-  set leaves {}
-  dict for {net tap} [ungated_taps $root_net] {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} {
+for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  lassign [flop_target $port_net] target earliest latest
+  utl::info FLW 940 [format "clock balance round %d: flops %.3f to %.3f ns, median %.3f ns" \
+    $round $earliest $latest $target]
+  set taps  [ungated_taps $port_net]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} {
       continue
     }
-    set flops 0
-    set others 0
-    foreach load [net_loads $net] {
-      set inst [$load getInst]
-      if {[is_tree_buffer $inst] || [is_clock_gate $inst] || [is_bank $inst]} {
-        incr others
-      } elseif {[[$inst getMaster] isSequential]} {
-        incr flops
-      }
+    set times [flop_arrivals [[$inst findITerm GCLK] getNet]]
+    if {![llength $times]} {
+      continue
     }
-    if {$flops && !$others} {
-      lappend leaves [$driver getInst]
+    set error [expr {[mean $times] - $target}]
+    if {abs($error) <= $tolerance} {
+      continue
     }
+    set clock_pin [$inst findITerm CLK]
+    set wanted [expr {[clock_arrival $inst CLK] - $error}]
+    lassign [pin_point $clock_pin] x y
+    set net [best_tap $taps $wanted $x $y $reach $wire_cost [list [$clock_pin getNet]]]
+    if {$net eq ""} {
+      continue
+    }
+
+    # a move must gain at least half the tolerance
+    set gain [expr {abs($error) - abs([lindex [dict get $taps $net] 0] - $wanted)}]
+    if {$gain < $tolerance / 2} {
+      continue
+    }
+    utl::info FLW 946 [format "%s: %d flops at %.3f ns, gate %.3f ns moved to a tap at %.3f ns" \
+      [$inst getName] [llength $times] [mean $times] [clock_arrival $inst CLK] [lindex [dict get $taps $net] 0]]
+    retap $clock_pin $net
+    dict set taps $net [lreplace [dict get $taps $net] 3 3 [expr {[lindex [dict get $taps $net] 3] + 1}]]
+    incr moved
   }
-  return $leaves
+  utl::info FLW 941 "clock balance round $round: $moved clock gates moved"
+  if {!$moved} {
+    break
+  }
 }
 
-proc balance_leaves {port_net} {
-  lassign [flop_target $port_net] target earliest latest
-  utl::info FLW 944 [format "leaf balance: flops %.3f to %.3f ns, median %.3f ns" $earliest $latest $target]
-  set roots [list $port_net]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_clock_gate $inst]} {
-      lappend roots [[$inst findITerm GCLK] getNet]
-    }
-  }
-  set moved 0
-  foreach root $roots {
-    set taps [ungated_taps $root]
-    foreach inst [leaf_buffers $root] {
-      set output [[$inst findITerm X] getNet]
-      set times  [flop_arrivals $output]
-      if {[llength $times]} {
-        set pin [$inst findITerm A]
-        incr moved [move_input taps $pin $times $target [list [$pin getNet] $output]]
-      }
-    }
-  }
-  utl::info FLW 945 "leaf balance: $moved leaf buffers moved"
+# =============================================================================
+# Bank clocks
+# =============================================================================
+# One buffer for each bank beside its clock pins, fed from the tap whose
+# arrival plus the buffer's delay gives the wanted lead.
+estimate_parasitics -placement
+lassign [flop_target $port_net] target earliest latest
+set bank_time [expr {max($target - $::env(SRAM_CLOCK_LEAD), $latest - $::env(SRAM_CLOCK_SKEW))}]
+set buffer    [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set taps      [ungated_taps $port_net]
+set banks     {}
+
+foreach entry $::bank_clock_pins {
+  lassign $entry pin net
+  dict lappend banks [$pin getInst] $pin
 }
+
+dict for {bank pins} $banks {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [pin_point $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {round([mean $xs])}]
+  set y [expr {round([mean $ys]) - [ord::microns_to_dbu 8.0]}]
+  set name  "[$bank getName]_clock"
+  set inst  [odb::dbInst_create $block $buffer "${name}_buffer"]
+  set local [odb::dbNet_create $block $name]
+  $local setSigType CLOCK
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm X] connect $local
+  foreach pin $pins {
+    $pin connect $local
+  }
+  set wanted [expr {$bank_time - $::env(SRAM_CLOCK_BUFFER_DELAY)}]
+  set tap [best_tap $taps $wanted $x $y $reach $wire_cost]
+  if {$tap eq ""} {
+    utl::error FLW 942 "no clock tap within $reach um of [$bank getName]"
+  }
+  [$inst findITerm A] connect $tap
+  dict set taps $tap [lreplace [dict get $taps $tap] 3 3 [expr {[lindex [dict get $taps $tap] 3] + 1}]]
+}
+global_connect
+estimate_parasitics -placement
+
+set bank_times {}
+dict for {bank pins} $banks {
+  foreach pin $pins {
+    lappend bank_times [clock_arrival $bank [[$pin getMTerm] getName]]
+  }
+}
+lassign [flop_target $port_net] target earliest latest
+utl::info FLW 943 [format "clock after balance: flops %.3f to %.3f ns (median %.3f), banks %.3f to %.3f ns, bank target %.3f ns" \
+  $earliest $latest $target [tcl::mathfunc::min {*}$bank_times] [tcl::mathfunc::max {*}$bank_times] $bank_time]

@@ -7,9 +7,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 source flow/gadwall_channel/clock_balance.tcl
-set port_net [[[ord::get_db_block] findBTerm $::env(CLOCK_PORT)] getNet]
-balance_gates $port_net $::env(CLOCK_BALANCE_ROUNDS) {estimate_parasitics -placement}
-source flow/gadwall_channel/bank_clocks.tcl
 
 # =============================================================================
 # Timing repair

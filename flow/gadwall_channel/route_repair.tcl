@@ -32,18 +32,6 @@ proc extracted_timing {label} {
 # =============================================================================
 extracted_timing "routed"
 
-# Clock balance on extracted wires
-# The tree's estimates miss the routed clock arrivals by up to 0.3 ns, so
-# the gates and leaf buffers are balanced again before everything is
-# routed anew.
-source flow/gadwall_channel/clock_balance.tcl
-set port_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
-balance_gates $port_net 1 {}
-balance_leaves $port_net
-lassign [flop_target $port_net] target earliest latest
-utl::info FLW 953 [format "clock after the balance on extracted wires: flops %.3f to %.3f ns (median %.3f)" \
-  $earliest $latest $target]
-
 # New buffers on a routed net would be planned along its global route, which
 # a fresh session holds only in part (RSZ-0074), so setup is repaired by
 # sizing and pin swaps alone. Hold buffers go at the endpoints. Without an
