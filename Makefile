@@ -49,6 +49,8 @@ export CHANNEL_RTL  ?= $(addprefix rtl/,   \
                          gadwall_sram_2p256x32.sv)
 export CHANNEL_PLAN  = $(CHANNEL_BUILD)/plan
 
+include flow/gadwall_channel/eco.mk
+
 CHANNEL_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(CHANNEL_CONFIG) WORK_HOME=$(CHANNEL_BUILD) \
                  NUM_CORES=$(NUM_CORES)
@@ -81,6 +83,9 @@ CHANNEL_CTS_INPUTS       = flow/gadwall_channel/cts.mk \
 CHANNEL_ROUTE_INPUTS     = flow/gadwall_channel/global_route.tcl \
                            flow/gadwall_channel/open_fences.tcl \
                            flow/gadwall_channel/route_repair.tcl
+CHANNEL_ECO_INPUTS       = flow/gadwall_channel/eco.mk \
+                           flow/common/extract.tcl \
+                           flow/common/eco.tcl
 CHANNEL_VIEW_INPUTS      = flow/gadwall_channel/views.tcl \
                            flow/common/clock_tree_arcs.tcl \
                            constraints/gadwall_channel.sdc \
@@ -89,7 +94,7 @@ CHANNEL_VIEW_INPUTS      = flow/gadwall_channel/views.tcl \
 # rebuild a stage whose result went missing
 channel_missing = $(if $(wildcard $(CHANNEL_RESULTS)/$(1)),,FORCE)
 
-.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-route channel-final \
+.PHONY: channel-synth channel-floorplan channel-place channel-cts channel-route channel-eco channel-final \
         channel-views channel-check ci-channel channel-clean
 
 channel-synth:     $(CHANNEL_STAMPS)/synth.done
@@ -97,6 +102,7 @@ channel-floorplan: $(CHANNEL_STAMPS)/floorplan.done
 channel-place:     $(CHANNEL_STAMPS)/place.done
 channel-cts:       $(CHANNEL_STAMPS)/cts.done
 channel-route:     $(CHANNEL_STAMPS)/route.done
+channel-eco:       $(CHANNEL_STAMPS)/eco.done
 channel-final:     $(CHANNEL_STAMPS)/final.done
 channel-views:     $(CHANNEL_STAMPS)/views.done
 
@@ -115,7 +121,10 @@ $(CHANNEL_STAMPS)/cts.hash: $(CHANNEL_STAMPS)/place.hash FORCE
 $(CHANNEL_STAMPS)/route.hash: $(CHANNEL_STAMPS)/cts.hash FORCE
 	$(call content_stamp,$@,$(CHANNEL_ROUTE_INPUTS),$<)
 
-$(CHANNEL_STAMPS)/views.hash: $(CHANNEL_STAMPS)/route.hash FORCE
+$(CHANNEL_STAMPS)/eco.hash: $(CHANNEL_STAMPS)/route.hash FORCE
+	$(call content_stamp,$@,$(CHANNEL_ECO_INPUTS),$<)
+
+$(CHANNEL_STAMPS)/views.hash: $(CHANNEL_STAMPS)/eco.hash FORCE
 	$(call content_stamp,$@,$(CHANNEL_VIEW_INPUTS),$<)
 
 $(CHANNEL_STAMPS)/synth.done: $(CHANNEL_STAMPS)/synth.hash \
@@ -159,13 +168,23 @@ $(CHANNEL_STAMPS)/route.done: $(CHANNEL_STAMPS)/route.hash \
 	  RUN_SCRIPT=flow/gadwall_channel/route_repair.tcl RUN_LOG_NAME_STEM=5_4_route_repair)
 	$(call channel_markers,5_4_route_repair_drc.rpt)
 	$(CHANNEL_ORFS) do-5_route.sdc
+	cp $(CHANNEL_RESULTS)/5_route.odb $(CHANNEL_RESULTS)/5_4_routed.odb
 	cp $< $@
 
-$(CHANNEL_STAMPS)/final.done: $(CHANNEL_STAMPS)/route.done \
+# The ECO starts from the routed database each time and writes 5_route.odb.
+$(CHANNEL_STAMPS)/eco.done: $(CHANNEL_STAMPS)/eco.hash \
+                            $(CHANNEL_STAMPS)/route.done
+	$(CHANNEL_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(call timed,$(CHANNEL_TIMES),eco,$(CHANNEL_ORFS) run \
+	  RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco)
+	$(call channel_markers,5_5_eco_drc.rpt)
+	cp $< $@
+
+$(CHANNEL_STAMPS)/final.done: $(CHANNEL_STAMPS)/eco.done \
                               $(call channel_missing,6_final.gds)
 	$(call timed,$(CHANNEL_TIMES),final_report,$(CHANNEL_ORFS) do-finish)
 	$(call timed,$(CHANNEL_TIMES),gds,$(CHANNEL_ORFS) do-gds)
-	cp $(CHANNEL_STAMPS)/route.hash $@
+	cp $(CHANNEL_STAMPS)/eco.hash $@
 
 # Timing views, one openroad session a corner, the abstract and a picture of
 # the routed layout

@@ -115,9 +115,9 @@ def main():
             first = netlist.first_flop(int(arguments[0]))
             netlist.connect(netlist.next_flop(first), "SCD", first["pins"]["SCD"])
         elif fault == "join":
-            buffer = [cell for cell in netlist.cells if cell["name"] == f"scan_out_buffer_{arguments[0]}"]
+            buffer = [cell for cell in netlist.cells if cell["name"] == f"scan_out_gate_{arguments[0]}"]
             if len(buffer) != 1:
-                raise MutationError(f"no scan_out_buffer_{arguments[0]}")
+                raise MutationError(f"no scan_out_gate_{arguments[0]}")
             netlist.connect(netlist.first_flop(int(arguments[1])), "SCD", buffer[0]["pins"]["A"])
         elif fault == "skip":
             named = [cell for cell in netlist.cells
