@@ -837,3 +837,13 @@ Its scan ports carry 10 chains, so a partition above 4,000 flops would change th
 scan ports of both levels.
 
 The four FIFO rules of section 4.5 were added later (DR-12 to DR-15).
+
+15 RTL freeze
+=============
+
+The RTL of both levels is frozen at commit beea55e, the last commit that changed
+rtl/. The first full pass called for no RTL change: its misses lie in the clock
+trees, the route repair and the scan chain ends, which the flow handles. From the
+freeze on, coverage runs in CI with the bench, and an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
+
