@@ -55,10 +55,13 @@ foreach port [$block getBTerms] {
   set core [$block getCoreArea]
   set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
-  set inst [odb::dbInst_create $block $port_buffer "[$port getName]_port_buffer"]
+  # Bus brackets stay out of the new names, which sign-off's parasitics
+  # could not match to the netlist.
+  set name [string map {[ _ ] {}} [$port getName]]
+  set inst [odb::dbInst_create $block $port_buffer "${name}_port_buffer"]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block "[$port getName]_port"]
+  set port_net [odb::dbNet_create $block "${name}_port"]
   $port disconnect
   $port connect $port_net
   [$inst findITerm A] connect $net
