@@ -24,11 +24,20 @@ R6   e13fd18    gadwall, placement with its own  detailed place    -0.20     -4.
                 scan chains (CI)
 R7   b7cf71a    gadwall_channel, tree, reset     GDS, whole        -0.525    -8.44     +0.048    0        0     363,669
                 tree, route, fill, views         sign-off
+R8   191e364    gadwall_channel, clock gates     GDS, views        -0.196    -         -0.006    0        0     not read
+                retapped, banks on own buffers   (flow's extraction)
+R9   cf00a5c    gadwall_channel, clocks on       GDS, whole        -0.842    -         +0.034    0        0     365,010
+                Metal4-5, scan_out gated         sign-off
+R10  92a957a    gadwall_channel, balance on      route repair      -         -         -         -        72    -
+                extracted wires (stopped)
+R11  46cc763    gadwall_channel, ECO on R9's     GDS, whole        -0.127    -0.20     +0.052    0        0     369,597
+                routed database                  sign-off (OPEN)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
 R6 is the CI run of the top flow that R5 continues; its placement is recorded in
-r5_top_cts.rst. R7 is recorded in r7_channel_route.rst, with channel_route.png. The pictures
+r5_top_cts.rst. R7 is recorded in r7_channel_route.rst, R8 to R11 in r8_r11_channel_closure.rst,
+with channel_route.png (R11). The pictures
 channel_place.png (R2) and top_place.png (a placement of the top made while its
 scan stitching was being written, after R4, with the resized partition) are small
 views of the placed layouts.

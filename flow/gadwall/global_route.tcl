@@ -15,3 +15,16 @@ foreach region [$block getRegions] {
 utl::info FLW 961 "$regions regions removed before global routing"
 
 source $::env(TOP_FLOW)/antenna_guard.tcl
+
+# Trunk nets
+# The trunk's nets are dont_touch from the tree on, which stops antenna
+# repair from adding a diode to them (ODB-0373). The flag is cleared once the
+# guards are placed. Repair leaves clock nets alone in any case.
+set released 0
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr released
+  }
+}
+utl::info FLW 962 "$released dont_touch nets released for antenna repair"
