@@ -32,12 +32,14 @@ R10  92a957a    gadwall_channel, balance on      route repair      -         -  
                 extracted wires (stopped)
 R11  46cc763    gadwall_channel, ECO on R9's     GDS, whole        -0.127    -0.20     +0.052    0        0     369,597
                 routed database                  sign-off (OPEN)
+R12  791de36    gadwall, routed against the      GDS, whole        -2.673    -16.69    -0.096    0        0     not read
+                partition views of R9            sign-off (FAIL)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
 R6 is the CI run of the top flow that R5 continues; its placement is recorded in
 r5_top_cts.rst. R7 is recorded in r7_channel_route.rst, R8 to R11 in r8_r11_channel_closure.rst,
-with channel_route.png (R11). The pictures
+with channel_route.png (R11), and R12 in r12_top_route.rst with top_route.png. The pictures
 channel_place.png (R2) and top_place.png (a placement of the top made while its
 scan stitching was being written, after R4, with the resized partition) are small
 views of the placed layouts.

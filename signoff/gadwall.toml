@@ -2,6 +2,10 @@
 include = "signoff/gadwall.limits.toml"
 design  = "design.json"
 
+# The top is 5.3 by 2.0 mm with four partitions, so every tool gets three
+# times its usual time.
+patience = 3
+
 # clk_cfg is clk_smp divided by two with rising edges aligned, and the two
 # are timed together.
 related_clocks = [["clk_smp", "clk_cfg"]]
@@ -75,11 +79,24 @@ from   = ["rst_smp_n", "rst_cfg_n", "rst_mem_n"]
 modes  = ["func"]
 reason = "asynchronous resets, each released through the two-stage synchronizer of its own clock"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_smp_n", "rst_cfg_n", "rst_mem_n"]
-modes  = ["shift"]
-reason = "the tester holds every reset high while it shifts, and test_mode bypasses the synchronizers"
+
+# =============================================================================
+# Constant outputs and unread inputs
+# =============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits below the word select nothing"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]", "axi_rresp[1]"]
+reason = "writes answer OKAY (00) or SLVERR (10) and reads always OKAY, so these response bits are always zero"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[31]"]
+reason = "no register drives these read-data bits, so they read zero, and the final netlist ties them low"
 
 # =============================================================================
 # Scan

@@ -9,53 +9,70 @@ across acquisitions. The block is built in IHP SG13G2 at 137.5 MHz in two levels
 the channel partition gadwall_channel, hardened once and placed four times, and
 the top gadwall.
 
-![Top level placed with the resized partitions (runs/README.rst)](runs/top_place.png)
+![Routed partition, run R11 (runs/README.rst)](runs/channel_route.png)
 
-**The design is not signed off.** Both levels are placed at full size at the
-specification's clock, and the top's clock trunk and tree are built. The
-partition is routed to GDS and has had a whole sign-off run, which failed on
-setup (-0.525 ns), clock skew, one clock pin's slew and SRAM output loads; drc
-and lvs passed. The top is not yet routed. Clock figures below rest on
-placement estimates and are marked so.
+**The design is not signed off.** The partition is routed to GDS and its whole
+sign-off run (R11) is SIGNOFF OPEN: 26 checks pass, drc and lvs among them, and
+two stay open in signoff/pending, setup at the slow corner (-0.127 ns on 2 of
+5,914 endpoints) and the slew of three clock pins (242 ps against 150 ps). The
+top is routed to GDS (R12); its first whole sign-off run fails on timing in the
+clk_mem domain, electrical rules, four rail shorts at the partitions' edge, VSS
+drop and a first-edge assertion in the gate-level runs, all listed in
+signoff/pending with their causes. The project's own checks of both levels are
+recorded in runs/r12_top_route.rst. The RTL is frozen at commit beea55e (specification,
+section 15).
 
 ## Targets and results
 
 Figures come from the runs named beside them (runs/README.rst), whose commits are
-given there. CI last ran from a clean checkout of commit b7cf71a (5 steps passed,
-0 failed, 15 minutes). A dash means the figure needs a stage not reached yet.
+given there. CI last ran from a clean checkout of commit 46cc763 (5 steps passed,
+0 failed). A dash means the figure needs a stage not reached yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Bench on RTL, 12 runs | pass | pass | CI |
 | Stream throughput at R = 16, four channels | >= 1000 pairs per channel per kcycle | 1000 | CI (bench, test=stream) |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 23 of 30 (listed miss) / 18 of 20 | CI |
-| RTL coverage, lines / branches | 90% / 90% | 99.8% / 99.5% | signoff --only coverage on commit 6c27b1d |
+| RTL coverage, lines / branches | 90% / 90% | 99.8% / 99.5% at the top, 100% / 100% in the partition | CI, R11 |
 | Lane input to pair output latency | <= 8 cycles | 5 cycles | bench |
 | Partition cells at first synthesis | about 17,000 | 13,895 logic cells, 2,831 flops | R2 |
-| Partition setup WNS, slow corner | >= -0.36 ns at placement, 0 at sign-off | -0.08 ns at placement (R2); -0.525 ns at sign-off (R7, open) | R2, R7 |
-| Partition hold WNS, all corners | 0 at sign-off | +0.048 ns | R7 |
-| Partition DRC, LVS, antennas, router markers | clean | clean | R7 |
-| Top placed setup WNS, slow corner | >= -0.36 ns at placement, 0 at sign-off | -0.20 ns in CI (placement); +0.070 ns after the tree and repair (estimate) | R6, R5 |
-| Partition utilization | 48% +- 2 on the final layout | 47.33% | R7 |
-| Partition outline | 1.6:1 portrait within 1% | 1003.68 x 1606.50 um, 1.6006 | R2 |
+| Partition setup WNS, slow corner | 0 at sign-off | -0.127 ns on 2 endpoints (open) | R11 |
+| Partition hold WNS, all corners | 0 at sign-off | +0.052 ns | R11 |
+| Partition DRC, LVS, antennas, router markers | clean | clean | R11 |
+| Partition utilization | 48% +- 2 on the final layout | 47.70% (sign-off's figure) | R11 |
+| Partition outline | 1.6:1 portrait within 1% | 1003.68 x 1606.50 um, 1.6006 | R11 |
+| Partition clock skew / port register skew | 0.6 / 0.5 ns | 0.607 / 0.406 ns | R11 |
+| Partition clock pin slew, typical corner | 150 ps | 242 ps on 3 of 2,831 pins (open) | R11 |
+| Partition static IR drop | 2.0% | 0.065% | R11 |
 | Block outline | 2.7:1 landscape within 1%, on the 30.24 um grid | 5292.00 x 1965.60 um, 2.692, 175 x 65 units | R3 |
 | Channels between partitions | <= 50 um | 40.32 um | R3 |
-| clk_smp insertion to any flop or SRAM | <= 5.1 ns | 4.03 ns (estimate: placement wires, partition from its view) | R5 |
-| Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.783 ns, spread 0.000 ns (estimate) | R5 |
-| clk_smp skew, partition / block | 0.6 / 0.8 ns | partition 0.75 ns at sign-off (R7, open); block 0.523 ns (estimate, R5) | R7, R5 |
-| clk_mem insertion / skew | 2.7 / 0.6 ns | 1.957 / 0.272 ns (estimate) | R5 |
-| Regional gate enables, both modes | met with no exception | - | |
-| Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | - | |
-| Static IR drop | 2.0% partition, 1.0% top | partition 0.05%; top not run | R7 |
-| Scan shift through every chain | pass | partition: pass, 10 chains of 275 to 284 flops; top: pass on 48 chains of a netlist made while its stitching was written, not rerun on commit e13fd18 | R2 |
-| Four-state reset simulation, RTL | no unknown output | pass, 8 release orders | CI |
+| Top setup / hold WNS, all corners | 0 at sign-off | -2.673 ns (clk_mem domain) / -0.096 ns, open | R12 |
+| Top electrical, routing, IR | clean, 1.0% | slew, load and fanout misses; 4 rail shorts at the partitions' north edge; VSS drop 1.12%, open | R12 |
+| Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.835 ns, within 0.002 ns | R12 (trunk report) |
+| clk_smp insertion to any flop or SRAM | <= 5.1 ns | 4.91 ns (partition flops, from the views' arcs) | R12 (trunk report) |
+| clk_smp skew, partition / block | 0.6 / 0.8 ns | 0.607 ns (R11) / 0.826 ns (miss) | R11, R12 |
+| clk_mem insertion / skew | 2.7 / 0.6 ns | 3.436 / 0.691 ns (misses) | R12 (trunk report) |
+| Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | 14.62% (42.68 of 291.94 mW) | R12 (idle_power.sh) |
+| Flat timing, both levels | met | setup -2.673 ns, hold -0.116 ns (fast, 246 endpoints), miss | R12 (flat_timing.sh) |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no finding on either GDS | R12 |
+| Static IR drop | 2.0% partition, 1.0% top | 0.065% / 1.12% (miss) | R11, R12 |
+| Scan shift through every chain | pass | pass on both routed netlists: partition 10 chains of 275 to 284 flops, top 51 checks | R11, R12 |
+| Four-state reset simulation | no unknown control output | pass, 8 release orders, on the RTL (CI) and on the routed netlists | CI, R12 |
 
 Open items with their figures are listed in signoff/pending and runs/README.rst.
-Known weaknesses: the partition's Liberty views carry no clock-tree path arcs, so
-the top still assumes the planned 2.0 ns of partition latency; the top's delay
-chains are trimmed at the slow corner only; the trunk spine reached TopMetal1
-only in a trial global route; and the top's scan stitcher repeats part of the
-partition's (flow/common/scan_stitch.tcl and flow/gadwall/scan_stitch.tcl).
+
+Known weaknesses:
+
+- Sign-off's extraction reads the partition's long nets 0.4 to 0.5 ns slower than
+  the flow's, so the ECO repairs to a 0.8 ns margin and still misses two
+  endpoints whose last gates have no larger size in the library.
+- The partition's flops spread over 0.6 ns. The clock gates are balanced on
+  placement estimates; a balance on extracted wires (R10) did not route clean.
+- The top's delay chains are trimmed at the slow corner only.
+- The top has no ECO stage in this pass, so its output ports that a partition
+  pin or a scan_out gate drives have no buffer.
+- The top's scan stitcher repeats part of the partition's
+  (flow/common/scan_stitch.tcl and flow/gadwall/scan_stitch.tcl).
 
 ## Layout of the repository
 
@@ -66,7 +83,7 @@ partition's (flow/common/scan_stitch.tcl and flow/gadwall/scan_stitch.tcl).
 | model/ | Python reference model and its tests |
 | constraints/ | SDC of each level: the flow's, and the func and shift sign-off modes |
 | flow/ | ORFS configuration and hooks of each level, floorplan generation |
-| scripts/ | floorplan checks, layout pictures |
+| scripts/ | floorplan and final-layout checks, trunk report, flat timing, idle power, layout pictures |
 | signoff/ | sign-off configurations, the specification's locked limits, open items |
 | doc/ | specification, interface specification, design review |
 | runs/ | run table, run records and layout pictures |
@@ -84,12 +101,24 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's tests, the bench with mutants under `signoff run --only
-lock,design,bench,mutants`, the four-state check, and both levels through
-placement with their floorplan checks and `signoff run --early`. It closes with a
-line that counts the passed and failed steps. build/ can be a link to a folder
-outside the checkout. Stages are rebuilt when the content of their inputs changes.
+It runs the model's tests, the bench with mutants and coverage under `signoff run
+--only lock,design,bench,mutants,coverage`, the four-state check, and both levels
+through placement with their floorplan checks and `signoff run --early`. It
+closes with a line that counts the passed and failed steps. build/ can be a link
+to a folder outside the checkout. Stages are rebuilt when the content of their
+inputs changes.
 
-Other targets: `channel-synth`, `channel-floorplan`, `channel-place`, `top-synth`,
-`top-floorplan`, `top-place`, `top-cts`, `top-trunk-report`, `scan-shift-channel`,
-`scan-shift-top`, `four-state`.
+`make signoff`, outside CI, rebuilds both levels to GDS, runs the signoff command
+on each (partition first) and the project's own checks of the targets that the
+command does not measure: the partition's final floorplan check, TopMetal2
+spacing on both GDS, the routed top's outline, channels, origins and routing
+layers, the trunk report on the routed top at the slow and fast corners, flat
+timing of both levels in sta, the idle-power ratio, scan shift through every
+chain of both final netlists, and the four-state run on the top's netlist. It
+closes with a count of passed and failed steps.
+
+Other targets: `channel-synth`, `channel-floorplan`, `channel-place`,
+`channel-cts`, `channel-route`, `channel-eco`, `channel-final`, `channel-views`,
+`top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`,
+`top-trunk-report`, `top-trunk-final`, `flat-timing`, `idle-power`,
+`scan-shift-channel`, `scan-shift-top`, `four-state`, `four-state-netlist`.
