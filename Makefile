@@ -22,6 +22,23 @@ define content_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
+# Step runner: $(1) name, $(2) make targets. Each step runs even when an
+# earlier one fails, and the closing line counts them.
+define run_steps
+	@passed=0; failed=0; \
+	for step in $(2); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "=== $$step failed"; \
+	  fi; \
+	done; \
+	echo "$(1): $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
+
 # Stage timer: $(1) log, $(2) stage name, $(3) command.
 define timed
 	@start=$$(date +%s); \
@@ -319,38 +336,15 @@ SIGNOFF_STEPS = channel-final-check signoff-channel scan-shift-channel \
                 scan-shift-top four-state-netlist
 
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); \
-	    echo "=== $$step failed"; \
-	  fi; \
-	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 # =============================================================================
 # Continuous integration
 # =============================================================================
-# Each step runs even when an earlier one fails, and the closing line counts
-# them. The top is placed against views of the partition's placed database,
+# The top is placed against views of the partition's placed database,
 # so ci-channel comes before ci-top.
 CI_STEPS = model-test bench-signoff four-state ci-channel ci-top
 
 .PHONY: ci
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); \
-	    echo "=== $$step failed"; \
-	  fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,ci,$(CI_STEPS))

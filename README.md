@@ -71,8 +71,10 @@ Known weaknesses:
 - The top's delay chains are trimmed at the slow corner only.
 - The top has no ECO stage in this pass, so its output ports that a partition
   pin or a scan_out gate drives have no buffer.
-- The top's scan stitcher repeats part of the partition's
-  (flow/common/scan_stitch.tcl and flow/gadwall/scan_stitch.tcl).
+- Some scripts repeat short blocks: the top's scan stitcher part of the
+  partition's, the scan shift and four-state runs their netlist export, the top's
+  pre-route hook the partition's region removal, and the ECO the route repair's
+  routing steps.
 
 ## Layout of the repository
 
