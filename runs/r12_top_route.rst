@@ -45,11 +45,11 @@ gatesim     12 of 24: under the second seed's random initial state, the partitio
             the partition's own gate-level runs
 structure   7 constant outputs and 4 unread inputs not yet listed under [[allow]]
             (the AXI address bits below the word, and response and read-data bits
-            that are always zero); signoff/gadwall.toml now lists them, not yet
-            run (no pending row)
+            that are always zero); signoff/gadwall.toml now lists them, and a run
+            of structure alone on the same layout passed (7 of 7)
 crossings   the reset entry for shift mode matched nothing, since sign-off does
-            not search shift mode; removed from signoff/gadwall.toml, not yet run
-            (no pending row)
+            not search shift mode; removed from signoff/gadwall.toml, and a run of
+            crossings alone then passed (5 of 5)
 =========== =====================================================================
 
 The project's own checks on the routed top, run by hand with the commands of

@@ -25,7 +25,7 @@ section 15).
 ## Targets and results
 
 Figures come from the runs named beside them (runs/README.rst), whose commits are
-given there. CI last ran from a clean checkout of commit 46cc763 (5 steps passed,
+given there. CI last ran from a clean checkout of commit 29b316c (5 steps passed,
 0 failed). A dash means the figure needs a stage not reached yet.
 
 | Target | Limit | Measured | Run |
