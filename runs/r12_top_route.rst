@@ -79,8 +79,11 @@ four-state, netlist      pass, 8 release orders on the routed netlists
 ======================== ====================================================
 
 The clk_mem misses point at the east branch of the clk_mem trunk, whose far
-buffer (trunk_clk_mem_east_direct_7) sees 2.67 ns of slew; which layers the
-router gave that branch was not examined in this pass. The next pass buffers
+buffer (trunk_clk_mem_east_direct_7) sees 2.67 ns of slew. That net,
+clk_mem_trunk, drives the west and east clusters' first buffers from
+trunk_mem_head_0 and carries eight diodes that antenna repair added once its
+dont_touch was cleared; which layers the router gave it was not examined in
+this pass. The next pass buffers
 that branch, adds the ECO stage to the top, and keeps a row's gap above the
 partitions.
 
