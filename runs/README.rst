@@ -32,7 +32,7 @@ R10  92a957a    gadwall_channel, balance on      route repair      -         -  
                 extracted wires (stopped)
 R11  46cc763    gadwall_channel, ECO on R9's     GDS, whole        -0.127    -0.20     +0.052    0        0     369,597
                 routed database                  sign-off (OPEN)
-R12  791de36    gadwall, routed against the      GDS, whole        -2.673    -16.69    -0.096    0        0     not read
+R12  791de36    gadwall, routed against the      GDS, whole        -2.673    -16.69    -0.096    0        12    not read
                 partition views of R9            sign-off (FAIL)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 

@@ -18,9 +18,9 @@ a partition drives. Setup was +0.030 ns after the global route's repair (flow's
 estimate). Detailed route took 42 minutes to zero markers, and five antenna
 rounds followed. Stage times are in build/gadwall/stage_times.txt.
 
-The sign-off verdict is SIGNOFF FAIL. lock, design, size, equiv, bench,
-placement, parasitics, antenna, corners, grid, coverage, macros, power,
-constrained, exceptions, sdc, lvs and rtl passed. The failures are below; each
+The sign-off verdict is SIGNOFF FAIL (19 passed). lock, design, size, equiv,
+bench, placement, parasitics, antenna, corners, grid, coverage, macros, power,
+constrained, exceptions, sdc, lvs, rtl and goals passed. The failures are below; each
 has a row in signoff/pending unless noted.
 
 =========== =====================================================================
@@ -43,6 +43,14 @@ gatesim     12 of 24: under the second seed's random initial state, the partitio
             partitions as RTL) fires at the first clock edge, before the reset
             reaches the registers; every run of the first seed passes, and so do
             the partition's own gate-level runs
+drc         12 rules, all in the south-west band beside the FIFO banks
+            (x 206 to 909 um): 1,048 M1.b and 520 M1.e spacings, NWell, nBuLay
+            and pSD rules (NW.b, NW.b1, NW.c, NW.d, NW.f, NBL.b, NBL.d, pSD.c),
+            8 each of Cnt.c and M1.c1; 46 minutes; not examined further
+record      no row for the top in runs/signoff.csv, since the run was made
+            without --record
+levels      open, as the partition's run is OPEN
+mutants     open, 23 of 30 against 26 (listed since the first pass)
 structure   7 constant outputs and 4 unread inputs not yet listed under [[allow]]
             (the AXI address bits below the word, and response and read-data bits
             that are always zero); signoff/gadwall.toml now lists them, and a run

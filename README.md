@@ -15,9 +15,10 @@ the top gadwall.
 sign-off run (R11) is SIGNOFF OPEN: 26 checks pass, drc and lvs among them, and
 two stay open in signoff/pending, setup at the slow corner (-0.127 ns on 2 of
 5,914 endpoints) and the slew of three clock pins (242 ps against 150 ps). The
-top is routed to GDS (R12); its first whole sign-off run fails on timing in the
-clk_mem domain, electrical rules, four rail shorts at the partitions' edge, VSS
-drop and a first-edge assertion in the gate-level runs, all listed in
+top is routed to GDS (R12); its first whole sign-off run passes lvs and fails
+on timing in the clk_mem domain, electrical rules, drc in the band beside the
+FIFO banks, four rail shorts at the partitions' edge, VSS drop and a first-edge
+assertion in the gate-level runs, all listed in
 signoff/pending with their causes. The project's own checks of both levels are
 recorded in runs/r12_top_route.rst. The RTL is frozen at commit beea55e (specification,
 section 15).
@@ -47,7 +48,7 @@ given there. CI last ran from a clean checkout of commit 29b316c (5 steps passed
 | Block outline | 2.7:1 landscape within 1%, on the 30.24 um grid | 5292.00 x 1965.60 um, 2.692, 175 x 65 units | R3 |
 | Channels between partitions | <= 50 um | 40.32 um | R3 |
 | Top setup / hold WNS, all corners | 0 at sign-off | -2.673 ns (clk_mem domain) / -0.096 ns, open | R12 |
-| Top electrical, routing, IR | clean, 1.0% | slew, load and fanout misses; 4 rail shorts at the partitions' north edge; VSS drop 1.12%, open | R12 |
+| Top DRC, LVS, electrical, routing, IR | clean, 1.0% | LVS clean; DRC misses in the band beside the FIFO banks; slew, load and fanout misses; 4 rail shorts at the partitions' north edge; VSS drop 1.12%, open | R12 |
 | Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.835 ns, within 0.002 ns | R12 (trunk report) |
 | clk_smp insertion to any flop or SRAM | <= 5.1 ns | 4.91 ns (partition flops, from the views' arcs) | R12 (trunk report) |
 | clk_smp skew, partition / block | 0.6 / 0.8 ns | 0.607 ns (R11) / 0.826 ns (miss) | R11, R12 |
