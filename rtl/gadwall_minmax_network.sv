@@ -282,11 +282,20 @@ module gadwall_minmax_network #(
     end
   end
 
+`ifndef SYNTHESIS
+  // The check is armed at the first edge with rst_smp_n low: before any reset
+  // the registers hold arbitrary values, as in a gate-level run from random
+  // initial state, and control_valid may be high with a meaningless mask.
+  bit end_spacing_armed = 1'b0;
+
   always_ff @(posedge clk_smp) begin
-    if (control_valid) begin
+    if (!rst_smp_n) begin
+      end_spacing_armed <= 1'b1;
+    end else if (end_spacing_armed && control_valid) begin
       end_spacing : assert ((group_extra_end == 4'd0) && (end_count <= 3'(CLOSES_PER_CLOCK)));
     end
   end
+`endif
 
   // ---------------------------------------------------------------------------
   // Pieces of the interval at every lane
