@@ -19,6 +19,9 @@ export TRUNK_ROOT_BUFFER       = sg13g2_buf_8
 export TRUNK_HEAD_BUFFER       = sg13g2_buf_16
 export TRUNK_TAP_BUFFER        = sg13g2_buf_8
 export TRUNK_CHAIN_BUFFER      = sg13g2_buf_2
+# The clk_mem east branch gets a repeater at least every this many um.
+export TRUNK_REPEATER_BUFFER   = sg13g2_buf_16
+export TRUNK_REPEATER_SPACING  = 1000
 export TRUNK_NDR_WIDTH         = Metal2 0.40 Metal3 0.40 Metal4 0.40 Metal5 0.40 TopMetal1 3.28 TopMetal2 4.00
 export TRUNK_NDR_SPACING       = Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.28 TopMetal2 4.00
 

@@ -21,11 +21,55 @@ foreach iterm [[$block findNet trunk_root] getITerms] {
     if {[[[$load getInst] getMaster] getName] eq $::env(PARTITION_MASTER)} { lappend partition_ports $load }
   }
 }
+# Each partition's regional gate with the partition's clock port
+set branch_pairs {}
+foreach gate $gate_pins {
+  foreach load [::trunk::sinks [[[$gate getInst] findITerm GCLK] getNet]] {
+    if {[[[$load getInst] getMaster] getName] eq $::env(PARTITION_MASTER)} { lappend branch_pairs [list $gate $load] }
+  }
+}
 set leaves {}
 dict for {name domain} $groups {
   dict set leaves $name [::trunk::sinks [$block findNet $name]]
 }
 set internal [::trunk::partition_latency $::env(PARTITION_SLOW_LIB) $::env(TRUNK_PARTITION_LATENCY)]
+
+# Sets the number of chain buffers in front of a pin, removing those that a
+# round before put there.
+proc front_chain {prefix iterm master count} {
+  set block [ord::get_db_block]
+  while {1} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] && [string match "${prefix}_*" [[$pin getInst] getName]]} { set driver [$pin getInst] }
+    }
+    if {$driver eq ""} break
+    set upstream [[::trunk::input_pin $driver] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $iterm connect $upstream
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    ::trunk::buffer_loads "${prefix}_$index" $master [$iterm getNet] [list $iterm] $x $y "${prefix}_${index}_out"
+  }
+}
+
+proc front_length {prefix iterm} {
+  set length 0
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] && [string match "${prefix}_*" [[$pin getInst] getName]]} { set driver [$pin getInst] }
+    }
+    if {$driver eq ""} { return $length }
+    incr length
+    set net [[::trunk::input_pin $driver] getNet]
+  }
+}
 
 proc trunk_cells {locked} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -35,6 +79,49 @@ proc trunk_cells {locked} {
   }
   foreach net [::trunk_rc::trunk_nets] { $net setDoNotTouch $locked }
 }
+
+# =============================================================================
+# Fanout of the tree's inner buffers
+# =============================================================================
+# The tree builder clusters leaves by eight but gave the two inner buffers of
+# the clk_cfg tree sixteen loads each, against the kit's fanout limit of
+# eight (R12). Loads over the limit are split, in order of place, behind
+# new buffers of the driver's master at each group's centroid. Every leaf
+# of such a buffer then gains one level, and the delay trim below sets the
+# group's chain again.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength $loads] <= $::env(CTS_CLUSTER_SIZE)} continue
+  set master [[$driver getInst] getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} {
+    utl::warn FLW 951 "post_cts: [$net getName] keeps [llength $loads] loads behind [$master getName]"
+    continue
+  }
+  set loads [lsort -command {apply {{a b} {
+    lassign [$a getAvgXY] - ax ay
+    lassign [$b getAvgXY] - bx by
+    expr {$ax == $bx ? ($ay < $by ? -1 : $ay > $by) : ($ax < $bx ? -1 : 1)}
+  }}} $loads]
+  set parts [expr {([llength $loads] + $::env(CTS_CLUSTER_SIZE) - 1) / $::env(CTS_CLUSTER_SIZE)}]
+  set size [expr {([llength $loads] + $parts - 1) / $parts}]
+  for {set index 0} {$index < $parts} {incr index} {
+    set part [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+    set buffer "clkbuf_split_[incr split]"
+    ::trunk::buffer_loads $buffer [$master getName] $net $part {*}[::trunk::centroid $part] ${buffer}_out
+  }
+}
+if {$split} {
+  global_connect
+  source $::env(TOP_FLOW)/region_members.tcl
+  detailed_placement
+}
+utl::info FLW 952 "$split tree buffers added where a net had more than $::env(CTS_CLUSTER_SIZE) loads"
 
 # =============================================================================
 # Delay trim
@@ -54,6 +141,28 @@ for {set round 0} {$round < 5} {incr round} {
   set delta [expr {round(($::env(TRUNK_GATE_LATENCY) - $gate_latency) / $step)}]
   if {$delta != 0 && [::trunk::resize_chain trunk_root trunk_root $chain $delta] != 0} { set changed 1 }
 
+  # The partition clock ports meet at the latest of them: the branches
+  # differ by up to 1.4 mm of wire, which spread the ports over 0.146 ns
+  # (R12). Chain buffers in front of the earlier branches' gates make up
+  # the difference, and the gates stay inside their window.
+  set unchained {}
+  set latest -1e30
+  foreach pair $branch_pairs {
+    lassign $pair gate port
+    set prefix "trunk_branch[lsearch -exact $branch_pairs $pair]"
+    set length [front_length $prefix $gate]
+    set free [expr {[::trunk::arrival $port $corner] - $length * $step}]
+    lappend unchained $prefix $gate $length $free
+    set latest [expr {max($latest, $free)}]
+  }
+  foreach {prefix gate length free} $unchained {
+    set wanted [expr {round(($latest - $free) / $step)}]
+    if {$wanted != $length} {
+      front_chain $prefix $gate $chain $wanted
+      set changed 1
+    }
+  }
+
   # clk_mem groups meet at the latest of them with its chain at its
   # shortest, one buffer each.
   set means {}
@@ -68,6 +177,9 @@ for {set round 0} {$round < 5} {incr round} {
   set smp_target [expr {[::trunk::mean_arrival $partition_ports $corner] + $internal}]
   set summary [format "regional gates %.3f ns, partition flops %.3f ns, clk_mem %.3f ns" \
                  $gate_latency $smp_target $mem_target]
+  foreach pair $branch_pairs {
+    append summary [format ", port %s %.3f" [[[lindex $pair 1] getInst] getName] [::trunk::arrival [lindex $pair 1] $corner]]
+  }
   dict for {name domain} $groups {
     set mean [dict get $means $name]
     set target [expr {$domain eq "smp" ? $smp_target : $mem_target}]

@@ -18,11 +18,15 @@ set_layer_rc -layer TopMetal2 -resistance 7.25000E-06 -capacitance 9.00600E-05
 # The placement estimate prices a clock net that ends on a clock pin, such
 # as a partition branch, like a thin signal wire, and misses the trunk rule.
 # trunk_estimate writes the estimate as SPEF, gives every net on the trunk
-# rule a star of TopMetal1 wire at the rule's width from its driver to each
-# load (kohm and pF per um, with a via stack at each end), and reads it back.
+# rule a star of wire at the rule's width from its driver to each load (kohm
+# and pF per um, with a via stack at each end), and reads it back. The router
+# put the trunk on Metal2 to Metal5, mostly Metal3 and Metal5, not on the top
+# metals (R12), so the wire is priced as those layers at the rule's 0.40 um:
+# 0.103 ohm a square, and about 0.15 fF/um between the platform's Metal3 and
+# Metal5 figures at minimum width.
 namespace eval ::trunk_rc {
-  variable resistance 6.40244E-06
-  variable capacitance 1.20379E-04
+  variable resistance 2.575E-04
+  variable capacitance 1.50E-04
   variable via_stack  0.010
 }
 

@@ -179,8 +179,11 @@ lappend groups [tap_group trunk_clk_cfg_macros $chain $cfg_net [dict get $cfg_lo
 # =============================================================================
 # clk_mem west and east clusters
 # =============================================================================
-# A head buffer at the west pin drives one TopMetal2 branch to the taps of
-# the west cluster and of the east cluster across the block.
+# A head buffer at the west pin drives the taps of the west cluster and a
+# chain of repeaters that carries the east branch across the block to the
+# east cluster's taps. Unrepeated, that branch ran 5.7 mm on Metal5 and
+# reached its taps at 2.67 ns of slew (R12): the router does not keep the
+# trunk on the top metals.
 set mem_net [port_net clk_mem]
 set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -193,13 +196,33 @@ set all_mem [concat {*}[dict values $mem_loads]]
 set mem_trunk [$block findNet clk_mem_trunk]
 trunk_wire $mem_trunk
 
+set east_mem [concat [dict get $mem_loads east_direct] [dict get $mem_loads east_gates] [dict get $mem_loads east_macros]]
+set east_place [::trunk::centroid $east_mem]
+lassign $head_place head_x head_y
+lassign $east_place east_x east_y
+set spacing [ord::microns_to_dbu $::env(TRUNK_REPEATER_SPACING)]
+set repeaters [expr {max(1, int(ceil((abs($east_x - $head_x) + abs($east_y - $head_y)) / double($spacing))))}]
+set loads $east_mem
+set east_net_name clk_mem_east
+for {set index $repeaters} {$index >= 1} {incr index -1} {
+  set fraction [expr {double($index) / $repeaters}]
+  set x [expr {$head_x + $fraction * ($east_x - $head_x)}]
+  set y [expr {$head_y + $fraction * ($east_y - $head_y)}]
+  set name [expr {$index == $repeaters ? "clk_mem_east" : "clk_mem_east_$index"}]
+  set repeater [::trunk::buffer_loads trunk_mem_east_$index $::env(TRUNK_REPEATER_BUFFER) $mem_trunk $loads $x $y $name]
+  trunk_wire [$block findNet $name]
+  set loads [list [::trunk::input_pin $repeater]]
+}
+set mem_east [$block findNet clk_mem_east]
+utl::info FLW 944 "trunk: clk_mem east branch with $repeaters repeaters"
+
 set west_place [::trunk::centroid [concat [dict get $mem_loads west_direct] [dict get $mem_loads west_gates] [dict get $mem_loads west_macros]]]
 lappend groups [tap_group trunk_clk_mem_west_direct $tap $mem_trunk [dict get $mem_loads west_direct] $west_place] mem
 lappend groups {*}[gate_groups trunk_clk_mem_west $mem_trunk [dict get $mem_loads west_gates] mem]
 lappend groups [tap_group trunk_clk_mem_west_macros $chain $mem_trunk [dict get $mem_loads west_macros]] mem
-lappend groups [tap_group trunk_clk_mem_east_direct $tap $mem_trunk [dict get $mem_loads east_direct]] mem
-lappend groups {*}[gate_groups trunk_clk_mem_east $mem_trunk [dict get $mem_loads east_gates] mem]
-lappend groups [tap_group trunk_clk_mem_east_macros $chain $mem_trunk [dict get $mem_loads east_macros]] mem
+lappend groups [tap_group trunk_clk_mem_east_direct $tap $mem_east [dict get $mem_loads east_direct]] mem
+lappend groups {*}[gate_groups trunk_clk_mem_east $mem_east [dict get $mem_loads east_gates] mem]
+lappend groups [tap_group trunk_clk_mem_east_macros $chain $mem_east [dict get $mem_loads east_macros]] mem
 
 set ::trunk_groups {}
 foreach {name domain} $groups {

@@ -1,0 +1,13 @@
+# -----------------------------------------------------------------------------
+# eco.mk: settings of the top's ECO on the routed database
+# -----------------------------------------------------------------------------
+# The top's ECO runs flow/common/eco.tcl, as the partition's does. R12 had
+# no repair after routing and sign-off read 96 pins over their slew limit
+# and 58 over their load, on FIFO nets that routing made longer than the
+# global route's estimate. The settings reach the script through the
+# environment of its one command, since the partition's are exported.
+TOP_ECO_ENV = ECO_PORT_BUFFER=sg13g2_buf_2 \
+              ECO_SETUP_MARGIN=0.20 \
+              ECO_CAP_MARGIN=25 \
+              ECO_SLEW_MARGIN=15 \
+              ECO_ANTENNA_MARGIN=60
