@@ -99,7 +99,8 @@ CHANNEL_CTS_INPUTS       = flow/gadwall_channel/cts.mk \
                            constraints/gadwall_channel.sdc
 CHANNEL_ROUTE_INPUTS     = flow/gadwall_channel/global_route.tcl \
                            flow/gadwall_channel/open_fences.tcl \
-                           flow/gadwall_channel/route_repair.tcl
+                           flow/gadwall_channel/route_repair.tcl \
+                           flow/common/corner_spef.tcl
 CHANNEL_ECO_INPUTS       = flow/gadwall_channel/eco.mk \
                            flow/common/extract.tcl \
                            flow/common/eco.tcl

@@ -8,6 +8,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
+source [file join [file dirname [info script]] corner_spef.tcl]
 
 proc slack_summary {label} {
   utl::info FLW 980 [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns" $label \
@@ -24,7 +25,7 @@ proc cell_states {block} {
   return $states
 }
 
-read_spef $::env(RESULTS_DIR)/5_4_routed.spef
+read_corner_spef $::env(RESULTS_DIR)/5_4_routed.spef
 slack_summary "routed"
 remove_fillers
 set before [cell_states $block]
@@ -72,12 +73,60 @@ global_connect
 utl::info FLW 981 "$added output ports given a buffer"
 
 # =============================================================================
+# Clock pins over the slew limit
+# =============================================================================
+# The tree builder leaves a few registers on long inner nets of the tree,
+# whose clock pins then see up to 0.29 ns of slew at the slow corner (242 ps
+# at the typical corner against sign-off's 150 ps, R11). The pins of one net
+# over the limit get a buffer of their own beside them, fed from that net.
+set clock_buffer [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
+set over {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {![$pin isClocked] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set slew [get_property [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"] slew_max]
+    if {$slew > $::env(ECO_CLOCK_SLEW)} {
+      dict lappend over [[$pin getNet] getName] $pin
+    }
+  }
+}
+set added 0
+dict for {name pins} $over {
+  set net [$block findNet $name]
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  incr added
+  set inst [odb::dbInst_create $block $clock_buffer "clock_slew_buffer_$added"]
+  set out [odb::dbNet_create $block "clock_slew_net_$added"]
+  $out setSigType CLOCK
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $out
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $out
+  $inst setLocation [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]
+  $inst setPlacementStatus PLACED
+}
+global_connect
+utl::info FLW 984 "$added clock buffers in front of [llength [concat {*}[dict values $over]]] clock pins over $::env(ECO_CLOCK_SLEW) ns"
+
+# =============================================================================
 # Timing
 # =============================================================================
-# The routed database is repaired against the flow's extraction with a
-# margin for sign-off's, which has read up to 0.5 ns more setup loss on the
-# same paths. Sizing may leave the cell's footprint, since every changed net
-# is routed again.
+# The routed database is repaired against the flow's extraction at each
+# corner's capacitance, with a margin. Sizing may leave the cell's
+# footprint, since every changed net is routed again.
 unset -nocomplain ::env(MATCH_CELL_FOOTPRINT)
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing_helper -setup -sequence "sizeup,swap,buffer" -setup_margin $::env(ECO_SETUP_MARGIN)
@@ -107,10 +156,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Wires that end on a macro pin carry off-grid jogs that the router cannot
-# read back (DRT-1010), so those nets are routed again as well.
+# Wires that end on an SRAM pin carry off-grid jogs that the router cannot
+# read back (DRT-1010), so those nets are routed again as well. A
+# partition's pins lie on the routing grid and its nets stay as they are.
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
     continue
   }
   foreach pin [$inst getITerms] {
@@ -127,7 +177,9 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 982 "[dict size $touched] nets routed again"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The top's busiest areas left the incremental route over capacity at
+# first (GRT-0232 on the R12 top); the detailed router clears the overflow.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
@@ -152,5 +204,5 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_5_eco.spef
-read_spef $::env(RESULTS_DIR)/5_5_eco.spef
+read_corner_spef $::env(RESULTS_DIR)/5_5_eco.spef
 slack_summary "after the ECO"

@@ -140,7 +140,8 @@ TOP_CTS_INPUTS       = flow/gadwall/cts.mk flow/gadwall/set_rc.tcl \
 TOP_ROUTE_INPUTS     = flow/gadwall/global_route.tcl flow/gadwall/antenna_guard.tcl
 
 include flow/gadwall/eco.mk
-TOP_ECO_INPUTS       = flow/gadwall/eco.mk flow/common/extract.tcl flow/common/eco.tcl
+TOP_ECO_INPUTS       = flow/gadwall/eco.mk flow/common/extract.tcl flow/common/eco.tcl \
+                       flow/common/corner_spef.tcl
 
 top_missing = $(if $(wildcard $(TOP_RESULTS)/$(1)),,FORCE)
 

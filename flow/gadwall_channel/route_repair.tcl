@@ -16,12 +16,13 @@ set block [ord::get_db_block]
 
 # The extractor's result reaches the timer only through a SPEF file.
 define_process_corner -ext_model_index 0 X
+source [file join [file dirname [info script]] .. common corner_spef.tcl]
 
 proc extracted_timing {label} {
   set spef $::env(RESULTS_DIR)/5_4_route_repair.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  read_corner_spef $spef
   utl::info FLW 950 [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -25,7 +25,8 @@ read_liberty $sram_kit/lib/${sram}_$sram_corner.lib
 # Routed database and constraints
 # =============================================================================
 read_db $results/6_final.odb
-read_spef $results/6_final.spef
+source [file join [file dirname [info script]] .. common corner_spef.tcl]
+read_corner_spef $results/6_final.spef $corner
 
 # The view's SDC has no port drivers, because write_timing_model would count
 # the driving cell into every arc.
