@@ -184,11 +184,12 @@ set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # Antenna repair with a ratio margin, since sign-off's check has read a net
-# at twice the ratio that check_antennas gave it
-repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+# at twice the ratio that check_antennas gave it. Its reroute may end over
+# capacity as the incremental route above may (DRT-0352 otherwise).
+repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN) -allow_congestion
 detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
