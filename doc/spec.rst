@@ -842,8 +842,23 @@ The four FIFO rules of section 4.5 were added later (DR-12 to DR-15).
 =============
 
 The RTL of both levels is frozen at commit beea55e, the last commit that changed
-rtl/. The first full pass called for no RTL change: its misses lie in the clock
-trees, the route repair and the scan chain ends, which the flow handles. From the
-freeze on, coverage runs in CI with the bench, and an RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+rtl/ before the first full pass. That pass called for no change to the logic: its
+misses lie in the clock trees, the route repair and the scan chain ends, which the
+flow handles. From the freeze on, coverage runs in CI with the bench, and an RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit.
+
+The changes made since the freeze are listed in the following table.
+
+============ ====================================== ===================================
+Commit       Change                                 Reason
+============ ====================================== ===================================
+3d0df4a      The minmax network's end_spacing       The top's gate-level runs from
+             assertion is armed at the first edge   random initial state (sign-off of
+             with rst_smp_n low, in simulation      R12, seed 2) stopped at the first
+             only.                                  edge, before any reset.
+============ ====================================== ===================================
+
+The change leaves the synthesized logic as it was, since synthesis drops the
+assertion and the flag that arms it.
 
