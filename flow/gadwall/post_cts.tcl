@@ -197,6 +197,20 @@ trunk_cells 1
 trunk_estimate
 write_db $::env(RESULTS_DIR)/4_1_trunk.odb
 
+# Group means at the fast corner, for the record: the trim holds the slow
+# corner only, and wire-heavy branches lag the others at the fast one.
+sta::worst_slack_cmd max
+foreach report_corner [lsearch -all -inline -not [sta::scenes] $corner] {
+  set summary [format "regional gates %.3f ns" [::trunk::mean_arrival $gate_pins $report_corner]]
+  foreach pair $branch_pairs {
+    append summary [format ", port %s %.3f" [[[lindex $pair 1] getInst] getName] [::trunk::arrival [lindex $pair 1] $report_corner]]
+  }
+  dict for {name domain} $groups {
+    append summary [format ", %s %.3f" $name [::trunk::mean_arrival [dict get $leaves $name] $report_corner]]
+  }
+  utl::info FLW 953 "trunk at the $report_corner corner: $summary"
+}
+
 # =============================================================================
 # Timing repair
 # =============================================================================

@@ -54,13 +54,50 @@ proc ::trunk_rc::star {net} {
   }
   if {$driver eq "" || ![llength $loads]} { return {} }
   lassign [pin_place $driver] x0 y0
-  set branches {}
+  set lengths {}
   foreach load $loads {
     lassign [pin_place $load] x y
-    set length [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
-    lappend branches [list $load [expr {$length * $resistance + 2 * $via_stack}] [expr {$length * $capacitance}]]
+    lappend lengths [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+  }
+
+  # A star counts the shared part of a net once for every load: the packer
+  # branch, eleven loads over 2.5 mm, came to five times its routed wire.
+  # The branches share out the capacitance of the net's spanning tree instead.
+  set total [expr {[spanning_length [concat [list $driver] $loads]] / double($dbu) * $capacitance}]
+  set sum [expr {max([tcl::mathop::+ {*}$lengths], 1e-6)}]
+  set branches {}
+  foreach load $loads length $lengths {
+    lappend branches [list $load [expr {$length * $resistance + 2 * $via_stack}] [expr {$total * $length / $sum}]]
   }
   return [list $driver $branches]
+}
+
+# Length of the rectilinear minimum spanning tree over the pins, in dbu
+proc ::trunk_rc::spanning_length {pins} {
+  set points [lmap pin $pins { pin_place $pin }]
+  set count [llength $points]
+  set reached [lrepeat $count 0]
+  set best [lrepeat $count 1e30]
+  lset best 0 0
+  set length 0
+  for {set step 0} {$step < $count} {incr step} {
+    set next -1
+    for {set index 0} {$index < $count} {incr index} {
+      if {![lindex $reached $index] && ($next < 0 || [lindex $best $index] < [lindex $best $next])} {
+        set next $index
+      }
+    }
+    lset reached $next 1
+    set length [expr {$length + [lindex $best $next]}]
+    lassign [lindex $points $next] xn yn
+    for {set index 0} {$index < $count} {incr index} {
+      if {[lindex $reached $index]} continue
+      lassign [lindex $points $index] x y
+      set distance [expr {abs($x - $xn) + abs($y - $yn)}]
+      if {$distance < [lindex $best $index]} { lset best $index $distance }
+    }
+  }
+  return $length
 }
 
 proc ::trunk_rc::spef_node {object} {
