@@ -130,6 +130,55 @@ utl::info FLW 984 "$added clock buffers in front of [llength [concat {*}[dict va
 unset -nocomplain ::env(MATCH_CELL_FOOTPRINT)
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing_helper -setup -sequence "sizeup,swap,buffer" -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# Slow edges on failing paths
+# Rebuffering fails on the routed database (RSZ-0075), and the partition's
+# worst paths end in a nand4 and a nand3 of the library's only size, each
+# over 1 ns into 70 to 80 fF (R13). A gate on a path still inside the margin
+# whose output edge is slower than ECO_PATH_SLEW gets a buffer beside it that
+# takes over its loads.
+set slow_drivers {}
+foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+               -slack_max $::env(ECO_SETUP_MARGIN)] {
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {![$pin is_top_level_port] && [get_property $pin direction] eq "output" &&
+        [get_property $pin slew_max] > $::env(ECO_PATH_SLEW)} {
+      lappend slow_drivers $pin
+    }
+  }
+}
+set isolation [[ord::get_db] findMaster $::env(ECO_ISOLATION_BUFFER)]
+set isolated 0
+foreach pin [lsort -unique $slow_drivers] {
+  set driver [sta::sta_to_db_inst [$pin instance]]
+  set net [[$driver findITerm [get_property $pin lib_pin_name]] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      lappend loads $load
+    }
+  }
+  incr isolated
+  set inst [odb::dbInst_create $block $isolation "eco_isolation_$isolated"]
+  set out [odb::dbNet_create $block "eco_isolation_net_$isolated"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $out
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $out
+  $inst setLocation {*}[$driver getLocation]
+  $inst setPlacementStatus PLACED
+}
+global_connect
+utl::info FLW 985 "$isolated slow gates of failing paths given a buffer"
+if {$isolated} {
+  repair_timing_helper -setup -sequence "sizeup,swap" -setup_margin $::env(ECO_SETUP_MARGIN)
+}
 repair_timing_helper -hold
 
 set_placement_padding -global \

@@ -12,4 +12,6 @@ TOP_ECO_ENV = ECO_PORT_BUFFER=sg13g2_buf_2 \
               ECO_SLEW_MARGIN=15 \
               ECO_ANTENNA_MARGIN=60 \
               ECO_CLOCK_BUFFER=sg13g2_buf_4 \
-              ECO_CLOCK_SLEW=0.17
+              ECO_CLOCK_SLEW=0.17 \
+              ECO_PATH_SLEW=0.40 \
+              ECO_ISOLATION_BUFFER=sg13g2_buf_4

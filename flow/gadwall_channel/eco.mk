@@ -16,3 +16,8 @@ export ECO_ANTENNA_MARGIN  = 60
 # sixth below the slow corner's.
 export ECO_CLOCK_BUFFER    = sg13g2_buf_4
 export ECO_CLOCK_SLEW      = 0.17
+
+# Gates of paths inside the setup margin with a slower output edge than this
+# get a buffer beside them.
+export ECO_PATH_SLEW       = 0.40
+export ECO_ISOLATION_BUFFER = sg13g2_buf_4
