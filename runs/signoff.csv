@@ -5,15 +5,15 @@ gadwall_channel,bench_full_start_ns,2833
 gadwall_channel,bench_idle_end_ns,30881
 gadwall_channel,bench_idle_start_ns,16337
 gadwall_channel,bench_stream_pairs_per_kcycle,1000
-gadwall_channel,cell_area_um2,369597
+gadwall_channel,cell_area_um2,366088
 gadwall_channel,core_area_um2,1.58196e+06
 gadwall_channel,die_area_um2,1.61241e+06
 gadwall_channel,excepted_endpoints,0
 gadwall_channel,exceptions,5
-gadwall_channel,hold_slack_ns,0.052066
+gadwall_channel,hold_slack_ns,0.050409
 gadwall_channel,period_ns,7.2727
-gadwall_channel,power_mw,30.1907
-gadwall_channel,setup_slack_ns,-0.127396
+gadwall_channel,power_mw,30.2
+gadwall_channel,setup_slack_ns,0.047224
 gadwall_channel,synth_cells,15178
 gadwall_channel,timed_endpoints,14737
-gadwall_channel,wire_length_um,1.74319e+06
+gadwall_channel,wire_length_um,1.74047e+06
