@@ -6,7 +6,12 @@
 # and 58 over their load, on FIFO nets that routing made longer than the
 # global route's estimate. The settings reach the script through the
 # environment of its one command, since the partition's are exported.
-TOP_ECO_ENV = ECO_PORT_BUFFER=sg13g2_buf_2 \
+# New nets have no wire until they are routed again, so repair sized their
+# drivers for none: a trial ECO on the R12 top put buf_1 repeaters on FIFO nets
+# that then came out 200 to 340 fF long. The top's ECO leaves out the two
+# smallest buffers (the platform's list is appended to this one).
+TOP_ECO_ENV = DONT_USE_CELLS='sg13g2_buf_1 sg13g2_buf_2' \
+              ECO_PORT_BUFFER=sg13g2_buf_2 \
               ECO_SETUP_MARGIN=0.20 \
               ECO_CAP_MARGIN=25 \
               ECO_SLEW_MARGIN=15 \

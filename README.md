@@ -9,19 +9,15 @@ across acquisitions. The block is built in IHP SG13G2 at 137.5 MHz in two levels
 the channel partition gadwall_channel, hardened once and placed four times, and
 the top gadwall.
 
-![Routed partition, run R11 (runs/README.rst)](runs/channel_route.png)
+![Routed partition, run R13 (runs/README.rst)](runs/channel_route.png)
 
-**The design is not signed off.** The partition is routed to GDS and its whole
-sign-off run (R11) is SIGNOFF OPEN: 26 checks pass, drc and lvs among them, and
-two stay open in signoff/pending, setup at the slow corner (-0.127 ns on 2 of
-5,914 endpoints) and the slew of three clock pins (242 ps against 150 ps). The
-top is routed to GDS (R12); its first whole sign-off run passes lvs and fails
-on timing in the clk_mem domain, electrical rules, drc in the band beside the
-FIFO banks, four rail shorts at the partitions' edge, VSS drop and a first-edge
-assertion in the gate-level runs, all listed in
-signoff/pending with their causes. The project's own checks of both levels are
-recorded in runs/r12_top_route.rst. The RTL is frozen at commit beea55e (specification,
-section 15).
+**The partition is signed off; the block is not.** The partition gadwall_channel,
+rebuilt by make from a clean checkout (R13), passes its whole sign-off run:
+SIGNOFF PASS with 28 checks, among them drc, lvs, timing at every corner and mode,
+clock slew and IR drop. The top is routed to GDS against it (R14); its open
+items are listed in signoff/pending with their causes, and its own checks are
+recorded in runs/r13_r14_closure.rst. The RTL is frozen at commit beea55e, with
+one later simulation-only change (specification, section 15).
 
 ## Targets and results
 
@@ -37,14 +33,14 @@ given there. CI last ran from a clean checkout of commit 29b316c (5 steps passed
 | RTL coverage, lines / branches | 90% / 90% | 99.8% / 99.5% at the top, 100% / 100% in the partition | CI, R11 |
 | Lane input to pair output latency | <= 8 cycles | 5 cycles | bench |
 | Partition cells at first synthesis | about 17,000 | 13,895 logic cells, 2,831 flops | R2 |
-| Partition setup WNS, slow corner | 0 at sign-off | -0.127 ns on 2 endpoints (open) | R11 |
-| Partition hold WNS, all corners | 0 at sign-off | +0.052 ns | R11 |
-| Partition DRC, LVS, antennas, router markers | clean | clean | R11 |
-| Partition utilization | 48% +- 2 on the final layout | 47.70% (sign-off's figure) | R11 |
-| Partition outline | 1.6:1 portrait within 1% | 1003.68 x 1606.50 um, 1.6006 | R11 |
-| Partition clock skew / port register skew | 0.6 / 0.5 ns | 0.607 / 0.406 ns | R11 |
-| Partition clock pin slew, typical corner | 150 ps | 242 ps on 3 of 2,831 pins (open) | R11 |
-| Partition static IR drop | 2.0% | 0.065% | R11 |
+| Partition setup WNS, slow corner | 0 at sign-off | +0.047 ns | R14 |
+| Partition hold WNS, all corners | 0 at sign-off | +0.050 ns | R14 |
+| Partition DRC, LVS, antennas, router markers | clean | clean | R14 |
+| Partition utilization | 48% +- 2 on the final layout | 47.48% (sign-off's figure and the own check) | R14 |
+| Partition outline | 1.6:1 portrait within 1% | 1003.68 x 1606.50 um, 1.6006 | R14 |
+| Partition clock skew / port register skew | 0.6 / 0.5 ns | 0.655 ns between the slow view's clock tree path arcs (miss) / 0.429 ns | R14 |
+| Partition clock pin slew, typical corner | 150 ps | 112 ps | R14 |
+| Partition static IR drop | 2.0% | 0.064% | R14 |
 | Block outline | 2.7:1 landscape within 1%, on the 30.24 um grid | 5292.00 x 1965.60 um, 2.692, 175 x 65 units | R3 |
 | Channels between partitions | <= 50 um | 40.32 um | R3 |
 | Top setup / hold WNS, all corners | 0 at sign-off | -2.673 ns (clk_mem domain) / -0.096 ns, open | R12 |
