@@ -60,14 +60,19 @@ Open items with their figures are listed in signoff/pending and runs/README.rst.
 
 Known weaknesses:
 
-- Sign-off's extraction reads the partition's long nets 0.4 to 0.5 ns slower than
-  the flow's, so the ECO repairs to a 0.8 ns margin and still misses two
-  endpoints whose last gates have no larger size in the library.
+- The partition's clock tree path arcs span 0.655 ns at the slow corner, against
+  the specification's 0.6 ns for skew inside a partition: the buffers that the
+  ECO put beside three clock pins on long inner tree nets (for the 150 ps slew
+  limit) made those pins the latest.
+- The flow reads its extraction at sign-off's capacitance of each corner (1.12
+  at the slow corner, 0.88 at the fast), which brought the partition's figures
+  to within a picosecond of sign-off's. New nets of an ECO still have no wire
+  until they are routed again, so the top's ECO can repair to figures that its
+  reroute does not keep.
 - The partition's flops spread over 0.6 ns. The clock gates are balanced on
   placement estimates; a balance on extracted wires (R10) did not route clean.
-- The top's delay chains are trimmed at the slow corner only.
-- The top has no ECO stage in this pass, so its output ports that a partition
-  pin or a scan_out gate drives have no buffer.
+- The top's delay chains are trimmed at the slow corner only, and the groups lie
+  within 0.24 ns of each other at the fast corner.
 - Some scripts repeat short blocks: the top's scan stitcher part of the
   partition's, the scan shift and four-state runs their netlist export, the top's
   pre-route hook the partition's region removal, and the ECO the route repair's
