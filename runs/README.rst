@@ -34,12 +34,22 @@ R11  46cc763    gadwall_channel, ECO on R9's     GDS, whole        -0.127    -0.
                 routed database                  sign-off (OPEN)
 R12  791de36    gadwall, routed against the      GDS, whole        -2.673    -16.69    -0.096    0        12    not read
                 partition views of R9            sign-off (FAIL)
+R13  1f23409    gadwall_channel from a clean     GDS, whole        -0.091    -0.18     +0.050    0        0     not read
+                checkout, SPEF at sign-off's     sign-off (FAIL,
+                capacitance, clock pin buffers   stale rows)
+R14  829d812    gadwall_channel, ECO with        GDS, whole        +0.047    0         +0.050    0        0     366,088
+                buffers beside slow gates        sign-off (PASS)
+R15  fa99306    gadwall from a clean checkout    GDS, whole        see       see       see       0        see   not read
+                against R14, row and SRAM        sign-off          record    record    record               record
+                keep-outs, repeated clk_mem
+                branch, balanced branches
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
 R6 is the CI run of the top flow that R5 continues; its placement is recorded in
 r5_top_cts.rst. R7 is recorded in r7_channel_route.rst, R8 to R11 in r8_r11_channel_closure.rst,
-with channel_route.png (R11), and R12 in r12_top_route.rst with top_route.png. The pictures
+R12 in r12_top_route.rst, and R13 to R15 in r13_r15_closure.rst, with
+channel_route.png (R14) and top_route.png (R15). The pictures
 channel_place.png (R2) and top_place.png (a placement of the top made while its
 scan stitching was being written, after R4, with the resized partition) are small
 views of the placed layouts.

@@ -69,3 +69,59 @@ pins, layers, scan) and scan shift through its 10 chains of 275 to 284 flops,
 with the failing-input cases of both checks caught.
 
 runs/channel_route.png is the routed partition of R14.
+
+3 Top, R15
+==========
+
+R15 built the top from synthesis against the views of R14. The changes since R12
+came from R12's sign-off and trunk report:
+
+- The row on each partition's north edge is cut over the partition, whose Metal1
+  rail had overlapped the partition's obstruction (4 shorts), and rows keep a
+  halo of 4.80 by 3.78 um round the top's four SRAMs, where cells abutting the
+  banks had broken 12 well, implant and Metal1 rules and the row under each
+  bank had carried the worst VSS drop.
+- The clk_mem east branch has six buf_16 repeaters. Unrepeated, it had run 5.7
+  mm on Metal5, since the router does not keep the trunk on the top metals, and
+  reached its taps at 2.67 ns of slew.
+- The trunk estimate prices trunk wire as the Metal2 to Metal5 wire at 0.40 um
+  that the router gives it, and shares out a net's spanning-tree capacitance
+  among its branches instead of counting each branch's length.
+- Chain buffers in front of the earlier partition branches' regional gates
+  bring the four partition clock ports together, and tree nets over eight loads
+  (the clk_cfg tree's first level) are split.
+
+Detailed routing, with its three antenna rounds, took 50 minutes at ten threads
+and ended with no marker. The ECO stage that the partition uses was tried on the
+routed top twice and dropped from the top's flow. On R15 it rerouted 5,070 nets
+after repair and its detailed route stalled above 4,000 markers for half an
+hour; on the R12 database it routed clean, but read -1.96 ns afterwards against
+-2.67 ns before, with ten times the negative slack, since repair had sized new
+buffers for nets that had no wire until they were routed again.
+
+The trunk report on the routed top, with its SPEF, now misses one target at the
+slow corner. The following table compares it with R12.
+
+=========================================== ========== ========== ==========
+Target (slow corner)                        Limit      R12        R15
+=========================================== ========== ========== ==========
+Regional gate clock pins                    1.5-2.0    1.835      1.593-1.716
+Regional gates within                       0.20       0.002      0.122
+Partition clock ports within                0.10       0.146      0.031
+clk_smp insertion, partition flops          5.10       4.910      4.748
+clk_smp skew inside a partition             0.60       0.584      0.655
+clk_smp skew across the block               0.80       0.826      0.778
+clk_mem insertion                           2.70       3.436      2.475
+clk_mem skew                                0.60       0.691      0.522
+clk_mem west and east clusters within       0.30       0.502      0.046
+Slew on the clock trunk                     2.507      2.669      0.513
+=========================================== ========== ========== ==========
+
+The skew inside a partition is read from the slow view's clock tree path arcs,
+which R14's clock-pin buffers widened. At the fast corner, for reference, only
+the regional gates' window (a slow-corner target) is missed.
+
+The project's other checks on R15: TopMetal2 spacing and the final top outline
+pass on the final GDS and database, scan shift passes through every chain of the
+routed netlists (51 checks), and the four-state run on them passes its 8 release
+orders. Each check's failing inputs were caught.
