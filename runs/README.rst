@@ -39,8 +39,8 @@ R13  1f23409    gadwall_channel from a clean     GDS, whole        -0.091    -0.
                 capacitance, clock pin buffers   stale rows)
 R14  829d812    gadwall_channel, ECO with        GDS, whole        +0.047    0         +0.050    0        0     366,088
                 buffers beside slow gates        sign-off (PASS)
-R15  fa99306    gadwall from a clean checkout    GDS, whole        see       see       see       0        see   not read
-                against R14, row and SRAM        sign-off          record    record    record               record
+R15  fa99306    gadwall from a clean checkout    GDS, whole        -2.082    -225.3    -0.095    0        0     322,894
+                against R14, row and SRAM        sign-off (FAIL)
                 keep-outs, repeated clk_mem
                 branch, balanced branches
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================

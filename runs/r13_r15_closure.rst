@@ -125,3 +125,43 @@ The project's other checks on R15: TopMetal2 spacing and the final top outline
 pass on the final GDS and database, scan shift passes through every chain of the
 routed netlists (51 checks), and the four-state run on them passes its 8 release
 orders. Each check's failing inputs were caught.
+
+4 Top sign-off, R15
+===================
+
+The whole run of signoff/gadwall.toml on R15 (with --record, drc taking 37
+minutes) is SIGNOFF FAIL with 23 checks passed, levels and lvs among them. The
+following table gives each group that did not pass.
+
+=========== ==================================================================
+Check       Finding
+=========== ==================================================================
+slack       setup -2.082 ns on 467 of 5,798 endpoints at the slow corner, worst
+            u_packer/fill_q[2] to write_data[116] through a fanout tree of ten
+            buf_1 and buf_2 stages and a nand2_1 into 197 fF; hold -0.095 ns on
+            11 endpoints (sequencer gate enables into scan data, error flags
+            into the register file)
+electrical  146 pins over their slew limit and 94 over their load on long FIFO
+            nets round the bank column; 8 scan_out ports driven by their and2
+            gates with no buffer
+clocks      172.5 ps on 2 clk_mem pins of the FIFO against 150 ps at the typical
+            corner
+mutants     23 of 30 against 26, unchanged
+drc, ir,    each failed only on a pending row of R12 that no longer matched a
+routing,    finding: drc, IR drop (VSS 0.50%, VDD 0.32%) and routing are clean,
+record      and the record row was written
+=========== ==================================================================
+
+signoff/pending was then rewritten from this run. A run of electrical, routing,
+ir, slack and clocks alone on the same layout with the new rows gave OPEN for
+the first, PASS for routing and ir, and OPEN for slack and clocks; drc and
+record were not run again.
+
+The global route's repair had read +0.040 ns on the packer paths that the
+extracted layout reads at -2.082 ns. Flat timing of both levels from the two
+sign-off runs gives the same setup figure and hold of -0.095 ns (slow) and
+-0.083 ns (fast, 14 endpoints), all on the top's own paths; R12's 246 hold
+misses at partition inputs are gone. The idle-power ratio is 14.88% (43.60 of
+293.00 mW) against 15%.
+
+top_route.png is the routed top of R15.

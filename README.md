@@ -22,7 +22,7 @@ one later simulation-only change (specification, section 15).
 ## Targets and results
 
 Figures come from the runs named beside them (runs/README.rst), whose commits are
-given there. CI last ran from a clean checkout of commit 29b316c (5 steps passed,
+given there. CI last ran from a clean checkout of commit ca7db67 (5 steps passed,
 0 failed). A dash means the figure needs a stage not reached yet.
 
 | Target | Limit | Measured | Run |
@@ -30,7 +30,7 @@ given there. CI last ran from a clean checkout of commit 29b316c (5 steps passed
 | Bench on RTL, 12 runs | pass | pass | CI |
 | Stream throughput at R = 16, four channels | >= 1000 pairs per channel per kcycle | 1000 | CI (bench, test=stream) |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 23 of 30 (listed miss) / 18 of 20 | CI |
-| RTL coverage, lines / branches | 90% / 90% | 99.8% / 99.5% at the top, 100% / 100% in the partition | CI, R11 |
+| RTL coverage, lines / branches | 90% / 90% | 99.8% / 99.5% at the top, 100% / 100% in the partition | CI, R14, R15 |
 | Lane input to pair output latency | <= 8 cycles | 5 cycles | bench |
 | Partition cells at first synthesis | about 17,000 | 13,895 logic cells, 2,831 flops | R2 |
 | Partition setup WNS, slow corner | 0 at sign-off | +0.047 ns | R14 |
@@ -43,18 +43,18 @@ given there. CI last ran from a clean checkout of commit 29b316c (5 steps passed
 | Partition static IR drop | 2.0% | 0.064% | R14 |
 | Block outline | 2.7:1 landscape within 1%, on the 30.24 um grid | 5292.00 x 1965.60 um, 2.692, 175 x 65 units | R3 |
 | Channels between partitions | <= 50 um | 40.32 um | R3 |
-| Top setup / hold WNS, all corners | 0 at sign-off | -2.673 ns (clk_mem domain) / -0.096 ns, open | R12 |
-| Top DRC, LVS, electrical, routing, IR | clean, 1.0% | LVS clean; DRC misses in the band beside the FIFO banks; slew, load and fanout misses; 4 rail shorts at the partitions' north edge; VSS drop 1.12%, open | R12 |
-| Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.835 ns, within 0.002 ns | R12 (trunk report) |
-| clk_smp insertion to any flop or SRAM | <= 5.1 ns | 4.91 ns (partition flops, from the views' arcs) | R12 (trunk report) |
-| clk_smp skew, partition / block | 0.6 / 0.8 ns | 0.607 ns (R11) / 0.826 ns (miss) | R11, R12 |
-| clk_mem insertion / skew | 2.7 / 0.6 ns | 3.436 / 0.691 ns (misses) | R12 (trunk report) |
-| Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | 14.62% (42.68 of 291.94 mW) | R12 (idle_power.sh) |
-| Flat timing, both levels | met | setup -2.673 ns, hold -0.116 ns (fast, 246 endpoints), miss | R12 (flat_timing.sh) |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no finding on either GDS | R12 |
-| Static IR drop | 2.0% partition, 1.0% top | 0.065% / 1.12% (miss) | R11, R12 |
-| Scan shift through every chain | pass | pass on both routed netlists: partition 10 chains of 275 to 284 flops, top 51 checks | R11, R12 |
-| Four-state reset simulation | no unknown control output | pass, 8 release orders, on the RTL (CI) and on the routed netlists | CI, R12 |
+| Top setup / hold WNS, all corners | 0 at sign-off | -2.082 ns (packer fanout trees, 467 endpoints) / -0.095 ns, open | R15 |
+| Top DRC, LVS, electrical, routing, IR | clean, 1.0% | DRC, LVS, routing and antennas clean, IR 0.50%; slew (146 pins), load (94 pins) and 8 unbuffered scan_out ports open | R15 |
+| Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.593 to 1.716 ns, within 0.122 ns | R15 (trunk report) |
+| clk_smp insertion to any flop or SRAM | <= 5.1 ns | 4.779 ns (top flops), 4.748 ns (partition flops, from the views' arcs) | R15 (trunk report) |
+| clk_smp skew, partition / block | 0.6 / 0.8 ns | 0.655 ns (miss, from the view's arcs) / 0.778 ns | R15 (trunk report) |
+| clk_mem insertion / skew / clusters | 2.7 / 0.6 / 0.3 ns | 2.475 / 0.522 / 0.046 ns | R15 (trunk report) |
+| Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | 14.88% (43.60 of 293.00 mW) | R15 (idle_power.sh) |
+| Flat timing, both levels | met | setup -2.082 ns (467 endpoints), hold -0.095 ns (slow) and -0.083 ns (fast, 14 endpoints), the top's own paths, miss | R15 (flat_timing.sh) |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no finding on either GDS | R14, R15 |
+| Static IR drop | 2.0% partition, 1.0% top | 0.064% / 0.50% (VSS) | R14, R15 |
+| Scan shift through every chain | pass | pass on both routed netlists: partition 10 chains of 275 to 284 flops, top 51 checks | R14, R15 |
+| Four-state reset simulation | no unknown control output | pass, 8 release orders, on the RTL (CI) and on the routed netlists | CI, R15 |
 
 Open items with their figures are listed in signoff/pending and runs/README.rst.
 
