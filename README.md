@@ -66,9 +66,10 @@ Known weaknesses:
   limit) made those pins the latest.
 - The flow reads its extraction at sign-off's capacitance of each corner (1.12
   at the slow corner, 0.88 at the fast), which brought the partition's figures
-  to within a picosecond of sign-off's. New nets of an ECO still have no wire
-  until they are routed again, so the top's ECO can repair to figures that its
-  reroute does not keep.
+  to within a picosecond of sign-off's. The top has no repair after routing: its
+  trial ECOs either did not converge in detailed routing or lost more than they
+  gained, since new nets have no wire until they are routed again. Its setup,
+  hold and electrical misses stay open.
 - The partition's flops spread over 0.6 ns. The clock gates are balanced on
   placement estimates; a balance on extracted wires (R10) did not route clean.
 - The top's delay chains are trimmed at the slow corner only, and the groups lie
