@@ -9,15 +9,21 @@ across acquisitions. The block is built in IHP SG13G2 at 137.5 MHz in two levels
 the channel partition gadwall_channel, hardened once and placed four times, and
 the top gadwall.
 
-![Routed partition, run R13 (runs/README.rst)](runs/channel_route.png)
+![Routed partition, run R14 (runs/README.rst)](runs/channel_route.png)
 
 **The partition is signed off; the block is not.** The partition gadwall_channel,
-rebuilt by make from a clean checkout (R13), passes its whole sign-off run:
-SIGNOFF PASS with 28 checks, among them drc, lvs, timing at every corner and mode,
-clock slew and IR drop. The top is routed to GDS against it (R14); its open
-items are listed in signoff/pending with their causes, and its own checks are
-recorded in runs/r13_r14_closure.rst. The RTL is frozen at commit beea55e, with
-one later simulation-only change (specification, section 15).
+rebuilt by make from a clean checkout (R13, with its ECO stage run again in R14),
+passes its whole sign-off run: SIGNOFF PASS with 28 checks, among them drc, lvs,
+timing at every corner and mode, clock slew and IR drop. The top, built by make
+from the same checkout against it (R15), is routed to GDS with clean drc, lvs,
+routing and IR drop, and its whole sign-off run is SIGNOFF FAIL. Its open items
+(setup and hold, slew and load on long FIFO nets, unbuffered scan_out ports, two
+clock pins' slew and the mutant score) are listed in signoff/pending with their
+causes. Both levels and the project's own checks are recorded in
+runs/r13_r15_closure.rst. The RTL is frozen at commit beea55e, with one later
+simulation-only change (specification, section 15).
+
+![Routed top, run R15 (runs/README.rst)](runs/top_route.png)
 
 ## Targets and results
 
