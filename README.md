@@ -28,7 +28,7 @@ simulation-only change (specification, section 15).
 ## Targets and results
 
 Figures come from the runs named beside them (runs/README.rst), whose commits are
-given there. CI last ran from a clean checkout of commit ca7db67 (5 steps passed,
+given there. CI last ran from a clean checkout of commit a9e83da (5 steps passed,
 0 failed). A dash means the figure needs a stage not reached yet.
 
 | Target | Limit | Measured | Run |
