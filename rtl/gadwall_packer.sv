@@ -40,14 +40,22 @@ module gadwall_packer (
   logic              chunk_kind_q;
   logic [4:0]        chunk_bytes_q;
 
+  logic [127:0]      shifted_by1;
+  logic [127:0]      shifted_by2;
+  logic [127:0]      shifted_by4;
+  logic [127:0]      shifted_by8;
   logic [127:0]      rotate_by1;
   logic [127:0]      rotate_by2;
   logic [127:0]      rotate_by4;
   logic [127:0]      chunk_rotated;
   logic [127:0]      keep_mask;
   logic [4:0]        fill_total;
+  logic [3:0]        fill_next;
   logic [127:0]      accumulator_q;
   logic [3:0]        fill_q;
+  logic [3:0][3:0]   fill_slice;
+  logic [3:0][3:0]   fill_slice_q;
+  logic [15:0]       keep_q;
   logic              accumulator_kind_q;
   logic [127:0]      word_q;
   logic              word_valid_q;
@@ -126,15 +134,60 @@ module gadwall_packer (
   // Every fill is a whole number of bytes, so the chunk is rotated by bytes.
   // Bytes at or above the fill complete the current word, and bytes below it
   // are the part that wrapped into the next word.
-  assign rotate_by1    = fill_q[0] ? {chunk_q[119:0], chunk_q[127:120]} : chunk_q;
-  assign rotate_by2    = fill_q[1] ? {rotate_by1[111:0], rotate_by1[127:112]} : rotate_by1;
-  assign rotate_by4    = fill_q[2] ? {rotate_by2[95:0], rotate_by2[127:96]} : rotate_by2;
-  assign chunk_rotated = fill_q[3] ? {rotate_by4[63:0], rotate_by4[127:64]} : rotate_by4;
-  assign fill_total    = {1'b0, fill_q} + chunk_bytes_q;
+  assign fill_total = {1'b0, fill_q} + chunk_bytes_q;
+
+  always_comb begin
+    fill_next = fill_q;
+    if (begin_pulse) begin
+      fill_next = '0;
+    end else if (chunk_valid_q) begin
+      fill_next = fill_total[3:0];
+    end else if (pad_request && fill_q != 4'd0) begin
+      fill_next = '0;
+    end
+  end
+
+  // Each 32-bit slice of the rotator selects from a copy of the fill of its
+  // own, and the keep mask is registered from the next fill, because one
+  // fill register drove over 300 gate inputs through ten buffer stages.
+  // Odd copies are stored inverted, so that synthesis keeps them apart.
+  always_ff @(posedge clk_packer or negedge smp_reset_n) begin
+    if (!smp_reset_n) begin
+      fill_slice_q <= {4'hf, 4'h0, 4'hf, 4'h0};
+      keep_q       <= '1;
+    end else begin
+      for (int slice = 0; slice < 4; slice++) begin
+        fill_slice_q[slice] <= slice[0] ? ~fill_next : fill_next;
+      end
+      for (int byte_index = 0; byte_index < 16; byte_index++) begin
+        keep_q[byte_index] <= 4'(byte_index) >= fill_next;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      fill_slice[slice] = slice[0] ? ~fill_slice_q[slice] : fill_slice_q[slice];
+    end
+  end
+
+  assign shifted_by1 = {chunk_q[119:0], chunk_q[127:120]};
+  assign shifted_by2 = {rotate_by1[111:0], rotate_by1[127:112]};
+  assign shifted_by4 = {rotate_by2[95:0], rotate_by2[127:96]};
+  assign shifted_by8 = {rotate_by4[63:0], rotate_by4[127:64]};
+
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      rotate_by1[32*slice +: 32]    = fill_slice[slice][0] ? shifted_by1[32*slice +: 32] : chunk_q[32*slice +: 32];
+      rotate_by2[32*slice +: 32]    = fill_slice[slice][1] ? shifted_by2[32*slice +: 32] : rotate_by1[32*slice +: 32];
+      rotate_by4[32*slice +: 32]    = fill_slice[slice][2] ? shifted_by4[32*slice +: 32] : rotate_by2[32*slice +: 32];
+      chunk_rotated[32*slice +: 32] = fill_slice[slice][3] ? shifted_by8[32*slice +: 32] : rotate_by4[32*slice +: 32];
+    end
+  end
 
   always_comb begin
     for (int byte_index = 0; byte_index < 16; byte_index++) begin
-      keep_mask[8*byte_index +: 8] = {8{4'(byte_index) >= fill_q}};
+      keep_mask[8*byte_index +: 8] = {8{keep_q[byte_index]}};
     end
   end
 

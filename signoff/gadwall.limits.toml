@@ -89,3 +89,9 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_stream_pairs_per_kcycle"
 min    = 1000
+
+# outline at RTL freeze: 5292.00 x 1965.60 um, 175 x 65 units of the
+# neighbours' 30.24 um pitch, four partitions and the FIFO column
+[[goal]]
+figure = "die_area_um2"
+max    = 10402000

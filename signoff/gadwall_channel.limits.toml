@@ -27,3 +27,9 @@ ir_drop_pct = 2.0
 # Metal1 to Metal5 for signals, TopMetal1 for the SRAM grid
 top_layer        = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# outline at RTL freeze: 1003.68 x 1606.50 um, 1.6:1 portrait, sized from the
+# frozen netlist's cells and four SRAMs at 48% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 1612500
