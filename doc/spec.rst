@@ -857,8 +857,15 @@ Commit       Change                                 Reason
              assertion is armed at the first edge   random initial state (sign-off of
              with rst_smp_n low, in simulation      R12, seed 2) stopped at the first
              only.                                  edge, before any reset.
+85b78f5      The packer keeps a copy of its fill    Sign-off of R15 read -2.082 ns of
+             count for each 32-bit slice of the     setup from u_packer/fill_q[2]
+             byte rotator, and registers its keep   through ten buffer stages and a
+             mask from the next fill.               nand2_1 into 197 fF.
 ============ ====================================== ===================================
 
-The change leaves the synthesized logic as it was, since synthesis drops the
-assertion and the flag that arms it.
+The first change leaves the synthesized logic as it was, since synthesis drops
+the assertion and the flag that arms it. The second adds 32 flops (four copies of
+the fill count and the 16-bit keep mask) and no cycle of latency. The copies in odd
+slices are stored inverted, because synthesis merges registers with equal inputs.
+The bench passes unchanged on it.
 
