@@ -32,31 +32,31 @@ DR-4  At R = 16 with mem_ready low for 3 us the FIFO high     On overflow or flu
       lost. The untagged pairs after them moved to            bit and a count of words written. Each
       the wrong channel or split across words. A              stream starts at a packer period, and
       flush by rst_mem_n did the same.                        the envelope continues.
-DR-5  rst_smp_n alone cleared mem_valid 2 ns before  high     The FIFO sides flush each other only     test=resets, test=sweep, and the
-      a clk_mem edge. rst_cfg_n alone cleared                 through a synchronized request and       crossings check on the final
-      run-control flops at any time, on paths timed           acknowledge. Flops that launch paths     netlist (open)
-      only from clk_cfg edges.                                between clk_cfg and clk_smp are cleared
+DR-5  rst_smp_n alone cleared mem_valid 2 ns before  high     The FIFO sides flush each other only     test=resets, test=sweep, and
+      a clk_mem edge. rst_cfg_n alone cleared                 through a synchronized request and       the crossings check on the
+      run-control flops at any time, on paths timed           acknowledge. Flops that launch paths     final netlist: pass in R15
+      only from clk_cfg edges.                                between clk_cfg and clk_smp are cleared  (section 2)
                                                               synchronously. Regional gates are on in
                                                               reset.
 DR-6  Reset synchronizer flops are scan flops, so a  high     With test_mode at 1 each reset and       scan shift simulation with
       0 shifted into a second stage cleared its               flush-request synchronizer passes its    zero runs (tests/scan_shift):
-      domain, and the chains read zeros from then             reset port through. The reset ports are
-      on.                                                     held high in shift mode.                 partition run R2; top open
+      domain, and the chains read zeros from then             reset port through. The reset ports are  pass on the partition (R14)
+      on.                                                     held high in shift mode.                 and the top (R12, R15)
 DR-7  Choosing CLOSES_PER_CLOCK by cell count, for   medium   The value stays at 4 and the size        test=ratios (R = 4 and 5),
       example 18,600 at 4 against 16,700 at 3, would          estimate is corrected. The minimum ratio test=registers (R = 3
       have set 3 and lost R = 4 and 5 and the                 is the smallest R with ceil(16 / R) at   rejected), cell counts in
       idle-power target at R = 4. 16 / 3 is not an            most the value.                          the specification (R2)
       integer.
 DR-8  Taken against an ideal clock at the port, the  medium   The reference is stated. Hold needs      fast-corner hold in the
-      0 ns minimum input delay gave hold misses of 4          about 0.5 ns of path, allowed as one     sign-off timing of both levels
-      to 5 ns, or 7,900 delay cells. The finding was          delay cell per input bit.                (open: next milestone), hold
-      partly mistaken, because port budgets count                                                      cells in runs/
-      from the mean clock arrival at the port
+      0 ns minimum input delay gave hold misses of 4          about 0.5 ns of path, allowed as one     sign-off timing of both
+      to 5 ns, or 7,900 delay cells. The finding was          delay cell per input bit.                levels: partition pass (R14),
+      partly mistaken, because port budgets count                                                      top miss on its own paths
+      from the mean clock arrival at the port                                                          (R15, open, section 2)
       registers.
 DR-9  sg13g2_slgcp_1 has unit drive. Into the 2 mm   medium   Each gate drives a sg13g2_buf_16 beside  trunk report with slew at each
-      branch to u_channel3 (0.20 to 0.25 pF) it took          it, and the branch from gate to          trunk pin (open: next
-      1.04 to 1.26 ns with a 1.3 to 1.6 ns slew, and          partition clock port is budgeted at 0.86 milestone)
-      leaves behind a 2.0 ns gate passed 5.1 ns.              ns.
+      branch to u_channel3 (0.20 to 0.25 pF) it took          it, and the branch from gate to          trunk pin: slew and branch
+      1.04 to 1.26 ns with a 1.3 to 1.6 ns slew, and          partition clock port is budgeted at 0.86 rows pass on the routed top
+      leaves behind a 2.0 ns gate passed 5.1 ns.              ns.                                      (R15, section 2)
 DR-10 A partition pitch of 1,020.16 um is 2,125.33   medium   The channels are 40.32 um wide, the      CI floorplan check of the top
       sites, so u_channel1 and u_channel2 sat 0.16            pitch is 1,056.48 um, and each partition (R3, R4)
       and 0.32 um off the top's vertical tracks.              origin is on the site and row grid.
@@ -81,3 +81,51 @@ DR-15 The partial stream word at the end of a run,   medium   The partial word i
       could be lost or share a word with the first            and read-back starts on a new word.
       read-back word.
 ===== ============================================== ======== ======================================== ==============================
+
+2 Checks run since the review
+=============================
+
+The checks named above for DR-5, DR-6, DR-8 and DR-9 were run on the routed top
+of R12 and R15 and on the partition of R14. Their results are listed below.
+
+===== ==== ==================================== ==========================================================
+ID    Run  Check                                Result
+===== ==== ==================================== ==========================================================
+DR-5  R12  crossings, routed top                passed alone (5 of 5) once the reset entry for shift
+                                                mode, which matched nothing, was removed
+DR-5  R15  crossings in the whole sign-off, on  pass: 28 crossings, 22 into the FIFO's synchronizers and 6
+           the final database                   into the reset synchronizers, none unlisted
+DR-5  R15  test=resets and test=sweep           pass in the bench on the RTL, and in the gate-level runs
+                                                on the synthesized and final netlists from four initial
+                                                states each
+DR-5  R15  four-state run on the routed         pass, 8 release orders
+           netlists
+DR-6  R12  scan shift, top's routed netlists    pass, 51 checks
+DR-6  R14  scan shift, partition's final        pass, 10 chains of 275 to 284 flops (the partition has no
+           netlist                              synchronizer stage to probe)
+DR-6  R15  scan shift, top's routed netlists    pass, 51 checks: 48 chains, the flop census, and all 50
+                                                synchronizer stages holding zero after the zero run
+DR-8  R12  flat timing of both levels           hold -0.116 ns on 246 endpoints at the fast corner, top
+                                                inputs into the partitions' networks
+DR-8  R14  partition sign-off timing            hold met in both modes at every corner, +0.050 ns at the
+                                                fast corner
+DR-8  R15  top sign-off timing, and flat timing hold -0.083 ns on 14 endpoints at the fast corner and
+           of both levels                       -0.095 ns on 11 at the slow corner, all between the top's
+                                                own registers, with no miss at a port or a partition
+                                                input; open in the pending list
+DR-9  R12  trunk report, routed top             6 targets missed, among them the partition clock ports
+                                                0.146 ns apart and the clk_mem east trunk net at 2.67 ns
+                                                of slew
+DR-9  R15  trunk report, routed top with its    the 550 trunk pins within their Liberty limit (worst
+           extracted wires, slow corner         0.513 ns against 2.507 ns), regional gates at 1.593 to
+                                                1.716 ns, gate to partition clock port 0.419 to 0.564 ns
+                                                against 0.86 ns, ports within 0.031 ns, and no leaf later
+                                                than 4.779 ns; the report fails one other target, the
+                                                skew inside a partition (0.655 ns against 0.6 ns)
+===== ==== ==================================== ==========================================================
+
+Sign-off leaves the paths between clk_smp and clk_cfg to timing, because the two
+clocks are declared related. Among the hold misses of R15 are the sequencer's
+event flags into the register file, which are such paths. The partition clock
+ports carry no slew limit, and the trunk report of R15 reads 0.357 ns at the
+slow corner on the worst of them (u_channel3).
