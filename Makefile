@@ -272,6 +272,12 @@ four-state:
 	bash tests/four_state/run.sh
 	bash tests/four_state/bad_input.sh
 
+# Equivalence proofs of the mutants that change nothing at the block's ports
+.PHONY: formal
+formal:
+	bash tests/formal/run.sh
+	bash tests/formal/bad_input.sh
+
 # Scan shift and the four-state run on each level's routed database, the
 # top with the partition's netlist in each instance
 scan-shift-channel: channel-final
@@ -349,7 +355,7 @@ include flow/handoff.mk
 # =============================================================================
 # The top is placed against views of the partition's placed database,
 # so ci-channel comes before ci-top.
-CI_STEPS = model-test bench-signoff four-state ci-channel ci-top
+CI_STEPS = model-test bench-signoff four-state formal ci-channel ci-top
 
 .PHONY: ci
 ci:

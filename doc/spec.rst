@@ -861,11 +861,17 @@ Commit       Change                                 Reason
              count for each 32-bit slice of the     setup from u_packer/fill_q[2]
              byte rotator, and registers its keep   through ten buffer stages and a
              mask from the next fill.               nand2_1 into 197 fF.
+(next)       The sequencer does not read the        A directed bench run of a run
+             packer's stop flag while the packer's  without CLEAR_ON_START after an
+             begin pulse is high.                   overflowed run lost the pairs of
+                                                    the first armed clock.
 ============ ====================================== ===================================
 
 The first change leaves the synthesized logic as it was, since synthesis drops
 the assertion and the flag that arms it. The second adds 32 flops (four copies of
 the fill count and the 16-bit keep mask) and no cycle of latency. The copies in odd
 slices are stored inverted, because synthesis merges registers with equal inputs.
-The bench passes unchanged on it.
+The bench passes unchanged on it. The third change is a fix: a stop left by the
+last run's overflow or flush was read in the first armed clock, before the begin
+pulse had cleared it, so that clock's pairs were not streamed (section 4).
 

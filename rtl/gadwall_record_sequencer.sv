@@ -502,8 +502,11 @@ module gadwall_record_sequencer (
         end
       end
 
+      // The packer clears its stop flag on the begin pulse, one clock after
+      // the run is armed, so the flag is not read while that pulse is high.
+      // A stop left from the last run dropped the first armed clock's pairs.
       STATE_ARMED: begin
-        ctl_stream_next = stream_run_q & !packer_stream_stopped;
+        ctl_stream_next = stream_run_q & (packer_begin | !packer_stream_stopped);
         if (abort) begin
           state_next = STATE_DRAIN;
           count_next = DRAIN_COUNT;
@@ -526,7 +529,7 @@ module gadwall_record_sequencer (
 
       // An abort closes the record with no end, so the open interval is lost
       STATE_RECORD: begin
-        ctl_stream_next = stream_run_q & !packer_stream_stopped;
+        ctl_stream_next = stream_run_q & (packer_begin | !packer_stream_stopped);
         ctl_bucket_next = bucket_q;
         if (abort) begin
           ctl_stop_next = 1'b1;

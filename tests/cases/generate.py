@@ -75,6 +75,7 @@ RESET_PS      = 233_000
 ALL           = 0xF
 WORD_MASK     = (1 << 32) - 1
 SMP_PERIOD_NS = 7.2727
+DRIVE_NS      = 1.0      # the testbench drives its inputs this long after each clk_smp edge
 
 # with GADWALL_LISTING set to a folder, each script line is listed there with its source line
 LISTING       = os.environ.get('GADWALL_LISTING')
@@ -1082,6 +1083,27 @@ def case_resets():
         lines += case.random_lines(129, trigger=True, lane=case.rng.randrange(16))
         lines += case.random_lines(7)
     case.run(lines)
+    case.readback()
+
+    # rst_smp_n a quarter period before the E10 bank writes of one clock
+    # The pairs of clock 10 are written 11 edges after the edge that drives
+    # the clock. A reset after the falling edge before that write must leave
+    # them out of the envelope, and every earlier clock folded. At R = 4 each
+    # clock writes all four banks.
+    reset_clock = 10
+    reset_ps = round((11 - 0.25) * SMP_PERIOD_NS * 1000 - DRIVE_NS * 1000)
+    case.configure(ratio=4, length=64, count=1, channels=ALL, stream=False, clear=True)
+    lines = case.random_lines(2) + case.random_lines(17, trigger=True, lane=0) + case.random_lines(6)
+    case.op(OP_IDLE_MODE, 1)
+    case.start_run()
+    case.model.acquire(lines, abort_clock=reset_clock)
+    case.model.registers[gm.IRQ_STATUS] &= ~gm.IRQ_RUN_DONE
+    case.play(lines)
+    case.wait_clock(reset_clock)
+    case.reset(SMP, reset_ps)
+    case.op(OP_WAIT_RESETS)
+    case.wait_clock(END)
+    case.read(gm.IRQ_STATUS, 0)
     case.readback()
     case.finish()
 
