@@ -861,7 +861,7 @@ Commit       Change                                 Reason
              count for each 32-bit slice of the     setup from u_packer/fill_q[2]
              byte rotator, and registers its keep   through ten buffer stages and a
              mask from the next fill.               nand2_1 into 197 fF.
-(next)       The sequencer does not read the        A directed bench run of a run
+0ca263e      The sequencer does not read the        A directed bench run of a run
              packer's stop flag while the packer's  without CLEAR_ON_START after an
              begin pulse is high.                   overflowed run lost the pairs of
                                                     the first armed clock.

@@ -70,6 +70,10 @@ export MAX_ROUTING_LAYER    = TopMetal2
 # The regional gates and their drivers are marked dont_touch before the
 # floorplan strips the synthesis buffers.
 export REMOVE_ABC_BUFFERS   = 1
+
+# Repair built the packer's fanout trees from the smallest buffer, ten
+# stages deep (R15), so it starts from buf_2.
+export DONT_USE_CELLS       = sg13g2_buf_1
 export PRE_FLOORPLAN_TCL    = $(TOP_FLOW)/preserve.tcl
 export POST_FLOORPLAN_TCL   = $(TOP_FLOW)/floorplan.tcl
 export DONT_BUFFER_PORTS    = 1
@@ -97,6 +101,9 @@ export GPL_TIMING_DRIVEN      = 0
 # legalizer runs.
 export ENABLE_DPO             = 0
 export PRE_RESIZE_TCL         = $(TOP_FLOW)/resize.tcl
+export REPAIR_WIRE_LENGTH     = 800
+export CROSSING_WIRE_LENGTH   = 2000
+export CROSSING_PORTS         = smp_trig_lane* smp_trig_valid rst_smp_n
 export POST_RESIZE_TCL        = $(TOP_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/detail_repair.tcl
 export SETUP_SLACK_MARGIN     = 0.05
@@ -112,6 +119,7 @@ export SCAN_STRIP             = 60.48
 export SCAN_SYNC_FIRST_STAGE  = */stage1_q*
 export SCAN_PORT_BUFFER       = sg13g2_buf_1
 export SCAN_OUT_GATE          = sg13g2_and2_1
+export SCAN_OUT_BUFFER        = sg13g2_buf_2
 
 # =============================================================================
 # Clock trunk, tree and routing
@@ -119,3 +127,4 @@ export SCAN_OUT_GATE          = sg13g2_and2_1
 # These settings live in a file of their own, so that a change to them
 # reruns the flow from the clock tree on.
 include $(TOP_FLOW)/cts.mk
+include $(TOP_FLOW)/eco.mk

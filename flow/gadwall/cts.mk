@@ -43,10 +43,14 @@ export CTS_CLUSTER_SIZE        = 8
 export CTS_CLUSTER_DIAMETER    = 60
 export CTS_BUF_DISTANCE        = 100
 
+# Flops further apart than this (um) on one leaf net get leaf buffers of
+# their own.
+export CLOCK_LEAF_SPAN         = 400
+
 # =============================================================================
 # Timing repair
 # =============================================================================
-export HOLD_SLACK_MARGIN       = 0.03
+export HOLD_SLACK_MARGIN       = 0.10
 
 # Placement estimates with the trunk wires priced on top metal, written
 # here as SPEF by set_rc.tcl.

@@ -51,6 +51,7 @@ GATE_REACH = 100.0      # regional gates within this distance of the root
 GATE_STEP = 40.32
 ENABLE_REACH = 150.0    # gate enable flops within this distance of the gates
 REGION_DENSITY = 0.45  # cell area over region area, leaving room for repair
+PACKER_DENSITY = 0.35  # the packer's region at 0.45 overflowed global route (R16)
 CONTROL_MIN = 806.40    # least width of the sequencer and register-file region
 
 # =============================================================================
@@ -333,6 +334,12 @@ def main():
     mem_port = {iterm.getInst().getName() for bterm in netlist.ports()
                 if re.match(r"mem_(data|valid)", bterm.getName()) and bterm.getNet()
                 for iterm in bterm.getNet().getITerms() if iterm.isOutputSignal()}
+    # The FIFO's skid buffer feeds only these registers. Left free, its 384
+    # flops spread over the whole west region, and their nets to the port
+    # reached 560 fF (R15), so they join the port's region.
+    mem_port |= {name for name in netlist.under(units["fifo"])
+                 if name.startswith(units["fifo"] + "/skid_")
+                 and is_register(netlist.block.findInst(name).getMaster())}
     for name in list(mem_port):
         mem_port |= netlist.input_cone(netlist.block.findInst(name))
     mem_port = sorted(mem_port)
@@ -397,10 +404,16 @@ def main():
 
     control_area = needed(netlist.under(units["sequencer"]) + netlist.under(units["register_file"]))
     control_half = snap_up(max(CONTROL_MIN, control_area / strip_height) / 2, SITE)
-    packer_width = snap_up(needed(netlist.under(units["packer"])) / strip_height, SITE)
+    packer_area = netlist.cell_area(netlist.under(units["packer"])) / PACKER_DENSITY
+    packer_width = snap_up(packer_area / strip_height, SITE)
     stage_width = snap_up(max(needed(stage1), needed(stage2)) / (corridor[3] - corridor[1]), SITE)
     if west_region + packer_width > root[0] - control_half:
         fail(f"packer region of {packer_width:.0f} um meets the control region")
+
+    mem_port_area = (sram_x - core[0]) * (column_top - corridor[3])
+    if needed(mem_port) > mem_port_area:
+        fail(f"memory-writer port and skid buffer need {needed(mem_port):.0f} um2, "
+             f"their region has {mem_port_area:.0f} um2")
 
     regions = [
         ("control", [units["sequencer"], units["register_file"]], None,

@@ -129,27 +129,37 @@ TOP_FLOORPLAN_INPUTS = flow/gadwall/floorplan.py \
                        flow/gadwall/check_supplies.tcl \
                        flow/common/make_tracks.tcl \
                        flow/common/fastroute.tcl
-TOP_PLACE_INPUTS     = flow/gadwall/scan_stitch.tcl \
+TOP_PLACE_INPUTS     = flow/gadwall/scan_stitch.tcl flow/gadwall/set_rc.tcl \
+                       flow/common/corner_spef.tcl \
                        flow/gadwall/resize.tcl flow/gadwall/place_repair.tcl \
                        flow/gadwall/region_members.tcl flow/gadwall/detail_repair.tcl
 
-TOP_CTS_INPUTS       = flow/gadwall/cts.mk flow/gadwall/set_rc.tcl \
+TOP_CTS_INPUTS       = flow/gadwall/cts.mk \
                        flow/gadwall/trunk_procs.tcl flow/gadwall/trunk.tcl \
                        flow/gadwall/post_cts.tcl flow/gadwall/region_members.tcl
 
 TOP_ROUTE_INPUTS     = flow/gadwall/global_route.tcl flow/gadwall/antenna_guard.tcl
 
+TOP_ECO_INPUTS       = flow/gadwall/eco.mk flow/gadwall/extract.tcl flow/gadwall/eco.tcl \
+                       flow/common/corner_spef.tcl
+
 
 top_missing = $(if $(wildcard $(TOP_RESULTS)/$(1)),,FORCE)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final ci-top top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final ci-top top-clean
 
 top-synth:     $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place:     $(TOP_STAMPS)/place.done
 top-cts:       $(TOP_STAMPS)/cts.done
 top-route:     $(TOP_STAMPS)/route.done
+top-eco:       $(TOP_STAMPS)/eco.done
 top-final:     $(TOP_STAMPS)/final.done
+
+# Global route alone, to judge a change before detailed routing
+.PHONY: top-grt
+top-grt: $(TOP_STAMPS)/cts.done
+	$(call timed,$(TOP_TIMES),global_route,$(TOP_ORFS) do-5_1_grt)
 
 $(TOP_STAMPS)/synth.hash: top-partition-views FORCE
 	$(call content_stamp,$@,$(TOP_SYNTH_INPUTS) $(PARTITION_VIEW_FILES),)
@@ -165,6 +175,9 @@ $(TOP_STAMPS)/cts.hash: $(TOP_STAMPS)/place.hash FORCE
 
 $(TOP_STAMPS)/route.hash: $(TOP_STAMPS)/cts.hash FORCE
 	$(call content_stamp,$@,$(TOP_ROUTE_INPUTS),$<)
+
+$(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/route.hash FORCE
+	$(call content_stamp,$@,$(TOP_ECO_INPUTS),$<)
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash $(call top_missing,1_synth.odb)
 	$(call timed,$(TOP_TIMES),synth,$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -205,14 +218,19 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done \
 	$(call timed,$(TOP_TIMES),fill,$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $< $@
 
-# The top has no ECO stage. flow/common/eco.tcl on a routed top left the
-# detailed router with over 4,000 markers after rerouting 5,070 nets (R15),
-# and on the R12 top its reroute turned -2.67 ns into -1.96 ns with ten times
-# the negative slack.
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(call top_missing,6_final.gds)
+# The ECO repairs the routed top on its own extraction and routes again only
+# the nets of the cells that it adds or resizes.
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
+	$(TOP_ORFS) run RUN_SCRIPT=flow/gadwall/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(call timed,$(TOP_TIMES),eco,$(TOP_ORFS) run \
+	  RUN_SCRIPT=flow/gadwall/eco.tcl RUN_LOG_NAME_STEM=5_5_eco)
+	$(call top_markers,5_5_eco_drc.rpt)
+	cp $< $@
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/eco.done $(call top_missing,6_final.gds)
 	$(call timed,$(TOP_TIMES),final_report,$(TOP_ORFS) do-finish)
 	$(call timed,$(TOP_TIMES),gds,$(TOP_ORFS) do-gds)
-	cp $(TOP_STAMPS)/route.hash $@
+	cp $(TOP_STAMPS)/eco.hash $@
 
 # =============================================================================
 # Checks

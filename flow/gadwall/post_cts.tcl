@@ -116,12 +116,62 @@ foreach net [$block getNets] {
     ::trunk::buffer_loads $buffer [$master getName] $net $part {*}[::trunk::centroid $part] ${buffer}_out
   }
 }
-if {$split} {
+utl::info FLW 952 "$split tree buffers added where a net had more than $::env(CTS_CLUSTER_SIZE) loads"
+
+# =============================================================================
+# Spread of the tree's leaf nets
+# =============================================================================
+# Where a domain has few flops, the tree builder clustered flops up to 1.7 mm
+# apart on one leaf net: read_pointer_sync_q by the FIFO and free_words by the
+# register file shared a clk_smp leaf, whose far pins missed the clock slew
+# limit (R15). Loads that lie further than CLOCK_LEAF_SPAN (um) from every
+# other group get a buffer of the driver's master of their own.
+set spread 0
+set span [ord::microns_to_dbu $::env(CLOCK_LEAF_SPAN)]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength $loads] < 2} continue
+  set master [[$driver getInst] getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} continue
+  set leaf 1
+  foreach load $loads {
+    if {![[[$load getInst] getMaster] isSequential]} { set leaf 0 }
+  }
+  if {!$leaf} continue
+  set clusters {}
+  foreach load $loads {
+    lassign [$load getAvgXY] - x y
+    set home -1
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      foreach member [lindex $clusters $index] {
+        lassign [$member getAvgXY] - mx my
+        if {abs($x - $mx) + abs($y - $my) <= $span} { set home $index; break }
+      }
+      if {$home >= 0} break
+    }
+    if {$home < 0} {
+      lappend clusters [list $load]
+    } else {
+      lset clusters $home [concat [lindex $clusters $home] [list $load]]
+    }
+  }
+  if {[llength $clusters] < 2} continue
+  foreach part $clusters {
+    set buffer "clkbuf_spread_[incr spread]"
+    ::trunk::buffer_loads $buffer [$master getName] $net $part {*}[::trunk::centroid $part] ${buffer}_out
+  }
+}
+if {$split || $spread} {
   global_connect
   source $::env(TOP_FLOW)/region_members.tcl
   detailed_placement
 }
-utl::info FLW 952 "$split tree buffers added where a net had more than $::env(CTS_CLUSTER_SIZE) loads"
+utl::info FLW 954 "$spread tree buffers added where a net's loads lay over $::env(CLOCK_LEAF_SPAN) um apart"
 
 # =============================================================================
 # Delay trim

@@ -1,15 +1,30 @@
 # -----------------------------------------------------------------------------
-# resize.tcl: design repair with a longer wire limit
+# resize.tcl: design repair with a wire limit per kind of net
 # -----------------------------------------------------------------------------
 # The trigger, valid and reset inputs enter on the north edge and cross
 # 1.6 mm of partition row to the sequencer, where neither the channels nor
-# the partitions have rows for a repeater. The default wire limit, which
-# rests on the thin metals' average, puts repeaters there. The limit is
-# raised above the crossing, so that such nets are driven from their ends.
+# the partitions have rows for a repeater. Those nets are repaired with a
+# limit above the crossing, so that they are driven from their ends. Every
+# other net takes REPAIR_WIRE_LENGTH, since the FIFO's and packer's long nets
+# missed their slew and load limits after routing under the crossing's limit
+# (R15).
 proc repair_design_helper {} {
   puts "Perform buffer insertion and gate resizing..."
-  log_cmd repair_design -verbose -max_wire_length 2000 \
-    {*}[expr {[env_var_exists_and_non_empty CAP_MARGIN] ? "-cap_margin $::env(CAP_MARGIN)" : ""}] \
-    {*}[expr {[env_var_exists_and_non_empty SLEW_MARGIN] ? "-slew_margin $::env(SLEW_MARGIN)" : ""}] \
-    {*}[expr {$::env(MATCH_CELL_FOOTPRINT) ? "-match_cell_footprint" : ""}]
+  set margins {}
+  if {[env_var_exists_and_non_empty CAP_MARGIN]} { lappend margins -cap_margin $::env(CAP_MARGIN) }
+  if {[env_var_exists_and_non_empty SLEW_MARGIN]} { lappend margins -slew_margin $::env(SLEW_MARGIN) }
+  if {$::env(MATCH_CELL_FOOTPRINT)} { lappend margins -match_cell_footprint }
+
+  set crossing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach pattern $::env(CROSSING_PORTS) {
+      if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        lappend crossing [get_nets [[$bterm getNet] getName]]
+      }
+    }
+  }
+  set_dont_touch $crossing
+  log_cmd repair_design -verbose -max_wire_length $::env(REPAIR_WIRE_LENGTH) {*}$margins
+  unset_dont_touch $crossing
+  log_cmd repair_design -verbose -max_wire_length $::env(CROSSING_WIRE_LENGTH) {*}$margins
 }

@@ -7,6 +7,7 @@ set clocks    $::env(SCAN_CHAIN_CLOCKS)
 set strip     [ord::microns_to_dbu $::env(SCAN_STRIP)]
 set buffer    [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
 set out_gate  [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+set out_buffer [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
 set enable    [[$block findBTerm scan_en] getNet]
 
 # =============================================================================
@@ -61,21 +62,59 @@ foreach name [dict keys $domain_of] {
 # =============================================================================
 # Chain order
 # =============================================================================
-# The flops of a domain are visited in a serpentine over upright strips of
-# the placement, west to east, and that visit is cut into the domain's
-# chains. A second stage travels with its first stage.
+# The flops of a domain are grouped by the clock gate that drives them, and
+# a flop on the free tree is a group of its own. Groups and the flops within
+# them are visited in a serpentine over upright strips of the placement,
+# west to east, and that visit is cut into the domain's chains. A chain then
+# steps between branches of different latency only from one group to the
+# next, where hold repair places a delay, and not at every second flop as in
+# R15. A second stage travels with its first stage.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+proc serpentine {places strip} {
+  set keyed {}
+  foreach {name x y} $places {
+    set band [expr {int($x / $strip)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$y : $y}] $name]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $item 2 }]
+}
+
 proc domain_order {block names strip follower followed} {
-  set units {}
+  set groups {}
   foreach name $names {
     if {[dict exists $followed $name]} continue
-    lassign [[$block findInst $name] getLocation] x y
-    set band [expr {$x / $strip}]
-    lappend units [list $band [expr {$band % 2 ? -$y : $y}] $name]
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set group [clock_group $inst]
+    if {$group eq ""} { set group "free:$name" }
+    dict lappend groups $group $name $x $y
+  }
+  set centres {}
+  dict for {group places} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach {name x y} $places {
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [expr {[llength $places] / 3}]
+    lappend centres $group [expr {$sum_x / $count}] [expr {$sum_y / $count}]
   }
   set order {}
-  foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $units]] {
-    set name [lindex $unit 2]
-    lappend order [expr {[dict exists $follower $name] ? [list $name [dict get $follower $name]] : [list $name]}]
+  foreach group [serpentine $centres $strip] {
+    foreach name [serpentine [dict get $groups $group] $strip] {
+      lappend order [expr {[dict exists $follower $name] ? [list $name [dict get $follower $name]] : [list $name]}]
+    }
   }
   return $order
 }
@@ -173,14 +212,18 @@ foreach clock $clocks {
     }
   }
 
-  # scan_out gate, replacing the tie-off
+  # scan_out gate and port buffer, replacing the tie-off
   set tie_net [$scan_out getNet]
   $scan_out disconnect
   set output [port_buffer $block $out_gate "scan_out_gate_$bit" $scan_out]
-  set port_net [odb::dbNet_create $block "scan_out_port_$bit"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$bit"]
   [$output findITerm A] connect $shift
   [$output findITerm B] connect $enable
-  [$output findITerm X] connect $port_net
+  [$output findITerm X] connect $gated
+  set driver [port_buffer $block $out_buffer "scan_out_buffer_$bit" $scan_out]
+  set port_net [odb::dbNet_create $block "scan_out_port_$bit"]
+  [$driver findITerm A] connect $gated
+  [$driver findITerm X] connect $port_net
   $scan_out connect $port_net
 
   # The tie-off is a cell with no inputs, removed once it drives nothing.

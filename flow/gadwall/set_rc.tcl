@@ -4,13 +4,38 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # =============================================================================
-# Top metals
+# Signal layers
 # =============================================================================
-# The platform gives no figures above Metal5. These follow the technology
-# LEF at minimum width (resistance per square over width, area and edge
-# capacitance).
-set_layer_rc -layer TopMetal1 -resistance 1.28049E-05 -capacitance 1.10850E-04
-set_layer_rc -layer TopMetal2 -resistance 7.25000E-06 -capacitance 9.00600E-05
+# The platform's figures come from small blocks. On the routed R15 top, a fit
+# of each net's extracted capacitance to its wire length on each layer gave
+# 0.199 fF/um on Metal5 against the platform's 0.086, and Metal5 carries
+# most long wire here. Global route then read the packer paths 2 ns better
+# than sign-off. The fit's figures stand below, scaled as sign-off scales
+# each corner's capacitance (flow/common/corner_spef.tcl). Resistance stays
+# at the platform's and the technology LEF's figures.
+source [file join [file dirname [info script]] .. common corner_spef.tcl]
+
+set layer_rc {
+  Metal2    2.53519E-03 1.465E-04
+  Metal3    1.54329E-03 1.600E-04
+  Metal4    6.31424E-04 1.368E-04
+  Metal5    6.84051E-04 1.993E-04
+  TopMetal1 1.28049E-05 1.451E-04
+  TopMetal2 7.25000E-06 1.256E-04
+}
+# A session with one unnamed corner (the own scripts' measurements on SPEF)
+# takes the figures unscaled.
+foreach corner [sta::scenes] {
+  if {[catch {::corner_spef::scale $corner} scale]} {
+    set scale 1.0
+  }
+  foreach {layer resistance capacitance} $layer_rc {
+    set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+      -capacitance [expr {$capacitance * $scale}]
+  }
+  set_wire_rc -corner $corner -signal -resistance 2.07259E-03 \
+    -capacitance [expr {1.73072E-04 * $scale}]
+}
 
 # =============================================================================
 # Trunk wires

@@ -1,0 +1,11 @@
+# -----------------------------------------------------------------------------
+# eco.mk: settings of the top's repair on the routed database
+# -----------------------------------------------------------------------------
+# Margins in ns and percent. The ECO stops where it would route more nets
+# than the limit, since that many repairs point to a cause upstream.
+export ECO_SETUP_MARGIN   = 0.05
+export ECO_HOLD_MARGIN    = 0.05
+export ECO_CAP_MARGIN     = 20
+export ECO_SLEW_MARGIN    = 15
+export ECO_ANTENNA_MARGIN = 60
+export ECO_MAX_NETS       = 600

@@ -1,0 +1,102 @@
+# -----------------------------------------------------------------------------
+# eco.tcl: the top's repair on its routed and extracted database
+# -----------------------------------------------------------------------------
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+source [file join [file dirname [info script]] .. common corner_spef.tcl]
+
+proc slack_summary {label} {
+  utl::info FLW 985 [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+read_corner_spef $::env(RESULTS_DIR)/5_4_routed.spef
+slack_summary "routed"
+
+# =============================================================================
+# Repair
+# =============================================================================
+# Every placed cell is locked, so that detailed placement moves only the
+# cells that the repair adds or resizes, and only their nets are routed
+# again. The partition's ECO let placement move neighbours, which on the R15
+# top rerouted 5,070 nets and left the detailed router above 4,000 markers.
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+
+unset -nocomplain ::env(MATCH_CELL_FOOTPRINT)
+repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_timing_helper -setup -sequence "sizeup,swap,buffer" -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing_helper -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+slack_summary "repaired on extracted wires"
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# =============================================================================
+# Routing of the changed nets
+# =============================================================================
+set touched {}
+foreach inst $changed {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+utl::info FLW 986 "[llength $changed] cells added or resized, [dict size $touched] nets routed again"
+if {[dict size $touched] > $::env(ECO_MAX_NETS)} {
+  utl::error FLW 987 "the ECO touches [dict size $touched] nets, over $::env(ECO_MAX_NETS): the cause lies upstream"
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 988 "nets left unrouted after the ECO"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_5_eco.spef
+read_corner_spef $::env(RESULTS_DIR)/5_5_eco.spef
+slack_summary "after the ECO"
