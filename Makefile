@@ -340,7 +340,7 @@ idle-power:
 
 SIGNOFF_STEPS = channel-final-check signoff-channel scan-shift-channel \
                 top-final-check signoff-top top-trunk-final flat-timing idle-power \
-                scan-shift-top four-state-netlist
+                scan-shift-top four-state-netlist gate-enables handoff
 
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))

@@ -23,8 +23,9 @@ foreach net [$block getNets] {
 # Parasitics
 # =============================================================================
 if {$::env(TRUNK_PARASITICS) ne ""} {
-  read_spef $::env(TRUNK_PARASITICS)
-  set parasitics "read from SPEF [file tail $::env(TRUNK_PARASITICS)]"
+  source [file join [file dirname [info script]] .. flow common corner_spef.tcl]
+  read_corner_spef $::env(TRUNK_PARASITICS) $corner
+  set parasitics "read from SPEF [file tail $::env(TRUNK_PARASITICS)] at the $corner corner's capacitance"
 } else {
   set_propagated_clock [all_clocks]
   trunk_estimate

@@ -376,9 +376,9 @@ def main():
         print(f"trunk_report: ERROR {error}")
         return 2
 
-    # The same SPEF serves every corner, since the extraction has one corner.
+    # The one extraction serves every corner, at each corner's capacitance.
     if args.spef:
-        print(f"trunk_report: parasitics read from {args.spef} at every corner")
+        print(f"trunk_report: parasitics read from {args.spef} at each corner's capacitance")
     else:
         routed = any(data["routed"] for data, *_ in results.values())
         print("trunk_report: no SPEF given (--spef), so the wires are placement estimates"

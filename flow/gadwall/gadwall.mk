@@ -263,16 +263,14 @@ top-trunk-report: top-cts
 	  --json $(TOP_CHECKS)/trunk.json | tee $(TOP_CHECKS)/trunk.txt
 	bash tests/trunk_report_bad.sh $(TOP_RESULTS)/4_cts.odb $(PARTITION_DIR)
 
-# The same on the routed top with its extracted wires, at the slow corner
-# and the fast one for reference
+# The same on the routed top with its extracted wires, judged at the slow
+# corner, with the fast corner's figures for reference
 .PHONY: top-trunk-final
 top-trunk-final: top-final
 	@mkdir -p $(TOP_CHECKS)
-	for corner in slow fast; do \
-	  $(PYTHON) scripts/trunk_report.py --odb $(TOP_RESULTS)/6_final.odb --spef $(TOP_RESULTS)/6_final.spef \
-	    --views $(PARTITION_DIR) --corner $$corner --json $(TOP_CHECKS)/trunk_final_$$corner.json \
-	    | tee $(TOP_CHECKS)/trunk_final_$$corner.txt || exit 1; \
-	done
+	$(PYTHON) scripts/trunk_report.py --odb $(TOP_RESULTS)/6_final.odb --spef $(TOP_RESULTS)/6_final.spef \
+	  --views $(PARTITION_DIR) --corners slow fast --json $(TOP_CHECKS)/trunk_final.json \
+	  | tee $(TOP_CHECKS)/trunk_final.txt
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports \

@@ -15,27 +15,30 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # at the platform's and the technology LEF's figures.
 source [file join [file dirname [info script]] .. common corner_spef.tcl]
 
-set layer_rc {
-  Metal2    2.53519E-03 1.465E-04
-  Metal3    1.54329E-03 1.600E-04
-  Metal4    6.31424E-04 1.368E-04
-  Metal5    6.84051E-04 1.993E-04
-  TopMetal1 1.28049E-05 1.451E-04
-  TopMetal2 7.25000E-06 1.256E-04
-}
-# A session with one unnamed corner (the own scripts' measurements on SPEF)
-# takes the figures unscaled.
-foreach corner [sta::scenes] {
-  if {[catch {::corner_spef::scale $corner} scale]} {
-    set scale 1.0
+apply {{} {
+  set layers {
+    Metal2    2.53519E-03 1.465E-04
+    Metal3    1.54329E-03 1.600E-04
+    Metal4    6.31424E-04 1.368E-04
+    Metal5    6.84051E-04 1.993E-04
+    TopMetal1 1.28049E-05 1.451E-04
+    TopMetal2 7.25000E-06 1.256E-04
   }
-  foreach {layer resistance capacitance} $layer_rc {
-    set_layer_rc -corner $corner -layer $layer -resistance $resistance \
-      -capacitance [expr {$capacitance * $scale}]
+
+  # A session with one unnamed corner (the own scripts' measurements on SPEF)
+  # takes the figures unscaled.
+  foreach corner [sta::scenes] {
+    if {[catch {::corner_spef::scale $corner} scale]} {
+      set scale 1.0
+    }
+    foreach {layer resistance capacitance} $layers {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    set_wire_rc -corner $corner -signal -resistance 2.07259E-03 \
+      -capacitance [expr {1.73072E-04 * $scale}]
   }
-  set_wire_rc -corner $corner -signal -resistance 2.07259E-03 \
-    -capacitance [expr {1.73072E-04 * $scale}]
-}
+}}
 
 # =============================================================================
 # Trunk wires
