@@ -70,7 +70,7 @@ proc record {pin clock} {
 # sg13g2_buf_16, which drives a partition's clock port or the packer's
 # branch.
 proc source_port {iterm} {
-  for {set depth 0} {$depth < 8} {incr depth} {
+  for {set depth 0} {$depth < 32} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} { return "" }
     if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }

@@ -884,6 +884,56 @@ def case_overflow():
     case.ready(1, chance=230)
     case.run(stream_lines(2, 200))
     case.readback()
+
+    # A run without CLEAR_ON_START is armed while the stop of the last run's overflow
+    # or flush is still set. The trigger is at lane 0 in every clock from before
+    # RUN_START, so at R = 16 the first armed clock closes a pair in each channel.
+    def first_clock_run(length):
+        case.configure(length=length, count=1, clear=False)
+        data = [[case.band() for _ in range(16)] for _ in range(4)]
+        case.op(OP_IDLE_MODE, 1)
+        case.play([Line(data=data, trigger=True, lane=0, repeat=length + 100)])
+        case.wait_clock(10)
+        case.write(gm.CONTROL, gm.RUN_START)
+        result = case.model.acquire([Line(data=data, trigger=True, lane=0), Line(data=data, repeat=length + 4)])
+        assert result.record_starts == [(0, 0)] and len(result.words) == 3 * length // 4
+        case.expect(result.words)
+        case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+        case.wait_clock(END)
+        case.drain()
+        case.check_registers(gm.STATUS, gm.RECORDS_DONE, gm.STREAM_WORDS, gm.ERROR, gm.IRQ_STATUS)
+        case.write(gm.IRQ_STATUS, 0x7)
+        case.readback()
+
+    # overflow, then a run armed at once
+    case.configure(ratio=16, length=1024, count=1, channels=ALL, stream=True, clear=True)
+    case.ready(0)
+    case.run(stream_lines(1), mode=PREFIX, finish=False, events=[
+        (100, lambda: case.ready(2)),
+        (100, lambda: case.wait_ns(5000)),
+        (100, lambda: case.ready(0)),
+    ])
+    case.model.error_event(gm.STREAM_OVERFLOW)
+    case.model.stream_words = None
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+    case.drain()
+    case.read(gm.ERROR, gm.STREAM_OVERFLOW)
+    case.read(gm.STATUS, 0)
+    case.clear_events()
+    first_clock_run(8)
+
+    # rst_mem_n flush, then a run armed at once
+    case.configure(length=1024, clear=True)
+    case.run(stream_lines(1), mode=PREFIX, finish=False, events=[(300, lambda: case.reset(MEM, 1700))])
+    case.op(OP_WAIT_RESETS)
+    case.model.error_event(gm.STREAM_FLUSHED)
+    case.model.stream_words = None
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+    case.drain()
+    case.read(gm.ERROR, gm.STREAM_FLUSHED)
+    case.read(gm.STATUS, 0)
+    case.clear_events()
+    first_clock_run(12)
     case.finish()
 
 
