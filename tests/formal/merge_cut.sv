@@ -2,7 +2,7 @@
 // merge_cut.sv: envelope merge cut to free outputs
 // -----------------------------------------------------------------------------
 
-// Outputs are left undriven, as in channel_cut.sv
+// Outputs are left undriven, as in network_cut.sv
 module gadwall_envelope_merge (
   input  logic             clk_smp,
   input  logic             rst_smp_n,

@@ -9,10 +9,12 @@ BUILD=$(realpath -m "${FORMAL_BUILD:-build/formal}")
 RTL=rtl
 if [ "${1:-}" = "--rtl" ]; then
     RTL=$2
+    shift 2
 fi
+ONLY=("$@")
 RTL=$(realpath -m "$RTL")
 FORMAL=$(realpath tests/formal)
-CHECKS=8
+CHECKS=14
 
 for tool in sby yosys yosys-abc yices-smt2 python3; do
     if ! command -v "$tool" > /dev/null; then
@@ -25,8 +27,15 @@ mkdir -p "$BUILD"
 
 passed=0
 failed=0
+ran=" "
+
+# wanted NAME: true for every check, or for those named on the command line
+wanted() {
+    [ ${#ONLY[@]} -eq 0 ] || [[ " ${ONLY[*]} " == *" $1 "* ]]
+}
 
 report() {
+    ran="$ran$2 "
     if [ "$1" -eq 0 ]; then
         passed=$((passed + 1))
         echo "PASS $2: $3"
@@ -42,6 +51,7 @@ report() {
 prove() {
     local name=$1 top=$2 description=$3 multiclock=$4 engine=$5 depth=$6 extra=$7
     shift 7
+    wanted "$name" || return 0
     local file names="" status=0
     for file in "$@"; do
         if [ ! -r "$file" ]; then
@@ -66,7 +76,7 @@ prove() {
 
 HARNESS=("$RTL/gadwall_record_sequencer.sv" "$RTL/gadwall_reset_sync.sv" "$RTL/gadwall_clock_gate.sv"
          "$RTL/gadwall_channel.sv" "$RTL/gadwall_running_extremum.sv"
-         "$FORMAL/kit_cells.sv" "$FORMAL/channel_cut.sv" "$FORMAL/channel_harness.sv")
+         "$FORMAL/kit_cells.sv" "$FORMAL/network_cut.sv" "$FORMAL/channel_harness.sv")
 
 # =============================================================================
 # record_open_q set term stuck at 1 (running extremum, channel 1)
@@ -74,7 +84,7 @@ HARNESS=("$RTL/gadwall_record_sequencer.sv" "$RTL/gadwall_reset_sync.sv" "$RTL/g
 prove record_open "channel_harness -G CHANNEL=1" \
     "accepted unchanged with record_open_q set in every clock without a stop" \
     on "abc pdr" 20 "setundef -undriven -anyseq" \
-    "${HARNESS[@]}" "$FORMAL/merge_cut.sv" "$FORMAL/record_open.sv"
+    "${HARNESS[@]}" "$FORMAL/rotator_cut.sv" "$FORMAL/merge_cut.sv" "$FORMAL/record_open.sv"
 
 # =============================================================================
 # clear_e8 never reset (envelope merge, channel 3)
@@ -86,7 +96,7 @@ prove clear_reset "channel_harness -G CHANNEL=3" \
     on "abc pdr" 20 "chformal -remove c:*port_collision*
 cutpoint -blackbox
 setundef -undriven -anyseq" \
-    "${HARNESS[@]}" "$RTL/gadwall_envelope_merge.sv" "$RTL/gadwall_sram_2p256x32.sv" \
+    "${HARNESS[@]}" "$FORMAL/rotator_cut.sv" "$RTL/gadwall_envelope_merge.sv" "$RTL/gadwall_sram_2p256x32.sv" \
     "$FORMAL/sram_box.v" "$FORMAL/clear_reset.sv"
 
 # =============================================================================
@@ -115,6 +125,35 @@ prove start_clocks start_clocks "bit 16 of the start clock count low with the ra
     "$RTL/gadwall_record_sequencer.sv" "$FORMAL/start_clocks.sv"
 
 # =============================================================================
+# packer_begin raised in the read-back setup (sequencer)
+# =============================================================================
+# The rotator and the merge are kept, because they time the read-back words.
+# The network and the banks are cut. The merge's collision check is dropped,
+# since it is not what these checks claim.
+for channel in 0 1 2 3; do
+    prove "channel_quiet$channel" "channel_harness -G CHANNEL=$channel" \
+        "channel $channel offers no word while the sequencer is quiet" \
+        on "abc pdr" 20 "chformal -remove c:*port_collision*
+cutpoint -blackbox
+setundef -undriven -anyseq" \
+        "${HARNESS[@]}" "$RTL/gadwall_bank_rotator.sv" "$RTL/gadwall_envelope_merge.sv" \
+        "$RTL/gadwall_sram_2p256x32.sv" "$FORMAL/sram_box.v" "$FORMAL/control_quiet.sv" \
+        "$FORMAL/channel_quiet.sv"
+done
+
+# The extra begin pulse finds the packer empty, and the window it opens
+# reaches no armed or record state without the begin of the RTL
+prove readback_begin readback_begin \
+    "packer empty and no armed clock without its begin after an extra begin in read-back setup" \
+    on "abc pdr" 20 "" \
+    "$RTL/gadwall_record_sequencer.sv" "$RTL/gadwall_reset_sync.sv" "$RTL/gadwall_clock_gate.sv" \
+    "$RTL/gadwall_packer.sv" "$FORMAL/kit_cells.sv" "$FORMAL/control_quiet.sv" "$FORMAL/readback_begin.sv"
+
+prove stop_masked gadwall_record_sequencer "stop flag not read under the begin pulse" \
+    off "smtbmc yices" 4 "" \
+    "$RTL/gadwall_record_sequencer.sv" "$FORMAL/stop_masked.sv"
+
+# =============================================================================
 # Connections on the whole top
 # =============================================================================
 mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
@@ -127,6 +166,7 @@ done
 check_top() {
     local name=$1 description=$2
     shift 2
+    wanted "$name" || return 0
     local status=0
     {
         echo "read_verilog -sv -lib $FORMAL/sram_box.v"
@@ -147,5 +187,11 @@ check_top ratio_source "the sequencer's ratio is the register file's" \
     'w:u_record_sequencer.config_ratio %ci2 c:* %i' \
     'w:u_record_sequencer.config_ratio %ci2 t:$dff %i c:$driver$u_register_file.ratio_q %i'
 
+for name in "${ONLY[@]}"; do
+    if [[ "$ran" != *" $name "* ]]; then
+        failed=$((failed + 1))
+        echo "FAIL $name: no such check"
+    fi
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

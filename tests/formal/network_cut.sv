@@ -1,5 +1,5 @@
 // -----------------------------------------------------------------------------
-// channel_cut.sv: channel data path cut to free outputs
+// network_cut.sv: minmax network cut to free outputs
 // -----------------------------------------------------------------------------
 
 // Outputs are left undriven, and the proof script drives them with values
@@ -20,24 +20,5 @@ module gadwall_minmax_network #(
   output logic [CLOSES_PER_CLOCK-1:0]       interval_closed,
   output logic [23:0]                       tail_left,
   output logic [23:0]                       tail_right
-);
-endmodule
-
-module gadwall_bank_rotator #(
-  parameter int CLOSES_PER_CLOCK = 4
-) (
-  input  logic                              clk_smp,
-  input  logic                              rst_smp_n,
-  input  logic [CLOSES_PER_CLOCK-1:0][23:0] pair,
-  input  logic [CLOSES_PER_CLOCK-1:0]       pair_valid,
-  input  logic [9:0]                        bucket,
-  input  logic                              clear,
-  input  logic                              readback,
-  output logic [3:0]                        bank_access,
-  output logic [3:0]                        bank_fold,
-  output logic [3:0]                        bank_read,
-  output logic [3:0]                        bank_clear,
-  output logic [3:0][7:0]                   bank_row,
-  output logic [3:0][23:0]                  bank_pair
 );
 endmodule
