@@ -9,3 +9,7 @@ export ECO_CAP_MARGIN     = 20
 export ECO_SLEW_MARGIN    = 15
 export ECO_ANTENNA_MARGIN = 60
 export ECO_MAX_NETS       = 600
+
+# Nets of a non-default rule that pass this close (um) to a changed cell are
+# routed again whole.
+export ECO_NDR_REACH      = 10

@@ -70,7 +70,34 @@ foreach inst $changed {
     }
   }
 }
-utl::info FLW 986 "[llength $changed] cells added or resized, [dict size $touched] nets routed again"
+
+# The detailed router reroutes pieces of the clock trunk beside new cells.
+# On R16 it left two trunk nets open with a Metal3 and a Metal5 stub under
+# the minimum area, and reported no marker. A net of a non-default rule whose
+# guides pass within ECO_NDR_REACH of a changed cell is routed again whole.
+set reach [ord::microns_to_dbu $::env(ECO_NDR_REACH)]
+set boxes [lmap inst $changed { $inst getBBox }]
+set trunk 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL" || [dict exists $touched [$net getName]]} continue
+  set near 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    foreach cell $boxes {
+      if {[$cell xMax] + $reach >= [$box xMin] && [$cell xMin] - $reach <= [$box xMax] &&
+          [$cell yMax] + $reach >= [$box yMin] && [$cell yMin] - $reach <= [$box yMax]} {
+        set near 1
+        break
+      }
+    }
+    if {$near} break
+  }
+  if {$near} {
+    dict set touched [$net getName] $net
+    incr trunk
+  }
+}
+utl::info FLW 986 "[llength $changed] cells added or resized, [dict size $touched] nets routed again, $trunk of them of a non-default rule"
 if {[dict size $touched] > $::env(ECO_MAX_NETS)} {
   utl::error FLW 987 "the ECO touches [dict size $touched] nets, over $::env(ECO_MAX_NETS): the cause lies upstream"
 }
