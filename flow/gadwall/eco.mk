@@ -10,6 +10,11 @@ export ECO_SLEW_MARGIN    = 15
 export ECO_ANTENNA_MARGIN = 60
 export ECO_MAX_NETS       = 600
 
+# Gates of paths inside the setup margin with a slower output edge (ns) get a
+# buffer beside them.
+export ECO_PATH_SLEW        = 0.40
+export ECO_ISOLATION_BUFFER = sg13g2_buf_4
+
 # Nets of a non-default rule that pass this close (um) to a changed cell are
 # routed again whole.
 export ECO_NDR_REACH      = 10

@@ -11,7 +11,7 @@ define_process_corner -ext_model_index 0 X
 source [file join [file dirname [info script]] .. common corner_spef.tcl]
 
 proc slack_summary {label} {
-  utl::info FLW 985 [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns" $label \
+  utl::info FLW 990 [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
@@ -39,6 +39,16 @@ global_route -start_incremental
 unset -nocomplain ::env(MATCH_CELL_FOOTPRINT)
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
 repair_timing_helper -setup -sequence "sizeup,swap,buffer" -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# A hold buffer that global route's repair put on a shared path left a nand4
+# into 100 fF on an SRAM enable inside the margin (R17), which sizing cannot
+# mend.
+source [file join [file dirname [info script]] .. common isolate_slow_gates.tcl]
+set isolated [isolate_slow_gates $::env(ECO_SETUP_MARGIN) $::env(ECO_PATH_SLEW) $::env(ECO_ISOLATION_BUFFER)]
+utl::info FLW 994 "[llength $isolated] slow gates of failing paths given a buffer"
+if {[llength $isolated]} {
+  repair_timing_helper -setup -sequence "sizeup,swap" -setup_margin $::env(ECO_SETUP_MARGIN)
+}
 repair_timing_helper -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 slack_summary "repaired on extracted wires"
 
@@ -97,9 +107,9 @@ foreach net [$block getNets] {
     incr trunk
   }
 }
-utl::info FLW 986 "[llength $changed] cells added or resized, [dict size $touched] nets routed again, $trunk of them of a non-default rule"
+utl::info FLW 991 "[llength $changed] cells added or resized, [dict size $touched] nets routed again, $trunk of them of a non-default rule"
 if {[dict size $touched] > $::env(ECO_MAX_NETS)} {
-  utl::error FLW 987 "the ECO touches [dict size $touched] nets, over $::env(ECO_MAX_NETS): the cause lies upstream"
+  utl::error FLW 992 "the ECO touches [dict size $touched] nets, over $::env(ECO_MAX_NETS): the cause lies upstream"
 }
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
@@ -115,7 +125,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
 if {![design_is_routed]} {
-  utl::error FLW 988 "nets left unrouted after the ECO"
+  utl::error FLW 993 "nets left unrouted after the ECO"
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -1,0 +1,141 @@
+=====================================================
+R16 and R17: closure of the top
+=====================================================
+
+R15 left the top with -2.082 ns of setup, -0.095 ns of hold, 146 pins over their
+slew limit, 8 unbuffered scan_out ports and two clock pins over 150 ps. R16 tried
+every fix below on the top alone, against the partition views of R14, from a
+copy of the R14 partition build. R17 is `make signoff` from a clean clone of the
+repository, both levels from synthesis.
+
+1 The estimate before routing
+=============================
+
+On the R15 database the global route's repair read +0.040 ns where sign-off read
+-2.082 ns. scripts/estimate_gap.tcl times every endpoint twice on one database,
+once from a fresh global route with the flow's estimate and once from the
+extracted SPEF at sign-off's capacitance, and scripts/estimate_gap.py compares
+the two. On R15, with the flow's figures of that run:
+
+::
+
+    endpoint                                    global route  extracted     gap
+    u_packer/write_data[116]$_DFFE_PN0P_/D             0.125     -2.082   2.207
+    u_packer/write_data[52]$_DFFE_PN0P_/D              0.180     -2.056   2.236
+    u_packer/accumulator_q[52]$_DFFE_PN0P_/D           0.696     -1.744   2.440
+    u_packer/write_data[74]$_DFFE_PN0P_/D             -0.058     -1.661   1.603
+    u_packer/accumulator_q[116]$_DFFE_PN0P_/D          0.591     -1.628   2.218
+
+The nets of the worst path show the cause. The nand2_1 in the packer that drives
+write_data[116]'s cone sees 197 fF in the extraction, 64 fF in the placement
+estimate. Its route runs mostly on Metal5. scripts/layer_cap_fit.py fits each
+net's extracted capacitance to its routed length on each layer, over the 11,066
+nets of R15 longer than 20 um. The fit below stands against the platform's
+figures, which the top's estimate used.
+
+=========== ================ ================ ============
+Layer       Fit (fF/um)      Platform (fF/um) Wire (mm)
+=========== ================ ================ ============
+Metal2      0.147            0.169            270
+Metal3      0.160            0.183            1,220
+Metal4      0.137            0.166            401
+Metal5      0.199            0.086            1,633
+TopMetal1   0.145            0.111            71
+TopMetal2   0.126            0.090            76
+=========== ================ ================ ============
+
+Metal5 carries the most wire of the top and was priced at 43% of its
+capacitance, and the slow corner's scale of 1.12 was missing as well.
+flow/gadwall/set_rc.tcl now sets the fit's figures at each corner's scale.
+With them, a fresh global route of R15 read the same packer endpoints 0.6 to
+1.8 ns too well still: the data path's nets agree within a few percent, but the
+launch and capture clocks are each 0.9 ns late in the estimate, and the
+congested packer adds coupling that a per-layer figure cannot hold. The causes
+in the design (section 2) had to go as well.
+
+On R16, after those changes, the same comparison gives:
+
+::
+
+    endpoint                                          global route  extracted     gap
+    u_record_sequencer/records_done[11]$_SDFFE_PP0P_/D       0.125      0.086   0.040
+    u_record_sequencer/records_done[12]$_SDFFE_PP0P_/D       0.009      0.088  -0.079
+    u_record_sequencer/channel_gate_enable[2]$_DFF_PN1_/D    0.068      0.105  -0.038
+    u_record_sequencer/ctl_end_mask[14]$_DFF_PN0_/D          0.024      0.152  -0.128
+    u_record_sequencer/channel_gate_enable[3]$_DFF_PN1_/D    0.044      0.152  -0.107
+    worst slack: global route 0.009 ns, extracted 0.086 ns, gap -0.077 ns
+
+The estimate at global route is now within 0.15 ns of the extraction on every one
+of the worst endpoints, and errs on the safe side.
+
+2 Changes
+=========
+
+Two RTL changes were made after the freeze (specification, section 15).
+
+- The packer keeps a copy of its fill count for each 32-bit slice of the byte
+  rotator and registers its keep mask from the next fill. One fill register had
+  driven over 300 gate inputs through ten buffer stages (85b78f5).
+- A directed run showed that a run without CLEAR_ON_START after an overflowed
+  run lost the pairs of its first armed clock, since the sequencer read the
+  packer's stop flag before the begin pulse had cleared it. The sequencer no
+  longer reads the flag under that pulse (0ca263e). The overflow run of the
+  bench now checks both a stop by overflow and a stop by flush, and fails on the
+  old sequencer.
+
+The flow of the top changed as follows, each for the cause named.
+
+================================ ==============================================
+Change                           Cause in R15
+================================ ==============================================
+Layer capacitance from the fit,  Estimate 2 ns too good (section 1)
+at each corner's scale
+Wire limit 800 um for all nets   FIFO and packer nets up to 601 fF and 3.88 ns
+but the north-edge crossings     of slew, left whole under the crossings'
+(2,000 um)                       limit of 2,000 um
+sg13g2_buf_1 out of repair       Ten-stage fanout trees of buf_1 and buf_2
+Skid buffer in the memory-port   384 skid flops spread over the whole west
+region                           region, nets of 560 fF to the port registers
+Packer region at 35% density     Global route overflow of 11 on its west edge
+                                 at 45% (first R16 attempt)
+Scan chains grouped by clock     Hold misses from scan steps between gated and
+gate                             free branches
+Port buffer behind each scan_out 8 ports without a buffer
+gate
+Leaf buffers for flops over      One clk_smp leaf net spanned 1.7 mm, from the
+400 um apart on one leaf net     FIFO to the register file (172 ps)
+Hold margin 0.10 ns              -0.095 ns at sign-off with 0.03 ns
+ECO stage (flow/gadwall/eco.tcl) No repair after routing
+================================ ==============================================
+
+The ECO repairs the routed top on its own extraction at each corner's scale. It
+locks every placed cell, so that only new and resized cells move, and routes
+again only their nets. It stops if more than 600 nets would be routed again,
+since that many repairs point to a cause upstream.
+
+3 R16
+=====
+
+R16 ran from synthesis to GDS on these changes with the old sequencer. Global
+route ended with no overflow and a worst slack of +0.01 ns (R15: -0.97 ns at the
+same point). Detailed routing took 23 minutes (R15: 50) and ended with no marker.
+
+The extraction read +0.086 ns of setup and -0.138 ns of hold. The ECO inserted 3
+buffers for slew and load and 32 hold buffers, 35 cells in all, and routed 68
+nets again: setup +0.075 ns, hold +0.064 ns.
+
+A sign-off run of R16 without drc, lvs and the RTL checks found the slack,
+electrical and clock items clean: every pending row of R15 for them now failed
+only because nothing failed under it. It found two trunk nets open, each with a
+stub under the minimum area, which the detailed router had reported as clean.
+They lay where the ECO's hold buffers stood beside the trunk, which the router
+had partly rerouted. The ECO now routes again whole each net of a non-default
+rule whose guides pass within 10 um of a changed cell. Run again on R16 it routed
+76 nets, 8 of them trunk nets, and sign-off's routing, parasitics, slack,
+electrical and clock groups passed but for the stale pending rows:
+
+::
+
+    PASS  parasitics   3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    figures: setup_slack_ns=0.073716 hold_slack_ns=0.065181
