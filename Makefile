@@ -346,6 +346,30 @@ signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 # =============================================================================
+# Layout pictures
+# =============================================================================
+# Placed and routed maps of both levels, units, SRAMs, regions, the clock
+# trunk and the ten worst setup paths at the slow corner, as kept in runs/
+PICTURES  = build/pictures
+SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: pictures
+pictures: top-final channel-views
+	@mkdir -p $(PICTURES)
+	WORST_ODB=$(TOP_RESULTS)/6_final.odb WORST_SDC=$(TOP_RESULTS)/6_final.sdc WORST_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  WORST_LIBS="$(SLOW_LIBS) $(CHANNEL_RESULTS)/gadwall_channel_slow.lib" WORST_OUT=$(PICTURES)/top_paths.txt \
+	  WORST_COUNT=10 $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/worst_paths.tcl
+	WORST_ODB=$(CHANNEL_RESULTS)/6_final.odb WORST_SDC=$(CHANNEL_RESULTS)/6_final.sdc \
+	  WORST_SPEF=$(CHANNEL_RESULTS)/6_final.spef WORST_LIBS="$(SLOW_LIBS)" WORST_OUT=$(PICTURES)/channel_paths.txt \
+	  WORST_COUNT=10 $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/worst_paths.tcl
+	$(PYTHON_EXE) scripts/layout_map.py --odb $(TOP_RESULTS)/3_place.odb --out $(PICTURES)/top_place.png
+	$(PYTHON_EXE) scripts/layout_map.py --odb $(TOP_RESULTS)/6_final.odb --regions-odb $(TOP_RESULTS)/3_place.odb \
+	  --paths $(PICTURES)/top_paths.txt --out $(PICTURES)/top_route.png
+	$(PYTHON_EXE) scripts/layout_map.py --odb $(CHANNEL_RESULTS)/6_final.odb --regions-odb $(CHANNEL_RESULTS)/3_place.odb \
+	  --paths $(PICTURES)/channel_paths.txt --out $(PICTURES)/channel_route.png
+
+# =============================================================================
 # Hand-off
 # =============================================================================
 include flow/handoff.mk
