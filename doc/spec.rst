@@ -75,6 +75,27 @@ library, with clock gating and without placement. The flow's own synthesis at 4
 left aside. The partition is therefore smaller than the 17,000 cells first
 estimated, and its outline was resized from this count (section 7).
 
+The planned size is corrected to what the design measures at CLOSES_PER_CLOCK =
+4, in the run R17 that was built from a clean checkout. The counts below are
+those of scripts/cell_count.py. Logic cells include the flops and clock gates
+and leave out buffers, delay cells, ties, fill, taps, decap and antenna cells,
+which are given apart.
+
+=============== ============== ============ ========== ========== ===========
+Level           Stage          Logic cells  Flops and  Buffers    Total
+                                            gates
+=============== ============== ============ ========== ========== ===========
+gadwall_channel synthesis      13,895       2,875      1,270      15,165
+gadwall_channel final layout   14,091       2,875      4,721      18,812
+gadwall (own)   synthesis      9,438        2,346      715        10,153
+gadwall (own)   final layout   9,566        2,342      7,434      17,000
+Block           synthesis      65,018       13,846     5,795      70,813
+Block           final layout   65,930       13,842     26,318     92,248
+=============== ============== ============ ========== ========== ===========
+
+The block therefore holds about 66,000 logic cells, against the 78,000 cells of
+section 1.1, and 92,000 cells with the buffers of the final layout.
+
 2 Clocks and modes
 ==================
 

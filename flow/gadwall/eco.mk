@@ -13,6 +13,12 @@ export ECO_MAX_NETS       = 600
 # Gates of paths inside the setup margin with a slower output edge (ns) get a
 # buffer beside them.
 export ECO_PATH_SLEW        = 0.40
+
+# Clock pins over this slew (ns) at the slow corner get a buffer beside
+# them. Sign-off's limit is 150 ps at the typical corner, where slews run
+# about a sixth below the slow corner's.
+export ECO_CLOCK_SLEW       = 0.17
+export ECO_CLOCK_BUFFER     = sg13g2_buf_4
 export ECO_ISOLATION_BUFFER = sg13g2_buf_4
 
 # Nets of a non-default rule that pass this close (um) to a changed cell are

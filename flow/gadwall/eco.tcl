@@ -19,6 +19,21 @@ proc slack_summary {label} {
 read_corner_spef $::env(RESULTS_DIR)/5_4_routed.spef
 slack_summary "routed"
 
+# The detailed router rerouted pieces of trunk nets beside new cells under
+# their non-default rule and left gaps in them that it did not report: two
+# nets on R16, three on R17, open in sign-off's routing check and in LVS,
+# with stubs under the minimum area. The nets keep their routed wires and
+# lose the rule for the ECO, so that any piece routed again is an ordinary
+# wire.
+set rule_nets {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend rule_nets $net
+    $net setNonDefaultRule NULL
+  }
+}
+utl::info FLW 996 "[llength $rule_nets] nets of a non-default rule routed as ordinary wires in the ECO"
+
 # =============================================================================
 # Repair
 # =============================================================================
@@ -35,6 +50,13 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# The tree builder left u_stream_fifo/fetch_data_q[95] on an inner net of the
+# clk_mem tree, 700 um from its driver, at 187 ps of slew at the typical
+# corner against 150 ps (R17).
+source [file join [file dirname [info script]] .. common clock_pin_buffers.tcl]
+set clock_buffers [clock_pin_buffers $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_BUFFER)]
+utl::info FLW 995 "[llength $clock_buffers] clock buffers before clock pins over $::env(ECO_CLOCK_SLEW) ns"
 
 unset -nocomplain ::env(MATCH_CELL_FOOTPRINT)
 repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
@@ -84,12 +106,13 @@ foreach inst $changed {
 # The detailed router reroutes pieces of the clock trunk beside new cells.
 # On R16 it left two trunk nets open with a Metal3 and a Metal5 stub under
 # the minimum area, and reported no marker. A net of a non-default rule whose
-# guides pass within ECO_NDR_REACH of a changed cell is routed again whole.
+# guides pass within ECO_NDR_REACH of a changed cell is routed again whole,
+# from new guides.
 set reach [ord::microns_to_dbu $::env(ECO_NDR_REACH)]
 set boxes [lmap inst $changed { $inst getBBox }]
 set trunk 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL" || [dict exists $touched [$net getName]]} continue
+foreach net $rule_nets {
+  if {[dict exists $touched [$net getName]]} continue
   set near 0
   foreach guide [$net getGuides] {
     set box [$guide getBox]
@@ -105,6 +128,17 @@ foreach net [$block getNets] {
   if {$near} {
     dict set touched [$net getName] $net
     incr trunk
+    # A pin connected again marks the net for the incremental global route,
+    # so that its guides are drawn anew round the changed cells. With its old
+    # guides the detailed router left gaps in such nets (R17).
+    set pin [lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    if {$pin ne ""} {
+      set held [[$pin getInst] isDoNotTouch]
+      [$pin getInst] setDoNotTouch 0
+      $pin disconnect
+      $pin connect $net
+      [$pin getInst] setDoNotTouch $held
+    }
   }
 }
 utl::info FLW 991 "[llength $changed] cells added or resized, [dict size $touched] nets routed again, $trunk of them of a non-default rule"

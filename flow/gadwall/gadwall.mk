@@ -141,7 +141,8 @@ TOP_CTS_INPUTS       = flow/gadwall/cts.mk \
 TOP_ROUTE_INPUTS     = flow/gadwall/global_route.tcl flow/gadwall/antenna_guard.tcl
 
 TOP_ECO_INPUTS       = flow/gadwall/eco.mk flow/gadwall/extract.tcl flow/gadwall/eco.tcl \
-                       flow/common/corner_spef.tcl flow/common/isolate_slow_gates.tcl
+                       flow/common/corner_spef.tcl flow/common/isolate_slow_gates.tcl \
+                       flow/common/clock_pin_buffers.tcl
 
 
 top_missing = $(if $(wildcard $(TOP_RESULTS)/$(1)),,FORCE)

@@ -1,0 +1,48 @@
+# -----------------------------------------------------------------------------
+# clock_pin_buffers.tcl: buffers before clock pins over a slew limit
+# -----------------------------------------------------------------------------
+# The tree builder leaves a few flops on long inner nets of the tree, whose
+# clock pins then see more slew than the limit allows. The pins of one net
+# over the limit get a buffer of their own beside them, fed from that net.
+# Returns the new buffers.
+proc clock_pin_buffers {slew master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set over {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    foreach pin [$inst getITerms] {
+      if {![$pin isClocked] || [$pin getNet] eq "NULL"} continue
+      set value [get_property [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"] slew_max]
+      if {$value > $slew} {
+        dict lappend over [[$pin getNet] getName] $pin
+      }
+    }
+  }
+  set added {}
+  dict for {name pins} $over {
+    set net [$block findNet $name]
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[$pin getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set index [expr {[llength $added] + 1}]
+    set inst [odb::dbInst_create $block $master "clock_slew_buffer_$index"]
+    set out [odb::dbNet_create $block "clock_slew_net_$index"]
+    $out setSigType CLOCK
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $out
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $out
+    $inst setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+    $inst setPlacementStatus PLACED
+    lappend added $inst
+  }
+  global_connect
+  return $added
+}
