@@ -28,6 +28,8 @@ HANDOFF_SDC_CORNER  = slow_1p08V_125C
 
 # HANDOFF_RUN names the run in the manifest, and HANDOFF_RUN_<level> can
 # name another for one level.
+# A run of make signoff names itself after its commit.
+HANDOFF_RUN    ?= make signoff at $(shell git rev-parse --short HEAD 2>/dev/null)
 handoff_run     = $(or $(HANDOFF_RUN_$(1)),$(HANDOFF_RUN))
 handoff_results = build/$(1)/results/ihp-sg13g2/$(1)/base
 

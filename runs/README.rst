@@ -43,18 +43,28 @@ R15  fa99306    gadwall from a clean checkout    GDS, whole        -2.082    -22
                 against R14, row and SRAM        sign-off (FAIL)
                 keep-outs, repeated clk_mem
                 branch, balanced branches
+R16  e913672    gadwall against R14's views:     GDS, sign-off     +0.074    0         +0.065    0        not   404,790
+                layer RC, wire limits, regions,  without drc and                                        run
+                ECO stage (old sequencer)        RTL checks
+R17  7a254af,   both levels by make signoff      GDS, whole        +0.051 /  0         +0.050 /  0        0 /   366,099 /
+     03b19f9    from a clean checkout            sign-off          +0.142              +0.042             5     404,319
+                (partition / top)                (PASS / FAIL)
+R18  9adc9c4    gadwall: R17 with the ECO's      GDS, whole        see the   see the   see the   0        see   see the
+                rule-free routing and clock-pin  sign-off          record    record    record             the   record
+                buffers                                                                                 record
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
 R6 is the CI run of the top flow that R5 continues; its placement is recorded in
 r5_top_cts.rst. R7 is recorded in r7_channel_route.rst, R8 to R11 in r8_r11_channel_closure.rst,
-R12 in r12_top_route.rst, and R13 to R15 in r13_r15_closure.rst, with
-channel_route.png (R14) and top_route.png (R15). The pictures
-channel_place.png (R2) and top_place.png (a placement of the top made while its
-scan stitching was being written, after R4, with the resized partition) are small
-views of the placed layouts.
+R12 in r12_top_route.rst, R13 to R15 in r13_r15_closure.rst, and R16 to R18 in
+r16_r18_closure.rst. top_place.png, top_route.png and channel_route.png show
+R17's placed top and the routed layouts of R18 (top) and R17 (partition), drawn by
+scripts/layout_map.py (make pictures) with the units in colour, the SRAMs, the
+regions, the clock trunk and the ten worst setup paths. channel_place.png is a
+small view of R2's placed partition.
 
-Mutants of the bench, run by signoff on commit 41eed39 and again in CI on commit
-3142e5a, catch 23 of 30 over all modules against a bar of 26, and 18 of 20 in
-control logic against 14. The seven survivors of the all-modules draw change
-nothing at the block's ports; each is explained in signoff/pending.
+Mutants of the bench, run by signoff in R17, catch 25 of 30 over all modules
+against a bar of 26, and 18 of 20 in control logic against 14. The five
+survivors of the all-modules draw are proved to change nothing at the block's
+ports by tests/formal (make formal, run in CI), so no bench run can catch them.

@@ -2,8 +2,9 @@
 # clock_pin_buffers.tcl: buffers before clock pins over a slew limit
 # -----------------------------------------------------------------------------
 # The tree builder leaves a few flops on long inner nets of the tree, whose
-# clock pins then see more slew than the limit allows. The pins of one net
-# over the limit get a buffer of their own beside them, fed from that net.
+# clock pins then see more slew than the limit allows. Every flop of a net
+# with a pin over the limit moves behind a buffer of its own, fed from that
+# net. Flops left on the net saw more slew once it was routed again (R18).
 # Returns the new buffers.
 proc clock_pin_buffers {slew master_name} {
   set block [ord::get_db_block]
@@ -20,8 +21,15 @@ proc clock_pin_buffers {slew master_name} {
     }
   }
   set added {}
-  dict for {name pins} $over {
+  dict for {name over_pins} $over {
     set net [$block findNet $name]
+    set pins {}
+    foreach pin [$net getITerms] {
+      set master [[$pin getInst] getMaster]
+      if {[$pin isClocked] && [$master isSequential] && ![$master isBlock]} {
+        lappend pins $pin
+      }
+    }
     set sum_x 0
     set sum_y 0
     foreach pin $pins {

@@ -1,12 +1,13 @@
 =====================================================
-R16 and R17: closure of the top
+R16 to R18: closure of the top
 =====================================================
 
 R15 left the top with -2.082 ns of setup, -0.095 ns of hold, 146 pins over their
 slew limit, 8 unbuffered scan_out ports and two clock pins over 150 ps. R16 tried
 every fix below on the top alone, against the partition views of R14, from a
 copy of the R14 partition build. R17 is `make signoff` from a clean clone of the
-repository, both levels from synthesis.
+repository, both levels from synthesis. R18 is R17 with the top's ECO stage run
+again after two fixes to it, and the top's checks run again.
 
 1 The estimate before routing
 =============================
@@ -139,3 +140,54 @@ electrical and clock groups passed but for the stale pending rows:
     PASS  parasitics   3 of 3 items passed
     PASS  routing      6 of 6 items passed
     figures: setup_slack_ns=0.073716 hold_slack_ns=0.065181
+
+4 R17
+=====
+
+R17 is `make signoff` from a clean clone of commit 7a254af, run as one command.
+The partition was rebuilt from synthesis and passed its whole sign-off: SIGNOFF
+PASS with 29 checks, setup +0.051 ns, hold +0.050 ns, clock pin slew 112 ps,
+port skew 0.428 ns, utilisation 47.48%, IR drop 0.064%. While its steps ran, two
+fixes to the top's ECO landed (9b74c54 and 03b19f9) and were pulled into the
+clone before the top's ECO stage; the partition's inputs did not change.
+
+The top's global route ended with no overflow and -0.29 ns, on an SRAM enable
+behind a hold buffer, and the extraction read +0.141 ns and -0.235 ns of hold. The
+ECO added 40 cells, mostly hold buffers, and routed 83 nets again: +0.142 ns and
++0.042 ns. Sign-off of the top:
+
+::
+
+    FAIL  parasitics   0 of 3 items passed
+    FAIL  routing      4 of 7 items passed
+        fail opens: 3 of 20273 signal nets open: trunk_root, clk_channel[1], clk_channel[2]
+    FAIL  clocks       20 of 22 items passed
+        fail slew/func/typ_1p20V_25C: 187.25 ps (at most 150), u_stream_fifo/fetch_data_q[95]$_SDFF_PN0_/CLK
+    FAIL  lvs          10 of 11 items passed
+    OPEN  mutants      1 of 2 items passed
+    FAIL  drc          3 of 5 items passed
+        fail rule/M3.d: 4 of 'Min. Metal3 area (µm²) = 0.144'
+    SIGNOFF FAIL gadwall (not signed off): 23 passed; failed: routing, drc, lvs,
+      parasitics, clocks, record; open: mutants
+
+Slack, electrical, IR drop, power, crossings, equivalence and gate-level
+simulation passed. The closing line of make signoff was
+`signoff: 7 passed, 5 failed`: signoff-top, top-trunk-final (skew inside a
+partition), flat-timing (12 drivers of the open nets without parasitics, with
+every slack positive: setup +0.046 ns, hold +0.022 ns at the fast corner),
+idle-power (16.9%) and handoff (no run name given) failed.
+
+The three open nets were clean on the database before the ECO (5_3_fillcell.odb,
+sign-off's routing check) and open on a copy written right after the ECO's first
+detailed route. The router had rerouted pieces of them under their non-default
+rule and left a 90 um gap in clk_channel[1]'s Metal3 at y = 336.0 um, which it did
+not report. Routing them again whole from fresh guides gave the same gaps at the
+same places. With the rules cleared for the ECO's routing, the same ECO routes
+them clean.
+
+5 R18
+=====
+
+R18 is R17's build with the top's ECO stage run again at commit 9adc9c4: the
+non-default rules cleared for its routing, and a buffer before each clock pin over
+0.17 ns at the slow corner.
