@@ -41,7 +41,7 @@ DR-5  rst_smp_n alone cleared mem_valid 2 ns before  high     The FIFO sides flu
 DR-6  Reset synchronizer flops are scan flops, so a  high     With test_mode at 1 each reset and       scan shift simulation with
       0 shifted into a second stage cleared its               flush-request synchronizer passes its    zero runs (tests/scan_shift):
       domain, and the chains read zeros from then             reset port through. The reset ports are  pass on the partition (R14)
-      on.                                                     held high in shift mode.                 and the top (R12, R15)
+      on.                                                     held high in shift mode.                 and the top (R12, R15, R19)
 DR-7  Choosing CLOSES_PER_CLOCK by cell count, for   medium   The value stays at 4 and the size        test=ratios (R = 4 and 5),
       example 18,600 at 4 against 16,700 at 3, would          estimate is corrected. The minimum ratio test=registers (R = 3
       have set 3 and lost R = 4 and 5 and the                 is the smallest R with ceil(16 / R) at   rejected), cell counts in
@@ -49,14 +49,14 @@ DR-7  Choosing CLOSES_PER_CLOCK by cell count, for   medium   The value stays at
       integer.
 DR-8  Taken against an ideal clock at the port, the  medium   The reference is stated. Hold needs      fast-corner hold in the
       0 ns minimum input delay gave hold misses of 4          about 0.5 ns of path, allowed as one     sign-off timing of both
-      to 5 ns, or 7,900 delay cells. The finding was          delay cell per input bit.                levels: partition pass (R14),
-      partly mistaken, because port budgets count                                                      top miss on its own paths
-      from the mean clock arrival at the port                                                          (R15, open, section 2)
+      to 5 ns, or 7,900 delay cells. The finding was          delay cell per input bit.                levels: partition pass (R14,
+      partly mistaken, because port budgets count                                                      R17), top pass (R19; missed
+      from the mean clock arrival at the port                                                          in R15), section 2
       registers.
 DR-9  sg13g2_slgcp_1 has unit drive. Into the 2 mm   medium   Each gate drives a sg13g2_buf_16 beside  trunk report with slew at each
       branch to u_channel3 (0.20 to 0.25 pF) it took          it, and the branch from gate to          trunk pin: slew and branch
       1.04 to 1.26 ns with a 1.3 to 1.6 ns slew, and          partition clock port is budgeted at 0.86 rows pass on the routed top
-      leaves behind a 2.0 ns gate passed 5.1 ns.              ns.                                      (R15, section 2)
+      leaves behind a 2.0 ns gate passed 5.1 ns.              ns.                                      (R15, R19, section 2)
 DR-10 A partition pitch of 1,020.16 um is 2,125.33   medium   The channels are 40.32 um wide, the      CI floorplan check of the top
       sites, so u_channel1 and u_channel2 sat 0.16            pitch is 1,056.48 um, and each partition (R3, R4)
       and 0.32 um off the top's vertical tracks.              origin is on the site and row grid.
@@ -86,7 +86,8 @@ DR-15 The partial stream word at the end of a run,   medium   The partial word i
 =============================
 
 The checks named above for DR-5, DR-6, DR-8 and DR-9 were run on the routed top
-of R12 and R15 and on the partition of R14. Their results are listed below.
+of R12, R15 and R19 and on the partition of R14 and R17. Their results are listed
+below.
 
 ===== ==== ==================================== ==========================================================
 ID    Run  Check                                Result
@@ -122,7 +123,25 @@ DR-9  R15  trunk report, routed top with its    the 550 trunk pins within their 
                                                 against 0.86 ns, ports within 0.031 ns, and no leaf later
                                                 than 4.779 ns; the report fails one other target, the
                                                 skew inside a partition (0.655 ns against 0.6 ns)
+DR-5  R19  crossings in the whole sign-off of   pass, 5 of 5 items
+           the release top
+DR-6  R17  scan shift, partition's final        pass, 12 checks
+           netlist
+DR-6  R19  scan shift, top's routed netlists    pass, 51 checks
+DR-8  R17  partition sign-off timing            hold met at every corner and mode, +0.050 ns at the fast
+                                                corner
+DR-8  R19  top sign-off timing                  setup and hold met at every corner and mode (slack group,
+                                                36 of 36 items)
+DR-9  R19  trunk report, routed top with its    534 trunk pins within their limit (worst 0.521 ns against
+           extracted wires at each corner's     2.507 ns), regional gates at 1.620 to 1.750 ns, gate to
+           capacitance, slow corner             partition clock port 0.423 to 0.576 ns, ports within
+                                                0.049 ns, block skew 0.746 ns; the skew inside a partition
+                                                (0.654 ns against 0.6 ns) stays a miss
 ===== ==== ==================================== ==========================================================
+
+In the release build the check of every finding passes. The skew inside a
+partition, which the trunk report also judges and which no finding raised, stays
+a miss and is listed in signoff/pending.
 
 Sign-off leaves the paths between clk_smp and clk_cfg to timing, because the two
 clocks are declared related. Among the hold misses of R15 are the sequencer's

@@ -25,7 +25,8 @@ R6   e13fd18    gadwall, placement with its own  detailed place    -0.20     -4.
 R7   b7cf71a    gadwall_channel, tree, reset     GDS, whole        -0.525    -8.44     +0.048    0        0     363,669
                 tree, route, fill, views         sign-off
 R8   191e364    gadwall_channel, clock gates     GDS, views        -0.196    -         -0.006    0        0     not read
-                retapped, banks on own buffers   (flow's extraction)
+                retapped, banks on own buffers   (flow's
+                                                 extraction)
 R9   cf00a5c    gadwall_channel, clocks on       GDS, whole        -0.842    -         +0.034    0        0     365,010
                 Metal4-5, scan_out gated         sign-off
 R10  92a957a    gadwall_channel, balance on      route repair      -         -         -         -        72    -
@@ -43,23 +44,26 @@ R15  fa99306    gadwall from a clean checkout    GDS, whole        -2.082    -22
                 against R14, row and SRAM        sign-off (FAIL)
                 keep-outs, repeated clk_mem
                 branch, balanced branches
-R16  e913672    gadwall against R14's views:     GDS, sign-off     +0.074    0         +0.065    0        not   404,790
-                layer RC, wire limits, regions,  without drc and                                        run
+R16  e913672    gadwall against R14's views:     GDS, sign-off     +0.074    0         +0.065    0        -     404,790
+                layer RC, wire limits, regions,  without drc and
                 ECO stage (old sequencer)        RTL checks
 R17  7a254af,   both levels by make signoff      GDS, whole        +0.051 /  0         +0.050 /  0        0 /   366,099 /
      03b19f9    from a clean checkout            sign-off          +0.142              +0.042             5     404,319
                 (partition / top)                (PASS / FAIL)
-R18  9adc9c4    gadwall: R17 with the ECO's      GDS, whole        see the   see the   see the   0        see   see the
-                rule-free routing and clock-pin  sign-off          record    record    record             the   record
-                buffers                                                                                 record
+R18  9adc9c4    gadwall: R17's build with the    GDS, sign-off     +0.142    0         +0.040    0        -     see R19
+                ECO's routing without rules and  stopped before
+                clock-pin buffers                drc
+R19  329170d    gadwall: R18 with every flop     GDS, whole        +0.150    0         +0.036    0        0     404,488
+                of an over-limit clock net       sign-off
+                behind its buffer                (OPEN)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
 R6 is the CI run of the top flow that R5 continues; its placement is recorded in
 r5_top_cts.rst. R7 is recorded in r7_channel_route.rst, R8 to R11 in r8_r11_channel_closure.rst,
-R12 in r12_top_route.rst, R13 to R15 in r13_r15_closure.rst, and R16 to R18 in
-r16_r18_closure.rst. top_place.png, top_route.png and channel_route.png show
-R17's placed top and the routed layouts of R18 (top) and R17 (partition), drawn by
+R12 in r12_top_route.rst, R13 to R15 in r13_r15_closure.rst, and R16 to R19 in
+r16_r19_closure.rst. top_place.png, top_route.png and channel_route.png show
+R17's placed top and the routed layouts of R19 (top) and R17 (partition), drawn by
 scripts/layout_map.py (make pictures) with the units in colour, the SRAMs, the
 regions, the clock trunk and the ten worst setup paths. channel_place.png is a
 small view of R2's placed partition.

@@ -112,3 +112,28 @@ reason = "scan flops, the top's chains on scan_in[47:40] and scan_out[47:40] and
 # =============================================================================
 [power]
 workload = "test=workload,mem_phase_ps=4700,seed=7"
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+# make handoff writes these text views from the signed-off build, and the
+# committed copies under handoff/ must equal them.
+[[rebuilt]]
+committed = "handoff/gadwall/*.lib"
+built     = "build/handoff/gadwall/*.lib"
+
+[[rebuilt]]
+committed = "handoff/gadwall/*.lef"
+built     = "build/handoff/gadwall/*.lef"
+
+[[rebuilt]]
+committed = "handoff/gadwall/*.sdc"
+built     = "build/handoff/gadwall/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/gadwall/*_scan_chains.txt"
+built     = "build/handoff/gadwall/*_scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/gadwall/*_unchained_flops.txt"
+built     = "build/handoff/gadwall/*_unchained_flops.txt"

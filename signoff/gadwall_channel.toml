@@ -77,3 +77,28 @@ reason = "scan flops, chains and the clock gates' test enables are added in the 
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "test mode is used only by the top's reset synchronizers and regional clock gates, and the partition holds neither"
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+# make handoff writes these text views from the signed-off build, and the
+# committed copies under handoff/ must equal them.
+[[rebuilt]]
+committed = "handoff/gadwall_channel/*.lib"
+built     = "build/handoff/gadwall_channel/*.lib"
+
+[[rebuilt]]
+committed = "handoff/gadwall_channel/*.lef"
+built     = "build/handoff/gadwall_channel/*.lef"
+
+[[rebuilt]]
+committed = "handoff/gadwall_channel/*.sdc"
+built     = "build/handoff/gadwall_channel/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/gadwall_channel/*_scan_chains.txt"
+built     = "build/handoff/gadwall_channel/*_scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/gadwall_channel/*_unchained_flops.txt"
+built     = "build/handoff/gadwall_channel/*_unchained_flops.txt"

@@ -1,5 +1,5 @@
 =====================================================
-R16 to R18: closure of the top
+R16 to R19: closure of the top
 =====================================================
 
 R15 left the top with -2.082 ns of setup, -0.095 ns of hold, 146 pins over their
@@ -191,3 +191,121 @@ them clean.
 R18 is R17's build with the top's ECO stage run again at commit 9adc9c4: the
 non-default rules cleared for its routing, and a buffer before each clock pin over
 0.17 ns at the slow corner.
+
+Its ECO added 3 clock buffers, 40 other cells and routed 89 nets again: setup
++0.142 ns, hold +0.040 ns in the flow. A sign-off run of R18 passed parasitics,
+electrical, slack, routing and 20 other groups. The trunk nets were clean. It
+failed clocks: the buffers had taken only the pins over the limit, and a flop
+left on the same clk_mem inner net, u_stream_fifo/fetch_data_q[26], rose from
+under the limit to 219 ps at the typical corner once that net was routed again
+at the default width. The run was stopped before drc, and its lvs read ERROR,
+since the partition's own sign-off was being run again into the folder that the
+top's lvs reads at the same time.
+
+6 R19
+=====
+
+R19 is R18 with the clock-pin buffers taking every flop of a net that has a pin
+over the limit (329170d). The ECO gave setup +0.150 ns and hold +0.036 ns in the
+flow. The trunk report on its extracted wires, judged at the slow corner:
+
+::
+
+    clk_smp at u_gate_channel0/u_gate                  1.50 to 2.00    1.620  PASS
+    clk_smp at u_gate_channel1/u_gate                  1.50 to 2.00    1.750  PASS
+    regional gates within                                      0.20    0.130  PASS
+    partition clock ports within                               0.10    0.049  PASS
+    clk_smp insertion, top flops and SRAMs                     5.10    4.714  PASS
+    clk_smp insertion, partition flops                         5.10    4.786  PASS
+    clk_smp skew inside a partition                            0.60    0.654  FAIL
+    clk_smp skew across the block, clk_cfg included            0.80    0.746  PASS
+    clk_mem insertion                                          2.70    1.983  PASS
+    clk_mem skew                                               0.60    0.326  PASS
+    clk_mem west and east clusters within                      0.30    0.051  PASS
+    slew on the clock trunk                                   2.507    0.521  PASS
+    slew on the clock tree                                    0.595    0.080  PASS
+
+At the fast corner, for reference, the regional gates lie within 0.052 ns and the
+block's skew is 0.505 ns.
+
+The whole sign-off run of R19, with --record:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  lvs          11 of 11 items passed
+    OPEN  mutants      1 of 2 items passed
+        fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN gadwall (not signed off): 28 passed; open: mutants; not
+      applicable: lock, frozen, rebuilt, faults, record
+
+Setup is +0.150 ns and hold +0.036 ns over every corner and mode, the worst
+clock pin 98 ps at the typical corner, IR drop 0.58%. Flat timing of both levels
+passes (setup +0.046 ns at the slow corner, hold +0.016 ns at the fast), as do
+scan shift (51 checks), the four-state run on the routed netlists, the regional
+gate enables and the hand-off views, whose committed copies equal those rebuilt
+(signoff's rebuilt group, 8 of 8 items at each level). Idle power is 16.95%, a
+miss (section 2 of runs/release_1_0.rst).
+
+The ten worst setup paths of gadwall (R19) at sign-off (func mode, slow_1p08V_125C), by slack in ns:
+
+::
+
+       0.150  u_record_sequencer/clocks_q[1]$_DFFE_PN0P_       -> u_record_sequencer/ctl_end_mask[8]$_DFF_PN0_
+       0.210  u_record_sequencer/clocks_q[1]$_DFFE_PN0P_       -> u_record_sequencer/ctl_end_mask[13]$_DFF_PN0_
+       0.242  u_stream_fifo/read_pointer_q[3]$_SDFFE_PP0P_     -> u_stream_fifo/g_sram[1].u_sram/u_macro
+       0.250  u_stream_fifo/read_pointer_q[3]$_SDFFE_PP0P_     -> u_stream_fifo/g_sram[0].u_sram/u_macro
+       0.267  u_record_sequencer/clocks_q[1]$_DFFE_PN0P_       -> u_record_sequencer/ctl_end_mask[7]$_DFF_PN0_
+       0.293  u_record_sequencer/clocks_q[1]$_DFFE_PN0P_       -> u_record_sequencer/ctl_end_mask[15]$_DFF_PN0_
+       0.320  u_record_sequencer/clocks_q[1]$_DFFE_PN0P_       -> u_record_sequencer/ctl_end_mask[10]$_DFF_PN0_
+       0.351  mem_ready (input port clocked by clk_mem)        -> u_stream_fifo/skid_data_q[130]$_SDFFE_PN0P_
+       0.361  u_stream_fifo/read_pointer_q[3]$_SDFFE_PP0P_     -> u_stream_fifo/read_pointer_q[0]$_SDFFE_PP0P_
+       0.367  mem_ready (input port clocked by clk_mem)        -> u_stream_fifo/mem_data[76]$_SDFFE_PN0P_
+
+The ten worst hold paths of gadwall (R19) at sign-off (func mode, fast_1p32V_m40C), by slack in ns:
+
+::
+
+       0.036  u_packer/write_data[40]$_DFFE_PN0P_              -> u_stream_fifo/g_sram[1].u_sram/u_macro
+       0.044  u_stream_fifo/read_pointer_sync_q[7]$_DFF_PN0_   -> u_stream_fifo/g_sram[0].u_sram/u_macro
+       0.044  u_stream_fifo/read_pointer_sync_q[7]$_DFF_PN0_   -> u_stream_fifo/g_sram[0].u_sram/u_macro
+       0.047  u_packer/write_data[60]$_DFFE_PN0P_              -> u_stream_fifo/g_sram[1].u_sram/u_macro
+       0.052  u_packer/write_data[39]$_DFFE_PN0P_              -> u_stream_fifo/g_sram[1].u_sram/u_macro
+       0.055  u_record_sequencer/records_done[13]$_SDFFE_PP0P_ -> u_register_file/axi_rdata[13]$_SDFFE_PN0P_
+       0.066  u_record_sequencer/records_done[11]$_SDFFE_PP0P_ -> u_register_file/axi_rdata[11]$_SDFFE_PN0P_
+       0.081  u_record_sequencer/records_done[5]$_SDFFE_PP0P_  -> u_register_file/axi_rdata[5]$_SDFFE_PN0P_
+       0.084  u_stream_fifo/read_pointer_q[4]$_SDFFE_PP0P_     -> u_stream_fifo/g_sram[0].u_sram/u_macro
+       0.087  u_record_sequencer/event_readback_done$_SDFF_PN0 -> u_register_file/irq_status_q[1]$_SDFF_PN0_
+
+The ten worst setup paths of gadwall_channel (R17) at sign-off (func mode, slow_1p08V_125C), by slack in ns:
+
+::
+
+       0.051  start_e2$_DFF_PN0_                               -> u_network/interval_right[13]$_DFFE_PN0P_
+       0.136  end_mask_e2[9]$_DFF_PN0_                         -> u_network/tail_left[1]$_DFFE_PN0P_
+       0.182  end_mask_e2[3]$_DFF_PN0_                         -> u_network/interval_right[36]$_DFFE_PN0P_
+       0.183  end_mask_e2[9]$_DFF_PN0_                         -> u_network/tail_left[9]$_DFFE_PN0P_
+       0.213  end_mask_e2[9]$_DFF_PN0_                         -> u_network/tail_left[6]$_DFFE_PN0P_
+       0.328  rst_smp_n (input port clocked by clk_smp)        -> u_network/left[175]$_DFFE_PN0P_
+       0.339  rst_smp_n (input port clocked by clk_smp)        -> u_network/left[173]$_DFFE_PN0P_
+       0.339  rst_smp_n (input port clocked by clk_smp)        -> u_network/group_suffix_q[175]$_DFFE_PN0P_
+       0.344  rst_smp_n (input port clocked by clk_smp)        -> u_network/left[266]$_DFFE_PN0P_
+       0.344  rst_smp_n (input port clocked by clk_smp)        -> u_network/left[176]$_DFFE_PN0P_
+
+The ten worst hold paths of gadwall_channel (R17) at sign-off (func mode, fast_1p32V_m40C), by slack in ns:
+
+::
+
+       0.050  u_merge/word_e9[25]$_DFFE_PN0P_                  -> u_merge/u_bank0/u_macro
+       0.051  u_merge/word_e9[22]$_DFFE_PN0P_                  -> u_merge/u_bank0/u_macro
+       0.052  u_network/partial_prefix_q[222]$_DFFE_PN0P_      -> u_network/group_suffix_d[275]$_DFF_PN0_
+       0.052  u_merge/word_e9[28]$_DFFE_PN0P_                  -> u_merge/u_bank0/u_macro
+       0.053  u_merge/word_e9[18]$_DFFE_PN0P_                  -> u_merge/u_bank0/u_macro
+       0.063  rst_smp_n (input port clocked by clk_smp)        -> u_rotator/bank_fold[2]$_DFF_PN0_
+       0.064  rst_smp_n (input port clocked by clk_smp)        -> u_merge/word_e8[73]$_DFF_PN0_
+       0.086  rst_smp_n (input port clocked by clk_smp)        -> u_merge/word_e8[90]$_DFF_PN0_
+       0.086  rst_smp_n (input port clocked by clk_smp)        -> u_merge/word_e8[91]$_DFF_PN0_
+       0.087  rst_smp_n (input port clocked by clk_smp)        -> end_mask_e2[9]$_DFF_PN0_
