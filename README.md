@@ -11,18 +11,24 @@ the top gadwall.
 
 ![Routed partition, run R17 (runs/README.rst)](runs/channel_route.png)
 
-**Release 1.0 (see runs/release_1_0.rst): the partition is signed off, the block
-is not.** Both levels were rebuilt by `make signoff` from a clean checkout (R17).
-The partition gadwall_channel passes its whole sign-off run: SIGNOFF PASS with 29
-checks, among them drc, lvs, timing at every corner and mode, clock slew, IR drop
-and mutants. The top's ECO was then fixed twice and run again on R17's build
-(R18, R19). Its whole sign-off run of R19 is SIGNOFF OPEN with 28 checks passed: only the mutant score is open. Setup and hold are met at
-every corner and mode, and drc, lvs, routing, electrical, clock slew and IR drop
-are clean; the five mutants that survive are proved to change nothing at the block's ports, so no test can catch them (make formal). The project's own checks miss two targets: idle power at
-16.9% against 15%, and skew inside the partition at 0.654 ns against 0.6 ns. Each
-open item stands in signoff/pending with its figure and cause. The RTL is frozen
-at commit beea55e with three later changes, one for simulation only, one for the
-packer's timing and one fix (specification, section 15).
+**Release 1.0: the partition is signed off, the block is not.** The release was
+built from commit 329170d, the last commit that changed the design or the flow;
+later commits add records, documents and the hand-off views. Both levels were
+rebuilt by `make signoff` from a clean checkout (R17). The partition
+gadwall_channel passes its whole sign-off run and its release run: SIGNOFF PASS
+with 29 checks, among them drc, lvs, timing at every corner and mode, clock slew,
+IR drop and mutants. The top's ECO was then fixed twice and run again on R17's
+build (R18, R19). The whole sign-off run of R19 is SIGNOFF OPEN with 28 checks
+passed and only the mutant score open (25 of 30 against 26). The five surviving
+mutants are proved to change nothing at the block's ports (make formal), so no
+test can catch them. Setup and hold are met at every corner and mode, and drc,
+lvs, routing, electrical, clock slew and IR drop are clean. The project's own
+checks miss two targets: idle power at 16.95% against 15%, and skew inside the
+partition at 0.654 ns against 0.6 ns. Each open item stands in signoff/pending
+with its figure and cause, and runs/release_1_0.rst lists the attempts made on
+each. The RTL is frozen at commit beea55e with three later changes, one for
+simulation only, one for the packer's timing and one fix (specification,
+section 15).
 
 ![Routed top, run R19 (runs/README.rst)](runs/top_route.png)
 
