@@ -95,7 +95,9 @@ Known weaknesses:
   partition's, the scan shift and four-state runs their netlist export, the top's
   pre-route hook the partition's region removal, and the partition's ECO the slow
   gate and clock-pin buffering that flow/common now holds for the top's ECO (the
-  partition's copy stays until its next rebuild).
+  partition's copy stays until its next rebuild). The formal harnesses repeat the
+  port lists of the modules that they instantiate, and the gate-enable and flat
+  timing wrappers share their argument handling.
 
 ## Layout of the repository
 
