@@ -35,7 +35,7 @@ section 15).
 ## Targets and results
 
 Figures come from the runs named beside them (runs/README.rst), whose commits are
-given there. CI last ran from a clean checkout of commit 329170d (`ci: 6 passed, 0 failed`).
+given there. CI last ran from a clean checkout of commit ed13ed9 (`ci: 6 passed, 0 failed`); the later commits change only documents.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
