@@ -76,12 +76,28 @@ a release run of the top takes as long as the whole run.
 ================================
 
 A partition tree built for the slew limit from the start was tried in a clone
-of the repository, outside the release build: flops on inner nets of the tree,
-or on leaf nets longer than 150 um, were put behind leaf buffers of the tree's
-cluster size, and the clock gates were balanced with a slew bound. Its fourth
-full run read the flops' clock arrivals at 1.987 to 2.414 ns in the slow view
-(0.427 ns against 0.654 ns in R17). That run's routed partition read -1.140 ns
-of setup before its ECO, and the ECO routed 1,552 nets again to reach +0.054 ns
-of setup and +0.013 ns of hold, and still put a buffer before two clock pins. A
-fifth run was under way when this release was made. None of it is in the
-release; the partition of the release is R17's.
+of the repository, outside the release build. Flops on branch nets of the tree
+are put behind leaf buffers of the tree's cluster size and diameter, the clock
+gates and banks are balanced on global routes with clock-layer capacitance fitted
+to extraction, and early leaves and gates get delay buffers. Its final run, built
+from the clock tree on, gave the figures below against R14, whose tree R17
+repeats.
+
+=============================== ================ ================
+Figure                          R14              Trial
+=============================== ================ ================
+Flop spread, slow view (ns)     1.707 to 2.362   2.003 to 2.423
+Spread (ns)                     0.655            0.420
+ECO clock-pin buffers           2                0
+Port skew at sign-off (ns)      0.429            0.212
+Setup / hold at sign-off (ns)   +0.047 / +0.050  +0.043 / +0.050
+Power (mW)                      30.2             31.2
+=============================== ================ ================
+
+Its sign-off run failed two checks. electrical read 64.89 fF against 64 on an
+SRAM output net that the ECO routes again without a later check of load, and
+record read 31.2 mW of power against the recorded 30.2 mW, from about 200 added
+clock buffers. Setup gained no margin, and the routed clock pins sit at 0.167 ns
+against the ECO's threshold of 0.17. The trial raises the partition's mean clock
+latency to 2.35 ns, so the top must be built again against its views. None of it
+is in the release; the partition of the release is R17's.
