@@ -103,7 +103,9 @@ CHANNEL_ROUTE_INPUTS     = flow/gadwall_channel/global_route.tcl \
                            flow/common/corner_spef.tcl
 CHANNEL_ECO_INPUTS       = flow/gadwall_channel/eco.mk \
                            flow/common/extract.tcl \
-                           flow/common/eco.tcl
+                           flow/common/eco.tcl \
+                           flow/common/eco_procs.tcl \
+                           flow/common/eco_late.tcl
 CHANNEL_VIEW_INPUTS      = flow/gadwall_channel/views.tcl \
                            flow/common/clock_tree_arcs.tcl \
                            constraints/gadwall_channel.sdc \
@@ -190,11 +192,16 @@ $(CHANNEL_STAMPS)/route.done: $(CHANNEL_STAMPS)/route.hash \
 	cp $< $@
 
 # The ECO starts from the routed database each time and writes 5_route.odb.
+# Its late round repairs, in a session of its own, drivers over their
+# capacitance limit on the ECO's extraction.
 $(CHANNEL_STAMPS)/eco.done: $(CHANNEL_STAMPS)/eco.hash \
                             $(CHANNEL_STAMPS)/route.done
 	$(CHANNEL_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(call timed,$(CHANNEL_TIMES),eco,$(CHANNEL_ORFS) run \
 	  RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco)
+	$(call channel_markers,5_5_eco_drc.rpt)
+	$(call timed,$(CHANNEL_TIMES),eco_late,$(CHANNEL_ORFS) run \
+	  RUN_SCRIPT=flow/common/eco_late.tcl RUN_LOG_NAME_STEM=5_6_eco_late)
 	$(call channel_markers,5_5_eco_drc.rpt)
 	cp $< $@
 
@@ -300,14 +307,16 @@ four-state-netlist: top-final channel-final
 # command does not measure. Each step runs even when an earlier one fails,
 # and the closing line counts them. Not part of CI.
 SIGNOFF_OUT = build/signoff
+# --record renews runs/signoff.csv from a deciding run; CI never records.
+SIGNOFF_RUN_FLAGS ?=
 
 .PHONY: signoff signoff-channel signoff-top top-final-check own-final-checks
 
 signoff-channel: channel-views
-	$(SIGNOFF) run signoff/gadwall_channel.toml --out $(SIGNOFF_OUT)/gadwall_channel -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/gadwall_channel.toml --out $(SIGNOFF_OUT)/gadwall_channel -j $(NUM_CORES) $(SIGNOFF_RUN_FLAGS)
 
 signoff-top: top-final
-	$(SIGNOFF) run signoff/gadwall.toml --out $(SIGNOFF_OUT)/gadwall -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/gadwall.toml --out $(SIGNOFF_OUT)/gadwall -j $(NUM_CORES) $(SIGNOFF_RUN_FLAGS)
 
 # TopMetal2 spacing on both GDS, the routed top's outline, channels, origins
 # and routing layers, and the partition's final utilization

@@ -9,21 +9,9 @@ set block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
 source [file join [file dirname [info script]] corner_spef.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
-proc slack_summary {label} {
-  utl::info FLW 980 [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-}
 
-# Each instance's master and place, to find what the ECO changed
-proc cell_states {block} {
-  set states {}
-  foreach inst [$block getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $states
-}
 
 read_corner_spef $::env(RESULTS_DIR)/5_4_routed.spef
 slack_summary "routed"
@@ -75,10 +63,11 @@ utl::info FLW 981 "$added output ports given a buffer"
 # =============================================================================
 # Clock pins over the slew limit
 # =============================================================================
-# The tree builder leaves a few registers on long inner nets of the tree,
-# whose clock pins then see up to 0.29 ns of slew at the slow corner (242 ps
-# at the typical corner against sign-off's 150 ps, R11). The pins of one net
-# over the limit get a buffer of their own beside them, fed from that net.
+# The tree builder left a few registers on long inner nets of the tree,
+# whose clock pins then saw up to 0.29 ns of slew at the slow corner (242 ps
+# at the typical corner against sign-off's 150 ps, R11). The partition's
+# tree now takes them off those nets. The pins of one net still over the
+# limit get a buffer of their own beside them, fed from that net.
 set clock_buffer [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
 set over {}
 foreach inst [$block getInsts] {
@@ -148,66 +137,32 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_
     }
   }
 }
-set isolation [[ord::get_db] findMaster $::env(ECO_ISOLATION_BUFFER)]
-set isolated 0
+
+# repair_design leaves a routed net with the capacitance of its SPEF, so a
+# long net can stay over its driver's limit: a scan flop drove 0.32 pF
+# against 0.30 (pair_e5[46]). Such a driver gets a buffer beside it too.
+set heavy [heavy_drivers $block]
+utl::info FLW 987 "[llength $heavy] drivers over their capacitance limit"
+
+set drivers {}
 foreach pin [lsort -unique $slow_drivers] {
-  set driver [sta::sta_to_db_inst [$pin instance]]
-  set net [[$driver findITerm [get_property $pin lib_pin_name]] getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} {
-    continue
-  }
-  set loads {}
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal]} {
-      lappend loads $load
-    }
-  }
-  incr isolated
-  set inst [odb::dbInst_create $block $isolation "eco_isolation_$isolated"]
-  set out [odb::dbNet_create $block "eco_isolation_net_$isolated"]
-  foreach load $loads {
-    $load disconnect
-    $load connect $out
-  }
-  [$inst findITerm A] connect $net
-  [$inst findITerm X] connect $out
-  $inst setLocation {*}[$driver getLocation]
-  $inst setPlacementStatus PLACED
+  lappend drivers [list [sta::sta_to_db_inst [$pin instance]] [get_property $pin lib_pin_name]]
 }
-global_connect
-utl::info FLW 985 "$isolated slow gates of failing paths given a buffer"
+set isolated [isolate_drivers $block [lsort -unique [concat $drivers $heavy]] eco_isolation]
+utl::info FLW 985 "$isolated slow or heavy drivers given a buffer"
 if {$isolated} {
   repair_timing_helper -setup -sequence "sizeup,swap" -setup_margin $::env(ECO_SETUP_MARGIN)
 }
 repair_timing_helper -hold
-
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-check_placement -verbose
+legalize
 
 # =============================================================================
 # Routing of the changed nets
 # =============================================================================
-set after [cell_states $block]
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    continue
-  }
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-
 # Wires that end on an SRAM pin carry off-grid jogs that the router cannot
 # read back (DRT-1010), so those nets are routed again as well. A
 # partition's pins lie on the routing grid and its nets stay as they are.
+set macro_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
     continue
@@ -215,44 +170,16 @@ foreach inst [$block getInsts] {
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+      lappend macro_nets $net
     }
   }
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 982 "[dict size $touched] nets routed again"
-
-# The top's busiest areas left the incremental route over capacity at
-# first (GRT-0232 on the R12 top); the detailed router clears the overflow.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-
-# Antenna repair with a ratio margin, since sign-off's check has read a net
-# at twice the ratio that check_antennas gave it. Its reroute may end over
-# capacity as the incremental route above may (DRT-0352 otherwise).
-repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN) -allow_congestion
-detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas -allow_congestion
-  detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 983 "nets left unrouted after the ECO"
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
+utl::info FLW 982 "[unroute_changed $block $before $macro_nets] nets routed again"
+route_changed
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_5_eco.spef
-read_corner_spef $::env(RESULTS_DIR)/5_5_eco.spef
+# Extraction drops the router's patches from the database in memory, so
+# it comes after the database is written, and the late round
+# (eco_late.tcl) runs in a session of its own.
+extract_corners
 slack_summary "after the ECO"

@@ -104,6 +104,11 @@ export PRE_RESIZE_TCL         = $(TOP_FLOW)/resize.tcl
 export REPAIR_WIRE_LENGTH     = 800
 export CROSSING_WIRE_LENGTH   = 2000
 export CROSSING_PORTS         = smp_trig_lane* smp_trig_valid rst_smp_n
+# The read-back corridor's 272 nets run 5 mm from the west stage to the
+# east stage of the read-back pipe and toggle in the idle window. Under the
+# general limit they took 1,648 repeaters, which drew 18.8 mW of the idle
+# window's 50.9 mW (R19) against 561 at 2,000 um (R15).
+export CROSSING_DRIVERS       = u_readback_pipe/west_q*
 export POST_RESIZE_TCL        = $(TOP_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/detail_repair.tcl
 export SETUP_SLACK_MARGIN     = 0.05

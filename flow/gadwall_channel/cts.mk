@@ -37,16 +37,46 @@ export CHANNEL_SDC          = constraints/gadwall_channel.sdc
 export HOLD_SLACK_MARGIN    = 0.05
 export CTS_SETUP_MARGIN     = 0.10
 
-# Clock gates whose flops miss the flops' median by more than the tolerance
-# (ns, slow corner, placement estimates) move to a tap of the ungated tree
-# within reach (um), each micron counted as the given delay (ns).
+# Flops on a branch net of the tree, or on a leaf net longer than the span
+# (um), are put behind leaf buffers in clusters of the tree's size and
+# diameter.
+export CLOCK_LEAF_BUFFER        = sg13g2_buf_16
+export CLOCK_LEAF_SPAN          = 150
+
+# The balance reads the slow corner on global routes, with the clock
+# layers' capacitance (pF/um) fitted to the extraction of 77 routed clock
+# nets. The platform gives Metal5 0.086.
 export CLOCK_PORT               = clk_smp
+export CLOCK_BALANCE_CAPACITANCE = Metal4 1.31E-04 Metal5 1.65E-04
+
+# Ungated leaves earlier than this quantile of the ungated flops by more
+# than half a step (ns) get a delay buffer, for up to the given rounds.
+export CLOCK_DELAY_BUFFER       = sg13g2_buf_4
+export CLOCK_DELAY_STEP         = 0.10
+export CLOCK_DELAY_QUANTILE     = 0.95
+export CLOCK_DELAY_ROUNDS       = 3
+
+# Clock gates whose flops miss the ungated flops' median by more than the
+# tolerance (ns) move to a tap within reach (um) whose nets stay under the
+# slew (ns), each micron counted as the given cost (ns), or get delay
+# buffers when early.
 export CLOCK_BALANCE_TOLERANCE  = 0.04
 export CLOCK_BALANCE_REACH      = 250
 export CLOCK_BALANCE_WIRE_COST  = 0.0004
+export CLOCK_BALANCE_SLEW       = 0.10
 export CLOCK_BALANCE_ROUNDS     = 4
 
-# The banks are clocked this far ahead of the flops' median, and no further
+# A gate left over this slew (ns) after the balance gets a delay buffer of
+# its own. Routed slews on detoured nets came out at up to twice the global
+# route's figure (0.091 against 0.197 ns).
+export CLOCK_GATE_SLEW          = 0.085
+
+# Gate groups with paths inside this slack (ns) are aimed off the median by
+# up to the skew limit (ns), towards the side with more slack.
+export CLOCK_SKEW_SLACK         = 0.30
+export CLOCK_SKEW_LIMIT         = 0.25
+
+# The banks are clocked this far ahead of the gates' target, and no further
 # ahead of the latest flop than the skew limit. The specification allows
 # 0.6 ns. Each bank gets its own clock buffer.
 export SRAM_CLOCK_PINS          = A_CLK B_CLK

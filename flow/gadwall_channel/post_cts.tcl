@@ -21,10 +21,10 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
+clock_parasitics
 
 lassign [flop_target $port_net] target earliest latest
-utl::info FLW 932 [format "clock at the slow corner after repair: flops %.3f to %.3f ns (median %.3f, skew %.3f)" \
+utl::info FLW 932 [format "clock at the slow corner after repair, on global routes: flops %.3f to %.3f ns (target %.3f, skew %.3f)" \
   $earliest $latest $target [expr {$latest - $earliest}]]
 report_worst_slack -max
 report_worst_slack -min
