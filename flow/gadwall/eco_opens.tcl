@@ -1,0 +1,97 @@
+# -----------------------------------------------------------------------------
+# eco_opens.tcl: nets that the ECO's routing left open, routed again
+# -----------------------------------------------------------------------------
+# The detailed router reported no marker on R22's ECO, yet left a gap in
+# clk_mem_trunk between trunk_clk_mem_west_macros_11/A and the rest of the
+# net, with a Metal3 stub under the minimum area at each end. Sign-off found
+# it open in its routing check and partly annotated in its parasitics. This
+# session reads the ECO's extraction and takes every net whose driver the
+# extraction leaves without parasitics, or with some loads missing, as open.
+# Each such net loses its wires, a pin is connected again so that the
+# incremental global route draws new guides for it, and the net is routed
+# again. The extraction of the result is read once more, and a net still
+# open stops the flow. With no open net, the database stays as the ECO wrote
+# it. It runs in a session of its own, since extraction drops the router's
+# patches from the database in memory.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+source [file join [file dirname [info script]] .. common corner_spef.tcl]
+
+# Nets of the drivers that the extraction leaves unannotated or partly
+# annotated, floating outputs aside
+proc open_nets {spef} {
+  read_corner_spef $spef
+  with_output_to_variable report {
+    report_parasitic_annotation -report_unannotated
+  }
+  set block [ord::get_db_block]
+  set nets {}
+  set section ""
+  foreach line [split $report "\n"] {
+    if {[regexp {^Found [0-9]+ (partially )?unannotated} $line]} {
+      set section drivers
+      continue
+    }
+    if {$section eq "" || ![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      utl::error FLW 997 "unknown driver $name in the parasitic annotation report"
+    }
+    if {$net eq "NULL" || ![llength $net]} {
+      continue
+    }
+    if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    dict set nets [$db_net getName] $db_net
+  }
+  return [dict values $nets]
+}
+
+set open [open_nets $::env(RESULTS_DIR)/5_5_eco.spef]
+utl::info FLW 998 "[llength $open] nets open or partly extracted after the ECO: [lmap net $open { $net getName }]"
+if {[llength $open]} {
+  remove_fillers
+  global_route -start_incremental
+  foreach net $open {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set pin [lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    if {$pin ne ""} {
+      set held [[$pin getInst] isDoNotTouch]
+      [$pin getInst] setDoNotTouch 0
+      $pin disconnect
+      $pin connect $net
+      [$pin getInst] setDoNotTouch $held
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_opens.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+  if {![design_is_routed]} {
+    utl::error FLW 993 "nets left unrouted after the ECO"
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_5_eco.spef
+  set left [open_nets $::env(RESULTS_DIR)/5_5_eco.spef]
+  if {[llength $left]} {
+    utl::error FLW 999 "[llength $left] nets still open after routing again: [lmap net $left { $net getName }]"
+  }
+  utl::info FLW 998 "no net open after routing again"
+}
