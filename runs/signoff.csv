@@ -5,34 +5,34 @@ gadwall,bench_full_start_ns,2833
 gadwall,bench_idle_end_ns,30881
 gadwall,bench_idle_start_ns,16337
 gadwall,bench_stream_pairs_per_kcycle,1000
-gadwall,cell_area_um2,404488
+gadwall,cell_area_um2,369100
 gadwall,core_area_um2,1.03432e+07
 gadwall,die_area_um2,1.0402e+07
 gadwall,excepted_endpoints,100
 gadwall,exceptions,15
-gadwall,hold_slack_ns,0.035962
+gadwall,hold_slack_ns,0.053249
 gadwall,max_delays_ns,7
 gadwall,period_ns,7.2727
-gadwall,power_mw,171.791
-gadwall,setup_slack_ns,0.149898
+gadwall,power_mw,171.937
+gadwall,setup_slack_ns,0.220548
 gadwall,synth_cells,10172
 gadwall,timed_endpoints,14034
-gadwall,wire_length_um,3.0932e+06
+gadwall,wire_length_um,3.09269e+06
 gadwall_channel,bench_cycles,5600
 gadwall_channel,bench_full_end_ns,14250
 gadwall_channel,bench_full_start_ns,2833
 gadwall_channel,bench_idle_end_ns,30881
 gadwall_channel,bench_idle_start_ns,16337
 gadwall_channel,bench_stream_pairs_per_kcycle,1000
-gadwall_channel,cell_area_um2,366088
+gadwall_channel,cell_area_um2,371317
 gadwall_channel,core_area_um2,1.58196e+06
 gadwall_channel,die_area_um2,1.61241e+06
 gadwall_channel,excepted_endpoints,0
 gadwall_channel,exceptions,5
-gadwall_channel,hold_slack_ns,0.050409
+gadwall_channel,hold_slack_ns,0.050163
 gadwall_channel,period_ns,7.2727
-gadwall_channel,power_mw,30.2
-gadwall_channel,setup_slack_ns,0.047224
+gadwall_channel,power_mw,31.2054
+gadwall_channel,setup_slack_ns,0.061526
 gadwall_channel,synth_cells,15178
 gadwall_channel,timed_endpoints,14737
-gadwall_channel,wire_length_um,1.74047e+06
+gadwall_channel,wire_length_um,1.74724e+06
