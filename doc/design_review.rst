@@ -86,7 +86,7 @@ DR-15 The partial stream word at the end of a run,   medium   The partial word i
 =============================
 
 The checks named above for DR-5, DR-6, DR-8 and DR-9 were run on the routed top
-of R12, R15 and R19 and on the partition of R14 and R17. Their results are listed
+of R12, R15, R19 and R23 and on the partition of R14, R17 and R22. Their results are listed
 below.
 
 ===== ==== ==================================== ==========================================================
@@ -137,11 +137,25 @@ DR-9  R19  trunk report, routed top with its    534 trunk pins within their limi
            capacitance, slow corner             partition clock port 0.423 to 0.576 ns, ports within
                                                 0.049 ns, block skew 0.746 ns; the skew inside a partition
                                                 (0.654 ns against 0.6 ns) stays a miss
+DR-5  R23  crossings in the whole sign-off of   pass, 5 of 5 items
+           the release top
+DR-6  R22  scan shift, partition's final        pass, 12 checks
+           netlist
+DR-6  R23  scan shift, top's routed netlists    pass, 51 checks
+DR-8  R22  partition sign-off timing            hold met at every corner and mode, +0.050 ns at the fast
+                                                corner
+DR-8  R23  top sign-off timing, and flat timing setup and hold met at every corner and mode (+0.221 ns and
+           of both levels                       +0.053 ns); flat timing hold +0.0372 ns at the fast corner
+DR-9  R23  trunk report, routed top with its    582 trunk pins within their limit (worst 0.467 ns against
+           extracted wires at each corner's     2.507 ns), regional gates at 1.777 to 1.917 ns, gate to
+           capacitance, slow corner             partition clock port 0.437 to 0.576 ns, ports within
+                                                0.050 ns, block skew 0.607 ns, and the skew inside a
+                                                partition 0.418 ns, which passes
 ===== ==== ==================================== ==========================================================
 
-In the release build the check of every finding passes. The skew inside a
-partition, which the trunk report also judges and which no finding raised, stays
-a miss and is listed in signoff/pending.
+In the release build (R22's partition, R23's top) the check of every finding
+passes. The skew inside a partition, which the trunk report also judges and
+which no finding raised, was a miss in R19 and passes in R23.
 
 Sign-off leaves the paths between clk_smp and clk_cfg to timing, because the two
 clocks are declared related. Among the hold misses of R15 are the sequencer's

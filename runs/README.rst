@@ -56,19 +56,36 @@ R18  9adc9c4    gadwall: R17's build with the    GDS, sign-off     +0.142    0  
 R19  329170d    gadwall: R18 with every flop     GDS, whole        +0.150    0         +0.036    0        0     404,488
                 of an over-limit clock net       sign-off
                 behind its buffer                (OPEN)
+R20  4d4110e    gadwall_channel trial: tree for  GDS, whole        +0.062    0         +0.050    0        0     371,317
+                the slew limit, ECO late round   sign-off (FAIL:
+                                                 rebuilt, record)
+R21  4d4110e    gadwall trial against R20's      GDS, timing and   +0.230    0         +0.049    0        -     368,880
+                early views: corridor at the     layout groups
+                crossing limit                   (PASS)
+R22  4d4110e    both levels by make signoff      GDS, whole        +0.062 /  0         +0.050 /  0        0 /   371,317 /
+                from a clean checkout            sign-off          +0.221              +0.053             fail  369,100
+                (partition / top)                (FAIL / FAIL)
+R23  e6bcfb7    gadwall: R22's build with the    GDS, whole        +0.221    0         +0.053    0        0     369,100
+                ECO run again and open nets      sign-off
+                routed again                     (release run:
+                                                 mutants only)
+R24  1342628    gadwall: R22's build from the    GDS, sign-off     +0.105    0         +0.023    0        -     354,600
+                tree on, buf_4 and buf_8 tree,   without drc
+                gates aimed at 1.60 ns           (FAIL: routing)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
 R6 is the CI run of the top flow that R5 continues; its placement is recorded in
 r5_top_cts.rst. R7 is recorded in r7_channel_route.rst, R8 to R11 in r8_r11_channel_closure.rst,
-R12 in r12_top_route.rst, R13 to R15 in r13_r15_closure.rst, and R16 to R19 in
-r16_r19_closure.rst. top_place.png, top_route.png and channel_route.png show
-R17's placed top and the routed layouts of R19 (top) and R17 (partition), drawn by
+R12 in r12_top_route.rst, R13 to R15 in r13_r15_closure.rst, R16 to R19 in
+r16_r19_closure.rst, and R20 to R24 in r20_r23_closure.rst. top_place.png,
+top_route.png and channel_route.png show R22's placed top and the routed
+layouts of R23 (top) and R22 (partition), drawn by
 scripts/layout_map.py (make pictures) with the units in colour, the SRAMs, the
 regions, the clock trunk and the ten worst setup paths. channel_place.png is a
 small view of R2's placed partition.
 
-Mutants of the bench, run by signoff in R17, catch 25 of 30 over all modules
+Mutants of the bench, run by signoff in R17 and again in R22 and R23, catch 25 of 30 over all modules
 against a bar of 26, and 18 of 20 in control logic against 14. The five
 survivors of the all-modules draw are proved to change nothing at the block's
 ports by tests/formal (make formal, run in CI), so no bench run can catch them.

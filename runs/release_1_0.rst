@@ -3,9 +3,12 @@ Release 1.0 of Gadwall-PDD
 =========================================
 
 Release 1.0 is the commit that names it in the README. Both levels of it were
-rebuilt by `make signoff` from a clean checkout (R17). The partition is the one
-that run built and signed off. The top is R17's build with its ECO stage run
-again after two fixes to the ECO (R19); R18 is the first of those reruns.
+rebuilt by `make signoff` from a clean checkout of 4d4110e (R22). The
+partition is the one that run built. The top is R22's build with its ECO stage
+run again at e6bcfb7, whose last step routes again the nets that the ECO left
+open (R23). The release commit's flow equals that of e6bcfb7. The record of
+these runs is runs/r20_r23_closure.rst; R17 to R19, the earlier state of this
+release, are in runs/r16_r19_closure.rst.
 
 1 Verdicts
 ==========
@@ -15,17 +18,28 @@ The whole sign-off runs, as printed, are listed below.
 =============== ====== ========================================================
 Level           Run    Verdict
 =============== ====== ========================================================
-gadwall_channel R17    SIGNOFF PASS gadwall_channel: 29 passed; not applicable:
-                       lock, frozen, rebuilt, levels, faults
-gadwall         R17    SIGNOFF FAIL gadwall (not signed off): 23 passed; failed:
-                       routing, drc, lvs, parasitics, clocks, record; open:
-                       mutants
-gadwall         R19    SIGNOFF OPEN gadwall (not signed off): 28 passed; open:
-                       mutants; not applicable: lock, frozen, rebuilt, faults,
+gadwall_channel R22    SIGNOFF FAIL gadwall_channel (not signed off): 28
+                       passed; failed: rebuilt; not applicable: lock, frozen,
+                       levels, faults, record
+gadwall         R22    SIGNOFF FAIL gadwall (not signed off): 23 passed;
+                       failed: routing, drc, lvs, parasitics, rebuilt, levels;
+                       open: mutants; not applicable: lock, frozen, faults,
                        record
+gadwall         R23    SIGNOFF FAIL gadwall (not signed off): 27 passed;
+                       failed: rebuilt, levels; open: mutants; not
+                       applicable: lock, frozen, faults, record (first run,
+                       before the views were committed)
+gadwall_channel R23    SIGNOFF PASS gadwall_channel: 30 passed; not
+                       applicable: lock, frozen, levels, faults (R22's build)
+gadwall         R23    not finished when this was committed: its drc was
+                       still running; the release run below, of the same
+                       build, passed every check but the open mutant score
 =============== ====== ========================================================
 
-`signoff run --release` of each level is in section 3.
+The last two rows are the whole runs made on the same build after the hand-off
+views of R22's partition and R23's top and their figures were committed.
+`make signoff` itself printed `signoff: 9 passed, 3 failed` (R22): both sign-off
+runs and idle power.
 
 2 Misses that stand
 ===================
@@ -42,62 +56,61 @@ Mutants at the top, 25 of 30 against 26
    equivalent as well. No test can catch an equivalent mutant, and sign-off's own
    prover does not settle these five.
 
-Idle power, 16.9% against 15% (own check)
-   50.8 of 300.0 mW in R17. R15 read 14.88%. The top's general wire limit fell
-   from 2,000 to 800 um in R16, for the FIFO's and packer's long nets, and the
-   read-back corridor's 5 mm nets now carry 1,648 repeaters, which draw 18.8 mW
-   in the idle window against 9.2 mW for R15's 561. The fix is to repair the
-   corridor's nets under the crossing limit, as the north-edge inputs are. It
-   needs a new placement of the top and was not run.
+Idle power, 15.42% against 15% (own check)
+   46.92 of 304.33 mW in R23. Attempts: (1) the read-back corridor's nets
+   repaired at the 2,000 um crossing limit instead of 800 um (R22, R23), which
+   halved its repeaters, 830 against about 1,650, and took the ratio from
+   16.95% to 15.42%; (2) a crossing limit of 2,600 um, which left the same 830
+   repeaters, since slew and load set them (placement trial); (3) the
+   corridor's nets at double spacing, which stopped global routing (GRT-0228);
+   (4) a clock tree of sg13g2_buf_4 and sg13g2_buf_8 at the top, which gave
+   14.08% on a trial placement (R21) and 14.04% on its build R24 with the
+   regional gates aimed earlier, but whose ECO left a TopMetal1 spacing error
+   that two scripted reroutes did not clear, and whose block skew read
+   0.785 ns against 0.8 ns. What limits it: the corridor carries a
+   pass-through bus that the bench drives with random data, and its 272 nets of
+   5 mm switch 11.5 mW of wire in the idle window.
 
-Skew inside the partition, 0.654 ns against 0.6 ns (own check)
-   From the slow view's clock tree path arcs, 1.707 to 2.361 ns. The partition's
-   ECO puts buffers beside clock pins on long inner tree nets for the 150 ps slew
-   limit, and those flops are the latest. Attempts: the clock gates were balanced
-   on placement estimates (R8) and on extracted wires (R10, did not route
-   clean); the partition's tree was rebuilt with leaf buffers for spread and
-   inner-net flops and a slew-aware balance outside the final run (section 4).
+3 Items closed since R19
+========================
 
-3 Release runs
+Skew inside the partition
+   0.418 ns against 0.6 ns (trunk report of R22 and R23), from 0.654 ns. The
+   partition's tree puts flops on branch nets and long leaf nets behind leaf
+   buffers, balances on global routes, and needs no clock-pin buffer in the
+   ECO. The partition's latency rose to 2.42 ns, and the top was built against
+   its views.
+
+Electrical after the partition's ECO
+   The ECO's late round buffers drivers within 5% of their load limit on its
+   own extraction; in R22 it took A_DOUT[11] of bank 0 (64.88 fF against 64 in
+   the trial) and a scan flop.
+
+Open nets after the top's ECO
+   flow/gadwall/eco_opens.tcl routes again the nets that the ECO's extraction
+   leaves partly annotated (clk_mem_trunk in R22).
+
+4 Release runs
 ==============
 
-`signoff run --release` of the partition, on R17's build, printed:
+`signoff run --release` of each level, on the build of the whole runs above
+and with --out of its own, printed:
 
 ::
 
-    SIGNOFF PASS gadwall_channel: 29 passed; not applicable: lock, frozen,
-      rebuilt, levels, faults
+    SIGNOFF PASS gadwall_channel: 30 passed; not applicable: lock, frozen,
+      levels, faults
 
-`signoff run --release` of the top was not run. Its whole sign-off run of R19
-already holds an open item (mutants), which the release bars do not allow, and
-a release run of the top takes as long as the whole run.
+    SIGNOFF FAIL gadwall (not signed off): 30 passed; failed: mutants; not
+      applicable: lock, frozen, faults
 
-4 Attempts outside the final run
-================================
+The release bars allow no open item, so the top's mutant score, open in its
+whole run, fails there. Every other check of the top passed in its release
+run, drc and lvs included.
 
-A partition tree built for the slew limit from the start was tried in a clone
-of the repository, outside the release build. Flops on branch nets of the tree
-are put behind leaf buffers of the tree's cluster size and diameter, the clock
-gates and banks are balanced on global routes with clock-layer capacitance fitted
-to extraction, and early leaves and gates get delay buffers. Its final run, built
-from the clock tree on, gave the figures below against R14, whose tree R17
-repeats.
+5 Margins
+=========
 
-=============================== ================ ================
-Figure                          R14              Trial
-=============================== ================ ================
-Flop spread, slow view (ns)     1.707 to 2.362   2.003 to 2.423
-Spread (ns)                     0.655            0.420
-ECO clock-pin buffers           2                0
-Port skew at sign-off (ns)      0.429            0.212
-Setup / hold at sign-off (ns)   +0.047 / +0.050  +0.043 / +0.050
-Power (mW)                      30.2             31.2
-=============================== ================ ================
-
-Its sign-off run failed two checks. electrical read 64.89 fF against 64 on an
-SRAM output net that the ECO routes again without a later check of load, and
-record read 31.2 mW of power against the recorded 30.2 mW, from about 200 added
-clock buffers. Setup gained no margin, and the routed clock pins sit at 0.167 ns
-against the ECO's threshold of 0.17. The trial raises the partition's mean clock
-latency to 2.35 ns, so the top must be built again against its views. None of it
-is in the release; the partition of the release is R17's.
+The latest top clk_smp leaf is at 5.070 ns against 5.1 ns, the top's hold at
++0.053 ns and the partition's at +0.050 ns, block skew 0.607 ns against 0.8 ns,
+and the partition's setup +0.062 ns (all R22 and R23).
