@@ -11,8 +11,8 @@ the top gadwall.
 
 ![Routed partition, run R22 (runs/README.rst)](runs/channel_route.png)
 
-**Release 1.0: both levels are built and checked; the top is SIGNOFF OPEN on
-the mutant score and the idle-power target is missed.** The release is
+**Release 1.0: the partition is signed off; the top passes every sign-off
+check but the mutant score, and misses the idle-power target.** The release is
 commit f947575 for the design and the flow; later commits add records,
 documents and the hand-off views. `make signoff` ran as one command from a
 clean checkout of 4d4110e (R22) and printed `signoff: 9 passed, 3 failed`. Its
@@ -50,8 +50,8 @@ section 15).
 
 Figures come from the runs named beside them (runs/README.rst), whose commits are
 given there. R22 is `make signoff` from a clean checkout; R23 is R22's build with
-the top's ECO run again. CI last ran from a clean checkout of commit 1342628
-(`ci: 6 passed, 0 failed`), whose placement and CI inputs equal the release's.
+the top's ECO run again. CI last ran from a clean checkout of commit 47335a7
+(`ci: 6 passed, 0 failed`); the later commits change only documents.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
