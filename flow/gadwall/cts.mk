@@ -25,10 +25,14 @@ export TRUNK_REPEATER_SPACING  = 1000
 export TRUNK_NDR_WIDTH         = Metal2 0.40 Metal3 0.40 Metal4 0.40 Metal5 0.40 TopMetal1 3.28 TopMetal2 4.00
 export TRUNK_NDR_SPACING       = Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.28 TopMetal2 4.00
 
-# The regional gates are reached at the middle of their 1.5 to 2.0 ns
-# window. A partition's flops lie its internal latency behind its clock port,
-# which its Liberty view gives as clock tree path arcs, or 2.0 ns as planned.
-export TRUNK_GATE_LATENCY      = 1.75
+# The regional gates are aimed 0.10 ns inside the early end of their 1.5 to
+# 2.0 ns window; the trunk delivers them up to 0.14 ns after the aim (R21).
+# A partition's flops lie its internal latency behind its clock port, which
+# its Liberty view gives as clock tree path arcs, or 2.0 ns as planned. With
+# the partition's tree of R20 (2.42 ns inside), gates aimed at 1.75 ns put
+# the latest top flop at 5.069 ns against the 5.1 ns limit (R21), and at
+# 5.141 ns with the smaller tree buffers below.
+export TRUNK_GATE_LATENCY      = 1.60
 export TRUNK_PARTITION_LATENCY = 2.0
 
 # First guesses for the delay below a tap, the extra delay of an inferred
@@ -37,6 +41,12 @@ export TRUNK_PARTITION_LATENCY = 2.0
 export TRUNK_TREE_ESTIMATE     = 0.50
 export TRUNK_GATE_ESTIMATE     = 0.30
 export TRUNK_STEP_ESTIMATE     = 0.11
+
+# The tree is built of sg13g2_buf_4 and sg13g2_buf_8. With the tool's
+# choice, all 467 tree buffers were sg13g2_buf_16, whose internal power took
+# 7.4 of the idle window's 46.9 mW (R21); with these two sizes idle power
+# fell from 15.40% to 14.08% of full load on the same placement.
+export CTS_TREE_BUFFERS        = sg13g2_buf_4 sg13g2_buf_8
 
 # The IHP fanout limit of 8 binds the clock tree too.
 export CTS_CLUSTER_SIZE        = 8

@@ -313,6 +313,7 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list $::env(CTS_TREE_BUFFERS) \
   -clk_nets [join $tree_nets " "]]
 utl::info FLW 943 "trunk: [llength $::trunk_cells] trunk cells, tree on [llength $tree_nets] nets"
 
