@@ -1,5 +1,6 @@
 # -----------------------------------------------------------------------------
-# eco_opens.tcl: nets that the ECO's routing left open, routed again
+# eco_opens.tcl: nets that the ECO's routing left open or too close, routed
+# again
 # -----------------------------------------------------------------------------
 # The detailed router reported no marker on R22's ECO, yet left a gap in
 # clk_mem_trunk between trunk_clk_mem_west_macros_11/A and the rest of the
@@ -7,12 +8,20 @@
 # it open in its routing check and partly annotated in its parasitics. This
 # session reads the ECO's extraction and takes every net whose driver the
 # extraction leaves without parasitics, or with some loads missing, as open.
+#
+# On R24 the router's incremental run again reported no marker, yet left a
+# TopMetal1 via pad of u_stream_fifo/net7646 1.01 um from a TopMetal1 wire of
+# u_stream_fifo/g_sram[3].u_sram/net4538, against the layer's 1.64 um. The
+# router's checker, run over the whole block on that database, reports it. This
+# session therefore also runs that checker and takes every net that one of its
+# markers names.
+#
 # Each such net loses its wires, a pin is connected again so that the
 # incremental global route draws new guides for it, and the net is routed
-# again. The extraction of the result is read once more, and a net still
-# open stops the flow. With no open net, the database stays as the ECO wrote
-# it. It runs in a session of its own, since extraction drops the router's
-# patches from the database in memory.
+# again. The checker and the extraction of the result are read once more; a
+# marker or a net still open stops the flow. With no net taken, the database
+# stays as the ECO wrote it. It runs in a session of its own, since extraction
+# drops the router's patches from the database in memory.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -57,8 +66,49 @@ proc open_nets {spef} {
   return [dict values $nets]
 }
 
+# The router's checker over the whole block. Returns the count of markers and
+# the nets that they name; a marker line that is not understood stops the flow.
+proc marker_nets {name} {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/5_6_eco_check_$name.rpt
+  drt::check_drc -box {0 0 0 0} -output_file $report -marker_name $name
+  set count [[$block findMarkerCategory $name] getMarkerCount]
+  set nets {}
+  set seen 0
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^violation type:} $line]} {
+      incr seen
+    } elseif {[regexp {^\s+srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> net_name]} {
+          set net [$block findNet $net_name]
+          if {$net eq "NULL"} {
+            utl::error FLW 997 "no net $net_name, which the checker names, in the database"
+          }
+          dict set nets $net_name $net
+        }
+      }
+    } elseif {![regexp {^\s+bbox = } $line] && [string trim $line] ne ""} {
+      utl::error FLW 997 "unparsed line in $report: $line"
+    }
+  }
+  close $stream
+  if {$seen != $count} {
+    utl::error FLW 997 "$report lists $seen markers, the checker counted $count"
+  }
+  return [list $count [dict values $nets]]
+}
+
 set open [open_nets $::env(RESULTS_DIR)/5_5_eco.spef]
 utl::info FLW 998 "[llength $open] nets open or partly extracted after the ECO: [lmap net $open { $net getName }]"
+lassign [marker_nets eco] markers close
+utl::info FLW 998 "$markers markers of the router's checker after the ECO, on [llength $close] nets: [lmap net $close { $net getName }]"
+foreach net $close {
+  if {$net ni $open} {
+    lappend open $net
+  }
+}
 if {[llength $open]} {
   remove_fillers
   global_route -start_incremental
@@ -82,6 +132,10 @@ if {[llength $open]} {
   if {![design_is_routed]} {
     utl::error FLW 993 "nets left unrouted after the ECO"
   }
+  lassign [marker_nets again] markers close
+  if {$markers} {
+    utl::error FLW 999 "$markers markers of the router's checker after routing again, on [lmap net $close { $net getName }]"
+  }
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
@@ -93,5 +147,5 @@ if {[llength $open]} {
   if {[llength $left]} {
     utl::error FLW 999 "[llength $left] nets still open after routing again: [lmap net $left { $net getName }]"
   }
-  utl::info FLW 998 "no net open after routing again"
+  utl::info FLW 998 "no net open and no marker after routing again"
 }
