@@ -5,10 +5,17 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 FLOW_HOME   ?= /opt/orfs/flow
-NUM_CORES   ?= 6
+# Thread counts are pinned, since the placer and the router give the same
+# result only at the same count: an environment's NUM_CORES is not read, and
+# a command line's value changes the layouts.
+NUM_CORES   = 6
 PYTHON      ?= python3
 OPENROAD    ?= openroad
 SIGNOFF     ?= signoff
+
+# The steps of ci and signoff follow one another, and a stage's stamp must be
+# written before the next reads it, even under a -j in MAKEFLAGS.
+.NOTPARALLEL:
 
 .PHONY: FORCE
 FORCE:

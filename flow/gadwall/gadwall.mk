@@ -33,7 +33,7 @@ endif
 # =============================================================================
 # Block top
 # =============================================================================
-TOP_NUM_CORES ?= 10
+TOP_NUM_CORES = 10
 TOP_BUILD      = build/gadwall
 TOP_CONFIG     = flow/gadwall/config.mk
 TOP_RESULTS    = $(TOP_BUILD)/results/ihp-sg13g2/gadwall/base
