@@ -86,7 +86,7 @@ DR-15 The partial stream word at the end of a run,   medium   The partial word i
 =============================
 
 The checks named above for DR-5, DR-6, DR-8 and DR-9 were run on the routed top
-of R12, R15, R19 and R23 and on the partition of R14, R17 and R22. Their results are listed
+of R12, R15, R19, R23 and R25 and on the partition of R14, R17, R22 and R25. Their results are listed
 below.
 
 ===== ==== ==================================== ==========================================================
@@ -151,11 +151,23 @@ DR-9  R23  trunk report, routed top with its    582 trunk pins within their limi
            capacitance, slow corner             partition clock port 0.437 to 0.576 ns, ports within
                                                 0.050 ns, block skew 0.607 ns, and the skew inside a
                                                 partition 0.418 ns, which passes
+DR-5  R25  crossings in the whole sign-off of   pass, 5 of 5 items
+           the release top
+DR-6  R25  scan shift, both levels' routed      pass, 12 checks (partition) and 51 checks (top)
+           netlists
+DR-8  R25  sign-off timing of both levels, and  setup and hold met at every corner and mode: partition
+           flat timing of both levels           +0.062 / +0.050 ns, top +0.105 / +0.023 ns; flat timing
+                                                setup +0.0615 ns, hold +0.0228 ns at the fast corner
+DR-9  R25  trunk report, routed top with its    573 trunk pins within their limit (worst 0.543 ns against
+           extracted wires at each corner's     2.507 ns), regional gates at 1.561 to 1.688 ns, gate to
+           capacitance, slow corner             partition clock port 0.422 to 0.575 ns, ports within
+                                                0.037 ns, latest leaf 4.973 ns, block skew 0.785 ns
+                                                against 0.8 ns, skew inside a partition 0.418 ns
 ===== ==== ==================================== ==========================================================
 
-In the release build (R22's partition, R23's top) the check of every finding
-passes. The skew inside a partition, which the trunk report also judges and
-which no finding raised, was a miss in R19 and passes in R23.
+In the release build (R25) the check of every finding passes. The skew inside
+a partition, which the trunk report also judges and which no finding raised,
+was a miss in R19 and passes in R23 and R25.
 
 Sign-off leaves the paths between clk_smp and clk_cfg to timing, because the two
 clocks are declared related. Among the hold misses of R15 are the sequencer's

@@ -76,8 +76,8 @@ left aside. The partition is therefore smaller than the 17,000 cells first
 estimated, and its outline was resized from this count (section 7).
 
 The planned size is corrected to what the design measures at CLOSES_PER_CLOCK =
-4, in the runs R22 (partition, built by make signoff from a clean checkout) and
-R23 (top, R22's build with the top's ECO run again). The counts below are
+4, in the run R25 (both levels built by make signoff from a clean checkout; the
+partition is identical to R22's). The counts below are
 those of scripts/cell_count.py. Logic cells include the flops and clock gates
 and leave out buffers, delay cells, ties, fill, taps, decap and antenna cells,
 which are given apart.
@@ -89,9 +89,9 @@ Level           Stage          Logic cells  Flops and  Buffers    Total
 gadwall_channel synthesis      13,895       2,875      1,270      15,165
 gadwall_channel final layout   14,091       2,875      5,009      19,100
 gadwall (own)   synthesis      9,438        2,346      715        10,153
-gadwall (own)   final layout   9,566        2,342      6,630      16,196
+gadwall (own)   final layout   9,571        2,342      6,619      16,190
 Block           synthesis      65,018       13,846     5,795      70,813
-Block           final layout   65,930       13,842     26,666     92,596
+Block           final layout   65,935       13,842     26,655     92,590
 =============== ============== ============ ========== ========== ===========
 
 The block therefore holds about 66,000 logic cells, against the 78,000 cells of

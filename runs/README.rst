@@ -72,20 +72,25 @@ R23  e6bcfb7    gadwall: R22's build with the    GDS, whole        +0.221    0  
 R24  1342628    gadwall: R22's build from the    GDS, sign-off     +0.105    0         +0.023    0        -     354,600
                 tree on, buf_4 and buf_8 tree,   without drc
                 gates aimed at 1.60 ns           (FAIL: routing)
+R25  9c280ee    both levels by make signoff      GDS, whole        +0.062 /  0         +0.050 /  0        0 /   371,317 /
+                from a clean checkout: R24's     sign-off          +0.105              +0.023             0     354,605
+                tree, router's checker after     (PASS / OPEN:
+                the top's ECO (partition / top)  mutants only)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
 R6 is the CI run of the top flow that R5 continues; its placement is recorded in
 r5_top_cts.rst. R7 is recorded in r7_channel_route.rst, R8 to R11 in r8_r11_channel_closure.rst,
 R12 in r12_top_route.rst, R13 to R15 in r13_r15_closure.rst, R16 to R19 in
-r16_r19_closure.rst, and R20 to R24 in r20_r23_closure.rst. top_place.png,
-top_route.png and channel_route.png show R22's placed top and the routed
-layouts of R23 (top) and R22 (partition), drawn by
+r16_r19_closure.rst, R20 to R24 in r20_r23_closure.rst, and R25 in
+r25_release.rst. top_place.png, top_route.png and channel_route.png show the
+placed top of R22 (R25's placement is the same), and the routed layouts of R25
+(top) and R22 (partition, identical in R25), drawn by
 scripts/layout_map.py (make pictures) with the units in colour, the SRAMs, the
 regions, the clock trunk and the ten worst setup paths. channel_place.png is a
 small view of R2's placed partition.
 
-Mutants of the bench, run by signoff in R17 and again in R22 and R23, catch 25 of 30 over all modules
+Mutants of the bench, run by signoff in R17 and again in R22, R23 and R25, catch 25 of 30 over all modules
 against a bar of 26, and 18 of 20 in control logic against 14. The five
 survivors of the all-modules draw are proved to change nothing at the block's
 ports by tests/formal (make formal, run in CI), so no bench run can catch them.

@@ -205,5 +205,7 @@ signal layers lowered to Metal5 the router stopped at other nets' old guides on
 TopMetal1 (DRT-0155), and with TopMetal1 blocked round the spot it held 15 to
 22 markers through its iterations, first with the block across the VSS and VDD
 straps and then short of them. R24 was stopped there, and commit f947575
-takes the tree change back, so that the release commit's flow is the one that
-built R23.
+took the tree change back at the time. The router's checker, run over the
+whole block on R24's database, reports the error; the ECO now runs it and
+routes the named nets again, and R25 (runs/r25_release.rst) restores the tree
+with that step.

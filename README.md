@@ -11,97 +11,96 @@ the top gadwall.
 
 ![Routed partition, run R22 (runs/README.rst)](runs/channel_route.png)
 
-**Release 1.0: the partition is signed off; the top passes every sign-off
-check but the mutant score, and misses the idle-power target.** The release is
-commit f947575 for the design and the flow; later commits add records,
-documents and the hand-off views. `make signoff` ran as one command from a
-clean checkout of 4d4110e (R22) and printed `signoff: 9 passed, 3 failed`. Its
-top failed routing, drc, lvs and parasitics on one trunk net that the ECO left
-open without a router marker. The ECO now routes such nets again
-(flow/gadwall/eco_opens.tcl, e6bcfb7), and R23 is R22's build with the top's
-ECO stage run again at that commit. The flow of f947575 equals that of
-e6bcfb7. With the hand-off views of R22 and R23 committed, the whole sign-off
-runs of R23 give:
+**Release 1.0: both levels meet every target of the specification but the
+mutant score; the partition is signed off, and the top's only open item is
+that score.** The release is commit 2e15669 for the design and the flow; later
+commits add records, documents and the hand-off views. `make signoff
+SIGNOFF_RUN_FLAGS=--record` ran as one command from a clean checkout of
+9c280ee (R25; 2e15669 differs only in the Makefile's thread pins, with the same
+values) and printed `signoff: 10 passed, 2 failed`. Both sign-off runs failed only on
+the hand-off views, which are written after them (rebuilt, and levels at the
+top), and at the top on the open mutant score; every own check passed, idle
+power among them at 14.04% against 15%. With R25's hand-off views committed,
+the whole sign-off runs of the same build give:
 
-- gadwall_channel (R22's build): `SIGNOFF PASS gadwall_channel: 30 passed;
-  not applicable: lock, frozen, levels, faults`. Setup +0.062 ns and hold
-  +0.050 ns at every corner and mode, drc, lvs, routing and electrical clean.
-- gadwall (R23): its release run, a whole run under the release bars, printed
-  `SIGNOFF FAIL gadwall (not signed off): 30 passed; failed: mutants; not applicable: lock, frozen, faults`:
-  the bars allow no open item, and the mutant score is open in the pending
-  list. Every other check passed, rebuilt, record, levels, drc and lvs among
-  them. Setup +0.221 ns and hold +0.053 ns, clock slew 101 ps, IR drop 0.59%.
-  The whole run without the bars had not finished its drc when this was
-  committed (runs/release_1_0.rst).
+- gadwall_channel: `SIGNOFF PASS gadwall_channel: 30 passed; not applicable:
+  lock, frozen, levels, faults`, and the same verdict under the release bars.
+  Setup +0.062 ns and hold +0.050 ns at every corner and mode, drc, lvs,
+  routing and electrical clean.
+- gadwall: `SIGNOFF OPEN gadwall (not signed off): 30 passed; open: mutants;
+  not applicable: lock, frozen, faults`. Under the release bars, which allow no
+  open item: `SIGNOFF FAIL gadwall (not signed off): 30 passed; failed:
+  mutants; not applicable: lock, frozen, faults`. Every other check passed,
+  rebuilt, record, levels, drc and lvs among them. Setup +0.105 ns and hold
+  +0.023 ns, clock slew 114 ps, IR drop 0.30%.
 
-The skew inside the partition now passes (0.418 ns against 0.6 ns), with a
-clock tree built for the slew limit from the start. The project's own checks
-miss one target: idle power at 15.42% against 15%. The mutant score stays at
-25 of 30 against 26, with the five survivors proved equivalent at the block's
-ports. Each open item stands in signoff/pending with its figure and cause;
-runs/r20_r23_closure.rst and runs/release_1_0.rst list the attempts made on
-each. The RTL is frozen at commit beea55e with three later changes, one for
-simulation only, one for the packer's timing and one fix (specification,
-section 15).
+The top's clock tree is now built of sg13g2_buf_4 and sg13g2_buf_8 with the
+regional gates aimed at 1.60 ns, which took idle power from 15.42% (R23) to
+14.04%, and the ECO's last session runs the router's checker over the whole
+block and routes again the nets that its markers name, which removed the
+TopMetal1 spacing error that had stopped that tree in R24. The mutant score
+stays at 25 of 30 against 26, with the five survivors proved equivalent at the
+block's ports; it stands in signoff/pending with its cause. runs/r25_release.rst
+records R25, and runs/release_1_0.rst lists the misses and margins. The RTL is
+frozen at commit beea55e with three later changes, one for simulation only, one
+for the packer's timing and one fix (specification, section 15).
 
-![Routed top, run R23 (runs/README.rst)](runs/top_route.png)
+![Routed top, run R25 (runs/README.rst)](runs/top_route.png)
 
 ## Targets and results
 
 Figures come from the runs named beside them (runs/README.rst), whose commits are
-given there. R22 is `make signoff` from a clean checkout; R23 is R22's build with
-the top's ECO run again. CI last ran from a clean checkout of commit 47335a7
+given there. R25 is `make signoff` from a clean checkout of 9c280ee; its
+partition is identical to R22's (the same final database), so the partition's
+figures are named after both. CI last ran from a clean checkout of commit 0ce6918
 (`ci: 6 passed, 0 failed`); the later commits change only documents.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on RTL, 12 runs | pass | pass | CI, R22 |
+| Bench on RTL, 12 runs | pass | pass | CI, R25 |
 | Stream throughput at R = 16, four channels | >= 1000 pairs per channel per kcycle | 1000 | CI (bench, test=stream) |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 (miss; the five survivors are proved equivalent at the ports by tests/formal) / 18 of 20 | R22, R23 |
-| RTL coverage, lines / branches | 90% / 90% | pass in both levels' sign-off (coverage group) | R22, R23 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 (miss; the five survivors are proved equivalent at the ports by tests/formal) / 18 of 20 | R25 |
+| RTL coverage, lines / branches | 90% / 90% | pass in both levels' sign-off (coverage group) | R25 |
 | Lane input to pair output latency | <= 8 cycles | 5 cycles | bench |
-| Cells, block | about 78,000 | 65,018 logic cells at synthesis, 92,596 cells with buffers after layout (specification, section 1.3) | R22, R23 |
-| Partition setup / hold WNS, all corners and modes | 0 at sign-off | +0.062 / +0.050 ns | R22 |
-| Partition DRC, LVS, antennas, routing, electrical | clean | clean | R22 |
-| Partition utilization | 48% +- 2 on the final layout | 47.81% | R22 |
-| Partition outline | 1.6:1 portrait within 1% | 1003.68 x 1606.50 um, 1.6006 | R22 |
-| Partition clock skew / port register skew | 0.6 / 0.5 ns | 0.418 ns between the slow view's clock tree path arcs / 0.212 ns | R23 (trunk report) / R22 |
-| Partition clock pin slew, typical corner | 150 ps | 31 ps | R22 |
-| Partition static IR drop | 2.0% | 0.057% | R22 |
-| Block outline | 2.7:1 landscape within 1%, on the 30.24 um grid | 5292.00 x 1965.60 um, 2.692, 175 x 65 units | R22 |
-| Channels between partitions | <= 50 um | 40.32 um | R22 |
-| Top setup / hold WNS, all corners and modes | 0 at sign-off | +0.221 / +0.053 ns | R23 |
-| Top DRC, LVS, electrical, routing, IR | clean, 1.0% | clean; IR drop 0.59% | R23 |
-| Top clock pin slew, typical corner | 150 ps | 101 ps | R23 |
+| Cells, block | about 78,000 | 65,018 logic cells at synthesis, 92,590 cells with buffers after layout (specification, section 1.3) | R25 |
+| Partition setup / hold WNS, all corners and modes | 0 at sign-off | +0.062 / +0.050 ns | R22, R25 |
+| Partition DRC, LVS, antennas, routing, electrical | clean | clean | R22, R25 |
+| Partition utilization | 48% +- 2 on the final layout | 47.81% | R22, R25 |
+| Partition outline | 1.6:1 portrait within 1% | 1003.68 x 1606.50 um, 1.6006 | R22, R25 |
+| Partition clock skew / port register skew | 0.6 / 0.5 ns | 0.418 ns between the slow view's clock tree path arcs / 0.212 ns | R25 (trunk report) / R22, R25 |
+| Partition clock pin slew, typical corner | 150 ps | 31 ps | R22, R25 |
+| Partition static IR drop | 2.0% | 0.057% | R22, R25 |
+| Block outline | 2.7:1 landscape within 1%, on the 30.24 um grid | 5292.00 x 1965.60 um, 2.692, 175 x 65 units | R25 |
+| Channels between partitions | <= 50 um | 40.32 um | R25 |
+| Top setup / hold WNS, all corners and modes | 0 at sign-off | +0.105 / +0.023 ns | R25 |
+| Top DRC, LVS, electrical, routing, IR | clean, 1.0% | clean; IR drop 0.30% (VDD), 0.23% (VSS) | R25 |
+| Top clock pin slew, typical corner | 150 ps | 114 ps | R25 |
 | Global-route estimate against extraction | within 0.15 ns | worst slack +0.009 against +0.086 ns | R16 (runs/r16_r19_closure.rst) |
-| Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.777 to 1.917 ns, within 0.140 ns | R23 (trunk report) |
-| clk_smp insertion to any flop or SRAM | <= 5.1 ns | 5.070 ns (top flops and SRAMs), 5.016 ns (partition flops, from the views' arcs) | R23 (trunk report) |
-| clk_smp skew, partition / block | 0.6 / 0.8 ns | 0.418 / 0.607 ns | R23 (trunk report) |
-| clk_mem insertion / skew / clusters | 2.7 / 0.6 / 0.3 ns | 2.037 / 0.310 / 0.037 ns | R23 (trunk report) |
-| Regional gate enables, setup and hold, no exceptions | positive slack | pass: setup +3.38 ns, hold +1.11 ns at least, no exception, both modes, slow and fast corners | R23 (gate_enables.sh) |
-| Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | 15.42% (46.92 of 304.33 mW), miss | R23 (idle_power.sh) |
-| Flat timing, both levels | met | pass: setup +0.0615 ns (slow, func), hold +0.0372 ns (fast), no violating endpoint in either mode | R23 (flat_timing.sh) |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no finding on either GDS | R22, R23 |
-| Scan shift through every chain | pass | pass: partition 12 checks, 10 chains of 275 to 284 flops; top 51 checks, 48 chains | R22, R23 |
-| Four-state reset simulation | no unknown control output | pass, 8 release orders, on the RTL (CI) and on the routed netlists | CI, R23 |
+| Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.561 to 1.688 ns, within 0.127 ns | R25 (trunk report) |
+| clk_smp insertion to any flop or SRAM | <= 5.1 ns | 4.973 ns (top flops and SRAMs), 4.789 ns (partition flops, from the views' arcs) | R25 (trunk report) |
+| clk_smp skew, partition / block | 0.6 / 0.8 ns | 0.418 / 0.785 ns | R25 (trunk report) |
+| clk_mem insertion / skew / clusters | 2.7 / 0.6 / 0.3 ns | 2.066 / 0.318 / 0.006 ns | R25 (trunk report) |
+| Regional gate enables, setup and hold, no exceptions | positive slack | pass: setup +3.68 ns, hold +1.06 ns at least, no exception, both modes, slow and fast corners | R25 (gate_enables.sh) |
+| Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | 14.04% (41.94 of 298.61 mW), pass | R25 (idle_power.sh) |
+| Flat timing, both levels | met | pass: setup +0.0615 ns (slow, func), hold +0.0228 ns (fast, shift), no violating endpoint in either mode | R25 (flat_timing.sh) |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no finding on either GDS | R25 |
+| Scan shift through every chain | pass | pass: partition 12 checks, 10 chains of 275 to 284 flops; top 51 checks, 48 chains | R25 |
+| Four-state reset simulation | no unknown control output | pass, 8 release orders, on the RTL (CI) and on the routed netlists | CI, R25 |
 
 Open items with their figures are listed in signoff/pending and runs/README.rst.
 
 Known weaknesses:
 
-- Idle power misses its target (15.42%). The read-back corridor carries a
-  pass-through bus that the bench drives with random data in both windows, and
-  its 272 nets of 5 mm switch 11.5 mW of wire in the idle window; the
-  corridor's repeaters are set by slew and load, not by the wire limit. A tree
-  of sg13g2_buf_4 and sg13g2_buf_8 in place of the tool's sg13g2_buf_16 took
-  idle power to 14.08% on a trial placement (R21), and to 14.04% on its build
-  R24 with the regional gates aimed at 1.60 ns, but R24's ECO left a TopMetal1
-  spacing error that two scripted reroutes did not clear, and its block skew
-  read 0.785 ns against 0.8 ns (runs/r20_r23_closure.rst).
-- The top's latest clk_smp leaf is at 5.070 ns against 5.1 ns: the new
-  partition tree sits 2.42 ns behind its clock port, 0.3 ns more than R17's.
-  Aiming the regional gates earlier in their window (1.60 ns) is the remedy
-  that R24 carried.
+- Idle power passes at 14.04%, 0.96 points inside its 15% target. Most of
+  the idle window's power is the read-back corridor, a pass-through bus that
+  the bench drives with random data in both windows: its 272 nets of 5 mm
+  switch about 11.5 mW of wire, and its repeaters are set by slew and load, not
+  by the wire limit (runs/r20_r23_closure.rst, section 3).
+- Margins left by the smaller top tree (R25): block skew 0.785 ns against
+  0.8 ns, the top's hold +0.023 ns at the fast corner (flat timing reads the
+  same), and its clk_smp port register skew 0.432 ns against 0.5 ns. The tree's
+  sg13g2_buf_4 and sg13g2_buf_8 spread the leaves more than the tool's
+  sg13g2_buf_16 did (block skew 0.607 ns in R23).
 - Mutants: 25 of 30 against 26. The five survivors are proved to change nothing at
   the block's ports (make formal), so no bench run can catch them. Sign-off's own
   prover settles three other mutants but not these.
@@ -109,9 +108,12 @@ Known weaknesses:
   both levels, and levels at the top: the hand-off views are written from the
   sign-off runs' reports and parasitics, after those runs. The views are then
   committed and the whole runs repeated on the same build.
-- The detailed router reports no marker for some faults that sign-off finds: an
-  open trunk net after the top's ECO (R22, now routed again by
-  flow/gadwall/eco_opens.tcl) and a TopMetal1 spacing error (R24).
+- The detailed router's incremental run reported no marker for two faults that
+  sign-off found after the top's ECO: an open trunk net (R22) and a TopMetal1
+  spacing error (R24). The ECO's last session (flow/gadwall/eco_opens.tcl) now
+  reads its extraction for open nets and runs the router's checker over the
+  whole block, routes the nets that either names again, and stops on any left;
+  the partition's ECO has no such session.
 - The top's ECO routes with the non-default rules of its trunk nets cleared, since
   the incremental router left gaps in three of them under their rules (R17). The
   trunk nets that it touches are routed again at the default width.
@@ -172,10 +174,12 @@ corner for reference), flat timing of both levels in sta, the idle-power ratio,
 scan shift through every chain of both final netlists, the four-state run on the
 top's netlist and the regional gates' enable report. It ends with `make handoff`
 and a count of passed and failed steps. `make signoff SIGNOFF_RUN_FLAGS=--record`
-renews runs/signoff.csv from the runs. Run so from a clean checkout of 4d4110e
-(R22), it printed `signoff: 9 passed, 3 failed`: both sign-off runs (rebuilt,
-and at the top one open net) and idle power; runs/r20_r23_closure.rst lists
-them and what followed.
+renews runs/signoff.csv from the runs. Run so from a clean checkout of 9c280ee
+(R25), it printed `signoff: 10 passed, 2 failed`: both sign-off runs, for want of the
+hand-off views that the run writes after them (rebuilt, and levels at the top)
+and at the top for the open mutant score; runs/r25_release.rst lists them and
+the whole runs that followed. The machine's `signoff` command is needed, and
+only its SIGNOFF PASS is signed off.
 
 `make handoff` writes the hand-off views of both levels into build/handoff from
 the signed-off build (doc/integration.rst, section 11), and `make pictures` the
