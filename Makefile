@@ -9,7 +9,9 @@ FLOW_HOME   ?= /opt/orfs/flow
 # result only at the same count: an environment's NUM_CORES is not read, and
 # a command line's value changes the layouts.
 NUM_CORES   = 6
-PYTHON      ?= python3
+# python3 is the interpreter that .ci/run gives pytest; an environment's
+# PYTHON is not read.
+PYTHON      = python3
 OPENROAD    ?= openroad
 SIGNOFF     ?= signoff
 
@@ -30,19 +32,21 @@ define content_stamp
 endef
 
 # Step runner: $(1) name, $(2) make targets. Each step runs even when an
-# earlier one fails, and the closing line counts them.
+# earlier one fails, and the closing line counts them and names the failed
+# ones, so that the last line of a log tells which step failed.
 define run_steps
-	@passed=0; failed=0; \
+	@passed=0; failed=0; names=""; \
 	for step in $(2); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); \
+	    names="$$names $$step"; \
 	    echo "=== $$step failed"; \
 	  fi; \
 	done; \
-	echo "$(1): $$passed passed, $$failed failed"; \
+	echo "$(1): $$passed passed, $$failed failed$${names:+ (failed:$$names)}"; \
 	test $$failed -eq 0
 endef
 

@@ -5,7 +5,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 FLOW_HOME   ?= /opt/orfs/flow
-PYTHON      ?= python3
+PYTHON      = python3
 OPENROAD    ?= openroad
 SIGNOFF     ?= signoff
 

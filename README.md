@@ -161,7 +161,7 @@ The test command, which CI runs, is:
 It runs the model's tests, the bench with mutants and coverage under `signoff run
 --only lock,design,bench,mutants,coverage`, the four-state check, and both levels
 through placement with their floorplan checks and `signoff run --early`. It
-closes with a line that counts the passed and failed steps. build/ can be a link
+closes with a line that counts the passed and failed steps and names the failed ones. build/ can be a link
 to a folder outside the checkout. Stages are rebuilt when the content of their
 inputs changes.
 
