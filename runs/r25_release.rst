@@ -140,8 +140,27 @@ database) run from u_record_sequencer/clocks_q[1] into the sequencer's
 ctl_end_mask and packer_gate_enable registers (+0.105, +0.202, +0.232, +0.268,
 +0.291 ns), from u_register_file/config_ratio[2] into the sequencer's pattern
 registers (+0.173, +0.268, +0.278 ns) and from mem_ready into the FIFO's skid
-register (+0.319, +0.325 ns). The worst hold paths are the fast corner's
-+0.023 ns in both modes; flat timing reads the same figure.
+register (+0.319, +0.325 ns). The ten worst hold paths of flat timing (both levels'
+netlists and SPEF, fast corner, func mode) are listed below.
+
+======= ================================================ ==================================================
+Slack   Startpoint                                       Endpoint
+(ns)
+======= ================================================ ==================================================
++0.0229 u_packer/write_data[126]                         u_stream_fifo/g_sram[3].u_sram/u_macro
++0.0372 u_channel3/u_merge/word_e9[1]                    u_channel3/u_merge/u_bank0/u_macro
++0.0408 u_channel3/u_network/prefix[373]                 u_channel3/u_network/interval_left[71]
++0.0409 u_stream_fifo/read_pointer_q[5]                  u_stream_fifo/g_sram[0].u_sram/u_macro
++0.0410 u_channel3/u_rotator/bank_row[13]                u_channel3/u_merge/row_e7[13]
++0.0419 u_channel0/u_merge/word_e9[1]                    u_channel0/u_merge/u_bank0/u_macro
++0.0422 u_channel3/u_rotator/bank_row[8]                 u_channel3/u_merge/row_e7[12]
++0.0428 u_channel3/u_rotator/bank_row[6]                 u_channel3/u_merge/u_bank0/u_macro
++0.0431 u_channel3/u_rotator/bank_row[14]                u_channel3/u_merge/row_e7[10]
++0.0431 u_channel3/u_rotator/bank_pair[86]               u_channel3/u_rotator/bank_fold[3]
+======= ================================================ ==================================================
+
+The top's worst hold path is the packer's write data into an SRAM of the FIFO;
+the partitions' paths read +0.037 ns and more, as in R23's flat timing.
 
 4 Whole runs and release runs
 =============================

@@ -4,8 +4,10 @@ Release 1.0 of Gadwall-PDD
 
 Release 1.0 is the commit that names it in the README. Both levels of it were
 rebuilt by `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of
-9c280ee (R25); the release commit's flow equals that of 9c280ee but for the
-Makefile's thread pins, which keep the same values. The partition is identical
+9c280ee (R25). The release commit's design and flow equal those of 9c280ee;
+its later commits fix the Makefile's thread counts and Python against the
+environment (same values), name failed steps in the closing line of make's
+step runs, and add the views and records. The partition is identical
 to R22's, the top is R24's with the ECO's spacing error removed. The record of
 R25 is runs/r25_release.rst; R20 to R24 are in runs/r20_r23_closure.rst.
 

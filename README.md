@@ -13,11 +13,12 @@ the top gadwall.
 
 **Release 1.0: both levels meet every target of the specification but the
 mutant score; the partition is signed off, and the top's only open item is
-that score.** The release is commit 2e15669 for the design and the flow; later
-commits add records, documents and the hand-off views. `make signoff
-SIGNOFF_RUN_FLAGS=--record` ran as one command from a clean checkout of
-9c280ee (R25; 2e15669 differs only in the Makefile's thread pins, with the same
-values) and printed `signoff: 10 passed, 2 failed`. Both sign-off runs failed only on
+that score.** The design and the flow are those of commit 9c280ee, which R25
+built; the later commits fix the Makefile's thread counts and Python against
+the environment (same values), name the failed steps in the closing line of
+make's step runs, and add records, documents and the hand-off views. `make
+signoff SIGNOFF_RUN_FLAGS=--record` ran as one command from a clean checkout of
+9c280ee (R25) and printed `signoff: 10 passed, 2 failed`. Both sign-off runs failed only on
 the hand-off views, which are written after them (rebuilt, and levels at the
 top), and at the top on the open mutant score; every own check passed, idle
 power among them at 14.04% against 15%. With R25's hand-off views committed,
@@ -159,11 +160,11 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's tests, the bench with mutants and coverage under `signoff run
---only lock,design,bench,mutants,coverage`, the four-state check, and both levels
-through placement with their floorplan checks and `signoff run --early`. It
-closes with a line that counts the passed and failed steps and names the failed ones. build/ can be a link
-to a folder outside the checkout. Stages are rebuilt when the content of their
-inputs changes.
+--only lock,design,bench,mutants,coverage`, the four-state check, the mutant
+proofs, and both levels through placement with their floorplan checks and
+`signoff run --early`. It closes with a line that counts the passed and failed
+steps and names the failed ones. build/ can be a link to a folder outside the
+checkout. Stages are rebuilt when the content of their inputs changes.
 
 `make signoff`, outside CI, rebuilds both levels to GDS, runs the signoff command
 on each (partition first) and the project's own checks of the targets that the
