@@ -53,7 +53,7 @@ for the packer's timing and one fix (specification, section 15).
 Figures come from the runs named beside them (runs/README.rst), whose commits are
 given there. R25 is `make signoff` from a clean checkout of 9c280ee; its
 partition is identical to R22's (the same final database), so the partition's
-figures are named after both. CI last ran from a clean checkout of commit 0ce6918
+figures are named after both. CI last ran from a clean checkout of commit 9beb577
 (`ci: 6 passed, 0 failed`); the later commits change only documents.
 
 | Target | Limit | Measured | Run |
