@@ -26,11 +26,9 @@ slack_summary "routed"
 # lose the rule for the ECO, so that any piece routed again is an ordinary
 # wire.
 set rule_nets {}
-set rule_names {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     lappend rule_nets $net
-    dict set rule_names [$net getName] [[$net getNonDefaultRule] getName]
     $net setNonDefaultRule NULL
   }
 }
@@ -143,15 +141,6 @@ foreach net $rule_nets {
     }
   }
 }
-# Rule nets routed again, for eco_trunk.tcl
-set listed [open $::env(RESULTS_DIR)/5_5_eco_rule_nets.txt w]
-foreach net $rule_nets {
-  if {[dict exists $touched [$net getName]]} {
-    puts $listed "[$net getName] [dict get $rule_names [$net getName]]"
-  }
-}
-close $listed
-
 utl::info FLW 991 "[llength $changed] cells added or resized, [dict size $touched] nets routed again, $trunk of them of a non-default rule"
 if {[dict size $touched] > $::env(ECO_MAX_NETS)} {
   utl::error FLW 992 "the ECO touches [dict size $touched] nets, over $::env(ECO_MAX_NETS): the cause lies upstream"

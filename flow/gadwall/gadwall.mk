@@ -141,7 +141,7 @@ TOP_CTS_INPUTS       = flow/gadwall/cts.mk \
 TOP_ROUTE_INPUTS     = flow/gadwall/global_route.tcl flow/gadwall/antenna_guard.tcl
 
 TOP_ECO_INPUTS       = flow/gadwall/eco.mk flow/gadwall/extract.tcl flow/gadwall/eco.tcl \
-                       flow/gadwall/eco_opens.tcl flow/gadwall/eco_checks.tcl flow/gadwall/eco_trunk.tcl \
+                       flow/gadwall/eco_opens.tcl flow/gadwall/eco_checks.tcl \
                        flow/common/corner_spef.tcl flow/common/isolate_slow_gates.tcl \
                        flow/common/clock_pin_buffers.tcl
 
@@ -222,8 +222,9 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done \
 
 # The ECO repairs the routed top on its own extraction and routes again only
 # the nets of the cells that it adds or resizes. Nets that its extraction
-# finds open are routed again in a session of their own (eco_opens.tcl), and
-# the rule nets that it routed as ordinary wires in another (eco_trunk.tcl).
+# finds open are routed again in a session of their own (eco_opens.tcl). The
+# rule nets that it touches keep the default width, since routing them again
+# under their rule from new guides lengthened clk_packer (R26).
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
 	$(TOP_ORFS) run RUN_SCRIPT=flow/gadwall/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(call timed,$(TOP_TIMES),eco,$(TOP_ORFS) run \
@@ -232,9 +233,6 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
 	$(call timed,$(TOP_TIMES),eco_opens,$(TOP_ORFS) run \
 	  RUN_SCRIPT=flow/gadwall/eco_opens.tcl RUN_LOG_NAME_STEM=5_6_eco_opens)
 	$(call top_markers,5_5_eco_drc.rpt)
-	$(call timed,$(TOP_TIMES),eco_trunk,$(TOP_ORFS) run \
-	  RUN_SCRIPT=flow/gadwall/eco_trunk.tcl RUN_LOG_NAME_STEM=5_7_eco_trunk)
-	$(call top_markers,5_7_eco_trunk_drc.rpt)
 	cp $< $@
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/eco.done $(call top_missing,6_final.gds)
