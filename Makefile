@@ -50,6 +50,12 @@ define run_steps
 	test $$failed -eq 0
 endef
 
+# Stage digests: $(1) build folder, $(2) results folder, $(3) files. Two
+# builds are compared stage by stage from these lines.
+define stage_hashes
+	@cd $(2) && sha256sum $(3) | tee -a $(abspath $(1))/stage_hashes.txt
+endef
+
 # Stage timer: $(1) log, $(2) stage name, $(3) command.
 define timed
 	@start=$$(date +%s); \
@@ -161,12 +167,14 @@ $(CHANNEL_STAMPS)/views.hash: $(CHANNEL_STAMPS)/eco.hash FORCE
 $(CHANNEL_STAMPS)/synth.done: $(CHANNEL_STAMPS)/synth.hash \
                               $(call channel_missing,1_synth.odb)
 	$(call timed,$(CHANNEL_TIMES),synth,$(CHANNEL_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+	$(call stage_hashes,$(CHANNEL_BUILD),$(CHANNEL_RESULTS),1_2_yosys.v 1_synth.odb)
 	cp $< $@
 
 $(CHANNEL_STAMPS)/floorplan.done: $(CHANNEL_STAMPS)/floorplan.hash \
                                   $(CHANNEL_STAMPS)/synth.done \
                                   $(call channel_missing,2_floorplan.odb)
 	$(call timed,$(CHANNEL_TIMES),floorplan,$(CHANNEL_ORFS) do-floorplan)
+	$(call stage_hashes,$(CHANNEL_BUILD),$(CHANNEL_RESULTS),2_floorplan.odb)
 	cp $< $@
 
 $(CHANNEL_STAMPS)/place.done: $(CHANNEL_STAMPS)/place.hash \
@@ -175,12 +183,14 @@ $(CHANNEL_STAMPS)/place.done: $(CHANNEL_STAMPS)/place.hash \
 	$(call timed,$(CHANNEL_TIMES),global_place,$(CHANNEL_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$(call timed,$(CHANNEL_TIMES),resize,$(CHANNEL_ORFS) do-3_4_place_resized)
 	$(call timed,$(CHANNEL_TIMES),detail_place,$(CHANNEL_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call stage_hashes,$(CHANNEL_BUILD),$(CHANNEL_RESULTS),3_3_place_gp.odb 3_4_place_resized.odb 3_place.odb)
 	cp $< $@
 
 $(CHANNEL_STAMPS)/cts.done: $(CHANNEL_STAMPS)/cts.hash \
                             $(CHANNEL_STAMPS)/place.done \
                             $(call channel_missing,4_cts.odb)
 	$(call timed,$(CHANNEL_TIMES),cts,$(CHANNEL_ORFS) do-4_1_cts do-4_cts)
+	$(call stage_hashes,$(CHANNEL_BUILD),$(CHANNEL_RESULTS),4_cts.odb)
 	cp $< $@
 
 # The router's own markers must be none, after the first route and after
@@ -200,6 +210,7 @@ $(CHANNEL_STAMPS)/route.done: $(CHANNEL_STAMPS)/route.hash \
 	$(call channel_markers,5_4_route_repair_drc.rpt)
 	$(CHANNEL_ORFS) do-5_route.sdc
 	cp $(CHANNEL_RESULTS)/5_route.odb $(CHANNEL_RESULTS)/5_4_routed.odb
+	$(call stage_hashes,$(CHANNEL_BUILD),$(CHANNEL_RESULTS),5_1_grt.odb 5_2_route.odb 5_4_routed.odb)
 	cp $< $@
 
 # The ECO starts from the routed database each time and writes 5_route.odb.
@@ -214,12 +225,15 @@ $(CHANNEL_STAMPS)/eco.done: $(CHANNEL_STAMPS)/eco.hash \
 	$(call timed,$(CHANNEL_TIMES),eco_late,$(CHANNEL_ORFS) run \
 	  RUN_SCRIPT=flow/common/eco_late.tcl RUN_LOG_NAME_STEM=5_6_eco_late)
 	$(call channel_markers,5_5_eco_drc.rpt)
+	$(call stage_hashes,$(CHANNEL_BUILD),$(CHANNEL_RESULTS),5_route.odb)
 	cp $< $@
 
 $(CHANNEL_STAMPS)/final.done: $(CHANNEL_STAMPS)/eco.done \
                               $(call channel_missing,6_final.gds)
 	$(call timed,$(CHANNEL_TIMES),final_report,$(CHANNEL_ORFS) do-finish)
 	$(call timed,$(CHANNEL_TIMES),gds,$(CHANNEL_ORFS) do-gds)
+	$(PYTHON) scripts/gds_no_dates.py $(CHANNEL_RESULTS)/6_final.gds
+	$(call stage_hashes,$(CHANNEL_BUILD),$(CHANNEL_RESULTS),6_final.odb 6_final.gds)
 	cp $(CHANNEL_STAMPS)/eco.hash $@
 
 # Timing views, one openroad session a corner, the abstract and a picture of
@@ -358,9 +372,12 @@ idle-power:
 	  --partition-netlist $(SIGNOFF_OUT)/gadwall_channel/layout/final.v \
 	  --partition-spef $(SIGNOFF_OUT)/gadwall_channel/parasitics/typ_1p20V_25C.spef
 
-SIGNOFF_STEPS = channel-final-check signoff-channel scan-shift-channel \
-                top-final-check signoff-top top-trunk-final flat-timing idle-power \
-                scan-shift-top four-state-netlist gate-enables handoff
+# Both levels are built to GDS and their hand-off views written before the
+# sign-off runs, which compare the views with the committed copies. The
+# manifests, which name the runs' verdicts, come last.
+SIGNOFF_STEPS = handoff-source channel-final-check top-final-check handoff-tests handoff-views \
+                signoff-channel signoff-top scan-shift-channel top-trunk-final top-trunk-wires \
+                flat-timing idle-power scan-shift-top four-state-netlist gate-enables handoff-manifest
 
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))

@@ -183,6 +183,7 @@ $(TOP_STAMPS)/eco.hash: $(TOP_STAMPS)/route.hash FORCE
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.hash $(call top_missing,1_synth.odb)
 	$(call timed,$(TOP_TIMES),synth,$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+	$(call stage_hashes,$(TOP_BUILD),$(TOP_RESULTS),1_2_yosys.v 1_synth.odb)
 	cp $< $@
 
 # The plan is derived from the synthesized database, so that every object
@@ -194,6 +195,7 @@ $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.hash $(TOP_STAMPS)/synth.d
 	  --odb $(TOP_RESULTS)/1_synth.odb --out $(TOP_PLAN) > $(TOP_PLAN)/floorplan.log
 	tail -n 3 $(TOP_PLAN)/floorplan.log
 	$(call timed,$(TOP_TIMES),floorplan,$(TOP_ORFS) do-floorplan)
+	$(call stage_hashes,$(TOP_BUILD),$(TOP_RESULTS),2_floorplan.odb)
 	cp $< $@
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash $(TOP_STAMPS)/floorplan.done \
@@ -201,11 +203,13 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.hash $(TOP_STAMPS)/floorplan.done 
 	$(call timed,$(TOP_TIMES),global_place,$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$(call timed,$(TOP_TIMES),resize,$(TOP_ORFS) do-3_4_place_resized)
 	$(call timed,$(TOP_TIMES),detail_place,$(TOP_ORFS) do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call stage_hashes,$(TOP_BUILD),$(TOP_RESULTS),3_3_place_gp.odb 3_4_place_resized.odb 3_place.odb)
 	cp $< $@
 
 $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.hash $(TOP_STAMPS)/place.done \
                         $(call top_missing,4_cts.odb)
 	$(call timed,$(TOP_TIMES),cts,$(TOP_ORFS) do-4_1_cts do-4_cts)
+	$(call stage_hashes,$(TOP_BUILD),$(TOP_RESULTS),4_1_trunk.odb 4_cts.odb)
 	cp $< $@
 
 # The router's own markers must be none.
@@ -218,6 +222,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done \
 	$(call timed,$(TOP_TIMES),detail_route,$(TOP_ORFS) do-5_2_route)
 	$(call top_markers,5_route_drc.rpt)
 	$(call timed,$(TOP_TIMES),fill,$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage_hashes,$(TOP_BUILD),$(TOP_RESULTS),5_1_grt.odb 5_2_route.odb 5_route.odb)
 	cp $< $@
 
 # The ECO repairs the routed top on its own extraction and routes again only
@@ -233,11 +238,14 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
 	$(call timed,$(TOP_TIMES),eco_opens,$(TOP_ORFS) run \
 	  RUN_SCRIPT=flow/gadwall/eco_opens.tcl RUN_LOG_NAME_STEM=5_6_eco_opens)
 	$(call top_markers,5_5_eco_drc.rpt)
+	$(call stage_hashes,$(TOP_BUILD),$(TOP_RESULTS),5_route.odb)
 	cp $< $@
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/eco.done $(call top_missing,6_final.gds)
 	$(call timed,$(TOP_TIMES),final_report,$(TOP_ORFS) do-finish)
 	$(call timed,$(TOP_TIMES),gds,$(TOP_ORFS) do-gds)
+	$(PYTHON) scripts/gds_no_dates.py $(TOP_RESULTS)/6_final.gds
+	$(call stage_hashes,$(TOP_BUILD),$(TOP_RESULTS),6_final.odb 6_final.gds)
 	cp $(TOP_STAMPS)/eco.hash $@
 
 # =============================================================================
