@@ -374,8 +374,9 @@ idle-power:
 
 # Both levels are built to GDS and their hand-off views written before the
 # sign-off runs, which compare the views with the committed copies. The
-# manifests, which name the runs' verdicts, come last.
-SIGNOFF_STEPS = handoff-source channel-final-check top-final-check handoff-tests handoff-views \
+# partition's own views come before the top, which is built against them.
+# The manifests, which name the runs' verdicts, come last.
+SIGNOFF_STEPS = handoff-source channel-final-check channel-views top-final-check handoff-tests handoff-views \
                 signoff-channel signoff-top scan-shift-channel top-trunk-final top-trunk-wires \
                 flat-timing idle-power scan-shift-top four-state-netlist gate-enables handoff-manifest
 

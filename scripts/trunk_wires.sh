@@ -52,19 +52,42 @@ measure routed "$results/5_3_fillcell.odb" "$results/5_4_routed.spef" ""
 measure final "$results/6_final.odb" "$results/6_final.spef" "$output/routed.tsv"
 
 # =============================================================================
+# Capacitance
+# =============================================================================
+# The extraction grounds coupling under 0.1 fF a segment, so that a net at
+# its rule's double spacing reads little or none.
+for name in routed final; do
+  spef=$results/5_4_routed.spef
+  [[ $name == final ]] && spef=$results/6_final.spef
+  if ! python3 "$root/scripts/spef_net_caps.py" "$spef" "$output/routed.tsv" > "$output/${name}_caps.tsv"; then
+    echo "trunk_wires: FAIL no capacitance of the rule nets in $spef"
+    exit 1
+  fi
+  if ! cmp -s <(cut -f1 "$output/$name.tsv") <(cut -f1 "$output/${name}_caps.tsv"); then
+    echo "trunk_wires: FAIL the nets of $name.tsv and ${name}_caps.tsv differ"
+    exit 1
+  fi
+  paste "$output/$name.tsv" <(cut -f2- "$output/${name}_caps.tsv") > "$output/${name}_all.tsv"
+done
+
+# =============================================================================
 # Table
 # =============================================================================
 # A net whose points changed was routed again by the ECO or after it. Widths
-# are given as layer:width:length in um.
-join -t $'\t' <(sort "$output/routed.tsv") <(sort "$output/final.tsv") | awk -F'\t' '
-  BEGIN { printf "%-40s %-8s %-8s %8s %8s %9s %9s\n", "net", "before", "after", "slew", "slew", "insertion", "insertion" }
-  NF != 11 { print "trunk_wires: FAIL unparsed line: " $0; failed = 1; next }
-  $3 != $8 {
+# are given as layer:width:length in um, capacitance in pF.
+join -t $'\t' <(sort "$output/routed_all.tsv") <(sort "$output/final_all.tsv") | awk -F'\t' '
+  BEGIN {
+    printf "%-36s %-10s %-10s %7s %7s %9s %9s %6s %6s %8s %8s\n", "net", "rule", "after", "slew", "slew",
+      "insertion", "insertion", "cap", "cap", "coupling", "coupling"
+  }
+  NF != 15 { print "trunk_wires: FAIL unparsed line: " $0; failed = 1; next }
+  $3 != $10 {
     changed++
-    printf "%-40s %-8s %-8s %8.4f %8.4f %9.4f %9.4f\n", $1, $2, $7, $4, $9, $5, $10
-    printf "  before %s\n  after  %s\n", $6, $11
+    printf "%-36s %-10s %-10s %7.3f %7.3f %9.3f %9.3f %6.3f %6.3f %8.3f %8.3f\n", $1, $2, $9, $4, $11, $5, $12,
+      $7, $14, $8, $15
+    printf "  before %s\n  after  %s\n", $6, $13
   }
   END {
-    printf "trunk_wires: %d of %d rule nets routed again after the routed database, slow corner, ns\n", changed, NR
+    printf "trunk_wires: %d of %d rule nets routed again after the routed database, slow corner, ns and pF\n", changed, NR
     exit failed
   }' | tee "$output/trunk_wires.txt"
