@@ -324,6 +324,8 @@ scan-shift-top: top-final channel-final
 four-state-netlist: top-final channel-final
 	FOUR_STATE_BUILD=build/four_state/netlist FOUR_STATE_JOBS=4 bash tests/four_state/run.sh --netlist
 
+include eco/eco.mk
+
 # =============================================================================
 # Sign-off
 # =============================================================================

@@ -1,0 +1,57 @@
+# -----------------------------------------------------------------------------
+# eco.mk: patched sources and checks of the record interrupt ECO
+# -----------------------------------------------------------------------------
+
+ECO_BUILD   = build/eco
+ECO_SOURCES = $(ECO_BUILD)/src
+ECO_TIMES   = $(ECO_BUILD)/stage_times.txt
+ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch eco/cases.patch eco/design.patch
+ECO_COPIED  = rtl tb tests model design.json
+
+.PHONY: eco-sources eco-model-test eco-bench-signoff eco-clean
+
+eco-sources: $(ECO_BUILD)/sources.done
+
+# The copy is made again whenever a patch or a released source changes.
+$(ECO_BUILD)/sources.hash: FORCE
+	@mkdir -p $(ECO_BUILD)
+	@{ sha256sum $(ECO_PATCHES); find $(ECO_COPIED) -type f ! -path '*__pycache__*' -print0 | sort -z | xargs -0 sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+
+# A hunk that needs fuzz or an offset fails too, since the released sources
+# are frozen and every patch was cut against them.
+$(ECO_BUILD)/sources.done: $(ECO_BUILD)/sources.hash
+	rm -rf $(ECO_SOURCES) $@
+	mkdir -p $(ECO_SOURCES)
+	cp -r $(ECO_COPIED) $(ECO_SOURCES)/
+	find $(ECO_SOURCES) -name __pycache__ -prune -exec rm -rf {} +
+	@for patch in $(abspath $(ECO_PATCHES)); do \
+	  if ! output=$$(patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCES) -i $$patch); then \
+	    echo "$$output"; echo "eco-sources: $${patch#$(CURDIR)/} does not apply"; exit 1; \
+	  fi; \
+	  if echo "$$output" | grep -q "offset\|fuzz"; then \
+	    echo "$$output"; echo "eco-sources: $${patch#$(CURDIR)/} applies only with an offset or fuzz"; exit 1; \
+	  fi; \
+	  echo "eco-sources: $${patch#$(CURDIR)/} applied"; \
+	done
+	cp $< $@
+
+# The model's own tests, and the cases generated again from the patched model
+# and generator, which must equal those of the case patch
+eco-model-test: eco-sources
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SOURCES)/model
+	rm -rf $(ECO_BUILD)/generated
+	mkdir -p $(ECO_BUILD)/generated/tests
+	cp -r $(ECO_SOURCES)/model $(ECO_BUILD)/generated/
+	cp -r $(ECO_SOURCES)/tests/cases $(ECO_BUILD)/generated/tests/
+	$(PYTHON) $(ECO_BUILD)/generated/tests/cases/generate.py > /dev/null
+	diff -r -x __pycache__ $(ECO_SOURCES)/tests/cases $(ECO_BUILD)/generated/tests/cases
+
+ECO_CHECKS = lock,design,bench,mutants,coverage
+
+eco-bench-signoff: eco-sources
+	$(call timed,$(ECO_TIMES),bench_signoff,$(SIGNOFF) run signoff/gadwall_eco.toml \
+	  --only $(ECO_CHECKS) --out $(ECO_BUILD)/signoff_bench -j 4)
+
+eco-clean:
+	rm -rf $(ECO_BUILD)
