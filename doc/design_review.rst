@@ -86,7 +86,8 @@ DR-15 The partial stream word at the end of a run,   medium   The partial word i
 =============================
 
 The checks named above for DR-5, DR-6, DR-8 and DR-9 were run on the routed top
-of R12, R15, R19, R23 and R25 and on the partition of R14, R17, R22 and R25. Their results are listed
+of R12, R15, R19, R23, R25 and R28 and on the partition of R14, R17, R22, R25 and
+R28. Their results are listed
 below.
 
 ===== ==== ==================================== ==========================================================
@@ -163,6 +164,17 @@ DR-9  R25  trunk report, routed top with its    573 trunk pins within their limi
            capacitance, slow corner             partition clock port 0.422 to 0.575 ns, ports within
                                                 0.037 ns, latest leaf 4.973 ns, block skew 0.785 ns
                                                 against 0.8 ns, skew inside a partition 0.418 ns
+DR-5  R28  crossings in the whole sign-off of   pass, 5 of 5 items
+           the top
+DR-6  R28  scan shift, both levels' routed      pass, 12 checks (partition) and 51 checks (top)
+           netlists
+DR-8  R28  sign-off timing of both levels, and  partition setup -0.017 ns at the slow corner in func mode
+           flat timing of both levels           (start_e2 into u_network/interval_right[13]), a miss,
+                                                after an ECO stage whose result differs from R25's; hold
+                                                +0.050 ns; top +0.105 / +0.023 ns; flat timing setup
+                                                -0.0174 ns at 4 endpoints, hold +0.0228 ns
+DR-9  R28  trunk report, routed top             pass; the top's database is R25's, with the same
+                                                figures, block skew 0.785 ns
 ===== ==== ==================================== ==========================================================
 
 In the release build (R25) the check of every finding passes. The skew inside

@@ -47,9 +47,13 @@ Mutants at the top, 25 of 30 against 26
    now catches the inverted bank write clock; proofs settle three others; a
    directed run found that an overflowed run's stop flag dropped the first
    armed clock's pairs of the next run, the sequencer was fixed, and the two
-   mutants that had depended on it were then proved equivalent as well. No
-   test can catch an equivalent mutant, and sign-off's own prover does not
-   settle these five within its time.
+   mutants that had depended on it were then proved equivalent as well. A
+   fourth attempt read each survivor's proof in sign-off's own prover and ran
+   the mutants check alone at a patience of 10 and of 30 (about 590 s each):
+   each proof runs under a CPU limit of 20 s at every patience and ends at its
+   limit of 8 time frames with no difference found or at that CPU limit, so
+   the score stayed at 25 of 30 and patience at 3 (the record of R26 to R28,
+   section 4). No test can catch an equivalent mutant.
 
 3 Items closed since R23
 ========================

@@ -13,38 +13,40 @@ the top gadwall.
 
 **Release 1.0: both levels meet every target of the specification but the
 mutant score; the partition is signed off, and the top's only open item is
-that score.** The design and the flow are those of commit 9c280ee, which R25
-built; the later commits fix the Makefile's thread counts and Python against
-the environment (same values), name the failed steps in the closing line of
-make's step runs, and add records, documents and the hand-off views. `make
-signoff SIGNOFF_RUN_FLAGS=--record` ran as one command from a clean checkout of
-9c280ee (R25) and printed `signoff: 10 passed, 2 failed`. Both sign-off runs failed only on
-the hand-off views, which are written after them (rebuilt, and levels at the
-top), and at the top on the open mutant score; every own check passed, idle
-power among them at 14.04% against 15%. With R25's hand-off views committed,
-the whole sign-off runs of the same build give:
+that score.** The design of release 1.0 is that of commit 9c280ee, which R25
+built, and the committed hand-off views are R25's. With R25's views
+committed, its whole sign-off runs gave:
 
 - gadwall_channel: `SIGNOFF PASS gadwall_channel: 30 passed; not applicable:
   lock, frozen, levels, faults`, and the same verdict under the release bars.
   Setup +0.062 ns and hold +0.050 ns at every corner and mode, drc, lvs,
   routing and electrical clean.
 - gadwall: `SIGNOFF OPEN gadwall (not signed off): 30 passed; open: mutants;
-  not applicable: lock, frozen, faults`. Under the release bars, which allow no
-  open item: `SIGNOFF FAIL gadwall (not signed off): 30 passed; failed:
-  mutants; not applicable: lock, frozen, faults`. Every other check passed,
-  rebuilt, record, levels, drc and lvs among them. Setup +0.105 ns and hold
-  +0.023 ns, clock slew 114 ps, IR drop 0.30%.
+  not applicable: lock, frozen, faults`. Setup +0.105 ns and hold +0.023 ns,
+  clock slew 114 ps, IR drop 0.30%.
 
-The top's clock tree is now built of sg13g2_buf_4 and sg13g2_buf_8 with the
-regional gates aimed at 1.60 ns, which took idle power from 15.42% (R23) to
-14.04%, and the ECO's last session runs the router's checker over the whole
-block and routes again the nets that its markers name, which removed the
-TopMetal1 spacing error that had stopped that tree in R24. The mutant score
-stays at 25 of 30 against 26, with the five survivors proved equivalent at the
-block's ports; it stands in signoff/pending with its cause. runs/r25_release.rst
-records R25, and runs/release_1_0.rst lists the misses and margins. The RTL is
-frozen at commit beea55e with three later changes, one for simulation only, one
-for the packer's timing and one fix (specification, section 15).
+**The flow of release 1.0.1 has landed, but the release has not been made.**
+make signoff now writes the hand-off views before the sign-off runs and the
+manifests after them, so that one pass gives the verdicts, and it writes GDS
+without dates and a digest of every stage. Its first run from a clean
+checkout (R28, commit 5a79d28) printed `signoff: 14 passed, 3 failed (failed: signoff-channel signoff-top flat-timing)`. R28 repeated R25 byte for
+byte up to the partition's ECO stage, which gave another database, as builds
+at other checkout paths have (known weaknesses), and that partition
+misses setup by 0.017 ns at the slow corner: `SIGNOFF FAIL gadwall_channel (not signed off): 29 passed; failed: slack; not applicable: frozen, levels, faults, record`. The top printed `SIGNOFF FAIL gadwall (not signed off): 29 passed; failed:
+levels; open: mutants; not applicable: frozen, faults, record`, failing levels
+only because the partition's run failed. rebuilt passed at both levels, which
+is what the new order was for, the manifests named the run, its clean commit
+and both verdicts, and every own check passed but flat timing, which reads the
+partition's miss at its four instances. The top's database
+is R25's, byte for byte. The mutant score stays at 25 of 30 against 26, and a
+fourth attempt showed that sign-off's prover leaves the five survivors
+undecided at any patience; the row stands in signoff/pending with its cause.
+runs/r26_r28_release_1_0_1.rst records R26 to R28, runs/r25_release.rst R25,
+and runs/release_1_0.rst lists the misses and margins. The RTL is frozen at
+commit beea55e with three later changes, one for simulation only, one for the
+packer's timing and one fix (specification, section 15). The per-record
+interrupt of release 1.1 is in development as patches in eco/ (make
+eco-bench-signoff); its ECO on the routed top is not yet written.
 
 ![Routed top, run R25 (runs/README.rst)](runs/top_route.png)
 
@@ -53,8 +55,9 @@ for the packer's timing and one fix (specification, section 15).
 Figures come from the runs named beside them (runs/README.rst), whose commits are
 given there. R25 is `make signoff` from a clean checkout of 9c280ee; its
 partition is identical to R22's (the same final database), so the partition's
-figures are named after both. CI last ran from a clean checkout of commit 9beb577
-(`ci: 6 passed, 0 failed`); the later commits change only documents.
+figures are named after both. The table gives the release's figures, those of
+R25; R28's are in its record. CI last ran from a clean checkout of commit
+@CICOMMIT@ (`ci: 6 passed, 0 failed`)@CILATER@.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -104,20 +107,37 @@ Known weaknesses:
   sg13g2_buf_16 did (block skew 0.607 ns in R23).
 - Mutants: 25 of 30 against 26. The five survivors are proved to change nothing at
   the block's ports (make formal), so no bench run can catch them. Sign-off's own
-  prover settles three other mutants but not these.
-- A first `make signoff` of a new design state fails sign-off's rebuilt check at
-  both levels, and levels at the top: the hand-off views are written from the
-  sign-off runs' reports and parasitics, after those runs. The views are then
-  committed and the whole runs repeated on the same build.
+  prover settles three other mutants but not these: each survivor's proof runs
+  under a CPU limit of 20 s at every patience (3, 10 and 30 were tried) and ends
+  at its limit of 8 time frames or at that CPU limit, undecided.
+- The partition's ECO stage does not repeat across checkouts. Every other stage
+  of both levels gave the same bytes in R25, R27 and R28, but the ECO's routing
+  gives other guides when the checkout path's length changes, or when the stage
+  runs alone rather than inside make signoff; it repeats exactly for one path
+  and one way of starting make. Its results so far: R25 (and R22) setup
+  +0.062 ns, R28 (and R27) -0.017 ns at the slow corner in func mode, a build
+  on another machine +0.066 ns; hold +0.050 ns in all, and cell area
+  371,317 um2 (R25) against 371,273 um2 (R28). The partition's Liberty views then differ by up to 0.11 ns in some port
+  hold and setup arcs and its SDCs in their budget reference pins, so a
+  rebuild at another path fails sign-off's rebuilt check on them until they
+  are written again. Its LEF, scan chains, the top's database and all the
+  top's views but its Liberty (within sign-off's tolerance) did not change.
+  A full global route in place of the incremental one also gave two results
+  at two paths (a trial, not kept).
+- The top's ECO routes the trunk nets that it touches at the default width:
+  in R25 and R28 clk_channel[0], clk_mem_trunk and clk_packer lost their
+  0.40 um width and 0.42 um spacing. clk_packer's slew at the slow corner rose
+  from 0.490 to 0.543 ns and its loads' insertion by 26 ps, and it now couples
+  60 fF of its 361 fF to its neighbours; the other two moved by 2 ps or less.
+  Routing the three again under their rule after the ECO (R26) lengthened
+  clk_packer to 0.767 ns of slew and made block skew fail (0.885 ns), so they
+  stay at the default width (make top-trunk-wires lists them).
 - The detailed router's incremental run reported no marker for two faults that
   sign-off found after the top's ECO: an open trunk net (R22) and a TopMetal1
   spacing error (R24). The ECO's last session (flow/gadwall/eco_opens.tcl) now
   reads its extraction for open nets and runs the router's checker over the
   whole block, routes the nets that either names again, and stops on any left;
   the partition's ECO has no such session.
-- The top's ECO routes with the non-default rules of its trunk nets cleared, since
-  the incremental router left gaps in three of them under their rules (R17). The
-  trunk nets that it touches are routed again at the default width.
 - The estimate before routing reads hold 0.2 to 0.3 ns better than the
   extraction, so the ECO adds 30 to 40 hold buffers after routing.
 - The top's delay chains are trimmed at the slow corner only; the fast corner's
@@ -127,7 +147,7 @@ Known weaknesses:
   pre-route hook the partition's region removal, and the partition's ECO the
   clock-pin buffering that flow/common holds for the top's ECO. The formal
   harnesses repeat the port lists of the modules that they instantiate, and the
-  gate-enable and flat timing wrappers share their argument handling. The
+  gate-enable, flat timing and trunk wire wrappers share their argument handling. The
   partition's clock balance repeats its gate round for the banks.
 
 ## Layout of the repository
@@ -166,24 +186,25 @@ proofs, and both levels through placement with their floorplan checks and
 steps and names the failed ones. build/ can be a link to a folder outside the
 checkout. Stages are rebuilt when the content of their inputs changes.
 
-`make signoff`, outside CI, rebuilds both levels to GDS, runs the signoff command
-on each (partition first) and the project's own checks of the targets that the
-command does not measure: the partition's final floorplan check, TopMetal2
-spacing on both GDS, the routed top's outline, channels, origins and routing
-layers, the trunk report on the routed top (judged at the slow corner, the fast
-corner for reference), flat timing of both levels in sta, the idle-power ratio,
-scan shift through every chain of both final netlists, the four-state run on the
-top's netlist and the regional gates' enable report. It ends with `make handoff`
-and a count of passed and failed steps. `make signoff SIGNOFF_RUN_FLAGS=--record`
-renews runs/signoff.csv from the runs. Run so from a clean checkout of 9c280ee
-(R25), it printed `signoff: 10 passed, 2 failed`: both sign-off runs, for want of the
-hand-off views that the run writes after them (rebuilt, and levels at the top)
-and at the top for the open mutant score; runs/r25_release.rst lists them and
-the whole runs that followed. The machine's `signoff` command is needed, and
-only its SIGNOFF PASS is signed off.
+`make signoff`, outside CI, rebuilds both levels to GDS, ECOs included, writes
+the hand-off views of both levels into build/handoff, and runs the signoff
+command on each (partition first), whose rebuilt check compares those views
+with the committed ones under handoff/. The project's own checks of the
+targets that the command does not measure follow: the partition's final
+floorplan check, TopMetal2 spacing on both GDS, the routed top's outline,
+channels, origins and routing layers, the trunk report on the routed top
+(judged at the slow corner, the fast corner for reference), the rule nets that
+the top's ECO routed again, flat timing of both levels in sta, the idle-power
+ratio, scan shift through every chain of both final netlists, the four-state
+run on the top's netlist and the regional gates' enable report. The manifests,
+which name the run, its commit and each level's verdict, come last, and a
+closing line counts the passed and failed steps. `make signoff
+SIGNOFF_RUN_FLAGS=--record` renews runs/signoff.csv from the runs. The
+machine's `signoff` command is needed, and only its SIGNOFF PASS is signed
+off.
 
-`make handoff` writes the hand-off views of both levels into build/handoff from
-the signed-off build (doc/integration.rst, section 11), and `make pictures` the
+`make handoff` writes the views and manifests of a signed build and copies the
+text views to handoff/ (integration notes, section 11), and `make pictures` the
 layout maps kept in runs/. `make formal` runs the mutant proofs.
 
 Other targets: `channel-synth`, `channel-floorplan`, `channel-place`,
@@ -191,4 +212,6 @@ Other targets: `channel-synth`, `channel-floorplan`, `channel-place`,
 `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`,
 `top-grt`, `top-eco`, `top-trunk-report`, `top-trunk-final`, `flat-timing`,
 `idle-power`, `scan-shift-channel`, `scan-shift-top`, `four-state`,
-`four-state-netlist`, `gate-enables`, `handoff`, `pictures`, `formal`.
+`four-state-netlist`, `gate-enables`, `handoff`, `handoff-views`,
+`handoff-manifest`, `top-trunk-wires`, `pictures`, `formal`, `eco-sources`,
+`eco-model-test`, `eco-bench-signoff`.
