@@ -87,6 +87,8 @@ R28  5a79d28    both levels by one make signoff  GDS, whole        -0.017 /  -0.
                 before the sign-off runs         slack / FAIL:
                 (partition / top)                levels; rebuilt
                                                  passed at both)
+R29  41194e3    gadwall_channel by make signoff  ECO (stopped)     not read  -         not read  0        0     not read
+                at a path as long as R25's
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
@@ -94,7 +96,7 @@ R6 is the CI run of the top flow that R5 continues; its placement is recorded in
 r5_top_cts.rst. R7 is recorded in r7_channel_route.rst, R8 to R11 in r8_r11_channel_closure.rst,
 R12 in r12_top_route.rst, R13 to R15 in r13_r15_closure.rst, R16 to R19 in
 r16_r19_closure.rst, R20 to R24 in r20_r23_closure.rst, R25 in
-r25_release.rst, and R26 to R28 in r26_r28_release_1_0_1.rst. top_place.png, top_route.png and channel_route.png show the
+r25_release.rst, and R26 to R29 in r26_r28_release_1_0_1.rst. top_place.png, top_route.png and channel_route.png show the
 placed top of R22 (R25's placement is the same), and the routed layouts of R25
 (top) and R22 (partition, identical in R25), drawn by
 scripts/layout_map.py (make pictures) with the units in colour, the SRAMs, the

@@ -198,8 +198,8 @@ Survivor Mutant                                      Patience  Patience  Patienc
 ======== =========================================== ========= ========= =========
 
 Whether a proof ends bounded or stopped changed from run to run, most likely
-with the machine's load, since reading the design takes most of its 20 s. None is settled at any patience,
-so patience stays at 3. The proofs of tests/formal show all five to change
+with the machine's load, since reading the design takes most of its 20 s.
+None is settled at any patience, so patience stays at 3. The proofs of tests/formal show all five to change
 nothing at the block's ports, and no bench run can catch such a mutant. The
 score stays at 25 of 30 against 26 and stays in signoff/pending, whose row now
 says what the prover reported. The three earlier attempts are in
@@ -270,8 +270,10 @@ build's stage_hashes.txt. R27 (`make signoff` from a clean checkout of ebd2738
 at /work/rel27) repeated R25 (9c280ee at another checkout path) byte for byte
 from synthesis to the partition's routed database before its ECO
 (5_4_routed.odb, b1f83e1d...). The partition's ECO stage was the first to
-differ, and it gave four results, listed below with the first detailed route's
-track assignment, which is where the logs first part.
+differ, and it gave five results, listed below with the first detailed route's
+track assignment, which is where the logs first part. R29 is a clean
+`make signoff` of 41194e3 at a checkout path as long as R25's, stopped once
+the partition's ECO had run.
 
 ================================ ============ =================== ==================
 Build                            Checkout     Track assignment    Final database
@@ -280,7 +282,8 @@ Build                            Checkout     Track assignment    Final database
 R25, make signoff (R22 gave the  28           14,691              aff8c9e9...
 same database)
 R27, make signoff, twice         11           14,548              6af51985...
-R28, make signoff               11           14,548              6af51985...
+R28, make signoff                11           14,548              6af51985...
+R29, make signoff (stopped)      28           14,603              823a07d2...
 ECO stage alone (make            23           14,531              edfd0bea...
 channel-eco), three times on
 R27's routed database
@@ -291,14 +294,18 @@ another machine of the same kind
 
 Up to the routing, the ECO's logs agree line for line: the same repairs and
 the same 1,599 nets routed again. The incremental global route then gives
-other guides. It repeats exactly for one checkout path and one way of
-starting make, and changes with the length of the path and with whether the
-stage runs inside make signoff or alone. That fits an incremental route that
-visits nets in the order of their addresses in memory, which the length of
-the environment's strings moves; this is an inference from the runs, not a
-reading of the tool's source. The other stages of both levels did not vary
-across these paths, and the top's ECO gave the same database in R24, R25 and
-the build on the other machine.
+other guides. The stage repeated exactly where the checkout path and the way
+of starting make were the same (R27 and R28, and the stage alone three times),
+and changed with either, but R29, at a path as long as R25's, gave yet another
+result, so the path's length is not the whole cause: the rest of the
+environment (the previous folder, make's variables) differed too. That fits a
+route whose result follows the layout of its data in memory, which the
+environment's strings move; this is an inference from the runs, not a reading
+of the tool's source. The other stages did not vary across these builds, but
+for the global route's own database (5_1_grt.odb), whose bytes differed at
+both levels (R25 and R28) while the detailed route that reads it gave the same
+database. The top's ECO gave the same database in R24, R25, R28 and the build
+on the other machine.
 
 The figures that vary with the partition's ECO are listed below.
 
@@ -330,4 +337,5 @@ and 70 characters, stopped after the first detailed route) also gave two track
 assignments (14,575 and 14,633 vertical wires), so the order in which the
 router takes the nets is not the only cause, and the trial was not kept.
 Running the partition's ECO sessions from a fixed path with a fixed
-environment is the next step to try.
+environment, and confirming with two builds in different places that they
+repeat, is the next step to try.

@@ -57,7 +57,8 @@ given there. R25 is `make signoff` from a clean checkout of 9c280ee; its
 partition is identical to R22's (the same final database), so the partition's
 figures are named after both. The table gives the release's figures, those of
 R25; R28's are in its record. CI last ran from a clean checkout of commit
-@CICOMMIT@ (`ci: 6 passed, 0 failed`)@CILATER@.
+5621a9e (`ci: 6 passed, 0 failed`, 19 minutes); the later commits change only
+documents.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -110,11 +111,14 @@ Known weaknesses:
   prover settles three other mutants but not these: each survivor's proof runs
   under a CPU limit of 20 s at every patience (3, 10 and 30 were tried) and ends
   at its limit of 8 time frames or at that CPU limit, undecided.
-- The partition's ECO stage does not repeat across checkouts. Every other stage
-  of both levels gave the same bytes in R25, R27 and R28, but the ECO's routing
-  gives other guides when the checkout path's length changes, or when the stage
-  runs alone rather than inside make signoff; it repeats exactly for one path
-  and one way of starting make. Its results so far: R25 (and R22) setup
+- The partition's ECO stage does not repeat across checkouts. The other stages
+  gave the same databases wherever they ran (the partition in R25, R27, R28
+  and R29, the top in R25 and R28), but for the global route's own database,
+  whose bytes differed while the detailed route read from it did not. The
+  ECO's routing gives other guides when the checkout path or the environment
+  changes, or when the stage runs alone rather than inside make signoff; it
+  repeats exactly for one path and one way of starting make, and R29, at a
+  path as long as R25's, gave a fifth result. Its results so far: R25 (and R22) setup
   +0.062 ns, R28 (and R27) -0.017 ns at the slow corner in func mode, a build
   on another machine +0.066 ns; hold +0.050 ns in all, and cell area
   371,317 um2 (R25) against 371,273 um2 (R28). The partition's Liberty views then differ by up to 0.11 ns in some port
