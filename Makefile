@@ -119,6 +119,7 @@ CHANNEL_ROUTE_INPUTS     = flow/gadwall_channel/global_route.tcl \
                            flow/gadwall_channel/route_repair.tcl \
                            flow/common/corner_spef.tcl
 CHANNEL_ECO_INPUTS       = flow/gadwall_channel/eco.mk \
+                           flow/common/fixed_session.sh \
                            flow/common/extract.tcl \
                            flow/common/eco.tcl \
                            flow/common/eco_procs.tcl \
@@ -215,18 +216,24 @@ $(CHANNEL_STAMPS)/route.done: $(CHANNEL_STAMPS)/route.hash \
 
 # The ECO starts from the routed database each time and writes 5_route.odb.
 # Its late round repairs, in a session of its own, drivers over their
-# capacitance limit on the ECO's extraction.
+# capacitance limit on the ECO's extraction. The three sessions run in a
+# fixed folder with a fixed environment (flow/common/fixed_session.sh), since
+# the router's result followed the checkout's path and environment.
 $(CHANNEL_STAMPS)/eco.done: $(CHANNEL_STAMPS)/eco.hash \
                             $(CHANNEL_STAMPS)/route.done
-	$(CHANNEL_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	$(call timed,$(CHANNEL_TIMES),eco,$(CHANNEL_ORFS) run \
-	  RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco)
-	$(call channel_markers,5_5_eco_drc.rpt)
-	$(call timed,$(CHANNEL_TIMES),eco_late,$(CHANNEL_ORFS) run \
-	  RUN_SCRIPT=flow/common/eco_late.tcl RUN_LOG_NAME_STEM=5_6_eco_late)
+	$(call timed,$(CHANNEL_TIMES),eco,flow/common/fixed_session.sh $(CHANNEL_BUILD) \
+	  $(patsubst $(CHANNEL_BUILD)/%,%,$(CHANNEL_RESULTS)) "5_4_routed.odb 5_route.sdc" channel-eco-sessions)
 	$(call channel_markers,5_5_eco_drc.rpt)
 	$(call stage_hashes,$(CHANNEL_BUILD),$(CHANNEL_RESULTS),5_route.odb)
 	cp $< $@
+
+# The ECO's sessions, as fixed_session.sh runs them in its folder
+.PHONY: channel-eco-sessions
+channel-eco-sessions:
+	$(CHANNEL_ORFS) run RUN_SCRIPT=flow/common/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	$(CHANNEL_ORFS) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(call channel_markers,5_5_eco_drc.rpt)
+	$(CHANNEL_ORFS) run RUN_SCRIPT=flow/common/eco_late.tcl RUN_LOG_NAME_STEM=5_6_eco_late
 
 $(CHANNEL_STAMPS)/final.done: $(CHANNEL_STAMPS)/eco.done \
                               $(call channel_missing,6_final.gds)
