@@ -79,7 +79,7 @@ R25  9c280ee    both levels by make signoff      GDS, whole        +0.062 /  0  
 R26  d5054e2    gadwall: R25's build from the    GDS, trunk        not read  -         not read  0        0     see R25
                 ECO on, the trunk's rule nets    report (FAIL:
                 routed again under their rule    block skew)
-R27  ebd2738    both levels by one make signoff  partition views  not read  -         not read  0        0     not read
+R27  ebd2738    both levels by one make signoff  partition views   not read  -         not read  0        0     not read
                 from a clean checkout: views     (stopped)
                 before the sign-off runs
 R28  5a79d28    both levels by one make signoff  GDS, whole        -0.017 /  -0.017 /  +0.050 /  0        0 /   371,273 /
@@ -89,6 +89,13 @@ R28  5a79d28    both levels by one make signoff  GDS, whole        -0.017 /  -0.
                                                  passed at both)
 R29  41194e3    gadwall_channel by make signoff  ECO (stopped)     not read  -         not read  0        0     not read
                 at a path as long as R25's
+R30  4d3d321    gadwall_channel: the ECO's       ECO, views        +0.066    0         +0.050    0        0     not read
+                sessions in a fixed folder, at   (flow's own
+                three places                     figures)
+R31  4d3d321    both levels by one make signoff  GDS, whole        +0.066 /  0         +0.050 /  0        0 /   371,317 /
+                from a clean checkout, ECO in    sign-off (PASS /  +0.105              +0.023             0     354,605
+                a fixed session (partition /     OPEN: mutants
+                top), release 1.0.1              only)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
@@ -96,14 +103,14 @@ R6 is the CI run of the top flow that R5 continues; its placement is recorded in
 r5_top_cts.rst. R7 is recorded in r7_channel_route.rst, R8 to R11 in r8_r11_channel_closure.rst,
 R12 in r12_top_route.rst, R13 to R15 in r13_r15_closure.rst, R16 to R19 in
 r16_r19_closure.rst, R20 to R24 in r20_r23_closure.rst, R25 in
-r25_release.rst, and R26 to R29 in r26_r28_release_1_0_1.rst. top_place.png, top_route.png and channel_route.png show the
+r25_release.rst, R26 to R29 in r26_r28_release_1_0_1.rst, and R30 and R31 in r30_r31_release_1_0_1.rst. top_place.png, top_route.png and channel_route.png show the
 placed top of R22 (R25's placement is the same), and the routed layouts of R25
-(top) and R22 (partition, identical in R25), drawn by
+(top, identical in R31) and R31 (partition), drawn by
 scripts/layout_map.py (make pictures) with the units in colour, the SRAMs, the
 regions, the clock trunk and the ten worst setup paths. channel_place.png is a
 small view of R2's placed partition.
 
-Mutants of the bench, run by signoff in R17 and again in R22, R23, R25 and R28, catch 25 of 30 over all modules
+Mutants of the bench, run by signoff in R17 and again in R22, R23, R25, R28 and R31, catch 25 of 30 over all modules
 against a bar of 26, and 18 of 20 in control logic against 14. The five
 survivors of the all-modules draw are proved to change nothing at the block's
 ports by tests/formal (make formal, run in CI), so no bench run can catch them.

@@ -13,7 +13,7 @@ gadwall,exceptions,15
 gadwall,hold_slack_ns,0.022819
 gadwall,max_delays_ns,7
 gadwall,period_ns,7.2727
-gadwall,power_mw,166.368
+gadwall,power_mw,166.367
 gadwall,setup_slack_ns,0.104663
 gadwall,synth_cells,10172
 gadwall,timed_endpoints,14034
@@ -31,8 +31,8 @@ gadwall_channel,excepted_endpoints,0
 gadwall_channel,exceptions,5
 gadwall_channel,hold_slack_ns,0.050163
 gadwall_channel,period_ns,7.2727
-gadwall_channel,power_mw,31.2054
-gadwall_channel,setup_slack_ns,0.061526
+gadwall_channel,power_mw,31.2053
+gadwall_channel,setup_slack_ns,0.06575
 gadwall_channel,synth_cells,15178
 gadwall_channel,timed_endpoints,14737
-gadwall_channel,wire_length_um,1.74724e+06
+gadwall_channel,wire_length_um,1.74723e+06

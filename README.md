@@ -9,88 +9,87 @@ across acquisitions. The block is built in IHP SG13G2 at 137.5 MHz in two levels
 the channel partition gadwall_channel, hardened once and placed four times, and
 the top gadwall.
 
-![Routed partition, run R22 (runs/README.rst)](runs/channel_route.png)
+![Routed partition, run R31 (runs/README.rst)](runs/channel_route.png)
 
-**Release 1.0: both levels meet every target of the specification but the
+**Release 1.0.1: both levels meet every target of the specification but the
 mutant score; the partition is signed off, and the top's only open item is
-that score.** The design of release 1.0 is that of commit 9c280ee, which R25
-built, and the committed hand-off views are R25's. With R25's views
-committed, its whole sign-off runs gave:
+that score.** Release 1.0.1 is commit 4d3d321. Its design is that of release
+1.0 (commit 9c280ee), and its flow gives the release's verdicts in one pass of
+make signoff from a clean checkout, with a partition database that repeats
+from one checkout to another. R31, `make signoff SIGNOFF_RUN_FLAGS=--record` from a
+clean checkout of 4d3d321 with an empty build folder, printed
+`signoff: 17 passed, 0 failed`, and its sign-off runs gave:
 
 - gadwall_channel: `SIGNOFF PASS gadwall_channel: 30 passed; not applicable:
-  lock, frozen, levels, faults`, and the same verdict under the release bars.
-  Setup +0.062 ns and hold +0.050 ns at every corner and mode, drc, lvs,
-  routing and electrical clean.
+  frozen, levels, faults, record`. Setup +0.066 ns and hold +0.050 ns at every
+  corner and mode, drc, lvs, routing and electrical clean, lock and rebuilt
+  passed.
 - gadwall: `SIGNOFF OPEN gadwall (not signed off): 30 passed; open: mutants;
-  not applicable: lock, frozen, faults`. Setup +0.105 ns and hold +0.023 ns,
+  not applicable: frozen, faults, record`. Setup +0.105 ns and hold +0.023 ns,
   clock slew 114 ps, IR drop 0.30%.
 
-**The flow of release 1.0.1 has landed, but the release has not been made.**
-make signoff now writes the hand-off views before the sign-off runs and the
-manifests after them, so that one pass gives the verdicts, and it writes GDS
-without dates and a digest of every stage. Its first run from a clean
-checkout (R28, commit 5a79d28) printed `signoff: 14 passed, 3 failed (failed: signoff-channel signoff-top flat-timing)`. R28 repeated R25 byte for
-byte up to the partition's ECO stage, which gave another database, as builds
-at other checkout paths have (known weaknesses), and that partition
-misses setup by 0.017 ns at the slow corner: `SIGNOFF FAIL gadwall_channel (not signed off): 29 passed; failed: slack; not applicable: frozen, levels, faults, record`. The top printed `SIGNOFF FAIL gadwall (not signed off): 29 passed; failed:
-levels; open: mutants; not applicable: frozen, faults, record`, failing levels
-only because the partition's run failed. rebuilt passed at both levels, which
-is what the new order was for, the manifests named the run, its clean commit
-and both verdicts, and every own check passed but flat timing, which reads the
-partition's miss at its four instances. The top's database
-is R25's, byte for byte. The mutant score stays at 25 of 30 against 26, and a
-fourth attempt showed that sign-off's prover leaves the five survivors
-undecided at any patience; the row stands in signoff/pending with its cause.
-runs/r26_r28_release_1_0_1.rst records R26 to R28, runs/r25_release.rst R25,
-and runs/release_1_0.rst lists the misses and margins. The RTL is frozen at
-commit beea55e with three later changes, one for simulation only, one for the
+The committed hand-off views and manifests under handoff/ are R31's. The
+partition's ECO sessions now run in a fixed folder with a fixed environment
+(flow/common/fixed_session.sh), since their routing had followed the
+checkout's path and the caller's environment: seven builds had given five
+partition databases, one of which missed setup by 0.017 ns (R28). The fixed
+session gave one database at three places in R30 and again in R31, the one
+that a build on another machine had given. The top's database is R25's byte
+for byte. make signoff writes the hand-off views before the sign-off runs and
+the manifests after them, writes GDS without dates and keeps a digest of every
+stage. The mutant score stays at 25 of 30 against 26, and a fourth attempt
+showed that sign-off's prover leaves the five survivors undecided at any
+patience; the row stands in signoff/pending with its cause.
+runs/r30_r31_release_1_0_1.rst records R30 and R31, runs/r26_r28_release_1_0_1.rst
+R26 to R29, runs/r25_release.rst R25 (release 1.0), and runs/release_1_0.rst
+lists the misses and margins of both releases. The RTL is frozen at commit
+beea55e with three later changes, one for simulation only, one for the
 packer's timing and one fix (specification, section 15). The per-record
 interrupt of release 1.1 is in development as patches in eco/ (make
-eco-bench-signoff); its ECO on the routed top is not yet written.
+eco-bench-signoff) and layout stages on the routed top (eco/layout.mk).
 
 ![Routed top, run R25 (runs/README.rst)](runs/top_route.png)
 
 ## Targets and results
 
 Figures come from the runs named beside them (runs/README.rst), whose commits are
-given there. R25 is `make signoff` from a clean checkout of 9c280ee; its
-partition is identical to R22's (the same final database), so the partition's
-figures are named after both. The table gives the release's figures, those of
-R25; R28's are in its record. CI last ran from a clean checkout of commit
-5621a9e (`ci: 6 passed, 0 failed`, 19 minutes); the later commits change only
-documents.
+given there. R31 is `make signoff` from a clean checkout of 4d3d321, the
+release run of release 1.0.1. Its top database is R25's byte for byte, and its
+partition differs from R25's in the ECO's routing only. Rows that R31 did not
+measure again keep the run that did. CI last ran from a clean checkout of
+commit 4d3d321 (`ci: 6 passed, 0 failed`, 20 minutes).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on RTL, 12 runs | pass | pass | CI, R25 |
+| Bench on RTL, 12 runs | pass | pass | CI, R31 |
 | Stream throughput at R = 16, four channels | >= 1000 pairs per channel per kcycle | 1000 | CI (bench, test=stream) |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 (miss; the five survivors are proved equivalent at the ports by tests/formal) / 18 of 20 | R25 |
-| RTL coverage, lines / branches | 90% / 90% | pass in both levels' sign-off (coverage group) | R25 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 (miss; the five survivors are proved equivalent at the ports by tests/formal) / 18 of 20 | R31 |
+| RTL coverage, lines / branches | 90% / 90% | pass in both levels' sign-off (coverage group) | R31 |
 | Lane input to pair output latency | <= 8 cycles | 5 cycles | bench |
 | Cells, block | about 78,000 | 65,018 logic cells at synthesis, 92,590 cells with buffers after layout (specification, section 1.3) | R25 |
-| Partition setup / hold WNS, all corners and modes | 0 at sign-off | +0.062 / +0.050 ns | R22, R25 |
-| Partition DRC, LVS, antennas, routing, electrical | clean | clean | R22, R25 |
-| Partition utilization | 48% +- 2 on the final layout | 47.81% | R22, R25 |
-| Partition outline | 1.6:1 portrait within 1% | 1003.68 x 1606.50 um, 1.6006 | R22, R25 |
-| Partition clock skew / port register skew | 0.6 / 0.5 ns | 0.418 ns between the slow view's clock tree path arcs / 0.212 ns | R25 (trunk report) / R22, R25 |
-| Partition clock pin slew, typical corner | 150 ps | 31 ps | R22, R25 |
-| Partition static IR drop | 2.0% | 0.057% | R22, R25 |
-| Block outline | 2.7:1 landscape within 1%, on the 30.24 um grid | 5292.00 x 1965.60 um, 2.692, 175 x 65 units | R25 |
-| Channels between partitions | <= 50 um | 40.32 um | R25 |
-| Top setup / hold WNS, all corners and modes | 0 at sign-off | +0.105 / +0.023 ns | R25 |
-| Top DRC, LVS, electrical, routing, IR | clean, 1.0% | clean; IR drop 0.30% (VDD), 0.23% (VSS) | R25 |
-| Top clock pin slew, typical corner | 150 ps | 114 ps | R25 |
+| Partition setup / hold WNS, all corners and modes | 0 at sign-off | +0.066 / +0.050 ns | R31 |
+| Partition DRC, LVS, antennas, routing, electrical | clean | clean | R31 |
+| Partition utilization | 48% +- 2 on the final layout | 47.81% | R31 |
+| Partition outline | 1.6:1 portrait within 1% | 1003.68 x 1606.50 um, 1.6006 | R31 |
+| Partition clock skew / port register skew | 0.6 / 0.5 ns | 0.418 ns between the slow view's clock tree path arcs / 0.212 ns | R31 (trunk report) / R31 |
+| Partition clock pin slew, typical corner | 150 ps | 31 ps | R31 |
+| Partition static IR drop | 2.0% | 0.057% | R31 |
+| Block outline | 2.7:1 landscape within 1%, on the 30.24 um grid | 5292.00 x 1965.60 um, 2.692, 175 x 65 units | R31 |
+| Channels between partitions | <= 50 um | 40.32 um | R31 |
+| Top setup / hold WNS, all corners and modes | 0 at sign-off | +0.105 / +0.023 ns | R31 |
+| Top DRC, LVS, electrical, routing, IR | clean, 1.0% | clean; IR drop 0.30% (VDD), 0.23% (VSS) | R31 |
+| Top clock pin slew, typical corner | 150 ps | 114 ps | R31 |
 | Global-route estimate against extraction | within 0.15 ns | worst slack +0.009 against +0.086 ns | R16 (runs/r16_r19_closure.rst) |
-| Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.561 to 1.688 ns, within 0.127 ns | R25 (trunk report) |
-| clk_smp insertion to any flop or SRAM | <= 5.1 ns | 4.973 ns (top flops and SRAMs), 4.789 ns (partition flops, from the views' arcs) | R25 (trunk report) |
-| clk_smp skew, partition / block | 0.6 / 0.8 ns | 0.418 / 0.785 ns | R25 (trunk report) |
-| clk_mem insertion / skew / clusters | 2.7 / 0.6 / 0.3 ns | 2.066 / 0.318 / 0.006 ns | R25 (trunk report) |
-| Regional gate enables, setup and hold, no exceptions | positive slack | pass: setup +3.68 ns, hold +1.06 ns at least, no exception, both modes, slow and fast corners | R25 (gate_enables.sh) |
-| Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | 14.04% (41.94 of 298.61 mW), pass | R25 (idle_power.sh) |
-| Flat timing, both levels | met | pass: setup +0.0615 ns (slow, func), hold +0.0228 ns (fast, shift), no violating endpoint in either mode | R25 (flat_timing.sh) |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no finding on either GDS | R25 |
-| Scan shift through every chain | pass | pass: partition 12 checks, 10 chains of 275 to 284 flops; top 51 checks, 48 chains | R25 |
-| Four-state reset simulation | no unknown control output | pass, 8 release orders, on the RTL (CI) and on the routed netlists | CI, R25 |
+| Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.561 to 1.688 ns, within 0.127 ns | R31 (trunk report) |
+| clk_smp insertion to any flop or SRAM | <= 5.1 ns | 4.973 ns (top flops and SRAMs), 4.789 ns (partition flops, from the views' arcs) | R31 (trunk report) |
+| clk_smp skew, partition / block | 0.6 / 0.8 ns | 0.418 / 0.785 ns | R31 (trunk report) |
+| clk_mem insertion / skew / clusters | 2.7 / 0.6 / 0.3 ns | 2.066 / 0.318 / 0.006 ns | R31 (trunk report) |
+| Regional gate enables, setup and hold, no exceptions | positive slack | pass: setup +3.68 ns, hold +1.06 ns at least, no exception, both modes, slow and fast corners | R31 (gate_enables.sh) |
+| Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | 14.04% (41.94 of 298.61 mW), pass | R31 (idle_power.sh) |
+| Flat timing, both levels | met | pass: setup +0.0658 ns (slow, func), hold +0.0228 ns (fast, shift), no violating endpoint in either mode | R31 (flat_timing.sh) |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no finding on either GDS | R31 |
+| Scan shift through every chain | pass | pass: partition 12 checks, 10 chains of 275 to 284 flops; top 51 checks, 48 chains | R31 |
+| Four-state reset simulation | no unknown control output | pass, 8 release orders, on the RTL (CI) and on the routed netlists | CI, R31 |
 
 Open items with their figures are listed in signoff/pending and runs/README.rst.
 
@@ -111,23 +110,21 @@ Known weaknesses:
   prover settles three other mutants but not these: each survivor's proof runs
   under a CPU limit of 20 s at every patience (3, 10 and 30 were tried) and ends
   at its limit of 8 time frames or at that CPU limit, undecided.
-- The partition's ECO stage does not repeat across checkouts. The other stages
-  gave the same databases wherever they ran (the partition in R25, R27, R28
-  and R29, the top in R25 and R28), but for the global route's own database,
-  whose bytes differed while the detailed route read from it did not. The
-  ECO's routing gives other guides when the checkout path or the environment
-  changes, or when the stage runs alone rather than inside make signoff; it
-  repeats exactly for one path and one way of starting make, and R29, at a
-  path as long as R25's, gave a fifth result. Its results so far: R25 (and R22) setup
-  +0.062 ns, R28 (and R27) -0.017 ns at the slow corner in func mode, a build
-  on another machine +0.066 ns; hold +0.050 ns in all, and cell area
-  371,317 um2 (R25) against 371,273 um2 (R28). The partition's Liberty views then differ by up to 0.11 ns in some port
-  hold and setup arcs and its SDCs in their budget reference pins, so a
-  rebuild at another path fails sign-off's rebuilt check on them until they
-  are written again. Its LEF, scan chains, the top's database and all the
-  top's views but its Liberty (within sign-off's tolerance) did not change.
-  A full global route in place of the incremental one also gave two results
-  at two paths (a trial, not kept).
+- The partition's ECO repeats only because its sessions run in a fixed
+  folder with a fixed environment (flow/common/fixed_session.sh). Its
+  detailed routing most likely follows where the router's data lie in memory,
+  which the checkout's path and the caller's environment moved: before the
+  fixed session, seven builds of the same routed database gave five ECO
+  databases, with setup from -0.017 ns (R28) to +0.066 ns at the slow corner
+  (runs R22 to R29). The fixed session gave one database at three places (R30)
+  and in the release run (R31), on one machine. The session's environment
+  still holds every variable that the project's make files export, so a change
+  to an exported value (the view scripts in flow/handoff.mk, for one), another
+  version of openroad or another thread count can give another result, which
+  the stage digests in build/gadwall_channel/stage_hashes.txt show. The fixed
+  folder, /var/tmp/gadwall-session, is shared by every build on a machine,
+  one at a time under a lock. The other stages gave the same databases
+  wherever they ran.
 - The top's ECO routes the trunk nets that it touches at the default width:
   in R25 and R28 clk_channel[0], clk_mem_trunk and clk_packer lost their
   0.40 um width and 0.42 um spacing. clk_packer's slew at the slow corner rose
