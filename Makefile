@@ -426,8 +426,23 @@ include flow/handoff.mk
 # =============================================================================
 # The top is placed against views of the partition's placed database,
 # so ci-channel comes before ci-top.
-CI_STEPS = model-test bench-signoff four-state formal ci-channel ci-top
+CI_STEPS = model-test ci-bench four-state formal ci-channel ci-top
 
-.PHONY: ci
+.PHONY: ci ci-bench
 ci:
 	$(call run_steps,ci,$(CI_STEPS))
+
+# The record interrupt's patched copy is checked beside the release's bench,
+# in a second make, so that CI stays near 20 minutes. Its log follows the
+# release's.
+CI_ECO_LOG = $(ECO_BUILD)/ci_bench.log
+
+ci-bench:
+	@mkdir -p $(ECO_BUILD)
+	@$(MAKE) --no-print-directory eco-model-test eco-bench-signoff > $(CI_ECO_LOG) 2>&1 & eco=$$!; \
+	release=0; $(MAKE) --no-print-directory bench-signoff || release=1; \
+	eco_status=0; wait $$eco || eco_status=1; \
+	echo "--- eco-model-test eco-bench-signoff"; cat $(CI_ECO_LOG); \
+	[ $$release -eq 0 ] || echo "ci-bench: bench-signoff failed"; \
+	[ $$eco_status -eq 0 ] || echo "ci-bench: eco-model-test or eco-bench-signoff failed"; \
+	test $$release -eq 0 -a $$eco_status -eq 0

@@ -46,7 +46,7 @@ lists the misses and margins of both releases. The RTL is frozen at commit
 beea55e with three later changes, one for simulation only, one for the
 packer's timing and one fix (specification, section 15). The per-record
 interrupt of release 1.1 is in development as patches in eco/ (make
-eco-bench-signoff) and layout stages on the routed top (eco/layout.mk).
+eco-bench-signoff, in CI) and layout stages on the routed top (eco/layout.mk).
 
 ![Routed top, run R25 (runs/README.rst)](runs/top_route.png)
 
@@ -181,7 +181,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's tests, the bench with mutants and coverage under `signoff run
---only lock,design,bench,mutants,coverage`, the four-state check, the mutant
+--only lock,design,bench,mutants,coverage`, beside it the same checks and the
+model's tests on the record interrupt's patched copy (signoff/gadwall_eco.toml),
+the four-state check, the mutant
 proofs, and both levels through placement with their floorplan checks and
 `signoff run --early`. It closes with a line that counts the passed and failed
 steps and names the failed ones. build/ can be a link to a folder outside the
