@@ -332,6 +332,7 @@ four-state-netlist: top-final channel-final
 	FOUR_STATE_BUILD=build/four_state/netlist FOUR_STATE_JOBS=4 bash tests/four_state/run.sh --netlist
 
 include eco/eco.mk
+include eco/layout.mk
 
 # =============================================================================
 # Sign-off

@@ -11,8 +11,9 @@ release, and writes the fan-in cones to copy into the routed database.
 Registers are matched by name, gates and nets are not. Each register's
 next-state function is compared over its cone's leaves (register outputs,
 ports, macro pins and constants) by random simulation, with the same value
-on each leaf in both netlists. The exit status is 1 on a mismatch and 2 when
-the netlists can't be read or the patch can't be made.
+on each leaf in both netlists. A register that the layout lacks passes only
+if its output loads nothing in the patched netlist. The exit status is 1 on
+a mismatch and 2 when the netlists can't be read or the patch can't be made.
 """
 
 import argparse
@@ -337,6 +338,40 @@ def compare_registers(released, patched, names):
     return changed
 
 
+def unloaded_registers(view, names):
+    """Registers whose outputs reach no register, macro or output port.
+
+    Their loads are followed through combinational gates and aliases; a
+    sequential cell, a macro pin or an output port anywhere on the way is a
+    real load."""
+    outputs = {net for direction, net in view.netlist["ports"].values()
+               if direction == "output" and not isinstance(net, str)}
+    unloaded = []
+    for base in names:
+        cell = view.netlist["cells"][view.registers[base]]
+        queue = [net for pin, net in cell["pins"].items()
+                 if view.direction(cell, pin) == "output" and not isinstance(net, str)]
+        seen = set(queue)
+        live = False
+        while queue and not live:
+            net = queue.pop()
+            if net in outputs:
+                live = True
+                break
+            for index, _ in view.loads.get(net, []):
+                load = view.netlist["cells"][index]
+                if load.get("macro") or (load["type"] != "=alias" and view.cells[load["type"]]["sequential"]):
+                    live = True
+                    break
+                for pin, inner in load["pins"].items():
+                    if view.direction(load, pin) == "output" and not isinstance(inner, str) and inner not in seen:
+                        seen.add(inner)
+                        queue.append(inner)
+        if not live:
+            unloaded.append(base)
+    return unloaded
+
+
 def clock_source(view, cell):
     """The port behind a register's clock pin, through buffers only."""
     clocks = view.cells[cell["type"]]["clocks"]
@@ -522,12 +557,20 @@ def main():
         patched = View(read_netlist(args.patched, views, cells), cells)
         if args.command == "compare":
             names = sorted(patched.registers)
-            missing = sorted(set(names) - set(released.registers))
+            absent = sorted(set(names) - set(released.registers))
+            # The floorplan's eliminate_dead_logic removes a register whose
+            # output loads nothing, as it did in the release. Only such a
+            # register may be absent; any other is a real difference.
+            unloaded = unloaded_registers(patched, absent)
+            missing = [name for name in absent if name not in unloaded]
             extra = sorted(set(released.registers) - set(names))
             changed = sorted({f"{base} {pin}" for base, pin in
                               compare_registers(released, patched, sorted(set(names) & set(released.registers)))})
             print(f"cone_patch: {len(names)} registers compared, {len(missing)} missing, "
-                  f"{len(extra)} extra, {len(changed)} with another next state")
+                  f"{len(unloaded)} absent without loads, {len(extra)} extra, {len(changed)} with another next state")
+            for name in unloaded:
+                print(f"  absent {name}: its output reaches no register, macro or output port in the patched "
+                      f"netlist, so the floorplan's eliminate_dead_logic removes it")
             for label, items in (("missing", missing), ("extra", extra), ("changed", changed)):
                 for name in items:
                     print(f"  {label} {name}")

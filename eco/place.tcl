@@ -23,6 +23,69 @@ set touched {}
 foreach name [read_names $::env(ECO_RESULTS)/eco_1_nets.txt] { dict set touched $name 1 }
 
 # =============================================================================
+# Fanout of the new loads
+# =============================================================================
+# Nets that the ECO keeps are timed on the released extraction, and a new
+# net carries its pins' load alone.
+source [file join [file dirname [info script]] .. flow common corner_spef.tcl]
+set_propagated_clock [all_clocks]
+read_corner_spef $::env(ECO_RESULTS)/eco_0_start.spef
+
+set repair_lines {}
+set serial 0
+
+proc module_of {inst} {
+  set name [$inst getName]
+  return [expr {[string first / $name] < 0 ? "" : "[file dirname $name]/"}]
+}
+
+# A new cell between a net and some of its loads
+proc split_net {net loads master kind} {
+  set module [module_of [[lindex $loads 0] getInst]]
+  incr ::serial
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] "${module}eco_${kind}_$::serial"]
+  set inner [odb::dbNet_create $::block "${module}eco_${kind}_net_$::serial"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $inner
+  lappend ::cells $inst
+  dict set ::new [$inst getName] 1
+  dict set ::touched [$net getName] 1
+  dict set ::touched [$inner getName] 1
+  return $inst
+}
+
+# Antenna diodes count as capacitance, not as fanout.
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL" ? $iterm : [continue]}
+  }]
+}
+
+# A released net that the new loads take past the Liberty fanout limit
+# keeps its released loads, and the new ones move behind a buffer.
+set new_cells {}
+foreach inst $cells { dict set new_cells [$inst getName] 1 }
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set loads [input_loads $net]
+  if {[llength $loads] + [llength [$net getBTerms]] <= $::env(ECO_MAX_FANOUT)} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [dict exists $new_cells [$driver getName]]} continue
+  set moved [lmap iterm $loads { expr {[dict exists $new_cells [[$iterm getInst] getName]] ? $iterm : [continue]} }]
+  if {![llength $moved]} continue
+  set buffer [split_net $net $moved $::env(ECO_FANOUT_BUFFER) fanout]
+  lappend repair_lines [format "fanout %-44s %d loads, %d new behind %s" $name [llength $loads] [llength $moved] [$buffer getName]]
+}
+
+# =============================================================================
 # Start places
 # =============================================================================
 # Each new cell starts at the mean of the centres of its nets, a net's
@@ -145,6 +208,56 @@ foreach inst $flops {
   dict set touched [$best getName] 1
   lappend clock_lines [format "clock %-50s %-36s %d loads, driver %.1f um away" [$inst getName] [$best getName] \
     [load_count $best] [ord::dbu_to_microns [expr {int($best_distance)}]]]
+}
+
+# =============================================================================
+# Hold of the new cones
+# =============================================================================
+# The data pins that the ECO gives a new cone are held to ECO_HOLD_GUARD at
+# every corner, a delay cell at a time. The guard stands above the flow's
+# hold margin, since a new net's wire is not in the timing here.
+package require json
+set stream [open $::env(ECO_PATCH_JSON)]
+set patch [json::json2dict [read $stream]]
+close $stream
+proc plain {name} {
+  set name [string map {\\ ""} $name]
+  set cut [string first {$_} $name]
+  return [expr {$cut < 0 ? $name : [string range $name 0 [expr {$cut - 1}]]}]
+}
+set registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential]} { dict set registers [plain [$inst getName]] $inst }
+}
+set endpoints {}
+foreach item [concat [lmap flop [dict get $patch flops] { dict get $flop base }] \
+                     [lmap item [dict get $patch reconnect] { dict get $item register }]] {
+  if {![dict exists $registers $item]} { utl::error FLW 841 "no register $item for its hold check" }
+  lappend endpoints [dict get $registers $item]
+}
+proc endpoint_slack {name kind} {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} { utl::error FLW 842 "no pin $name in the timing graph" }
+  return [get_property $pin $kind]
+}
+foreach inst $endpoints {
+  set name "[$inst getName]/D"
+  set first [endpoint_slack $name slack_min]
+  set delays 0
+  while {[endpoint_slack $name slack_min] < $::env(ECO_HOLD_GUARD)} {
+    if {$delays == $::env(ECO_HOLD_CELLS)} {
+      utl::error FLW 843 "$name holds [endpoint_slack $name slack_min] ns after $delays delay cells"
+    }
+    set iterm [$inst findITerm D]
+    split_net [$iterm getNet] [list $iterm] $::env(ECO_HOLD_CELL) hold
+    incr delays
+  }
+  set setup [endpoint_slack $name slack_max]
+  if {$setup < $::env(ECO_SETUP_MARGIN)} {
+    utl::error FLW 844 "$name has $setup ns of setup slack after $delays delay cells"
+  }
+  lappend repair_lines [format "hold   %-44s %+.3f ns, %d delay cells, then %+.3f ns, setup %+.3f ns" $name \
+    $first $delays [endpoint_slack $name slack_min] $setup]
 }
 
 spread $cells 20
@@ -290,6 +403,7 @@ proc distance {a b} {
 # adds the least wire, taking the scan data net of the link after it and
 # that link's scan enable.
 set report [open $::env(ECO_RESULTS)/eco_2_place.txt w]
+puts $report [join $repair_lines "\n"]
 puts $report [join $clock_lines "\n"]
 package require json
 set stream [open $::env(ECO_PATCH_JSON)]
@@ -343,6 +457,9 @@ foreach bit [lsort -unique [concat {*}[dict values $chains]]] {
 close $report
 
 global_connect
+set listed [open $::env(ECO_RESULTS)/eco_2_cells.txt w]
+foreach inst $cells { puts $listed [$inst getName] }
+close $listed
 set listed [open $::env(ECO_RESULTS)/eco_2_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
   if {[$block findNet $name] ne "NULL"} { puts $listed $name }

@@ -43,7 +43,7 @@ foreach name [dict keys $rerouted] {
 set clearance [ord::microns_to_dbu $::env(ECO_PIN_CLEARANCE)]
 set pin_layers {Metal1 Metal2}
 set boxes {}
-foreach name [read_names $::env(ECO_RESULTS)/eco_1_cells.txt] {
+foreach name [read_names $::env(ECO_RESULTS)/eco_2_cells.txt] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { utl::error FLW 856 "no new cell $name" }
   set box [$inst getBBox]

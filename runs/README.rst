@@ -96,6 +96,9 @@ R31  4d3d321    both levels by one make signoff  GDS, whole        +0.066 /  0  
                 from a clean checkout, ECO in    sign-off (PASS /  +0.105              +0.023             0     354,605
                 a fixed session (partition /     OPEN: mutants
                 top), release 1.0.1              only)
+R32  (this      gadwall_eco: record interrupt    GDS, whole        +0.107    0         +0.023    0        0     355,479
+     record)    ECO on the released top, on a    sign-off (OPEN:
+                copy of R25's build              mutants only)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
@@ -103,7 +106,8 @@ R6 is the CI run of the top flow that R5 continues; its placement is recorded in
 r5_top_cts.rst. R7 is recorded in r7_channel_route.rst, R8 to R11 in r8_r11_channel_closure.rst,
 R12 in r12_top_route.rst, R13 to R15 in r13_r15_closure.rst, R16 to R19 in
 r16_r19_closure.rst, R20 to R24 in r20_r23_closure.rst, R25 in
-r25_release.rst, R26 to R29 in r26_r28_release_1_0_1.rst, and R30 and R31 in r30_r31_release_1_0_1.rst. top_place.png, top_route.png and channel_route.png show the
+r25_release.rst, R26 to R29 in r26_r28_release_1_0_1.rst, R30 and R31 in r30_r31_release_1_0_1.rst, and R32 in
+r32_record_interrupt_eco.rst. top_place.png, top_route.png and channel_route.png show the
 placed top of R22 (R25's placement is the same), and the routed layouts of R25
 (top, identical in R31) and R31 (partition), drawn by
 scripts/layout_map.py (make pictures) with the units in colour, the SRAMs, the

@@ -464,6 +464,8 @@ def arguments():
     parser.add_argument("--partition-masters", default="gadwall_channel")
     parser.add_argument("--trunk-rule", default="trunk", help="non-default rule of the trunk nets")
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="the part of the die to draw, in um")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--extract", help=argparse.SUPPRESS)
     return parser.parse_args()
@@ -502,6 +504,13 @@ def main():
             sys.stderr.write("\n".join(messages[-20:]) + "\n")
             fail(f"openroad ended with status {run.returncode} reading {args.odb}")
         data = json.loads(data_file.read_text())
+
+    if args.window:
+        window = [int(round(value * data["dbu"])) for value in args.window]
+        x0, y0, x1, y1 = data["die"]
+        if not (x0 <= window[0] < window[2] <= x1 and y0 <= window[1] < window[3] <= y1):
+            fail(f"window {' '.join(str(value) for value in args.window)} um is not inside the die")
+        data["die"] = window
 
     height, legend = render(data, out, args.width)
     if not out.is_file():

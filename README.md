@@ -46,7 +46,13 @@ lists the misses and margins of both releases. The RTL is frozen at commit
 beea55e with three later changes, one for simulation only, one for the
 packer's timing and one fix (specification, section 15). The per-record
 interrupt of release 1.1 is in development as patches in eco/ (make
-eco-bench-signoff, in CI) and layout stages on the routed top (eco/layout.mk).
+eco-bench-signoff, in CI) and as an ECO on the routed top (eco/layout.mk, make
+eco-layout). In R32 the ECO added 97 cells, removed 15 and moved no released
+cell, kept the 60 trunk rule nets' wires, and its whole run of
+signoff/gadwall_eco.toml gave `SIGNOFF OPEN gadwall_eco (not signed off)`
+with the release's mutant row as its only open item (setup +0.107 ns, hold
++0.023 ns, block skew 0.784 ns), against R25's partition. make signoff does not
+run it yet (runs/r32_record_interrupt_eco.rst).
 
 ![Routed top, run R25 (runs/README.rst)](runs/top_route.png)
 
@@ -149,7 +155,9 @@ Known weaknesses:
   clock-pin buffering that flow/common holds for the top's ECO. The formal
   harnesses repeat the port lists of the modules that they instantiate, and the
   gate-enable, flat timing and trunk wire wrappers share their argument handling. The
-  partition's clock balance repeats its gate round for the banks.
+  partition's clock balance repeats its gate round for the banks. The ECO's
+  placement repeats the cone copy's reading of the patch and its register
+  names (eco/place.tcl and eco/netlist.tcl).
 
 ## Layout of the repository
 
@@ -217,4 +225,7 @@ Other targets: `channel-synth`, `channel-floorplan`, `channel-place`,
 `idle-power`, `scan-shift-channel`, `scan-shift-top`, `four-state`,
 `four-state-netlist`, `gate-enables`, `handoff`, `handoff-views`,
 `handoff-manifest`, `top-trunk-wires`, `pictures`, `formal`, `eco-sources`,
-`eco-model-test`, `eco-bench-signoff`.
+`eco-model-test`, `eco-bench-signoff`, and for the record interrupt ECO on
+the routed top `eco-synth`, `eco-layout`, `eco-top`, `eco-trunk`,
+`eco-scan-shift`, `eco-four-state`, `eco-flat-timing` and `eco-gate-enables`
+(eco/layout.mk).
