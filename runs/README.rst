@@ -96,8 +96,8 @@ R31  4d3d321    both levels by one make signoff  GDS, whole        +0.066 /  0  
                 from a clean checkout, ECO in    sign-off (PASS /  +0.105              +0.023             0     354,605
                 a fixed session (partition /     OPEN: mutants
                 top), release 1.0.1              only)
-R32  (this      gadwall_eco: record interrupt    GDS, whole        +0.107    0         +0.023    0        0     355,479
-     record)    ECO on the released top, on a    sign-off (OPEN:
+R32  f9dd905    gadwall_eco: record interrupt    GDS, whole        +0.107    0         +0.023    0        0     355,479
+                ECO on the released top, on a    sign-off (OPEN:
                 copy of R25's build              mutants only)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 

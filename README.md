@@ -63,7 +63,9 @@ given there. R31 is `make signoff` from a clean checkout of 4d3d321, the
 release run of release 1.0.1. Its top database is R25's byte for byte, and its
 partition differs from R25's in the ECO's routing only. Rows that R31 did not
 measure again keep the run that did. CI last ran from a clean checkout of
-commit 4d3d321 (`ci: 6 passed, 0 failed`, 20 minutes).
+commit f9dd905 (`ci: 6 passed, 0 failed`, 23 minutes, with the record
+interrupt's bench check beside the release's); the later commits change only
+documents.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
