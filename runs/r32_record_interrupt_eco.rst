@@ -117,11 +117,22 @@ recipe, gave the same final database, GDS and netlist byte for byte
 those settings would have reached the partition's ECO sessions, whose routing
 follows their environment.
 
+A run of the same configuration on the same ECO build, with the partition of
+release 1.0.1 in its place (R31's partition build and sign-off folder copied
+in), passed slack at every corner and mode with the same figures (setup
++0.1066 ns, hold +0.0228 ns), and frozen, equiv, placement, routing, ir and
+electrical passed too. lvs failed on one item: the ECO's GDS holds R25's
+partition, merged in when it was written, so it differs from release 1.0.1's
+partition GDS (gds/macros). The ECO must therefore be built again on the
+partition of release 1.0.1 before it is judged for release 1.1. That run's drc
+had not ended when this record was written, and its verdict was not read.
+
 3 Open
 ======
 
-- make signoff does not run the ECO yet, and the ECO's whole run has been made
-  only against R25's partition, not against the partition of release 1.0.1.
+- make signoff does not run the ECO yet, and the ECO has been built only on
+  R25's partition; judged against the partition of release 1.0.1, its lvs
+  fails on the partition's GDS inside it (section 2).
 - rebuilt is not applicable, since the configuration names no hand-off views
   of the changed top; those views are not written yet.
 - The hold repair times the new nets without their wires, so it is
