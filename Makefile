@@ -57,6 +57,20 @@ define stage_hashes
 endef
 
 # Stage timer: $(1) log, $(2) stage name, $(3) command.
+# Two makes side by side: $(1) targets in the background, with their log
+# $(2) printed once both have ended, and $(3) targets in the foreground. Each
+# make goes on past a failed target (-k), and the step fails if either does.
+define beside
+	@mkdir -p $(dir $(2))
+	@$(MAKE) --no-print-directory -k $(1) > $(2) 2>&1 & background=$$!; \
+	foreground=0; $(MAKE) --no-print-directory -k $(3) || foreground=1; \
+	status=0; wait $$background || status=1; \
+	echo "--- $(1) (beside $(3))"; cat $(2); \
+	[ $$foreground -eq 0 ] || echo "$@: $(3) failed"; \
+	[ $$status -eq 0 ] || echo "$@: $(1) failed"; \
+	test $$foreground -eq 0 -a $$status -eq 0
+endef
+
 define timed
 	@start=$$(date +%s); \
 	$(3); \
@@ -385,10 +399,22 @@ idle-power:
 # Both levels are built to GDS and their hand-off views written before the
 # sign-off runs, which compare the views with the committed copies. The
 # partition's own views come before the top, which is built against them.
-# The manifests, which name the runs' verdicts, come last.
+# The record interrupt ECO (eco/layout.mk) is built on the released top, and
+# its views written and its trunk and netlist checked, beside the partition's
+# sign-off run. Its own sign-off run follows its scan shift and four-state
+# runs beside the top's, so that the two end apart. The manifests, which name
+# the runs' verdicts, come last.
 SIGNOFF_STEPS = handoff-source channel-final-check channel-views top-final-check handoff-tests handoff-views \
-                signoff-channel signoff-top scan-shift-channel top-trunk-final top-trunk-wires \
-                flat-timing idle-power scan-shift-top four-state-netlist gate-enables handoff-manifest
+                signoff-channel-eco signoff-top-eco scan-shift-channel top-trunk-final top-trunk-wires \
+                flat-timing idle-power scan-shift-top four-state-netlist gate-enables \
+                eco-flat-timing eco-gate-enables handoff-manifest
+
+.PHONY: signoff-channel-eco signoff-top-eco
+signoff-channel-eco:
+	$(call beside,eco-layout eco-top handoff-eco,$(ECO_BUILD)/signoff_layout.log,signoff-channel)
+
+signoff-top-eco:
+	$(call beside,signoff-top,$(SIGNOFF_OUT)/signoff_top.log,eco-scan-shift eco-four-state signoff-eco)
 
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
@@ -439,11 +465,4 @@ ci:
 CI_ECO_LOG = $(ECO_BUILD)/ci_bench.log
 
 ci-bench:
-	@mkdir -p $(ECO_BUILD)
-	@$(MAKE) --no-print-directory eco-model-test eco-bench-signoff > $(CI_ECO_LOG) 2>&1 & eco=$$!; \
-	release=0; $(MAKE) --no-print-directory bench-signoff || release=1; \
-	eco_status=0; wait $$eco || eco_status=1; \
-	echo "--- eco-model-test eco-bench-signoff"; cat $(CI_ECO_LOG); \
-	[ $$release -eq 0 ] || echo "ci-bench: bench-signoff failed"; \
-	[ $$eco_status -eq 0 ] || echo "ci-bench: eco-model-test or eco-bench-signoff failed"; \
-	test $$release -eq 0 -a $$eco_status -eq 0
+	$(call beside,eco-model-test eco-bench-signoff,$(CI_ECO_LOG),bench-signoff)

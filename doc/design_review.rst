@@ -186,3 +186,44 @@ clocks are declared related. Among the hold misses of R15 are the sequencer's
 event flags into the register file, which are such paths. The partition clock
 ports carry no slew limit, and the trunk report of R15 reads 0.357 ns at the
 slow corner on the worst of them (u_channel3).
+
+3 Release 1.1: the record interrupt
+===================================
+
+The change that adds RECORD_DONE (IRQ_STATUS bit 3) as an ECO on the released
+top was reviewed before it was built. Each finding is listed below with its
+severity, its fix and the test, run or check that covers it. The interface
+document's section 5.7 defines the event.
+
+===== ============================================== ======== ======================================== ==============================
+ID    Failing case                                   Severity Fix, or reason for none                  Covered by
+===== ============================================== ======== ======================================== ==============================
+CR-1  At R = 16 with one channel, RECORD_LENGTH 1    high     The event is the record's end at the     test=registers (its record
+      and RECORD_COUNT 6, each record adds 3 bytes            sequencer, for progress and abort        interrupt case checks the
+      to the packer, so records 1 to 5 raised the             decisions. It promises nothing about     event against RECORDS_DONE),
+      event with STREAM_WORDS at 0 and the FIFO               the stream, and software finds the       interface section 5.7
+      empty.                                                  stream position through STREAM_WORDS.
+CR-2  The sequencer's record end reads about 96      medium   The register file derives the event      ECO goals cells_added (97)
+      register bits, so a copied cone would add               from RECORDS_DONE, which it already      and nets_rerouted (324), set
+      about 60 cells and reroute every input net:             reads; the sequencer's cone is kept out  from the first synthesis and
+      some 100 cells and 200 nets with the read               of the patch. The ECO's goals come from  placement; the run record
+      mux, against 20 to 40 cells estimated.                  its first synthesis and placement.
+CR-3  The router moves trunk wires whatever FIXED    medium   New cells keep 5 um from the trunk's     eco-top (trunk wires before
+      or dont_touch says, [frozen] clock_tree does            wires and cells, the trunk nets are      and after, trunk report with
+      not compare wires, and leaves were built to a           held as special wires while the touched  block skew), the ECO's whole
+      fanout of 8, with block skew at 0.785 against           nets are routed, and each new flop joins sign-off (frozen clock_tree,
+      0.8 ns and top hold at +0.023 ns.                       a clk_cfg leaf of at most 7 loads.       slack)
+CR-4  The model counted a run's records in one pass, medium   The model raises events per clock, the   test=registers: records
+      records at the trigger hold-off limit end 2.5           latency is specified as one clk_cfg      spaced for a read and a clear
+      clk_cfg cycles apart, and no document gave              edge, records are spaced where software  between them, a burst at the
+      the latency from a record's end to                      clears the bit between them, and a burst hold-off limit, a clear with
+      IRQ_STATUS, so no test could be written.                at the hold-off limit is checked through an event, the enable off and
+                                                              RECORDS_DONE.                            on, ABORT in mid-record, and
+                                                                                                       rst_cfg_n alone after an odd
+                                                                                                       count
+CR-5  The ECO configuration includes the top's       medium;  The ECO's configuration has its own      the ECO's whole sign-off
+      locked limits, so its mutant score (25 of 30   partly   pending row for the release's score,     (mutants, lock)
+      against 26) would fail it. The expectation     mistaken with the release's reason, and a mutant
+      that its lock check would fail under another            drawn in the new logic must be caught.
+      name does not hold: a lock run passed.
+===== ============================================== ======== ======================================== ==============================

@@ -10,6 +10,10 @@ stream port after a run. This document gives what is seen at the block's ports
 and registers. The internal pipeline, floorplan and clocking are in the
 Gadwall-PDD specification.
 
+This document describes release 1.1, which adds the per-record interrupt
+(section 5.7) to release 1.0.1 as an ECO. Ports and timing are those of
+release 1.0.1.
+
 1 Clocks and resets
 ===================
 
@@ -217,7 +221,9 @@ ERROR         3     READBACK_FLUSHED  rst_mem_n flushed the FIFO during a read-b
 IRQ_STATUS    0     RUN_DONE          a run ended, normally or by ABORT
 IRQ_STATUS    1     READBACK_DONE     a read-back ended, normally, by ABORT or by a flush
 IRQ_STATUS    2     ERROR             an error event occurred, whether or not its ERROR bit was set
-IRQ_ENABLE    2:0   (as IRQ_STATUS)   enables for axi_irq
+IRQ_STATUS    3     RECORD_DONE       RECORDS_DONE was incremented, at least once since the bit was
+                                          last cleared (section 5.7)
+IRQ_ENABLE    3:0   (as IRQ_STATUS)   enables for axi_irq
 ============= ===== ================= =============================================================
 
 A write of RATIO, RECORD_LENGTH or RECORD_COUNT outside its range, or of CONFIG
@@ -230,7 +236,8 @@ RATIO, RECORD_LENGTH, RECORD_COUNT and CONFIG are copied by the sequencer when a
 run or read-back starts. A write during a run is accepted and takes effect at the
 next RUN_START or READBACK_START. RECORDS_DONE and STREAM_WORDS are cleared at
 RUN_START. A RW1C bit is cleared by writing 1 to it; an event and a clear in the
-same clk_cfg cycle leave the bit set.
+same clk_cfg cycle leave the bit set. A write takes effect on the clk_cfg edge on
+which its response is presented.
 
 4 Data formats
 ==============
@@ -357,6 +364,38 @@ ABORT during a read-back stops it after the words already read, pads the last wo
 and raises READBACK_DONE. A reset of clk_cfg is taken as ABORT, and its done event is lost, because the
 register file is in reset when it arrives. ABORT while nothing is active has no
 effect.
+
+5.7 Record interrupt
+--------------------
+
+RECORD_DONE (IRQ_STATUS bit 3) is raised each time RECORDS_DONE is incremented,
+which is at the end of every record at the sequencer, when its last interval
+closes. It serves progress reports and abort decisions. The last record of a run
+raises RECORD_DONE, and RUN_DONE follows when the run has drained. The clear of
+RECORDS_DONE at RUN_START raises no event, and neither does a reset of clk_smp,
+which clears RECORDS_DONE too. An aborted run raises RECORD_DONE only for the
+records that RECORDS_DONE counts.
+
+For a record whose last interval closes in clock n at the sample ports (section
+5.2), the sequencer registers clock n on the clk_smp edge at its end and counts
+the record in RECORDS_DONE on the next clk_smp edge. That edge is the record's end
+at the sequencer. IRQ_STATUS bit 3 is set on the first clk_cfg edge after it, so
+the latency is exactly one clk_cfg edge. This is 14.55 ns when the count falls on
+a clk_cfg edge and 7.27 ns when it falls between two, so the bit is set on the
+second or third clk_smp edge after the end of clock n. With IRQ_ENABLE bit 3 set,
+axi_irq rises on the same clk_cfg edge.
+
+Record ends are at least 5 clk_smp cycles apart (section 5.2), so each increment
+falls in a clk_cfg cycle of its own. Increments that come while the bit is set
+leave it set, so software that needs the number of records reads RECORDS_DONE.
+
+The event promises nothing about the stream. A record's pairs reach the packer
+and the FIFO a number of cycles after its end, and stream words are not aligned
+to records, so software finds the stream position through STREAM_WORDS.
+
+A reset of clk_cfg alone clears the bit with the rest of the register file and
+raises no RECORD_DONE for records counted before it, although RECORDS_DONE keeps
+its value through that reset.
 
 6 Concurrent requests
 =====================

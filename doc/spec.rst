@@ -12,6 +12,10 @@ formats are given in the Gadwall-PDD interface specification and are not repeate
 here. Findings of the Gadwall-PDD design review are cited by their numbers (DR-1 to
 DR-15).
 
+This specification describes release 1.1, which adds the per-record interrupt to
+release 1.0.1 as an ECO on its routed top (section 16). Everything else is as in
+release 1.0.1.
+
 1 Design
 ========
 
@@ -331,6 +335,16 @@ clk_smp are synchronous and carry no synchronizer. A command pulse lasts one
 clk_cfg cycle, which is two clk_smp cycles, and is edge-detected in the sequencer.
 An event from the sequencer is stretched to two clk_smp cycles, so that clk_cfg
 captures it once.
+
+The record event (RECORD_DONE) is derived in the register file from RECORDS_DONE,
+which it already reads. A clk_cfg flop holds bit 0 of the count from the previous
+edge, and the event is raised when bit 0 differs from it while the count is not
+zero. An increment always flips bit 0 and leaves the count above zero, whereas the
+clear at RUN_START and a reset of clk_smp leave it at zero. Record ends are at
+least 5 clk_smp cycles apart, so each increment is seen alone. The flop has no
+reset, so that it follows the count through a reset of clk_cfg and records
+counted before that reset raise no event after it. The sequencer's record-end
+logic is not copied.
 
 4.3 Record sequencer
 --------------------
@@ -897,3 +911,46 @@ The bench passes unchanged on it. The third change is a fix: a stop left by the
 last run's overflow or flush was read in the first armed clock, before the begin
 pulse had cleared it, so that clock's pairs were not streamed (section 4).
 
+16 Release 1.1 ECO
+==================
+
+Release 1.1 adds the per-record interrupt (Gadwall-PDD interface specification,
+section 5.7) as an ECO on the routed top of release 1.0.1. The change lies in the
+register file and in clk_cfg alone (section 4.2). It adds the detect flop, bit 3
+of IRQ_STATUS and IRQ_ENABLE with their write and read decode, and the fourth
+term of axi_irq, which is three flops and their logic. The sequencer and the
+top's wiring are unchanged.
+
+The ECO leaves the partition and its four instances, the block's ports, the pins
+and their order, the outline, the power grid and the clock trunk as released.
+
+The released RTL, testbench, model and flow are not changed, so make still
+rebuilds the routed database of release 1.0.1. The changes of release 1.1 are
+patches in eco/, which make eco-sources applies to a copy of the sources under
+build/eco/src. The patches are listed below.
+
+============ ==================================================================
+Patch        Contents
+============ ==================================================================
+rtl.patch    record event and bit 3 of IRQ_STATUS and IRQ_ENABLE in
+             gadwall_register_file.sv
+model.patch  events raised clock by clock, so that the model gives IRQ_STATUS
+             after any access in mid-run, and tests of RECORD_DONE
+bench.patch  a testbench operation that times axi_irq checks and a write to a
+             record's end, the record interrupt case in test=registers, and
+             clears of all four IRQ_STATUS bits
+cases.patch  the case files generated from the patched model and generator
+design.patch the copy's design.json, which names its files from the project's
+             root
+============ ==================================================================
+
+The record interrupt case of test=registers checks each event against
+RECORDS_DONE and never against stream words. It reaches every power of two of
+RECORDS_DONE up to 32,768, because the count's test against zero rests on a
+single bit there, and it checks axi_irq on the exact edge of the event at both
+phases of clk_cfg.
+
+make eco-model-test runs the patched model's tests and generates the cases again,
+which must equal those of cases.patch. The copy is signed off by
+signoff/gadwall_eco.toml, which includes the top's limits. make eco-bench-signoff
+runs its lock, design, bench, mutant and coverage checks.

@@ -27,7 +27,7 @@ ECO_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                    DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ECO_BUILD) FLOW_VARIANT=eco \
                    NUM_CORES=$(ECO_NUM_CORES)
 
-.PHONY: eco-synth eco-layout eco-top eco-trunk eco-layout-clean
+.PHONY: eco-synth eco-layout eco-top eco-trunk eco-layout-clean signoff-eco handoff-eco
 
 # =============================================================================
 # Synthesis of the patched sources
@@ -192,9 +192,10 @@ eco-top: $(ECO_STAMPS)/final.done
 # Scan shift through every chain and the four-state reset run on the ECO's
 # database, with the partition's released netlist in each instance. Flat
 # timing and the regional gates' enables read a whole sign-off run of the
-# ECO (ECO_SIGNOFF_OUT) and the partition's (ECO_PARTITION_OUT).
-ECO_SIGNOFF_OUT   ?= build/signoff_eco_all
-ECO_PARTITION_OUT ?= build/signoff/gadwall_channel
+# ECO (ECO_SIGNOFF_OUT) and the partition's (ECO_PARTITION_OUT), by default
+# those of make signoff.
+ECO_SIGNOFF_OUT   ?= $(SIGNOFF_OUT)/gadwall_eco
+ECO_PARTITION_OUT ?= $(SIGNOFF_OUT)/gadwall_channel
 
 .PHONY: eco-scan-shift eco-four-state eco-flat-timing eco-gate-enables
 
@@ -209,6 +210,23 @@ eco-flat-timing:
 
 eco-gate-enables:
 	bash scripts/gate_enables.sh --top-out $(ECO_SIGNOFF_OUT) --out $(ECO_BUILD)/gate_enables
+
+# =============================================================================
+# Sign-off and hand-off views of the changed top
+# =============================================================================
+# The ECO's whole sign-off run, by its own configuration, which reads the
+# partition's run of make signoff
+signoff-eco: $(ECO_STAMPS)/final.done
+	$(SIGNOFF) run signoff/gadwall_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_RUN_FLAGS)
+
+# The views of release 1.1's top, by the release top's recipe
+# (flow/handoff.mk) on the ECO's database. The partition's chains come from
+# its views in build/handoff (make handoff-views).
+HANDOFF_RESULTS_gadwall_eco     = $(ECO_RESULTS)
+HANDOFF_CONSTRAINTS_gadwall_eco = gadwall
+
+handoff-eco: $(ECO_STAMPS)/final.done
+	$(call handoff_top,gadwall_eco)
 
 eco-layout-clean:
 	rm -rf $(ECO_BUILD)/results/ihp-sg13g2/gadwall/eco $(ECO_LOGS) $(ECO_REPORTS) \

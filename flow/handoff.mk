@@ -30,7 +30,12 @@ HANDOFF_SOURCE      = $(HANDOFF_SIGNOFF)/source.txt
 # A run of make signoff names itself after its commit.
 HANDOFF_RUN    ?= make signoff at $(shell git rev-parse --short HEAD 2>/dev/null)
 handoff_run     = $(or $(HANDOFF_RUN_$(1)),$(HANDOFF_RUN))
-handoff_results = build/$(1)/results/ihp-sg13g2/$(1)/base
+
+# A level's results, and the name of its constraint files, unless
+# HANDOFF_RESULTS_<level> and HANDOFF_CONSTRAINTS_<level> name others (the
+# record interrupt ECO, eco/layout.mk)
+handoff_results     = $(or $(HANDOFF_RESULTS_$(1)),build/$(1)/results/ihp-sg13g2/$(1)/base)
+handoff_constraints = $(or $(HANDOFF_CONSTRAINTS_$(1)),$(1))
 
 # =============================================================================
 # Session scripts
@@ -189,12 +194,12 @@ define handoff_modes
 	printf '%s\n' "$$HANDOFF_MODE_SDC_TEXT" > $(HANDOFF_WORK)/$(1)/mode_sdc.tcl
 	for mode in $(HANDOFF_MODES); do \
 	  VIEW_LIBS="$(2)" VIEW_ODB=$(call handoff_results,$(1))/6_final.odb \
-	  VIEW_SPEF=$(HANDOFF_OUT)/$(1)/$(1)_slow.spef VIEW_SDC=constraints/$(1)_$$mode.sdc \
+	  VIEW_SPEF=$(HANDOFF_OUT)/$(1)/$(1)_slow.spef VIEW_SDC=constraints/$(call handoff_constraints,$(1))_$$mode.sdc \
 	  VIEW_OUT=$(HANDOFF_WORK)/$(1)/$(1)_$$mode.sdc \
 	    $(OPENROAD) -exit -no_init -threads 1 -log $(HANDOFF_WORK)/$(1)/mode_$$mode.log \
 	      $(HANDOFF_WORK)/$(1)/mode_sdc.tcl > /dev/null \
 	    || { echo "handoff: the $$mode SDC of $(1) was not written, see $(HANDOFF_WORK)/$(1)/mode_$$mode.log"; exit 1; }; \
-	  { echo "# Written by write_sdc from constraints/$(1)_$$mode.sdc on the final database at the slow corner, through flow/handoff.mk"; \
+	  { echo "# Written by write_sdc from constraints/$(call handoff_constraints,$(1))_$$mode.sdc on the final database at the slow corner, through flow/handoff.mk"; \
 	    cat $(HANDOFF_WORK)/$(1)/$(1)_$$mode.sdc; } > $(HANDOFF_OUT)/$(1)/$(1)_$$mode.sdc; \
 	done
 endef
@@ -245,19 +250,23 @@ endef
 # =============================================================================
 .PHONY: handoff handoff-views handoff-manifest handoff-update handoff-source handoff-tests \
         handoff-gadwall_channel handoff-gadwall handoff-manifest-gadwall_channel handoff-manifest-gadwall \
-        handoff-lef-check gate-enables
+        handoff-manifest-gadwall_eco handoff-lef-check gate-enables
 
 # make signoff writes the views before its sign-off runs, which compare them
 # with the committed copies, and the manifests after them. make handoff does
 # the same on a signed build and then copies the text views to handoff/.
-handoff: handoff-tests handoff-source handoff-views handoff-manifest handoff-update
+# The record interrupt ECO's views (handoff-eco, eco/layout.mk) are those of
+# the changed top, release 1.1.
+HANDOFF_LEVELS = gadwall_channel gadwall gadwall_eco
+
+handoff: handoff-tests handoff-source handoff-views handoff-eco handoff-manifest handoff-update
 
 handoff-views: handoff-gadwall_channel handoff-gadwall
 
-handoff-manifest: handoff-manifest-gadwall_channel handoff-manifest-gadwall
+handoff-manifest: $(addprefix handoff-manifest-,$(HANDOFF_LEVELS))
 
 handoff-update:
-	for level in gadwall_channel gadwall; do \
+	for level in $(HANDOFF_LEVELS); do \
 	  mkdir -p $(HANDOFF_COMMITTED)/$$level; \
 	  (cd $(HANDOFF_COMMITTED)/$$level && rm -f $(HANDOFF_TEXT_VIEWS)); \
 	  (cd $(HANDOFF_OUT)/$$level && cp $(HANDOFF_TEXT_VIEWS) $(abspath $(HANDOFF_COMMITTED))/$$level/); \
@@ -329,32 +338,37 @@ handoff-manifest-gadwall_channel: handoff-signed-gadwall_channel
 	$(call handoff_manifest,gadwall_channel)
 
 # The top's views, one openroad session a corner side by side, with the
-# flow's SDC as the partition's views use theirs
-HANDOFF_TOP      = $(HANDOFF_OUT)/gadwall
-HANDOFF_TOP_WORK = $(HANDOFF_WORK)/gadwall
-
-handoff-gadwall: handoff-gadwall_channel
-	$(call handoff_layout,gadwall)
-	printf '%s\n' "$$HANDOFF_TOP_VIEWS_TEXT" > $(HANDOFF_TOP_WORK)/views.tcl
+# flow's SDC as the partition's views use theirs. $(1) level: the release's
+# top, or the record interrupt ECO on it.
+define handoff_top
+	$(call handoff_layout,$(1))
+	printf '%s\n' "$$HANDOFF_TOP_VIEWS_TEXT" > $(HANDOFF_WORK)/$(1)/views.tcl
 	for corner in $(HANDOFF_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_WORK=$(HANDOFF_TOP_WORK) VIEW_PARTITION=$(HANDOFF_CHANNEL_VIEWS) \
-	  VIEW_ODB=$(call handoff_results,gadwall)/6_final.odb VIEW_SPEF=$(HANDOFF_TOP)/gadwall_$$corner.spef \
+	  VIEW_CORNER=$$corner VIEW_WORK=$(HANDOFF_WORK)/$(1) VIEW_PARTITION=$(HANDOFF_CHANNEL_VIEWS) \
+	  VIEW_ODB=$(call handoff_results,$(1))/6_final.odb VIEW_SPEF=$(HANDOFF_OUT)/$(1)/$(1)_$$corner.spef \
 	  VIEW_SDC=constraints/gadwall.sdc FLOW_HOME=$(FLOW_HOME) \
-	    $(OPENROAD) -exit -no_init -threads 1 -log $(HANDOFF_TOP_WORK)/views_$$corner.log $(HANDOFF_TOP_WORK)/views.tcl > /dev/null & \
+	    $(OPENROAD) -exit -no_init -threads 1 -log $(HANDOFF_WORK)/$(1)/views_$$corner.log $(HANDOFF_WORK)/$(1)/views.tcl > /dev/null & \
 	done; \
 	failed=0; for corner in $(HANDOFF_CORNERS); do wait -n || failed=1; done; \
-	test $$failed -eq 0 || { echo "handoff: a view session failed, see $(HANDOFF_TOP_WORK)/views_*.log"; exit 1; }
-	$(call handoff_text,gadwall,# Generated by flow/handoff.mk with write_abstract_lef on the final database,$(HANDOFF_TOP_WORK)/gadwall.lef,gadwall.lef)
+	test $$failed -eq 0 || { echo "handoff: a view session failed, see $(HANDOFF_WORK)/$(1)/views_*.log"; exit 1; }
+	$(call handoff_text,$(1),# Generated by flow/handoff.mk with write_abstract_lef on the final database,$(HANDOFF_WORK)/$(1)/gadwall.lef,$(1).lef)
 	for corner in $(HANDOFF_CORNERS); do \
 	  { echo "/* Generated by flow/handoff.mk with write_timing_model and the $$corner corner alone */"; \
-	    cat $(HANDOFF_TOP_WORK)/gadwall_$$corner.lib; } > $(HANDOFF_TOP)/gadwall_$$corner.lib; \
+	    cat $(HANDOFF_WORK)/$(1)/gadwall_$$corner.lib; } > $(HANDOFF_OUT)/$(1)/$(1)_$$corner.lib; \
 	done
-	$(call handoff_modes,gadwall,$(HANDOFF_SLOW_LIBS) $(HANDOFF_CHANNEL_VIEWS)/gadwall_channel_slow.lib)
-	$(call handoff_scan,gadwall,--macro gadwall_channel=$(HANDOFF_OUT)/gadwall_channel/gadwall_channel_scan_chains.txt)
-	$(call handoff_lef_check,$(HANDOFF_TOP)/gadwall.lef,$(call handoff_results,gadwall)/6_final.odb,$(HANDOFF_TOP_WORK))
+	$(call handoff_modes,$(1),$(HANDOFF_SLOW_LIBS) $(HANDOFF_CHANNEL_VIEWS)/gadwall_channel_slow.lib)
+	$(call handoff_scan,$(1),--macro gadwall_channel=$(HANDOFF_OUT)/gadwall_channel/gadwall_channel_scan_chains.txt)
+	$(call handoff_lef_check,$(HANDOFF_OUT)/$(1)/$(1).lef,$(call handoff_results,$(1))/6_final.odb,$(HANDOFF_WORK)/$(1))
+endef
+
+handoff-gadwall: handoff-gadwall_channel
+	$(call handoff_top,gadwall)
 
 handoff-manifest-gadwall: handoff-signed-gadwall
 	$(call handoff_manifest,gadwall)
+
+handoff-manifest-gadwall_eco: handoff-signed-gadwall_eco
+	$(call handoff_manifest,gadwall_eco)
 
 # The abstract check alone, for its failing-input test
 handoff-lef-check: FORCE

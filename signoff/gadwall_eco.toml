@@ -121,6 +121,31 @@ reason = "scan flops, the top's chains on scan_in[47:40] and scan_out[47:40] and
 workload = "test=workload,mem_phase_ps=4700,seed=7"
 
 # =============================================================================
+# Hand-off views of the changed top
+# =============================================================================
+# make handoff-eco writes these text views from the ECO's database, and the
+# committed copies under handoff/gadwall_eco/ must equal them.
+[[rebuilt]]
+committed = "handoff/gadwall_eco/*.lib"
+built     = "build/handoff/gadwall_eco/*.lib"
+
+[[rebuilt]]
+committed = "handoff/gadwall_eco/*.lef"
+built     = "build/handoff/gadwall_eco/*.lef"
+
+[[rebuilt]]
+committed = "handoff/gadwall_eco/*.sdc"
+built     = "build/handoff/gadwall_eco/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/gadwall_eco/*_scan_chains.txt"
+built     = "build/handoff/gadwall_eco/*_scan_chains.txt"
+
+[[rebuilt]]
+committed = "handoff/gadwall_eco/*_unchained_flops.txt"
+built     = "build/handoff/gadwall_eco/*_unchained_flops.txt"
+
+# =============================================================================
 # Released layout
 # =============================================================================
 # The ECO starts from the released routed top. Ports, pins, pin order and

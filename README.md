@@ -28,7 +28,9 @@ clean checkout of 4d3d321 with an empty build folder, printed
   not applicable: frozen, faults, record`. Setup +0.105 ns and hold +0.023 ns,
   clock slew 114 ps, IR drop 0.30%.
 
-The committed hand-off views and manifests under handoff/ are R31's. The
+The committed hand-off views and manifests of both levels under handoff/ are
+R31's; the views of the ECO's top under handoff/gadwall_eco/ are R33's, the
+ECO built on R31's build. The
 partition's ECO sessions now run in a fixed folder with a fixed environment
 (flow/common/fixed_session.sh), since their routing had followed the
 checkout's path and the caller's environment: seven builds had given five
@@ -51,8 +53,10 @@ eco-layout). In R32 the ECO added 97 cells, removed 15 and moved no released
 cell, kept the 60 trunk rule nets' wires, and its whole run of
 signoff/gadwall_eco.toml gave `SIGNOFF OPEN gadwall_eco (not signed off)`
 with the release's mutant row as its only open item (setup +0.107 ns, hold
-+0.023 ns, block skew 0.784 ns), against R25's partition. make signoff does not
-run it yet (runs/r32_record_interrupt_eco.rst).
++0.023 ns, block skew 0.784 ns), against R25's partition
+(runs/r32_record_interrupt_eco.rst). make signoff now builds the ECO on the
+release's top and judges it with its own configuration after both levels, and
+its hand-off views of the changed top are committed under handoff/gadwall_eco/.
 
 ![Routed top, run R25 (runs/README.rst)](runs/top_route.png)
 
