@@ -227,3 +227,24 @@ CR-5  The ECO configuration includes the top's       medium;  The ECO's configur
       that its lock check would fail under another            drawn in the new logic must be caught.
       name does not hold: a lock run passed.
 ===== ============================================== ======== ======================================== ==============================
+
+The checks named for CR-1 to CR-5 were run as listed below.
+
+===== ==== ==================================== ==========================================================
+ID    Run  Check                                Result
+===== ==== ==================================== ==========================================================
+CR-1  CI   test=registers on the patched copy   pass in the bench check of signoff/gadwall_eco.toml (CI of
+           (eco-bench-signoff)                  69fe6df), and in the gate-level runs of R34's whole run
+CR-2  R34  goals of the ECO's whole sign-off    pass: 97 cells added against 97, 314 nets rerouted against
+                                                324; the sequencer's record-end cone is not copied
+CR-3  R34  eco-top and the ECO's whole          none of the 60 trunk nets with other wires, insertion up
+           sign-off                             14 ps at most; trunk report pass, block skew 0.783 ns;
+                                                frozen clock_tree pass within its exceptions; hold
+                                                +0.023 ns
+CR-4  CI   test=registers: the record           pass; the patched model's tests and the cases generated
+           interrupt case                       again (eco-model-test) pass
+CR-5  R34  mutants and lock in the ECO's whole  lock pass; mutants 25 of 30 against 26, open in
+           sign-off                             signoff/pending under gadwall_eco with the release's
+                                                reason; no mutant was drawn in the new logic in the
+                                                default draw or in seeds 2 and 3 (R33)
+===== ==== ==================================== ==========================================================

@@ -99,6 +99,14 @@ R31  4d3d321    both levels by one make signoff  GDS, whole        +0.066 /  0  
 R32  f9dd905    gadwall_eco: record interrupt    GDS, whole        +0.107    0         +0.023    0        0     355,479
                 ECO on the released top, on a    sign-off (OPEN:
                 copy of R25's build              mutants only)
+R33  1bd3de5    gadwall_eco: the ECO on release  GDS, views,       +0.107    0         +0.023    0        0     355,479
+                1.0.1's partition, at two paths, whole sign-off
+                its views                        (OPEN: mutants
+                                                 only)
+R34  69fe6df    both levels and the ECO by one   GDS, whole        +0.066 /  0         +0.050 /  0        0 /   371,317 /
+                make signoff from a clean        sign-off (PASS /  +0.105 /            +0.023 /           0 /   354,605 /
+                checkout, release 1.1            OPEN / OPEN:      +0.107              +0.023             0     355,479
+                (partition / top / ECO)          mutants only)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
@@ -106,15 +114,15 @@ R6 is the CI run of the top flow that R5 continues; its placement is recorded in
 r5_top_cts.rst. R7 is recorded in r7_channel_route.rst, R8 to R11 in r8_r11_channel_closure.rst,
 R12 in r12_top_route.rst, R13 to R15 in r13_r15_closure.rst, R16 to R19 in
 r16_r19_closure.rst, R20 to R24 in r20_r23_closure.rst, R25 in
-r25_release.rst, R26 to R29 in r26_r28_release_1_0_1.rst, R30 and R31 in r30_r31_release_1_0_1.rst, and R32 in
-r32_record_interrupt_eco.rst. top_place.png, top_route.png and channel_route.png show the
+r25_release.rst, R26 to R29 in r26_r28_release_1_0_1.rst, R30 and R31 in r30_r31_release_1_0_1.rst, R32 in
+r32_record_interrupt_eco.rst, and R33 and R34 in r33_r34_release_1_1.rst. top_place.png, top_route.png and channel_route.png show the
 placed top of R22 (R25's placement is the same), and the routed layouts of R25
 (top, identical in R31) and R31 (partition), drawn by
 scripts/layout_map.py (make pictures) with the units in colour, the SRAMs, the
 regions, the clock trunk and the ten worst setup paths. channel_place.png is a
 small view of R2's placed partition.
 
-Mutants of the bench, run by signoff in R17 and again in R22, R23, R25, R28 and R31, catch 25 of 30 over all modules
+Mutants of the bench, run by signoff in R17 and again in R22, R23, R25, R28, R31 and R34, catch 25 of 30 over all modules
 against a bar of 26, and 18 of 20 in control logic against 14. The five
 survivors of the all-modules draw are proved to change nothing at the block's
 ports by tests/formal (make formal, run in CI), so no bench run can catch them.

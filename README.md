@@ -11,97 +11,108 @@ the top gadwall.
 
 ![Routed partition, run R31 (runs/README.rst)](runs/channel_route.png)
 
-**Release 1.0.1: both levels meet every target of the specification but the
-mutant score; the partition is signed off, and the top's only open item is
-that score.** Release 1.0.1 is commit 4d3d321. Its design is that of release
-1.0 (commit 9c280ee), and its flow gives the release's verdicts in one pass of
-make signoff from a clean checkout, with a partition database that repeats
-from one checkout to another. R31, `make signoff SIGNOFF_RUN_FLAGS=--record` from a
-clean checkout of 4d3d321 with an empty build folder, printed
-`signoff: 17 passed, 0 failed`, and its sign-off runs gave:
+**Release 1.1: the per-record interrupt (RECORD_DONE, IRQ_STATUS bit 3),
+added as an ECO on release 1.0.1's routed top. The partition is signed off;
+the top and the ECO meet every target of the specification but the mutant
+score, their only open item.** Release 1.1 is commit 69fe6df. R34,
+`make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of 69fe6df
+with an empty build folder, rebuilt release 1.0.1's databases byte for byte,
+built the ECO on its routed top, and printed `signoff: 19 passed, 0 failed`
+in 170 minutes. Its sign-off runs gave:
 
 - gadwall_channel: `SIGNOFF PASS gadwall_channel: 30 passed; not applicable:
   frozen, levels, faults, record`. Setup +0.066 ns and hold +0.050 ns at every
   corner and mode, drc, lvs, routing and electrical clean, lock and rebuilt
   passed.
-- gadwall: `SIGNOFF OPEN gadwall (not signed off): 30 passed; open: mutants;
-  not applicable: frozen, faults, record`. Setup +0.105 ns and hold +0.023 ns,
-  clock slew 114 ps, IR drop 0.30%.
+- gadwall (release 1.0.1's top): `SIGNOFF OPEN gadwall (not signed off): 30
+  passed; open: mutants; not applicable: frozen, faults, record`. Setup
+  +0.105 ns and hold +0.023 ns, clock slew 114 ps, IR drop 0.30%.
+- gadwall_eco (release 1.1's top): `SIGNOFF OPEN gadwall_eco (not signed off):
+  31 passed; open: mutants; not applicable: faults, record`. Setup +0.107 ns
+  and hold +0.023 ns, block skew 0.783 ns; frozen passed with each exception
+  listed, equiv against the patched copy's synthesis, 97 cells added and 314
+  nets rerouted against goals of 97 and 324, lock and rebuilt passed.
 
-The committed hand-off views and manifests of both levels under handoff/ are
-R31's; the views of the ECO's top under handoff/gadwall_eco/ are R33's, the
-ECO built on R31's build. The
-partition's ECO sessions now run in a fixed folder with a fixed environment
-(flow/common/fixed_session.sh), since their routing had followed the
-checkout's path and the caller's environment: seven builds had given five
-partition databases, one of which missed setup by 0.017 ns (R28). The fixed
-session gave one database at three places in R30 and again in R31, the one
-that a build on another machine had given. The top's database is R25's byte
-for byte. make signoff writes the hand-off views before the sign-off runs and
-the manifests after them, writes GDS without dates and keeps a digest of every
-stage. The mutant score stays at 25 of 30 against 26, and a fourth attempt
-showed that sign-off's prover leaves the five survivors undecided at any
-patience; the row stands in signoff/pending with its cause.
-runs/r30_r31_release_1_0_1.rst records R30 and R31, runs/r26_r28_release_1_0_1.rst
-R26 to R29, runs/r25_release.rst R25 (release 1.0), and runs/release_1_0.rst
-lists the misses and margins of both releases. The RTL is frozen at commit
-beea55e with three later changes, one for simulation only, one for the
-packer's timing and one fix (specification, section 15). The per-record
-interrupt of release 1.1 is in development as patches in eco/ (make
-eco-bench-signoff, in CI) and as an ECO on the routed top (eco/layout.mk, make
-eco-layout). In R32 the ECO added 97 cells, removed 15 and moved no released
-cell, kept the 60 trunk rule nets' wires, and its whole run of
-signoff/gadwall_eco.toml gave `SIGNOFF OPEN gadwall_eco (not signed off)`
-with the release's mutant row as its only open item (setup +0.107 ns, hold
-+0.023 ns, block skew 0.784 ns), against R25's partition
-(runs/r32_record_interrupt_eco.rst). make signoff now builds the ECO on the
-release's top and judges it with its own configuration after both levels, and
-its hand-off views of the changed top are committed under handoff/gadwall_eco/.
+The own checks passed on both tops: flat timing (setup +0.0658 ns, hold
++0.0228 ns on each), scan shift through every chain, four-state, gate
+enables, and, on the release, idle power (14.04%) and the trunk report; on
+the ECO the trunk report, a compare of the trunk's wires (none of the 60
+trunk nets changed) and of every register's next state against the patched
+synthesis. The hand-off views and manifests under handoff/ are R34's; those
+of release 1.1's top are in handoff/gadwall_eco/, with the cell named gadwall
+as before (integration notes, section 12).
+
+The change lives in eco/: patches of the RTL, model, bench and cases that
+make applies to a copy of the frozen sources (make eco-bench-signoff, in CI),
+and the ECO's stages on the routed top (eco/layout.mk), judged by
+signoff/gadwall_eco.toml. The interface specification (section 5.7) defines
+the event, the specification (section 16) the change, and the design review
+(section 3) lists the review's findings CR-1 to CR-5 with their tests.
+runs/r33_r34_release_1_1.rst records R33 (the ECO on release 1.0.1's
+partition, at two paths, and its views) and R34; runs/r32_record_interrupt_eco.rst
+the ECO's first build. The mutant score stays at 25 of 30 against 26, and the
+row stands in signoff/pending for both tops with its cause.
+
+Release 1.0.1 (commit 4d3d321, run R31, runs/r30_r31_release_1_0_1.rst) gave
+release 1.0's design (commit 9c280ee) a flow whose partition ECO repeats from
+one checkout to another, through a fixed folder and environment
+(flow/common/fixed_session.sh). runs/release_1_1.rst lists release 1.1's
+verdicts, misses and margins, and runs/release_1_0_1.rst and
+runs/release_1_0.rst those of the earlier releases. The
+RTL is frozen at commit beea55e with three later changes, one for simulation
+only, one for the packer's timing and one fix (specification, section 15).
 
 ![Routed top, run R25 (runs/README.rst)](runs/top_route.png)
 
 ## Targets and results
 
 Figures come from the runs named beside them (runs/README.rst), whose commits are
-given there. R31 is `make signoff` from a clean checkout of 4d3d321, the
-release run of release 1.0.1. Its top database is R25's byte for byte, and its
-partition differs from R25's in the ECO's routing only. Rows that R31 did not
-measure again keep the run that did. CI last ran from a clean checkout of
-commit f9dd905 (`ci: 6 passed, 0 failed`, 23 minutes, with the record
-interrupt's bench check beside the release's); the later commits change only
-documents.
+given there. R34 is `make signoff` from a clean checkout of 69fe6df, the
+release run of release 1.1; it rebuilt release 1.0.1's databases byte for
+byte, so its figures for the partition and the release's top are R31's.
+Rows that R34 did not measure again keep the run that did. The record
+interrupt ECO's own rows follow the release's. CI last ran from a clean
+checkout of commit 69fe6df (`ci: 6 passed, 0 failed`, 23 minutes, with the
+record interrupt's bench check beside the release's); the later commits
+change only documents and records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on RTL, 12 runs | pass | pass | CI, R31 |
+| Bench on RTL, 12 runs | pass | pass | CI, R34 |
 | Stream throughput at R = 16, four channels | >= 1000 pairs per channel per kcycle | 1000 | CI (bench, test=stream) |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 (miss; the five survivors are proved equivalent at the ports by tests/formal) / 18 of 20 | R31 |
-| RTL coverage, lines / branches | 90% / 90% | pass in both levels' sign-off (coverage group) | R31 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 (miss; the five survivors are proved equivalent at the ports by tests/formal) / 18 of 20 | R34 |
+| RTL coverage, lines / branches | 90% / 90% | pass in both levels' sign-off (coverage group) | R34 |
 | Lane input to pair output latency | <= 8 cycles | 5 cycles | bench |
 | Cells, block | about 78,000 | 65,018 logic cells at synthesis, 92,590 cells with buffers after layout (specification, section 1.3) | R25 |
-| Partition setup / hold WNS, all corners and modes | 0 at sign-off | +0.066 / +0.050 ns | R31 |
-| Partition DRC, LVS, antennas, routing, electrical | clean | clean | R31 |
-| Partition utilization | 48% +- 2 on the final layout | 47.81% | R31 |
-| Partition outline | 1.6:1 portrait within 1% | 1003.68 x 1606.50 um, 1.6006 | R31 |
-| Partition clock skew / port register skew | 0.6 / 0.5 ns | 0.418 ns between the slow view's clock tree path arcs / 0.212 ns | R31 (trunk report) / R31 |
-| Partition clock pin slew, typical corner | 150 ps | 31 ps | R31 |
-| Partition static IR drop | 2.0% | 0.057% | R31 |
-| Block outline | 2.7:1 landscape within 1%, on the 30.24 um grid | 5292.00 x 1965.60 um, 2.692, 175 x 65 units | R31 |
-| Channels between partitions | <= 50 um | 40.32 um | R31 |
-| Top setup / hold WNS, all corners and modes | 0 at sign-off | +0.105 / +0.023 ns | R31 |
-| Top DRC, LVS, electrical, routing, IR | clean, 1.0% | clean; IR drop 0.30% (VDD), 0.23% (VSS) | R31 |
-| Top clock pin slew, typical corner | 150 ps | 114 ps | R31 |
+| Partition setup / hold WNS, all corners and modes | 0 at sign-off | +0.066 / +0.050 ns | R34 |
+| Partition DRC, LVS, antennas, routing, electrical | clean | clean | R34 |
+| Partition utilization | 48% +- 2 on the final layout | 47.81% | R34 |
+| Partition outline | 1.6:1 portrait within 1% | 1003.68 x 1606.50 um, 1.6006 | R34 |
+| Partition clock skew / port register skew | 0.6 / 0.5 ns | 0.418 ns between the slow view's clock tree path arcs / 0.212 ns | R34 (trunk report) / R34 |
+| Partition clock pin slew, typical corner | 150 ps | 31 ps | R34 |
+| Partition static IR drop | 2.0% | 0.057% | R34 |
+| Block outline | 2.7:1 landscape within 1%, on the 30.24 um grid | 5292.00 x 1965.60 um, 2.692, 175 x 65 units | R34 |
+| Channels between partitions | <= 50 um | 40.32 um | R34 |
+| Top setup / hold WNS, all corners and modes | 0 at sign-off | +0.105 / +0.023 ns | R34 |
+| Top DRC, LVS, electrical, routing, IR | clean, 1.0% | clean; IR drop 0.30% (VDD), 0.23% (VSS) | R34 |
+| Top clock pin slew, typical corner | 150 ps | 114 ps | R34 |
 | Global-route estimate against extraction | within 0.15 ns | worst slack +0.009 against +0.086 ns | R16 (runs/r16_r19_closure.rst) |
-| Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.561 to 1.688 ns, within 0.127 ns | R31 (trunk report) |
-| clk_smp insertion to any flop or SRAM | <= 5.1 ns | 4.973 ns (top flops and SRAMs), 4.789 ns (partition flops, from the views' arcs) | R31 (trunk report) |
-| clk_smp skew, partition / block | 0.6 / 0.8 ns | 0.418 / 0.785 ns | R31 (trunk report) |
-| clk_mem insertion / skew / clusters | 2.7 / 0.6 / 0.3 ns | 2.066 / 0.318 / 0.006 ns | R31 (trunk report) |
-| Regional gate enables, setup and hold, no exceptions | positive slack | pass: setup +3.68 ns, hold +1.06 ns at least, no exception, both modes, slow and fast corners | R31 (gate_enables.sh) |
-| Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | 14.04% (41.94 of 298.61 mW), pass | R31 (idle_power.sh) |
-| Flat timing, both levels | met | pass: setup +0.0658 ns (slow, func), hold +0.0228 ns (fast, shift), no violating endpoint in either mode | R31 (flat_timing.sh) |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no finding on either GDS | R31 |
-| Scan shift through every chain | pass | pass: partition 12 checks, 10 chains of 275 to 284 flops; top 51 checks, 48 chains | R31 |
-| Four-state reset simulation | no unknown control output | pass, 8 release orders, on the RTL (CI) and on the routed netlists | CI, R31 |
+| Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.561 to 1.688 ns, within 0.127 ns | R34 (trunk report) |
+| clk_smp insertion to any flop or SRAM | <= 5.1 ns | 4.973 ns (top flops and SRAMs), 4.789 ns (partition flops, from the views' arcs) | R34 (trunk report) |
+| clk_smp skew, partition / block | 0.6 / 0.8 ns | 0.418 / 0.785 ns | R34 (trunk report) |
+| clk_mem insertion / skew / clusters | 2.7 / 0.6 / 0.3 ns | 2.066 / 0.318 / 0.006 ns | R34 (trunk report) |
+| Regional gate enables, setup and hold, no exceptions | positive slack | pass: setup +3.68 ns, hold +1.06 ns at least, no exception, both modes, slow and fast corners | R34 (gate_enables.sh) |
+| Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | 14.04% (41.94 of 298.61 mW), pass | R34 (idle_power.sh) |
+| Flat timing, both levels | met | pass: setup +0.0658 ns (slow, func), hold +0.0228 ns (fast, shift), no violating endpoint in either mode | R34 (flat_timing.sh) |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no finding on either GDS | R34 |
+| Scan shift through every chain | pass | pass: partition 12 checks, 10 chains of 275 to 284 flops; top 51 checks, 48 chains | R34 |
+| Four-state reset simulation | no unknown control output | pass, 8 release orders, on the RTL (CI) and on the routed netlists | CI, R34 |
+| Record interrupt ECO: setup / hold WNS, all corners and modes | 0 at sign-off | +0.107 / +0.023 ns | R34 |
+| ECO: DRC, LVS, electrical, routing, IR | clean, 1.0% | clean; IR drop 0.30% | R34 |
+| ECO: cells added / nets rerouted | goals 97 / 324 (from the patch's first synthesis and placement) | 97 (15 removed, none resized or moved) / 314 | R34 |
+| ECO: frozen ports, pins, pin order, outline, placement, clock tree, logic, netlist | no change outside the listed exceptions | pass | R34 |
+| ECO: trunk wires / block skew | unchanged / 0.8 ns | none of 60 trunk nets changed / 0.783 ns | R34 (eco-top) |
+| ECO: flat timing, scan shift, four-state, gate enables | met / pass | setup +0.0658 ns, hold +0.0228 ns; 51 checks, chain 43 of 165 flops; 8 release orders; pass | R34 |
 
 Open items with their figures are listed in signoff/pending and runs/README.rst.
 
@@ -129,7 +140,7 @@ Known weaknesses:
   fixed session, seven builds of the same routed database gave five ECO
   databases, with setup from -0.017 ns (R28) to +0.066 ns at the slow corner
   (runs R22 to R29). The fixed session gave one database at three places (R30)
-  and in the release run (R31), on one machine. The session's environment
+  and in the release runs (R31, R34), on one machine. The session's environment
   still holds every variable that the project's make files export, so a change
   to an exported value (the view scripts in flow/handoff.mk, for one), another
   version of openroad or another thread count can give another result, which
@@ -137,6 +148,27 @@ Known weaknesses:
   folder, /var/tmp/gadwall-session, is shared by every build on a machine,
   one at a time under a lock. The other stages gave the same databases
   wherever they ran.
+- The record interrupt ECO's database and netlist are not byte for byte
+  repeatable: R34 gave the same DEF, GDS and views as R32 and R33, but its
+  netlist stage swept the same 15 cells in another order. eco/netlist.tcl
+  sorts object handles, whose text follows where the objects lie in memory,
+  and so do the release's ECO scripts when they order the drivers that they
+  buffer (flow/common/eco.tcl, flow/common/eco_procs.tcl). Sorting by name
+  would change the release's layout, so it waits for a release that may.
+- Release 1.1's top views differ from release 1.0.1's in 207 timing arcs by
+  more than 1 ps at the slow corner, the most in rst_cfg_n's setup and hold
+  against clk_cfg (+207 and +240 ps; +70 and +103 ps at the fast corner) and
+  axi_rdata[3]'s clock to output (+153 ps), so a chip that takes release 1.1
+  must time its top again with them (runs/r33_r34_release_1_1.rst).
+- No mutant has been drawn in the record interrupt's logic in the default
+  draw or in two other seeds, so no draw has yet tested the bench against a
+  fault there; its case in test=registers was written from the interface
+  specification's section 5.7.
+- The ECO's hold repair times its new nets without their wires, so it added
+  delay cells on irq_status_q[3] and axi_rdata[3] that sign-off may not have
+  needed, and 107 released nets are routed again only for pin clearance
+  around the new cells. Any edit to eco/layout.mk runs the whole ECO again
+  (about 15 minutes).
 - The top's ECO routes the trunk nets that it touches at the default width:
   in R25 and R28 clk_channel[0], clk_mem_trunk and clk_packer lost their
   0.40 um width and 0.42 um spacing. clk_packer's slew at the slow corner rose
@@ -174,11 +206,12 @@ Known weaknesses:
 | model/ | Python reference model and its tests |
 | constraints/ | SDC of each level: the flow's, and the func and shift sign-off modes |
 | flow/ | ORFS configuration and hooks of each level, floorplan generation |
-| scripts/ | floorplan and final-layout checks, trunk report, flat timing, idle power, layout pictures |
+| scripts/ | floorplan and final-layout checks, trunk report, flat timing, idle power, layout pictures, Liberty arc compare |
+| eco/ | release 1.1's record interrupt: patches of the frozen sources and the ECO's stages on the routed top |
 | signoff/ | sign-off configurations, the specification's locked limits, open items |
-| doc/ | specification, interface specification, design review |
+| doc/ | specification, interface specification, design review, integration notes |
 | runs/ | run table, run records, sign-off figures and layout pictures |
-| handoff/ | text views for integrators (LEF, Liberty, SDC, scan chains, manifest), written by `make handoff` |
+| handoff/ | text views for integrators (LEF, Liberty, SDC, scan chains, manifest), written by `make handoff`; gadwall_eco/ holds release 1.1's top |
 
 ## Tools
 
@@ -213,8 +246,12 @@ channels, origins and routing layers, the trunk report on the routed top
 (judged at the slow corner, the fast corner for reference), the rule nets that
 the top's ECO routed again, flat timing of both levels in sta, the idle-power
 ratio, scan shift through every chain of both final netlists, the four-state
-run on the top's netlist and the regional gates' enable report. The manifests,
-which name the run, its commit and each level's verdict, come last, and a
+run on the top's netlist and the regional gates' enable report. The record
+interrupt ECO of release 1.1 is built on the routed top, its views written and
+its trunk and registers compared beside the partition's sign-off run, and it
+is judged by signoff/gadwall_eco.toml beside the top's run, with scan shift,
+four-state, flat timing and gate enables on its layout. The manifests, which
+name the run, its commit and each configuration's verdict, come last, and a
 closing line counts the passed and failed steps. `make signoff
 SIGNOFF_RUN_FLAGS=--record` renews runs/signoff.csv from the runs. The
 machine's `signoff` command is needed, and only its SIGNOFF PASS is signed
@@ -233,5 +270,5 @@ Other targets: `channel-synth`, `channel-floorplan`, `channel-place`,
 `handoff-manifest`, `top-trunk-wires`, `pictures`, `formal`, `eco-sources`,
 `eco-model-test`, `eco-bench-signoff`, and for the record interrupt ECO on
 the routed top `eco-synth`, `eco-layout`, `eco-top`, `eco-trunk`,
-`eco-scan-shift`, `eco-four-state`, `eco-flat-timing` and `eco-gate-enables`
-(eco/layout.mk).
+`eco-scan-shift`, `eco-four-state`, `eco-flat-timing`, `eco-gate-enables`,
+`handoff-eco` and `signoff-eco` (eco/layout.mk).
