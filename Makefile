@@ -120,6 +120,8 @@ CHANNEL_PLACE_INPUTS     = flow/gadwall_channel/global_place.tcl \
                            flow/gadwall_channel/bank_taps.tcl \
                            flow/gadwall_channel/resize.tcl \
                            flow/common/fence_members.tcl \
+                           flow/common/spares.tcl \
+                           flow/gadwall_channel/spares.txt \
                            flow/common/scan_stitch.tcl
 CHANNEL_CTS_INPUTS       = flow/gadwall_channel/cts.mk \
                            flow/gadwall_channel/pre_cts.tcl \
@@ -284,16 +286,23 @@ channel-check: channel-place
 	$(OPENROAD) -python -exit scripts/check_floorplan.py \
 	  --odb $(CHANNEL_RESULTS)/3_place.odb --config $(CHANNEL_CONFIG)
 	bash tests/check_floorplan_bad.sh $(CHANNEL_RESULTS)/3_place.odb
+	$(OPENROAD) -python -exit -no_init scripts/check_spares.py --odb $(CHANNEL_RESULTS)/3_place.odb \
+	  --plan flow/gadwall_channel/spares.txt
 	$(SIGNOFF) validate signoff/gadwall_channel.toml
 	$(SIGNOFF) run signoff/gadwall_channel.toml --early $(CHANNEL_RESULTS)/3_place.odb
 
 ci-channel: channel-check
 
-# the routed layout against the floorplan and the final utilization
+# the routed layout against the floorplan and the final utilization, and
+# its spare islands
 .PHONY: channel-final-check
 channel-final-check: channel-final
 	$(OPENROAD) -python -exit scripts/check_floorplan.py \
 	  --odb $(CHANNEL_RESULTS)/6_final.odb --config $(CHANNEL_CONFIG) --final
+	@mkdir -p $(CHANNEL_BUILD)/checks
+	$(OPENROAD) -python -exit -no_init scripts/check_spares.py --odb $(CHANNEL_RESULTS)/6_final.odb \
+	  --plan flow/gadwall_channel/spares.txt --report $(CHANNEL_BUILD)/checks/spares_final.txt
+	bash tests/check_spares_bad.sh $(CHANNEL_RESULTS)/6_final.odb flow/gadwall_channel/spares.txt
 
 channel-clean:
 	rm -rf $(CHANNEL_BUILD)/results $(CHANNEL_BUILD)/logs $(CHANNEL_BUILD)/reports \
@@ -361,14 +370,18 @@ SIGNOFF_RUN_FLAGS ?=
 
 .PHONY: signoff signoff-channel signoff-top top-final-check own-final-checks
 
+SIGNOFF_CHANNEL = $(SIGNOFF) run signoff/gadwall_channel.toml --out $(SIGNOFF_OUT)/gadwall_channel \
+                  -j $(NUM_CORES) $(SIGNOFF_RUN_FLAGS)
+SIGNOFF_TOP     = $(SIGNOFF) run signoff/gadwall.toml --out $(SIGNOFF_OUT)/gadwall -j $(NUM_CORES) $(SIGNOFF_RUN_FLAGS)
+
 signoff-channel: channel-views
-	$(SIGNOFF) run signoff/gadwall_channel.toml --out $(SIGNOFF_OUT)/gadwall_channel -j $(NUM_CORES) $(SIGNOFF_RUN_FLAGS)
+	$(SIGNOFF_CHANNEL)
 
 signoff-top: top-final
-	$(SIGNOFF) run signoff/gadwall.toml --out $(SIGNOFF_OUT)/gadwall -j $(NUM_CORES) $(SIGNOFF_RUN_FLAGS)
+	$(SIGNOFF_TOP)
 
 # TopMetal2 spacing on both GDS, the routed top's outline, channels, origins
-# and routing layers, and the partition's final utilization
+# and routing layers, and the top's spare islands
 top-final-check: top-final channel-final
 	@mkdir -p $(TOP_CHECKS)
 	$(PYTHON) scripts/check_topmetal2.py --gds $(CHANNEL_RESULTS)/6_final.gds --top gadwall_channel \
@@ -378,6 +391,9 @@ top-final-check: top-final channel-final
 	bash tests/check_topmetal2_bad.sh
 	$(OPENROAD) -python -exit -no_init scripts/check_final_top.py --odb $(TOP_RESULTS)/6_final.odb
 	bash tests/check_final_top_bad.sh $(TOP_RESULTS)/6_final.odb
+	$(OPENROAD) -python -exit -no_init scripts/check_spares.py --odb $(TOP_RESULTS)/6_final.odb \
+	  --plan flow/gadwall/spares.txt --report $(TOP_CHECKS)/spares_final.txt
+	bash tests/check_spares_bad.sh $(TOP_RESULTS)/6_final.odb flow/gadwall/spares.txt
 
 # Flat timing of both levels from the sign-off runs' netlists and SPEF
 .PHONY: flat-timing
@@ -399,22 +415,23 @@ idle-power:
 # Both levels are built to GDS and their hand-off views written before the
 # sign-off runs, which compare the views with the committed copies. The
 # partition's own views come before the top, which is built against them.
-# The record interrupt ECO (eco/layout.mk) is built on the released top, and
-# its views written and its trunk and netlist checked, beside the partition's
-# sign-off run. Its own sign-off run follows its scan shift and four-state
-# runs beside the top's, so that the two end apart. The manifests, which name
-# the runs' verdicts, come last.
+# The two sign-off runs go side by side, and the manifests, which name their
+# verdicts, come last.
 SIGNOFF_STEPS = handoff-source channel-final-check channel-views top-final-check handoff-tests handoff-views \
-                signoff-channel-eco signoff-top-eco scan-shift-channel top-trunk-final top-trunk-wires \
-                flat-timing idle-power scan-shift-top four-state-netlist gate-enables \
-                eco-flat-timing eco-gate-enables handoff-manifest
+                signoff-levels scan-shift-channel top-trunk-final top-trunk-wires \
+                flat-timing idle-power scan-shift-top four-state-netlist gate-enables handoff-manifest
 
-.PHONY: signoff-channel-eco signoff-top-eco
-signoff-channel-eco:
-	$(call beside,eco-layout eco-top handoff-eco,$(ECO_BUILD)/signoff_layout.log,signoff-channel)
+# The side-by-side runs have no prerequisites of their own, so that the two
+# makes never rewrite a stage's stamp at the same time.
+.PHONY: signoff-levels signoff-channel-run signoff-top-run
+signoff-levels: channel-views top-final
+	$(call beside,signoff-channel-run,$(SIGNOFF_OUT)/signoff_channel.log,signoff-top-run)
 
-signoff-top-eco:
-	$(call beside,signoff-top,$(SIGNOFF_OUT)/signoff_top.log,eco-scan-shift eco-four-state signoff-eco)
+signoff-channel-run:
+	$(SIGNOFF_CHANNEL)
+
+signoff-top-run:
+	$(SIGNOFF_TOP)
 
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
@@ -423,7 +440,8 @@ signoff:
 # Layout pictures
 # =============================================================================
 # Placed and routed maps of both levels, units, SRAMs, regions, the clock
-# trunk and the ten worst setup paths at the slow corner, as kept in runs/
+# trunk, the spare islands and the ten worst setup paths at the slow corner,
+# as kept in runs/
 PICTURES  = build/pictures
 SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -439,9 +457,9 @@ pictures: top-final channel-views
 	  WORST_COUNT=10 $(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/worst_paths.tcl
 	$(PYTHON_EXE) scripts/layout_map.py --odb $(TOP_RESULTS)/3_place.odb --out $(PICTURES)/top_place.png
 	$(PYTHON_EXE) scripts/layout_map.py --odb $(TOP_RESULTS)/6_final.odb --regions-odb $(TOP_RESULTS)/3_place.odb \
-	  --paths $(PICTURES)/top_paths.txt --out $(PICTURES)/top_route.png
+	  --paths $(PICTURES)/top_paths.txt --highlight "spare_island*" --out $(PICTURES)/top_route.png
 	$(PYTHON_EXE) scripts/layout_map.py --odb $(CHANNEL_RESULTS)/6_final.odb --regions-odb $(CHANNEL_RESULTS)/3_place.odb \
-	  --paths $(PICTURES)/channel_paths.txt --out $(PICTURES)/channel_route.png
+	  --paths $(PICTURES)/channel_paths.txt --highlight "spare_island*" --out $(PICTURES)/channel_route.png
 
 # =============================================================================
 # Hand-off
@@ -459,10 +477,4 @@ CI_STEPS = model-test ci-bench four-state formal ci-channel ci-top
 ci:
 	$(call run_steps,ci,$(CI_STEPS))
 
-# The record interrupt's patched copy is checked beside the release's bench,
-# in a second make, so that CI stays near 20 minutes. Its log follows the
-# release's.
-CI_ECO_LOG = $(ECO_BUILD)/ci_bench.log
-
-ci-bench:
-	$(call beside,eco-model-test eco-bench-signoff,$(CI_ECO_LOG),bench-signoff)
+ci-bench: bench-signoff

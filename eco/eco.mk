@@ -1,11 +1,15 @@
 # -----------------------------------------------------------------------------
-# eco.mk: patched sources and checks of the record interrupt ECO
+# eco.mk: patched sources and checks of an all-layer ECO
 # -----------------------------------------------------------------------------
 
 ECO_BUILD   = build/eco
 ECO_SOURCES = $(ECO_BUILD)/src
 ECO_TIMES   = $(ECO_BUILD)/stage_times.txt
-ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch eco/cases.patch eco/design.patch
+# A change's patches and its sign-off configuration are given on make's
+# command line. Release 1.2 holds the record interrupt in its base, so none
+# is pending.
+ECO_PATCHES ?=
+ECO_CONFIG  ?= signoff/gadwall_eco.toml
 ECO_COPIED  = rtl tb tests model design.json
 
 .PHONY: eco-sources eco-model-test eco-bench-signoff eco-clean
@@ -15,12 +19,13 @@ eco-sources: $(ECO_BUILD)/sources.done
 # The copy is made again whenever a patch or a released source changes.
 $(ECO_BUILD)/sources.hash: FORCE
 	@mkdir -p $(ECO_BUILD)
-	@{ sha256sum $(ECO_PATCHES); find $(ECO_COPIED) -type f ! -path '*__pycache__*' -print0 | sort -z | xargs -0 sha256sum; } > $@.new
+	@{ sha256sum $(ECO_PATCHES) /dev/null; find $(ECO_COPIED) -type f ! -path '*__pycache__*' -print0 | sort -z | xargs -0 sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 
 # A hunk that needs fuzz or an offset fails too, since the released sources
 # are frozen and every patch was cut against them.
 $(ECO_BUILD)/sources.done: $(ECO_BUILD)/sources.hash
+	@[ -n "$(strip $(ECO_PATCHES))" ] || { echo "eco-sources: no change to build, ECO_PATCHES is empty"; exit 1; }
 	rm -rf $(ECO_SOURCES) $@
 	mkdir -p $(ECO_SOURCES)
 	cp -r $(ECO_COPIED) $(ECO_SOURCES)/
@@ -50,7 +55,7 @@ eco-model-test: eco-sources
 ECO_CHECKS = lock,design,bench,mutants,coverage
 
 eco-bench-signoff: eco-sources
-	$(call timed,$(ECO_TIMES),bench_signoff,$(SIGNOFF) run signoff/gadwall_eco.toml \
+	$(call timed,$(ECO_TIMES),bench_signoff,$(SIGNOFF) run $(ECO_CONFIG) \
 	  --only $(ECO_CHECKS) --out $(ECO_BUILD)/signoff_bench -j 4)
 
 eco-clean:

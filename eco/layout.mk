@@ -217,9 +217,9 @@ eco-gate-enables:
 # The ECO's whole sign-off run, by its own configuration, which reads the
 # partition's run of make signoff
 signoff-eco: $(ECO_STAMPS)/final.done
-	$(SIGNOFF) run signoff/gadwall_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_RUN_FLAGS)
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_RUN_FLAGS)
 
-# The views of release 1.1's top, by the release top's recipe
+# The views of the changed top, by the release top's recipe
 # (flow/handoff.mk) on the ECO's database. The partition's chains come from
 # its views in build/handoff (make handoff-views).
 HANDOFF_RESULTS_gadwall_eco     = $(ECO_RESULTS)

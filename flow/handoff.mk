@@ -255,11 +255,11 @@ endef
 # make signoff writes the views before its sign-off runs, which compare them
 # with the committed copies, and the manifests after them. make handoff does
 # the same on a signed build and then copies the text views to handoff/.
-# The record interrupt ECO's views (handoff-eco, eco/layout.mk) are those of
-# the changed top, release 1.1.
-HANDOFF_LEVELS = gadwall_channel gadwall gadwall_eco
+# An ECO's views (handoff-eco, eco/layout.mk) are written under the level
+# gadwall_eco.
+HANDOFF_LEVELS = gadwall_channel gadwall
 
-handoff: handoff-tests handoff-source handoff-views handoff-eco handoff-manifest handoff-update
+handoff: handoff-tests handoff-source handoff-views handoff-manifest handoff-update
 
 handoff-views: handoff-gadwall_channel handoff-gadwall
 

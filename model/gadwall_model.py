@@ -20,6 +20,10 @@ BUCKET_BITS    = 32
 FIFO_WORDS     = 256
 HELD_WORDS     = 260   # FIFO and its output stage, with mem_ready low
 
+# An access that starts after clock c at the ports sees the events of clock c
+# and earlier. Events of the next ACCESS_CLOCKS clocks may land during it.
+ACCESS_CLOCKS  = 24
+
 RATIO_MIN      = 4
 RATIO_MAX      = 1 << 20
 LENGTH_MIN     = 1
@@ -71,6 +75,8 @@ READBACK_FLUSHED = 1 << 3
 IRQ_RUN_DONE      = 1 << 0
 IRQ_READBACK_DONE = 1 << 1
 IRQ_ERROR         = 1 << 2
+IRQ_RECORD_DONE   = 1 << 3
+IRQ_MASK          = 0xF
 
 OKAY   = 0
 SLVERR = 2
@@ -222,6 +228,8 @@ class GadwallModel:
         self.envelope = [[None] * BUCKETS for _ in range(CHANNELS)]
         self.active = None
         self.run_config = None
+        self.pending = []
+        self.clock = None
 
     # reset of the register file; the envelope and the counters stay
     def reset_cfg(self):
@@ -234,12 +242,47 @@ class GadwallModel:
         self.registers[ERROR] |= bit
         self.registers[IRQ_STATUS] |= IRQ_ERROR
 
+    def record_event(self):
+        self.records_done += 1
+        self.registers[IRQ_STATUS] |= IRQ_RECORD_DONE
+
+    # -------------------------------------------------------------------------
+    # Events of the active run, clock by clock
+    # -------------------------------------------------------------------------
+
+    def advance(self, clock):
+        """Raises the run's events up to the clock, for accesses that start after it."""
+        while self.pending and self.pending[0][0] <= clock:
+            _, raise_event = self.pending.pop(0)
+            raise_event()
+        self.clock = clock
+
+    def cut(self, clock):
+        """A reset of clk_smp after the clock: the run's later events never come."""
+        self.advance(clock)
+        self.pending = []
+
+    def check_settled(self, address):
+        """Refuses an access to an event register while an event may land during it."""
+        if address not in (ERROR, IRQ_STATUS, RECORDS_DONE) or self.clock is None:
+            return
+        for when, _ in self.pending:
+            if self.clock < when <= self.clock + ACCESS_CLOCKS:
+                raise Ambiguous(f'event at clock {when} during an access after clock {self.clock}')
+
+    def settle(self):
+        while self.pending:
+            _, raise_event = self.pending.pop(0)
+            raise_event()
+        self.clock = None
+
     # -------------------------------------------------------------------------
     # Register file
     # -------------------------------------------------------------------------
 
     def read(self, address):
         address &= 0xFFC
+        self.check_settled(address)
         if address == ID:
             return ID_VALUE
         if address == STATUS:
@@ -255,6 +298,7 @@ class GadwallModel:
     def write(self, address, data, strobe=0xF):
         """Returns the response, or None where the specification gives none."""
         address &= 0xFFC
+        self.check_settled(address)
         mask = 0
         for byte in range(4):
             if (strobe >> byte) & 1:
@@ -285,7 +329,7 @@ class GadwallModel:
             if not COUNT_MIN <= merged <= COUNT_MAX:
                 return SLVERR
         elif address == IRQ_ENABLE:
-            merged &= 0x7
+            merged &= IRQ_MASK
         self.registers[address] = merged
         return OKAY
 
@@ -313,6 +357,8 @@ class GadwallModel:
         self.run_config = self.snapshot()
         self.records_done = 0
         self.stream_words = 0
+        self.pending = []
+        self.clock = None
         self.pending_abort = False
         if self.run_config[CONFIG] & CLEAR_ON_START:
             for channel in enabled_channels(self.run_config[CONFIG]):
@@ -329,6 +375,7 @@ class GadwallModel:
             self.end_readback()
 
     def end_run(self):
+        self.settle()
         self.active = None
         self.registers[IRQ_STATUS] |= IRQ_RUN_DONE
 
@@ -337,11 +384,12 @@ class GadwallModel:
 
         abort_clock is the clock at which ABORT takes effect; the stimulus
         must then have no interval end near it. With end False the run stays
-        active until end_run(), for register accesses made during it. held
-        is the number of words the block holds at RUN_START when mem_ready
-        stays low for the whole run.
+        active until end_run(), for register accesses made during it, and
+        its events are raised clock by clock through advance(). held is the
+        number of words the block holds at RUN_START when mem_ready stays
+        low for the whole run.
         """
-        assert self.active == 'run'
+        assert self.active == 'run' and not self.pending
         config = self.run_config
         ratio = config[RATIO]
         length = config[RECORD_LENGTH]
@@ -379,7 +427,7 @@ class GadwallModel:
                     break
 
                 if mismatch:
-                    self.error_event(VALID_MISMATCH)
+                    self.pending.append((index, lambda: self.error_event(VALID_MISMATCH)))
 
                 if state == 'holdoff' and index > last_end + HOLDOFF_CLOCKS:
                     state = 'armed'
@@ -425,7 +473,7 @@ class GadwallModel:
                         extremes = {channel: (SAMPLE_MASK, 0) for channel in channels}
                         if bucket == length:
                             record += 1
-                            self.records_done += 1
+                            self.pending.append((index, self.record_event))
                             result.record_ends.append((index, lane))
                             last_end = index
                             state = 'holdoff' if record < count else 'done'
@@ -439,12 +487,12 @@ class GadwallModel:
         if state != 'done' and not result.aborted:
             raise ValueError(f'stimulus ends in state {state} after {record} of {count} records')
 
-        result.records_done = self.records_done
+        result.records_done = self.records_done + record
         if streaming:
             result.words = pack(stream_items, PAIR_BITS)
         if held is not None and len(result.words) > HELD_WORDS - held:
             result.words = result.words[:HELD_WORDS - held]
-            self.error_event(STREAM_OVERFLOW)
+            self.pending.append((index, lambda: self.error_event(STREAM_OVERFLOW)))
         self.stream_words = len(result.words)
         if end:
             self.end_run()

@@ -250,7 +250,7 @@ def test_held_words_with_ready_low():
     assert result.words == expected[:259]
     assert model.read(gm.STREAM_WORDS) == 259
     assert model.read(gm.ERROR) == gm.STREAM_OVERFLOW
-    assert model.read(gm.IRQ_STATUS) == gm.IRQ_RUN_DONE | gm.IRQ_ERROR
+    assert model.read(gm.IRQ_STATUS) == gm.IRQ_RUN_DONE | gm.IRQ_ERROR | gm.IRQ_RECORD_DONE
 
 
 def test_short_stream_fits_with_ready_low():
@@ -296,7 +296,7 @@ def test_readback_order():
         for channel in range(4):
             base = 0x100 * (channel + 1) + 4 * bucket
             assert (words[bucket] >> (32 * channel)) & 0xFFFFFFFF == gm.bucket_word(base, base + 3, 1)
-    assert model.read(gm.IRQ_STATUS) == gm.IRQ_RUN_DONE | gm.IRQ_READBACK_DONE
+    assert model.read(gm.IRQ_STATUS) == gm.IRQ_RUN_DONE | gm.IRQ_READBACK_DONE | gm.IRQ_RECORD_DONE
 
 
 def test_readback_three_channels_dense():
@@ -345,7 +345,7 @@ def test_strobes_and_unlisted_bits():
     assert model.write(gm.CONFIG, 0xFFFF_FFFF) == gm.OKAY
     assert model.read(gm.CONFIG) == 0xF3
     assert model.write(gm.IRQ_ENABLE, 0xFF) == gm.OKAY
-    assert model.read(gm.IRQ_ENABLE) == 0x7
+    assert model.read(gm.IRQ_ENABLE) == 0xF
     assert model.write(0x0AB, 0x1234) == gm.OKAY
     assert model.read(0x00A) == 0xF3
 
@@ -373,6 +373,108 @@ def test_commands_while_active():
     assert model.active is None
     model.write(gm.CONTROL, gm.ABORT | gm.RUN_START)
     assert model.active == 'run'
+
+
+# -----------------------------------------------------------------------------
+# Record interrupt
+# -----------------------------------------------------------------------------
+
+def spaced_records(count, spacing=60):
+    """Records of one clock at R = 4, each ending in clock spacing * k."""
+    lines = []
+    for record in range(count):
+        lines.append(Line(data=gm.constant_data(0x100 + record), trigger=True, lane=0))
+        lines.append(Line(data=gm.constant_data(0x800), repeat=spacing - 1))
+    return lines
+
+
+def test_record_event_per_clock():
+    model = configured(4, length=1, count=3, stream=False)
+    model.write(gm.CONTROL, gm.RUN_START)
+    result = model.acquire(spaced_records(3), end=False)
+    assert [end[0] for end in result.record_ends] == [0, 60, 120]
+    assert model.read(gm.IRQ_STATUS) == 0 and model.read(gm.RECORDS_DONE) == 0
+    for record, clock in enumerate((10, 70, 130)):
+        model.advance(clock)
+        assert model.read(gm.RECORDS_DONE) == record + 1
+        assert model.read(gm.IRQ_STATUS) == gm.IRQ_RECORD_DONE
+        model.write(gm.IRQ_STATUS, gm.IRQ_RECORD_DONE)
+        assert model.read(gm.IRQ_STATUS) == 0
+    model.end_run()
+    assert model.read(gm.IRQ_STATUS) == gm.IRQ_RUN_DONE
+
+
+def test_record_events_merge_in_the_sticky_bit():
+    model = configured(4, length=1, count=5, stream=False)
+    lines = [Line(data=gm.constant_data(0x321), trigger=True, lane=3, repeat=30)]
+    result = run(model, lines)
+    assert [end[0] for end in result.record_ends] == [0, 5, 10, 15, 20]
+    assert model.read(gm.RECORDS_DONE) == 5
+    assert model.read(gm.IRQ_STATUS) == gm.IRQ_RUN_DONE | gm.IRQ_RECORD_DONE
+
+
+def test_record_event_and_clear_in_one_cycle():
+    model = configured(4, length=1, count=2, stream=False)
+    model.write(gm.CONTROL, gm.RUN_START)
+    model.acquire(spaced_records(2), end=False)
+    model.advance(10)
+    model.write(gm.IRQ_STATUS, gm.IRQ_RECORD_DONE)
+    model.advance(60)
+    assert model.read(gm.IRQ_STATUS) == gm.IRQ_RECORD_DONE
+    model.write(gm.IRQ_STATUS, gm.IRQ_RECORD_DONE)
+    assert model.read(gm.IRQ_STATUS) == 0
+
+
+def test_access_near_a_record_end_is_ambiguous():
+    model = configured(4, length=1, count=2, stream=False)
+    model.write(gm.CONTROL, gm.RUN_START)
+    model.acquire(spaced_records(2), end=False)
+    model.advance(60 - gm.ACCESS_CLOCKS)
+    with pytest.raises(gm.Ambiguous):
+        model.read(gm.IRQ_STATUS)
+    with pytest.raises(gm.Ambiguous):
+        model.write(gm.IRQ_STATUS, gm.IRQ_RECORD_DONE)
+    model.advance(59 - gm.ACCESS_CLOCKS)
+    assert model.read(gm.RECORDS_DONE) == 1
+    assert model.read(gm.RATIO) == 4
+
+
+def test_run_start_clears_the_count_without_an_event():
+    model = configured(4, length=1, count=3, stream=False)
+    run(model, spaced_records(3))
+    model.write(gm.IRQ_STATUS, gm.IRQ_MASK)
+    model.write(gm.CONTROL, gm.RUN_START)
+    assert model.read(gm.RECORDS_DONE) == 0
+    assert model.read(gm.IRQ_STATUS) == 0
+
+
+def test_abort_raises_only_counted_records():
+    model = configured(4, length=1, count=3, stream=False)
+    lines = spaced_records(2) + [Line(data=gm.constant_data(0x800), repeat=60)]
+    result = run(model, lines, abort_clock=150)
+    assert result.records_done == 2 and model.read(gm.RECORDS_DONE) == 2
+    assert model.read(gm.IRQ_STATUS) == gm.IRQ_RUN_DONE | gm.IRQ_RECORD_DONE
+
+
+def test_reset_cfg_raises_no_record_event():
+    model = configured(4, length=1, count=3, stream=False)
+    run(model, spaced_records(3))
+    model.reset_cfg()
+    assert model.read(gm.RECORDS_DONE) == 3
+    assert model.read(gm.IRQ_STATUS) == 0
+
+
+def test_record_enable_drives_the_line():
+    model = configured(4, length=1, count=1, stream=False)
+    model.write(gm.IRQ_ENABLE, gm.IRQ_RUN_DONE)
+    model.write(gm.CONTROL, gm.RUN_START)
+    model.acquire(spaced_records(1), end=False)
+    model.advance(10)
+    assert not model.irq_line()
+    model.write(gm.IRQ_ENABLE, gm.IRQ_RECORD_DONE)
+    assert model.irq_line()
+    model.write(gm.IRQ_STATUS, gm.IRQ_RECORD_DONE)
+    assert not model.irq_line()
 
 
 # -----------------------------------------------------------------------------

@@ -21,6 +21,7 @@ SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
 SCAN_OUT = re.compile(r"^scan_out\[(\d+)\]$")
 CHAIN_ROW = re.compile(r"^\s*(\d+)\s+(scan_in\[\d+\])\s+(scan_out\[\d+\])\s+(\S+)\s+(\d+)\s*$")
 SUPPLY = ("POWER", "GROUND")
+SPARE_FLOP = re.compile(r"^spare_island\d+_flop_\d+$")
 
 
 class ScanError(Exception):
@@ -333,7 +334,9 @@ def unchained_flops(level, chained, broken, allowances):
 
 def write_chains(path, level, database, chains, flops, macro_flops, off_chain):
     lines = [f"Scan chains of {level.name} ({os.path.basename(database)})", ""]
-    lines.append(f"{len(chains)} chains, {flops} flops of this level on chains, "
+    spares = sum(1 for chain in chains for element in chain["elements"]
+                 if element["kind"] == "flop" and SPARE_FLOP.match(plain(element["inst"].getName())))
+    lines.append(f"{len(chains)} chains, {flops} flops of this level on chains ({spares} of them spares), "
                  f"{macro_flops} in macro chains, {off_chain} flops off chains")
     lines.append("")
     lines.append(f"{'chain':>5}  {'scan_in':<13} {'scan_out':<13} {'clock':<10} {'length':>6}")
@@ -349,7 +352,7 @@ def write_chains(path, level, database, chains, flops, macro_flops, off_chain):
             name = plain(element["inst"].getName())
             if element["kind"] == "flop":
                 position += 1
-                lines.append(f"{position:>13}  {name}")
+                lines.append(f"{position:>13}  {name}" + ("  (spare)" if SPARE_FLOP.match(name) else ""))
             else:
                 first = position + 1
                 position += element["length"]

@@ -110,8 +110,12 @@ reason = "scan flops, the top's chains on scan_in[47:40] and scan_out[47:40] and
 # =============================================================================
 # Power
 # =============================================================================
+# Power and the drop are taken over the workload's full-load window (R = 4,
+# every channel enabled), which the bench marks with these two figures.
 [power]
 workload = "test=workload,mem_phase_ps=4700,seed=7"
+from_ns  = "full_start_ns"
+to_ns    = "full_end_ns"
 
 # =============================================================================
 # Hand-off views

@@ -79,6 +79,16 @@ names  = ["test_mode"]
 reason = "test mode is used only by the top's reset synchronizers and regional clock gates, and the partition holds neither"
 
 # =============================================================================
+# Power
+# =============================================================================
+# The partition's power, which the top takes for each instance, and its
+# drop are taken over the workload's full-load window, as at the top.
+[power]
+workload = "test=workload,mem_phase_ps=4700,seed=7"
+from_ns  = "full_start_ns"
+to_ns    = "full_end_ns"
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 # make handoff writes these text views from the signed-off build, and the

@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+// Case folder, relative to the folder that the bench runs in
+`ifndef GADWALL_CASES
+`define GADWALL_CASES "tests/cases"
+`endif
+
 module gadwall_tb;
 
   // ===========================================================================
@@ -49,6 +54,7 @@ module gadwall_tb;
   localparam int OP_WATCHDOG     = 26;
   localparam int OP_NOTE         = 27;
   localparam int OP_WAIT_WORDS   = 28;
+  localparam int OP_RECORD_EDGE  = 29;
 
   // expectation modes
   localparam int EXPECT_EXACT  = 0;
@@ -174,7 +180,7 @@ module gadwall_tb;
   task automatic load(input string kind, output bit ok);
     string path;
     int    handle;
-    path = $sformatf("tests/cases/%0s/%0s.hex", test_name, kind);
+    path = $sformatf("%0s/%0s/%0s.hex", `GADWALL_CASES, test_name, kind);
     handle = $fopen(path, "r");
     ok = handle != 0;
     if (!ok) begin
@@ -775,6 +781,74 @@ module gadwall_tb;
   endtask
 
   // ===========================================================================
+  // Record interrupt
+  // ===========================================================================
+
+  // A record whose last end is in clock n at the ports is counted in
+  // RECORDS_DONE on the second clk_smp edge after the one that drives clock n,
+  // and IRQ_STATUS bit 3 takes the event on the first clk_cfg edge after that.
+  localparam int RECORD_COUNT_EDGES = 2;
+  localparam int RECORD_LEAD_CLOCKS = 8;
+
+  // returns half of DRIVE_NS after the clk_smp edge that smp_cycles counts as number
+  task automatic await_smp_edge(input longint number);
+    if (smp_cycles >= number) fail($sformatf("clk_smp edge %0d has passed", number));
+    while (smp_cycles < number) begin
+      @(posedge clk_smp);
+      #(DRIVE_NS / 2.0);
+    end
+  endtask
+
+  // axi_irq is checked after the clk_cfg edge before the event's edge and
+  // after the event's edge. A write, when given, is timed so that its
+  // response and its effect fall on the event's edge plus offset clk_cfg edges.
+  task automatic record_edge(input int clock, input logic [31:0] address, input logic [31:0] data,
+                             input logic [31:0] options);
+    longint     count_edge;
+    longint     event_edge;
+    longint     write_edge;
+    int         offset;
+    bit         write;
+    logic [1:0] response;
+    offset = int'($signed(options[7:0]));
+    write = address != 32'hFFFF_FFFF;
+    if (!stim_active || stim_index > clock - RECORD_LEAD_CLOCKS) begin
+      fail($sformatf("record end in clock %0d is too near to time an access to it", clock));
+      return;
+    end
+    wait (stim_index > clock - RECORD_LEAD_CLOCKS);
+
+    // smp_cycles now counts the edge that drove clock - RECORD_LEAD_CLOCKS, and
+    // clk_cfg is high after the edges on which it rises
+    count_edge = smp_cycles + RECORD_LEAD_CLOCKS + RECORD_COUNT_EDGES;
+    event_edge = count_edge + (clk_cfg ^ ((RECORD_LEAD_CLOCKS + RECORD_COUNT_EDGES) % 2 == 1) ? 2 : 1);
+    write_edge = event_edge + 2 * offset;
+
+    // axi_write drives AW and W after its first clk_cfg edge, both are taken on
+    // the next, and the write lands on the one after that
+    fork
+      if (write) begin
+        await_smp_edge(write_edge - 6);
+        axi_write(address[11:0], data, 4'hF, 0, response);
+        if (response !== 2'b00) fail("write at a record's end not OKAY");
+      end
+      begin
+        await_smp_edge(event_edge - 2);
+        if (axi_irq !== options[8])
+          fail($sformatf("axi_irq is %0b before the event of clock %0d", axi_irq, clock));
+        await_smp_edge(event_edge);
+        if (axi_irq !== options[9])
+          fail($sformatf("axi_irq is %0b at the event of clock %0d", axi_irq, clock));
+      end
+      if (write) begin
+        await_smp_edge(write_edge);
+        if (!axi_bvalid || bvalid_before)
+          fail($sformatf("write response not presented %0d clk_cfg edges after the event", offset));
+      end
+    join
+  endtask
+
+  // ===========================================================================
   // Script
   // ===========================================================================
 
@@ -1057,6 +1131,8 @@ module gadwall_tb;
           while (received < mark_count + int'(a0) && $realtime < deadline) @(posedge clk_mem);
           if (received < mark_count + int'(a0)) fail("words did not arrive");
         end
+
+        OP_RECORD_EDGE: record_edge(int'(a0), a1, a2, a3);
 
         default: begin
           fail($sformatf("unknown script operation %0d at line %0d", code, pc - 1));

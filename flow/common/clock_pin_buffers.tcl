@@ -25,8 +25,8 @@ proc clock_pin_buffers {slew master_name} {
     set net [$block findNet $name]
     set pins {}
     foreach pin [$net getITerms] {
-      set master [[$pin getInst] getMaster]
-      if {[$pin isClocked] && [$master isSequential] && ![$master isBlock]} {
+      set load [[$pin getInst] getMaster]
+      if {[$pin isClocked] && [$load isSequential] && ![$load isBlock]} {
         lappend pins $pin
       }
     }

@@ -113,10 +113,15 @@ export POST_RESIZE_TCL        = $(TOP_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/detail_repair.tcl
 export SETUP_SLACK_MARGIN     = 0.05
 
+# Spare islands are placed ahead of the chains. A spare flop behind a
+# regional gate takes its region's clock, as every flop of that region does.
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/global_place.tcl
+export SPARE_PLAN             = $(TOP_FLOW)/spares.txt
+export SPARE_REGIONAL_GATES   = u_gate_*/u_gate
+
 # The top's own flops form eight chains on scan_in[47:40], each in one clock
 # domain. The clocks are listed from bit 40 up, and constraints/gadwall.sdc
 # times each chain's ports against the same clock.
-export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
 export SCAN_FIRST_BIT         = 40
 export SCAN_CHAIN_CLOCKS      = clk_smp clk_smp clk_smp clk_cfg clk_mem clk_mem clk_mem clk_mem
 export SCAN_MAX_LENGTH        = 400

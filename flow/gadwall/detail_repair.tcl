@@ -14,3 +14,14 @@ estimate_parasitics -placement
 # supplies here. global_connect skips dont_touch cells, which are already
 # connected.
 global_connect
+
+# Spare islands stay where legalization put them. The tree builder's own
+# legalization spread an island in the south-west corner over 54 um.
+set held 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_island* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr held
+  }
+}
+utl::info FLW 866 "$held spare cells held in place"

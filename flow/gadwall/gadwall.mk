@@ -129,7 +129,8 @@ TOP_FLOORPLAN_INPUTS = flow/gadwall/floorplan.py \
                        flow/gadwall/check_supplies.tcl \
                        flow/common/make_tracks.tcl \
                        flow/common/fastroute.tcl
-TOP_PLACE_INPUTS     = flow/gadwall/scan_stitch.tcl flow/gadwall/set_rc.tcl \
+TOP_PLACE_INPUTS     = flow/gadwall/global_place.tcl flow/common/spares.tcl flow/gadwall/spares.txt \
+                       flow/gadwall/scan_stitch.tcl flow/gadwall/set_rc.tcl \
                        flow/common/corner_spef.tcl \
                        flow/gadwall/resize.tcl flow/gadwall/place_repair.tcl \
                        flow/gadwall/region_members.tcl flow/gadwall/detail_repair.tcl
@@ -267,6 +268,8 @@ ci-top: top-place
 	$(OPENROAD) -python -exit -no_init scripts/check_floorplan_top.py \
 	  --odb $(TOP_RESULTS)/3_5_place_dp.odb --plan $(TOP_PLAN)/plan.json --config $(TOP_CONFIG)
 	bash tests/check_floorplan_top_bad.sh
+	$(OPENROAD) -python -exit -no_init scripts/check_spares.py --odb $(TOP_RESULTS)/3_5_place_dp.odb \
+	  --plan flow/gadwall/spares.txt --report $(TOP_CHECKS)/spares_place.txt
 	$(SIGNOFF) run signoff/gadwall.toml --early $(TOP_RESULTS)/3_5_place_dp.odb \
 	  -D partition_views=$(PARTITION_DIR)
 

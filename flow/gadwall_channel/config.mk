@@ -105,6 +105,10 @@ export GPL_TIMING_DRIVEN    = 0
 export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW)/global_place.tcl
 export POST_RESIZE_TCL      = $(CHANNEL_FLOW)/resize.tcl
 
+# Spare islands are placed after global placement, ahead of the chains
+export SPARE_PLAN           = $(CHANNEL_FLOW)/spares.txt
+export SPARE_REGIONAL_GATES = none
+
 # ten chains of at most 400 flops, stitched along the placement
 export SCAN_CHAINS          = 10
 export SCAN_MAX_LENGTH      = 400
