@@ -10,9 +10,9 @@ stream port after a run. This document gives what is seen at the block's ports
 and registers. The internal pipeline, floorplan and clocking are in the
 Gadwall-PDD specification.
 
-This document describes release 1.1, which adds the per-record interrupt
-(section 5.7) to release 1.0.1 as an ECO. Ports and timing are those of
-release 1.0.1.
+This document describes release 1.2. The per-record interrupt (section 5.7),
+which release 1.1 added to release 1.0.1 as an ECO, is part of the design.
+Ports, registers and port budgets are those of release 1.1.
 
 1 Clocks and resets
 ===================

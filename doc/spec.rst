@@ -10,11 +10,14 @@ block reduces each channel to min/max pairs over a decimation ratio R from 4 to
 them to the memory writer when R is 16 or more. The ports, registers and data
 formats are given in the Gadwall-PDD interface specification and are not repeated
 here. Findings of the Gadwall-PDD design review are cited by their numbers (DR-1 to
-DR-15).
+DR-15, CR-1 to CR-5 and SC-1 to SC-4).
 
-This specification describes release 1.1, which adds the per-record interrupt to
-release 1.0.1 as an ECO on its routed top (section 16). Everything else is as in
-release 1.0.1.
+This specification describes release 1.2. The per-record interrupt, which
+release 1.1 added to release 1.0.1 as an ECO on its routed top, is part of the
+design (sections 4.2 and 15). Both levels carry spare islands, so that a later
+fix can be made in the metal layers alone (section 7.4), and sign-off takes
+power and IR drop over the workload's full-load window (section 13). Everything
+else is as in release 1.1.
 
 1 Design
 ========
@@ -96,10 +99,20 @@ gadwall (own)   synthesis      9,438        2,346      715        10,153
 gadwall (own)   final layout   9,571        2,342      6,619      16,190
 Block           synthesis      65,018       13,846     5,795      70,813
 Block           final layout   65,935       13,842     26,655     92,590
+gadwall_channel spares         266          38         38         304
+gadwall (own)   spares         336          48         48         384
+Block           spares         1,400        200        200        1,600
 =============== ============== ============ ========== ========== ===========
 
 The block therefore holds about 66,000 logic cells, against the 78,000 cells of
 section 1.1, and 93,000 cells with the buffers of the final layout.
+
+The spares rows are release 1.2's spare islands as planned (section 7.4): 19
+islands of 18 cells in the partition and 24 at the top. An island's 12 gates
+and 2 flops count as logic cells, and its buffer and delay cell as buffers.
+Its two ties are left out, as in the other rows, so the islands hold 342 cells
+in the partition, 432 at the top and 1,800 in the block. The other rows are
+those of R25, without islands.
 
 2 Clocks and modes
 ==================
@@ -343,8 +356,8 @@ zero. An increment always flips bit 0 and leaves the count above zero, whereas t
 clear at RUN_START and a reset of clk_smp leave it at zero. Record ends are at
 least 5 clk_smp cycles apart, so each increment is seen alone. The flop has no
 reset, so that it follows the count through a reset of clk_cfg and records
-counted before that reset raise no event after it. The sequencer's record-end
-logic is not copied.
+counted before that reset raise no event after it. The sequencer is unchanged,
+since the register file needs nothing from it but the count (CR-2).
 
 4.3 Record sequencer
 --------------------
@@ -637,6 +650,117 @@ west region   west of the partition row   1,059.84 um (2,208 sites) wide the FIF
 The outline follows from the two aspect ratios and leaves spare area. The corridor
 and the strip keep their sizes, and the spare area stays empty rather than spread.
 
+7.4 Spare islands
+-----------------
+
+Both levels carry spare islands, so that a later fix can be made in the metal
+layers alone. An island holds the 18 cells listed below: 16 gates, the two ties
+among them, and 2 scan flops.
+
+====== ==================== ===== ================
+Kind   Master               Count Roles
+====== ==================== ===== ================
+gate   sg13g2_inv_2         2     inv_0, inv_1
+gate   sg13g2_nand2_2       2     nand2_0, nand2_1
+gate   sg13g2_nor2_2        2     nor2_0, nor2_1
+gate   sg13g2_and2_2        1     and2
+gate   sg13g2_or2_2         1     or2
+gate   sg13g2_a21oi_2       1     a21oi
+gate   sg13g2_o21ai_1       1     o21ai
+gate   sg13g2_xor2_1        1     xor2
+gate   sg13g2_mux2_2        1     mux2
+gate   sg13g2_buf_4         1     buf
+gate   sg13g2_dlygate4sd3_1 1     dlygate
+tie    sg13g2_tielo         1     tielo
+tie    sg13g2_tiehi         1     tiehi
+flop   sg13g2_sdfrbp_1      2     flop_0, flop_1
+====== ==================== ===== ================
+
+Each cell is named spare_island<N>_<role>, and the island's tie nets are
+spare_island<N>_lo and spare_island<N>_hi. Every input of a logic gate and the
+D input of each flop are on the low net, and each flop's RESET_B is on the high
+net. The gate outputs are left open. The supplies of the 16 gates are connected
+before dont_touch is set on them, because global_connect skips a dont_touch
+instance. The flops are not dont_touch, since a dont_touch flop stops the clock
+tree builder. Each flop takes the clock net of the nearest flop of the island's
+clock that no enable gates, and at the top a regional gate counts as the clock
+of its region. The flops are stitched into the scan chains of that clock with
+SCE on scan_en (section 10).
+
+The islands are created after global placement at the places of the level's
+plan and are legalized with the other cells. Every flop and clock gate must lie
+within 250 um of an island. The plan's minimum was 18 islands in the partition,
+on a grid over the main logic and the bank channels, with at least one beside
+each unit's region, one in each bank channel and two in the east column. The
+distance rule added one, so that each bank channel holds two. At the top the
+minimum was 14 islands: four in the control region, two beside the packer, two
+on the FIFO write side of the south strip, two beside the memory-writer port's
+skid flops at about y = 290 and 630 um, and two at each end of the read-back
+corridor. The distance rule added ten: two in each of the four channels
+between the stream FIFO's SRAMs, which hold the SRAMs' read-data registers,
+and two in the south strip between the packer and the control region, where
+the FIFO's free-space count settles.
+
+The partition's 19 islands are listed below. All of them take clk_smp.
+
+====== ====== ======= ================
+Island x (um) y (um)  Region
+====== ====== ======= ================
+0      170.00 1480.00 input registers
+1      500.00 1480.00 input registers
+2      830.00 1480.00 input registers
+3      170.00 1240.00 network
+4      500.00 1240.00 network
+5      830.00 1240.00 network
+6      170.00 1000.00 network
+7      500.00 1000.00 rotator
+8      830.00 1000.00 running extremum
+9      190.00 845.00  bank 0 channel
+10     530.00 845.00  bank 0 channel
+11     190.00 627.00  bank 1 channel
+12     530.00 627.00  bank 1 channel
+13     190.00 408.00  bank 2 channel
+14     530.00 408.00  bank 2 channel
+15     190.00 189.00  bank 3 channel
+16     530.00 189.00  bank 3 channel
+17     855.00 180.00  east column
+18     855.00 560.00  east column
+====== ====== ======= ================
+
+The top's 24 islands are listed below.
+
+====== ======= ====== ============================= =======
+Island x (um)  y (um) Region                        Clock
+====== ======= ====== ============================= =======
+0      2880.00 240.00 control                       clk_smp
+1      3050.00 170.00 control                       clk_cfg
+2      3300.00 170.00 control                       clk_cfg
+3      3470.00 240.00 control                       clk_smp
+4      1235.00 230.00 packer                        clk_smp
+5      1640.00 230.00 packer                        clk_smp
+6      985.00  200.00 FIFO write side               clk_smp
+7      985.00  420.00 FIFO write side               clk_smp
+8      105.00  290.00 memory-writer port            clk_mem
+9      105.00  630.00 memory-writer port            clk_mem
+10     60.00   60.00  read-back corridor, west end  clk_mem
+11     200.00  60.00  read-back corridor, west end  clk_mem
+12     5100.00 60.00  read-back corridor, east end  clk_mem
+13     5240.00 60.00  read-back corridor, east end  clk_mem
+14     430.00  278.00 FIFO read side, between SRAMs clk_mem
+15     760.00  278.00 FIFO read side, between SRAMs clk_mem
+16     430.00  448.00 FIFO read side, between SRAMs clk_mem
+17     760.00  448.00 FIFO read side, between SRAMs clk_mem
+18     430.00  618.00 FIFO read side, between SRAMs clk_mem
+19     760.00  618.00 FIFO read side, between SRAMs clk_mem
+20     430.00  788.00 FIFO read side, between SRAMs clk_mem
+21     760.00  788.00 FIFO read side, between SRAMs clk_mem
+22     2020.00 260.00 south strip, packer side      clk_smp
+23     2420.00 260.00 south strip, control side     clk_smp
+====== ======= ====== ============================= =======
+
+The places are the planned centres of the islands, before legalization. The
+island check (section 13) holds each final layout to the plan.
+
 8 Clock trunk
 =============
 
@@ -694,6 +818,12 @@ clk_mem skew                                          0.6 ns
 clk_mem west and east clusters                        within 0.3 ns
 ===================================================== ================================
 
+The top's timing ECO after routing holds the trunk nets as special wires while
+it routes the nets that it touches, as release 1.1's ECO did. clk_packer,
+clk_mem_trunk and clk_channel[0] therefore keep their 0.40 um width and 0.42 um
+spacing, which the ECO of releases 1.0 and 1.0.1 lost. The trunk wire compare
+shows it on the final layout (section 13).
+
 9 Power grid
 ============
 
@@ -734,6 +864,10 @@ gadwall, top flops    8       scan_in[47:40], scan_out[47:40]         3,200
 
 Each of the top's three clock domains gets at least one of its eight chains. No
 chain ends on the first stage of a synchronizer.
+
+The spare flops of section 7.4 join the chains of their clock: 38 in each
+partition, and 44 at the top (12 on clk_smp, 4 on clk_cfg and 28 on clk_mem).
+The scan chain view marks each of them "(spare)".
 
 With test_mode at 1, each reset synchronizer and flush-request synchronizer passes
 its reset port straight to its output, so that a shifted pattern cannot clear a
@@ -826,6 +960,14 @@ signoff/gadwall.toml         gadwall         func, shift
 Each configuration includes the specification's limits for its level, and the
 corners are the kit's defaults.
 
+Sign-off takes the power and the static IR drop of both levels over the
+workload run's full-load window (R = 4, every channel enabled), which the bench
+marks with the figures full_start_ns and full_end_ns. The top takes each
+partition instance's power from the partition's own full-load figure. Up to
+release 1.1 the figure was the mean over the whole run, idle window included:
+the top's sign-off power read 166.37 mW (R25), while the idle-power check reads
+424.00 mW with the SRAMs over the full-load window.
+
 The testbench run test=stream prints the line FIGURE stream_pairs_per_kcycle N,
 which sign-off reads as bench_stream_pairs_per_kcycle. The run holds R = 16 with all
 four channels enabled and mem_ready high on about 90% of clk_mem cycles at random.
@@ -857,6 +999,13 @@ flat timing        setup and hold across the hierarchy              met
 scan shift         a pattern that holds zeros in all synchronizer   shifted out unchanged
                    stages, through each chain
 four-state reset   control outputs after reset, in Icarus           none unknown
+spare islands      count and mix of each island, its ties, every    section 7.4, and every flop and clock
+                   spare supply pin on VDD or VSS, no spare gate    gate within 250 um of an island
+                   driving a load, and the largest distance from
+                   any flop or clock gate to an island
+trunk wires        width, spacing and wires of each trunk net on    unchanged, the rule nets at 0.40 um
+                   the final layout against the routed layout       width and 0.42 um spacing
+                   before the top's ECO
 CI floorplan check utilization window, keep-outs, pin sides, macro  the placed design and flow settings
                    orientation, chains, routing layers              match sections 7, 9 and 10
 ================== ================================================ =======================================
@@ -877,14 +1026,43 @@ The four FIFO rules of section 4.5 were added later (DR-12 to DR-15).
 15 RTL freeze
 =============
 
-The RTL of both levels is frozen at commit beea55e, the last commit that changed
+15.1 Release 1.2
+----------------
+
+The RTL of both levels is frozen again at release 1.2, commit 955d2e4.
+As before, an RTL change after the freeze needs a reason from a report, a
+review or a failing test, named in its commit. The freeze lists the one change
+below against the RTL of releases 1.0, 1.0.1 and 1.1, which is the same.
+
+============== ======================================== ===================================
+Commit         Change                                   Reason
+============== ======================================== ===================================
+955d2e4        The register file raises RECORD_DONE     The record interrupt that release
+               (IRQ_STATUS bit 3) when RECORDS_DONE     1.1 built as an ECO on its routed
+               counts a record, with its enable in      top, reviewed before it was built
+               IRQ_ENABLE bit 3 and a fourth term of    (Gadwall-PDD design review,
+               axi_irq (section 4.2).                   section 3, CR-1 to CR-5), is taken
+                                                        into the base.
+============== ======================================== ===================================
+
+The change adds three flops to the register file (bit 3 of IRQ_STATUS and
+IRQ_ENABLE and the flop that holds bit 0 of RECORDS_DONE) and their logic. The
+sequencer, the partition and the top's wiring are unchanged. The model, the
+bench and the cases carry the record interrupt too, and its case in
+test=registers is part of the bench (section 16).
+
+15.2 Release 1.0
+----------------
+
+The RTL of both levels was frozen at commit beea55e, the last commit that changed
 rtl/ before the first full pass. That pass called for no change to the logic: its
 misses lie in the clock trees, the route repair and the scan chain ends, which the
 flow handles. From the freeze on, coverage runs in CI with the bench, and an RTL
 change needs a reason from a report, a review or a failing test, named in its
 commit.
 
-The changes made since the freeze are listed in the following table.
+The changes made after that freeze, up to release 1.1, are listed in the
+following table.
 
 ============ ====================================== ===================================
 Commit       Change                                 Reason
@@ -911,46 +1089,53 @@ The bench passes unchanged on it. The third change is a fix: a stop left by the
 last run's overflow or flush was read in the first armed clock, before the begin
 pulse had cleared it, so that clock's pairs were not streamed (section 4).
 
-16 Release 1.1 ECO
-==================
+16 Record interrupt and later changes
+=====================================
 
-Release 1.1 adds the per-record interrupt (Gadwall-PDD interface specification,
-section 5.7) as an ECO on the routed top of release 1.0.1. The change lies in the
-register file and in clk_cfg alone (section 4.2). It adds the detect flop, bit 3
-of IRQ_STATUS and IRQ_ENABLE with their write and read decode, and the fourth
-term of axi_irq, which is three flops and their logic. The sequencer and the
-top's wiring are unchanged.
+16.1 Record interrupt
+---------------------
 
-The ECO leaves the partition and its four instances, the block's ports, the pins
-and their order, the outline, the power grid and the clock trunk as released.
+Release 1.1 added the per-record interrupt (Gadwall-PDD interface
+specification, section 5.7) as an ECO on the routed top of release 1.0.1. Its
+RTL, model, bench and cases were patches, applied to a copy of the frozen
+sources, and the ECO on the routed top was judged by a sign-off configuration
+of its own. Release 1.2 takes the same change into the sources (section 15.1)
+and builds both levels from synthesis. The patches, the ECO's configuration and
+the views of release 1.1's top are removed, and release 1.1 is rebuilt from its
+own commit, 69fe6df.
 
-The released RTL, testbench, model and flow are not changed, so make still
-rebuilds the routed database of release 1.0.1. The changes of release 1.1 are
-patches in eco/, which make eco-sources applies to a copy of the sources under
-build/eco/src. The patches are listed below.
-
-============ ==================================================================
-Patch        Contents
-============ ==================================================================
-rtl.patch    record event and bit 3 of IRQ_STATUS and IRQ_ENABLE in
-             gadwall_register_file.sv
-model.patch  events raised clock by clock, so that the model gives IRQ_STATUS
-             after any access in mid-run, and tests of RECORD_DONE
-bench.patch  a testbench operation that times axi_irq checks and a write to a
-             record's end, the record interrupt case in test=registers, and
-             clears of all four IRQ_STATUS bits
-cases.patch  the case files generated from the patched model and generator
-design.patch the copy's design.json, which names its files from the project's
-             root
-============ ==================================================================
+The change lies in the register file and in clk_cfg alone (section 4.2). It adds
+the detect flop, bit 3 of IRQ_STATUS and IRQ_ENABLE with their write and read
+decode, and the fourth term of axi_irq. The model raises events clock by clock,
+so that it gives IRQ_STATUS after any access in mid-run. A testbench operation
+times axi_irq checks and a write against a record's end.
 
 The record interrupt case of test=registers checks each event against
 RECORDS_DONE and never against stream words. It reaches every power of two of
 RECORDS_DONE up to 32,768, because the count's test against zero rests on a
 single bit there, and it checks axi_irq on the exact edge of the event at both
-phases of clk_cfg.
+phases of clk_cfg. The case must pass on the RTL and on the final netlist, and
+a mutant drawn in the record interrupt's logic must be caught (SC-4).
 
-make eco-model-test runs the patched model's tests and generates the cases again,
-which must equal those of cases.patch. The copy is signed off by
-signoff/gadwall_eco.toml, which includes the top's limits. make eco-bench-signoff
-runs its lock, design, bench, mutant and coverage checks.
+16.2 Later changes
+------------------
+
+The next fix, release 1.2.1, is to be made in the metal layers alone, with the
+spare islands of section 7.4. Such a change clears dont_touch on each spare
+that it rewires and sets it again afterwards. A new register bit uses an
+island's flop, whose clock is already on the tree, so only its data, reset and
+output wires change.
+
+A change that needs new cells in the base layers is made as an ECO on the
+routed top, by the stages that built release 1.1. They stay in the flow: the
+cone copy (eco/cone_patch.py), the trunk nets held as special wires while the
+touched nets are routed (eco/trunk_hold.tcl), the compare of every register's
+next state, the compare of the trunk's wires (eco/trunk_compare.sh), and the
+failing-input tests of these checks. make takes the change's patches and its
+sign-off configuration from its command line, as ECO_PATCHES and ECO_CONFIG,
+and stops with a message when none is given. make signoff and make ci build no
+ECO.
+
+Every ECO script, the top's own timing ECO included, orders objects by name and
+not by handle. A handle's text follows where the object lies in memory, so an
+order by handle could differ from one build to the next.

@@ -204,7 +204,9 @@ while {[llength $released_nets]} {
     dict unset touched [$output getName]
     odb::dbNet_destroy $output
   }
-  lappend released_nets {*}[lsort -unique $inputs]
+  foreach name [lsort -unique [lmap input $inputs { $input getName }]] {
+    lappend released_nets [$block findNet $name]
+  }
 }
 foreach name [dict keys $touched] {
   if {[$block findNet $name] eq "NULL"} { dict unset touched $name }

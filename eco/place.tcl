@@ -277,44 +277,7 @@ foreach inst $cells {
 # Placement blockages cover the trunk's wires and cells, widened by
 # ECO_TRUNK_KEEP_OUT, near the new cells. They are removed after detailed
 # placement.
-set reach [ord::microns_to_dbu $::env(ECO_TRUNK_KEEP_OUT)]
-set span  [ord::microns_to_dbu 200]
-set area_x1 1e12
-set area_y1 1e12
-set area_x2 -1e12
-set area_y2 -1e12
-foreach inst $cells {
-  lassign [$inst getLocation] x y
-  set area_x1 [expr {min($area_x1, $x - $span)}]
-  set area_y1 [expr {min($area_y1, $y - $span)}]
-  set area_x2 [expr {max($area_x2, $x + $span)}]
-  set area_y2 [expr {max($area_y2, $y + $span)}]
-}
-set keep_out {}
-foreach net [trunk_nets] {
-  foreach shape [wire_shapes $net] {
-    lappend keep_out [lrange $shape end-3 end]
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-set blockages {}
-set boxes {}
-foreach box $keep_out {
-  lassign $box x1 y1 x2 y2
-  set x1 [expr {$x1 - $reach}]
-  set y1 [expr {$y1 - $reach}]
-  set x2 [expr {$x2 + $reach}]
-  set y2 [expr {$y2 + $reach}]
-  if {$x2 < $area_x1 || $x1 > $area_x2 || $y2 < $area_y1 || $y1 > $area_y2} continue
-  lappend boxes [list $x1 $y1 $x2 $y2]
-  lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
-}
-utl::info FLW 832 "[llength $blockages] keep-out boxes along the trunk near the new cells"
+lassign [trunk_blockages [trunk_nets] $cells $::env(ECO_TRUNK_KEEP_OUT)] blockages boxes
 
 # =============================================================================
 # Detailed placement
@@ -338,13 +301,8 @@ foreach inst $cells {
   lassign [dict get $position [$inst getName]] x y
   set box [$inst getBBox]
   set moved [expr {max($moved, abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y))}]
-  foreach keep $boxes {
-    lassign $keep x1 y1 x2 y2
-    if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-      utl::error FLW 833 "[$inst getName] lies in the trunk keep-out"
-    }
-  }
 }
+check_keep_out $cells $boxes
 utl::info FLW 834 "[llength $cells] new cells placed, at most [format %.1f [ord::dbu_to_microns [expr {int($moved)}]]] um from their start"
 
 # =============================================================================

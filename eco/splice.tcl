@@ -11,15 +11,6 @@ set scratch [odb::dbDatabase_create]
 odb::read_db $scratch $::env(ECO_RESULTS)/eco_3_scratch_2.odb
 set source [[$scratch getChip] getBlock]
 
-# Geometry of a wire by layer and via names, patches included
-proc geometry {net} {
-  set shapes {}
-  foreach shape [concat [wire_shapes $net] [wire_patches $net]] {
-    lappend shapes [list [[lindex $shape 0] getName] {*}[lrange $shape 1 end]]
-  }
-  return [lsort $shapes]
-}
-
 # A wire decoded from the scratch database and encoded again here, its
 # layers, vias and pins found by name and its junctions renumbered.
 proc copy_wire {from to} {
@@ -105,7 +96,7 @@ foreach name $names {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   if {[$from getWire] eq "NULL"} continue
   copy_wire $from $net
-  if {[geometry $net] ne [geometry $from]} { utl::error FLW 874 "wire of $name differs after the splice" }
+  if {[wire_geometry $net] ne [wire_geometry $from]} { utl::error FLW 874 "wire of $name differs after the splice" }
   incr copied
 }
 utl::info FLW 875 "[llength $names] rerouted nets spliced, $copied with wires, geometry equal to the scratch session's"

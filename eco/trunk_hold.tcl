@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# trunk_hold.tcl: trunk nets, and routed nets held as special wires
+# trunk_hold.tcl: trunk nets, held wires and the trunk keep-out
 # -----------------------------------------------------------------------------
 # Rule nets of the routed database ahead of its ECO, as trunk_nets.tcl
 # lists them
@@ -74,6 +74,16 @@ proc wire_patches {net} {
   return $patches
 }
 
+# Geometry of a wire by layer and via names, patches included, to compare
+# wires of two databases
+proc wire_geometry {net} {
+  set shapes {}
+  foreach shape [concat [wire_shapes $net] [wire_patches $net]] {
+    lappend shapes [list [[lindex $shape 0] getName] {*}[lrange $shape 1 end]]
+  }
+  return [lsort $shapes]
+}
+
 # The detailed router moves wires of ordinary nets whatever their wire type
 # or dont_touch says. A held net loses its wire to a store and gets its
 # shapes and patches as special wires, which the routers take as obstacles;
@@ -113,4 +123,79 @@ proc release_nets {} {
   }
   utl::info FLW 823 "[dict size $::held_wires] nets released with their own wires"
   set ::held_wires {}
+}
+
+# With nets held, the second detailed route of a session crashed as it wrote
+# the access points back, or stopped on a preferred access point that it did
+# not find again (DRT-0300). The access points are therefore cleared ahead of
+# each detailed route, which then finds them anew.
+proc clear_access_points {} {
+  foreach point [[ord::get_db_block] getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+}
+
+# Boxes of a net's routed shapes, from its held wire where it is held
+proc routed_boxes {net} {
+  if {[dict exists $::held_wires [$net getName]]} {
+    set special [lindex [dict get $::held_wires [$net getName]] 2]
+    return [lmap box [$special getWires] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+  }
+  return [lmap shape [wire_shapes $net] { lrange $shape end-3 end }]
+}
+
+# Placement blockages over the wires and cells of the trunk nets, widened by
+# the keep-out (um), within 200 um of the given cells. Returns the blockages,
+# which the caller removes after detailed placement, and their boxes.
+proc trunk_blockages {nets cells keep_out} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $keep_out]
+  set span  [ord::microns_to_dbu 200]
+  set area_x1 1e12
+  set area_y1 1e12
+  set area_x2 -1e12
+  set area_y2 -1e12
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set area_x1 [expr {min($area_x1, $x - $span)}]
+    set area_y1 [expr {min($area_y1, $y - $span)}]
+    set area_x2 [expr {max($area_x2, $x + $span)}]
+    set area_y2 [expr {max($area_y2, $y + $span)}]
+  }
+  set keep_out_boxes {}
+  foreach net $nets {
+    lappend keep_out_boxes {*}[routed_boxes $net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend keep_out_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set blockages {}
+  set boxes {}
+  foreach box $keep_out_boxes {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {$x1 - $reach}]
+    set y1 [expr {$y1 - $reach}]
+    set x2 [expr {$x2 + $reach}]
+    set y2 [expr {$y2 + $reach}]
+    if {$x2 < $area_x1 || $x1 > $area_x2 || $y2 < $area_y1 || $y1 > $area_y2} continue
+    lappend boxes [list $x1 $y1 $x2 $y2]
+    lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  }
+  utl::info FLW 832 "[llength $blockages] keep-out boxes along the trunk near the new cells"
+  return [list $blockages $boxes]
+}
+
+proc check_keep_out {cells boxes} {
+  foreach inst $cells {
+    set box [$inst getBBox]
+    foreach keep $boxes {
+      lassign $keep x1 y1 x2 y2
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        utl::error FLW 833 "[$inst getName] lies in the trunk keep-out"
+      }
+    }
+  }
 }

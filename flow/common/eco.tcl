@@ -144,11 +144,11 @@ foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_
 set heavy [heavy_drivers $block]
 utl::info FLW 987 "[llength $heavy] drivers over their capacitance limit"
 
-set drivers {}
-foreach pin [lsort -unique $slow_drivers] {
+set drivers $heavy
+foreach pin $slow_drivers {
   lappend drivers [list [sta::sta_to_db_inst [$pin instance]] [get_property $pin lib_pin_name]]
 }
-set isolated [isolate_drivers $block [lsort -unique [concat $drivers $heavy]] eco_isolation]
+set isolated [isolate_drivers $block [unique_drivers $drivers] eco_isolation]
 utl::info FLW 985 "$isolated slow or heavy drivers given a buffer"
 if {$isolated} {
   repair_timing_helper -setup -sequence "sizeup,swap" -setup_margin $::env(ECO_SETUP_MARGIN)

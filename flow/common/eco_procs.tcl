@@ -35,7 +35,19 @@ proc heavy_drivers {block} {
       utl::error FLW 986 "unread capacitance report line: $line"
     }
   }
-  return [lsort -unique $drivers]
+  return [unique_drivers $drivers]
+}
+
+# Driver entries {instance pin} without repeats, in the order of their
+# names. A handle's text follows where the object lies in memory, so a sort
+# on it gives another order of work in another session.
+proc unique_drivers {entries} {
+  set named {}
+  foreach entry $entries {
+    lassign $entry inst term
+    dict set named "[$inst getName]/$term" $entry
+  }
+  return [lmap name [lsort [dict keys $named]] { dict get $named $name }]
 }
 
 # Each driver given gets a buffer beside its output pin that takes over its

@@ -19,9 +19,17 @@ proc isolate_slow_gates {margin slew master_name} {
       }
     }
   }
+
+  # Drivers by name, since a handle's text follows where the pin lies in
+  # memory
+  set named {}
+  foreach pin $slow_drivers {
+    dict set named [get_full_name $pin] $pin
+  }
   set master [[ord::get_db] findMaster $master_name]
   set added {}
-  foreach pin [lsort -unique $slow_drivers] {
+  foreach pin_name [lsort [dict keys $named]] {
+    set pin [dict get $named $pin_name]
     set driver [sta::sta_to_db_inst [$pin instance]]
     if {[[$driver getMaster] isBlock]} continue
     set net [[$driver findITerm [get_property $pin lib_pin_name]] getNet]

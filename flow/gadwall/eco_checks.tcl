@@ -2,7 +2,7 @@
 # eco_checks.tcl: opens and router markers after an ECO's routing
 # -----------------------------------------------------------------------------
 # Nets of the drivers that the extraction leaves unannotated or partly
-# annotated, floating outputs aside
+# annotated, floating outputs aside, in the order of their names
 proc open_nets {spef} {
   read_corner_spef $spef
   with_output_to_variable report {
@@ -36,39 +36,58 @@ proc open_nets {spef} {
     set db_net [sta::sta_to_db_net $net]
     dict set nets [$db_net getName] $db_net
   }
-  return [dict values $nets]
+  return [lmap name [lsort [dict keys $nets]] { dict get $nets $name }]
 }
 
-# The router's checker over the whole block. Returns the count of markers and
-# the nets that they name; a marker line that is not understood stops the flow.
+# The router's checker over the whole block. Returns the count of markers,
+# the nets that they name, by name, and the markers as read_markers gives
+# them.
 proc marker_nets {name} {
   set block [ord::get_db_block]
   set report $::env(REPORTS_DIR)/eco_check_$name.rpt
   drt::check_drc -box {0 0 0 0} -output_file $report -marker_name $name
   set count [[$block findMarkerCategory $name] getMarkerCount]
-  set nets {}
-  set seen 0
+  set markers [read_markers $report]
+  if {[llength $markers] != $count} {
+    utl::error FLW 997 "$report lists [llength $markers] markers, the checker counted $count"
+  }
+  return [list $count [named_nets $markers] $markers]
+}
+
+# Markers of a checker's report, {type sources box} each. A line that is not
+# understood stops the flow.
+proc read_markers {report} {
+  set markers {}
   set stream [open $report]
   foreach line [split [read $stream] "\n"] {
-    if {[regexp {^violation type:} $line]} {
-      incr seen
-    } elseif {[regexp {^\s+srcs:(.*)$} $line -> sources]} {
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[regexp {^net:(.+)$} $source -> net_name]} {
-          set net [$block findNet $net_name]
-          if {$net eq "NULL"} {
-            utl::error FLW 997 "no net $net_name, which the checker names, in the database"
-          }
-          dict set nets $net_name $net
-        }
-      }
-    } elseif {![regexp {^\s+bbox = } $line] && [string trim $line] ne ""} {
+    if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+      lappend markers [list $type {} {}]
+    } elseif {[llength $markers] && [regexp {^\s+srcs:(.*)$} $line -> sources]} {
+      lset markers end 1 [regexp -all -inline {\S+} $sources]
+    } elseif {[llength $markers] && [regexp {^\s+bbox = (.*)$} $line -> box]} {
+      lset markers end 2 $box
+    } elseif {[string trim $line] ne ""} {
       utl::error FLW 997 "unparsed line in $report: $line"
     }
   }
   close $stream
-  if {$seen != $count} {
-    utl::error FLW 997 "$report lists $seen markers, the checker counted $count"
+  return $markers
+}
+
+# Nets that the markers name, in the order of their names
+proc named_nets {markers} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach marker $markers {
+    foreach source [lindex $marker 1] {
+      if {[regexp {^net:(.+)$} $source -> net_name]} {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+          utl::error FLW 997 "no net $net_name, which the checker names, in the database"
+        }
+        dict set nets $net_name $net
+      }
+    }
   }
-  return [list $count [dict values $nets]]
+  return [lmap net_name [lsort [dict keys $nets]] { dict get $nets $net_name }]
 }

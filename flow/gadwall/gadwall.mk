@@ -144,7 +144,7 @@ TOP_ROUTE_INPUTS     = flow/gadwall/global_route.tcl flow/gadwall/antenna_guard.
 TOP_ECO_INPUTS       = flow/gadwall/eco.mk flow/gadwall/extract.tcl flow/gadwall/eco.tcl \
                        flow/gadwall/eco_opens.tcl flow/gadwall/eco_checks.tcl \
                        flow/common/corner_spef.tcl flow/common/isolate_slow_gates.tcl \
-                       flow/common/clock_pin_buffers.tcl
+                       flow/common/clock_pin_buffers.tcl flow/common/slew_buffers.tcl eco/trunk_hold.tcl
 
 
 top_missing = $(if $(wildcard $(TOP_RESULTS)/$(1)),,FORCE)
