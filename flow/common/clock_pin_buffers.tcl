@@ -5,15 +5,16 @@
 # clock pins then see more slew than the limit allows. Every flop of a net
 # with a pin over the limit moves behind a buffer of its own, fed from that
 # net. Flops left on the net saw more slew once it was routed again (R18).
-# Returns the new buffers.
+# The trunk's nets and cells, which the top's ECO holds as dont_touch, are
+# left as they are. Returns the new buffers.
 proc clock_pin_buffers {slew master_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set over {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
     foreach pin [$inst getITerms] {
-      if {![$pin isClocked] || [$pin getNet] eq "NULL"} continue
+      if {![$pin isClocked] || [$pin getNet] eq "NULL" || [[$pin getNet] isDoNotTouch]} continue
       set value [get_property [sta::find_pin "[$inst getName]/[[$pin getMTerm] getName]"] slew_max]
       if {$value > $slew} {
         dict lappend over [[$pin getNet] getName] $pin
@@ -26,10 +27,11 @@ proc clock_pin_buffers {slew master_name} {
     set pins {}
     foreach pin [$net getITerms] {
       set load [[$pin getInst] getMaster]
-      if {[$pin isClocked] && [$load isSequential] && ![$load isBlock]} {
+      if {[$pin isClocked] && [$load isSequential] && ![$load isBlock] && ![[$pin getInst] isDoNotTouch]} {
         lappend pins $pin
       }
     }
+    if {![llength $pins]} continue
     set sum_x 0
     set sum_y 0
     foreach pin $pins {

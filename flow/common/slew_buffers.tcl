@@ -37,7 +37,13 @@ proc slew_buffers {master_name prefix} {
   foreach name [lsort [dict keys $drivers]] {
     set output [dict get $drivers $name]
     set net [$output getNet]
-    set loads [lmap load [$net getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![[$load getInst] isDoNotTouch]} {
+        lappend loads $load
+      }
+    }
+    if {![llength $loads]} continue
     set index [expr {[llength $added] + 1}]
     set inst [odb::dbInst_create $block $master "${prefix}_$index"]
     set out [odb::dbNet_create $block "${prefix}_net_$index"]

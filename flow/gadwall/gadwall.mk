@@ -227,10 +227,10 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done \
 	cp $< $@
 
 # The ECO repairs the routed top on its own extraction and routes again only
-# the nets of the cells that it adds or resizes. Nets that its extraction
-# finds open are routed again in a session of their own (eco_opens.tcl). The
-# rule nets that it touches keep the default width, since routing them again
-# under their rule from new guides lengthened clk_packer (R26).
+# the nets of the cells that it adds or resizes, with the rule nets held as
+# special wires, so that they keep their rule and routed wires. Nets that its
+# extraction finds open, or that the router's checker names, are routed again
+# in a session of their own (eco_opens.tcl).
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
 	$(TOP_ORFS) run RUN_SCRIPT=flow/gadwall/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(call timed,$(TOP_TIMES),eco,$(TOP_ORFS) run \
