@@ -3,9 +3,9 @@
 # -----------------------------------------------------------------------------
 # Margins in ns and percent. The ECO stops where it would route more nets
 # than the limit, since that many repairs point to a cause upstream. Routing
-# the changed nets again took up to 0.1 ns of the setup margin on the first
-# build with spare islands.
-export ECO_SETUP_MARGIN   = 0.10
+# the changed nets again took 0.067 to 0.117 ns of setup on the first builds
+# with spare islands.
+export ECO_SETUP_MARGIN   = 0.15
 export ECO_HOLD_MARGIN    = 0.05
 export ECO_CAP_MARGIN     = 20
 export ECO_SLEW_MARGIN    = 15
@@ -23,6 +23,6 @@ export ECO_CLOCK_SLEW       = 0.17
 export ECO_CLOCK_BUFFER     = sg13g2_buf_4
 export ECO_ISOLATION_BUFFER = sg13g2_buf_4
 
-# New and resized cells keep this far (um) from the wires and cells of the
-# rule nets, which the ECO holds as they were routed.
-export ECO_TRUNK_CLEARANCE = 5
+# Nets of a non-default rule that pass this close (um) to a changed cell are
+# routed again whole.
+export ECO_NDR_REACH      = 10

@@ -9,7 +9,6 @@ set block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
 source [file join [file dirname [info script]] .. common corner_spef.tcl]
-source [file join [file dirname [info script]] .. .. eco trunk_hold.tcl]
 
 proc slack_summary {label} {
   utl::info FLW 990 [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns" $label \
@@ -20,40 +19,20 @@ proc slack_summary {label} {
 read_corner_spef $::env(RESULTS_DIR)/5_4_routed.spef
 slack_summary "routed"
 
-# =============================================================================
-# Trunk
-# =============================================================================
-# The detailed router rerouted pieces of trunk nets beside new cells and left
-# gaps in them that it did not report (R16, R17), and trunk nets routed again
-# at the default width lost their rule's width and spacing (R25, R26). The
-# rule nets therefore keep their rule and their wires: the repair leaves
-# their nets and cells alone, and they are held as special wires while the
-# changed nets are routed.
+# The detailed router rerouted pieces of trunk nets beside new cells under
+# their non-default rule and left gaps in them that it did not report: two
+# nets on R16, three on R17, open in sign-off's routing check and in LVS,
+# with stubs under the minimum area. The nets keep their routed wires and
+# lose the rule for the ECO, so that any piece routed again is an ordinary
+# wire.
 set rule_nets {}
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     lappend rule_nets $net
+    $net setNonDefaultRule NULL
   }
 }
-
-set trunk_cells {}
-foreach net $rule_nets {
-  foreach pin [$net getITerms] {
-    set inst [$pin getInst]
-    if {![[$inst getMaster] isBlock]} {
-      dict set trunk_cells [$inst getName] $inst
-    }
-  }
-}
-set marked {}
-foreach item [concat $rule_nets [dict values $trunk_cells]] {
-  if {![$item isDoNotTouch]} {
-    $item setDoNotTouch 1
-    lappend marked $item
-  }
-}
-utl::info FLW 996 "[llength $rule_nets] nets of a non-default rule and their [dict size $trunk_cells] cells kept\
-  out of the repair"
+utl::info FLW 996 "[llength $rule_nets] nets of a non-default rule routed as ordinary wires in the ECO"
 
 # =============================================================================
 # Repair
@@ -70,7 +49,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-hold_nets $rule_nets
 global_route -start_incremental
 
 # The tree builder left u_stream_fifo/fetch_data_q[95] on an inner net of the
@@ -101,39 +79,22 @@ source [file join [file dirname [info script]] .. common slew_buffers.tcl]
 set slew_fixed [slew_buffers $::env(ECO_ISOLATION_BUFFER) eco_slew_buffer]
 utl::info FLW 979 "[llength $slew_fixed] drivers of pins over their slew limit given a buffer"
 slack_summary "repaired on extracted wires"
-foreach item $marked {
-  $item setDoNotTouch 0
-}
 
-# =============================================================================
-# Placement
-# =============================================================================
-# New and resized cells keep ECO_TRUNK_CLEARANCE from the trunk's wires and
-# cells, so that their nets find room beside the held wires. The blockages
-# stay until the antenna repair has placed its diodes.
-proc changed_cells {block before} {
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    }
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    $inst setPlacementStatus PLACED
   }
-  return $changed
 }
-
-set changed [changed_cells $block $before]
-foreach inst $changed {
-  $inst setPlacementStatus PLACED
-}
-lassign [trunk_blockages $rule_nets $changed $::env(ECO_TRUNK_CLEARANCE)] blockages boxes
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
-check_keep_out $changed $boxes
+check_placement -verbose
 
 # =============================================================================
 # Routing of the changed nets
@@ -142,16 +103,51 @@ set touched {}
 foreach inst $changed {
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
-    if {$net eq "NULL"} continue
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      utl::error FLW 976 "[$inst getName], which the ECO changed, lies on rule net [$net getName]"
-    }
-    if {![$net isSpecial]} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
   }
 }
-utl::info FLW 991 "[llength $changed] cells added or resized, [dict size $touched] nets routed again"
+
+# The detailed router reroutes pieces of the clock trunk beside new cells.
+# On R16 it left two trunk nets open with a Metal3 and a Metal5 stub under
+# the minimum area, and reported no marker. A net of a non-default rule whose
+# guides pass within ECO_NDR_REACH of a changed cell is routed again whole,
+# from new guides.
+set reach [ord::microns_to_dbu $::env(ECO_NDR_REACH)]
+set boxes [lmap inst $changed { $inst getBBox }]
+set trunk 0
+foreach net $rule_nets {
+  if {[dict exists $touched [$net getName]]} continue
+  set near 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    foreach cell $boxes {
+      if {[$cell xMax] + $reach >= [$box xMin] && [$cell xMin] - $reach <= [$box xMax] &&
+          [$cell yMax] + $reach >= [$box yMin] && [$cell yMin] - $reach <= [$box yMax]} {
+        set near 1
+        break
+      }
+    }
+    if {$near} break
+  }
+  if {$near} {
+    dict set touched [$net getName] $net
+    incr trunk
+    # A pin connected again marks the net for the incremental global route,
+    # so that its guides are drawn anew round the changed cells. With its old
+    # guides the detailed router left gaps in such nets (R17).
+    set pin [lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    if {$pin ne ""} {
+      set held [[$pin getInst] isDoNotTouch]
+      [$pin getInst] setDoNotTouch 0
+      $pin disconnect
+      $pin connect $net
+      [$pin getInst] setDoNotTouch $held
+    }
+  }
+}
+utl::info FLW 991 "[llength $changed] cells added or resized, [dict size $touched] nets routed again, $trunk of them of a non-default rule"
 if {[dict size $touched] > $::env(ECO_MAX_NETS)} {
   utl::error FLW 992 "the ECO touches [dict size $touched] nets, over $::env(ECO_MAX_NETS): the cause lies upstream"
 }
@@ -162,23 +158,12 @@ foreach net [dict values $touched] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
-clear_access_points
 detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin $::env(ECO_ANTENNA_MARGIN)
-  clear_access_points
   detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 }
-release_nets
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
-}
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
-
-# Cells beside held wires fail the placement check's blocked layers, and
-# cells under the keep-out fail it too, so the check follows the release.
-check_placement -verbose
-check_keep_out [changed_cells $block $before] $boxes
 if {![design_is_routed]} {
   utl::error FLW 993 "nets left unrouted after the ECO"
 }

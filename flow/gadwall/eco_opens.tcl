@@ -18,12 +18,10 @@
 #
 # Each such net loses its wires, a pin is connected again so that the
 # incremental global route draws new guides for it, and the net is routed
-# again with the rule nets held, as in the ECO. A rule net found open stops
-# the flow, since it is never routed again. The checker and the extraction
-# of the result are read once more; a marker or a net still open stops the
-# flow. With no net taken, the database stays as the ECO wrote it. It runs in
-# a session of its own, since extraction drops the router's patches from the
-# database in memory.
+# again. The checker and the extraction of the result are read once more; a
+# marker or a net still open stops the flow. With no net taken, the database
+# stays as the ECO wrote it. It runs in a session of its own, since extraction
+# drops the router's patches from the database in memory.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -31,77 +29,15 @@ define_process_corner -ext_model_index 0 X
 source [file join [file dirname [info script]] .. common corner_spef.tcl]
 
 source [file join [file dirname [info script]] eco_checks.tcl]
-source [file join [file dirname [info script]] .. .. eco trunk_hold.tcl]
 
-# =============================================================================
-# Rule nets
-# =============================================================================
-# Every rule net must keep its rule and the wires of the routed database. The
-# rule nets are held before the router's checker first runs, since the
-# detailed router went wrong in a session where the checker had run before
-# nets were held: it began at 750 markers and stopped at 305.
-set rule_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    lappend rule_nets $net
-  }
-}
-
-set routed_db [odb::dbDatabase_create]
-odb::read_db $routed_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-set routed_block [[$routed_db getChip] getBlock]
-set routed_rules 0
-foreach net [$routed_block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    incr routed_rules
-  }
-}
-if {$routed_rules != [llength $rule_nets]} {
-  utl::error FLW 975 "[llength $rule_nets] rule nets after the ECO against $routed_rules on the routed database"
-}
-
-proc rule_name {net} {
-  set rule [$net getNonDefaultRule]
-  return [expr {$rule eq "NULL" ? "" : [$rule getName]}]
-}
-
-proc check_rule_wires {} {
-  foreach net $::rule_nets {
-    set routed [$::routed_block findNet [$net getName]]
-    if {$routed eq "NULL" || [rule_name $routed] ne [rule_name $net] ||
-        [wire_geometry $routed] ne [wire_geometry $net]} {
-      utl::error FLW 976 "rule net [$net getName] differs from the routed database"
-    }
-  }
-  utl::info FLW 974 "[llength $::rule_nets] rule nets with the rule and wires of the routed database"
-}
-
-check_rule_wires
-hold_nets $rule_nets
-
-# =============================================================================
-# Opens and markers
-# =============================================================================
-# With the rule nets held, the checker takes their wires as fixed shapes. It
-# finds new wires too close to them, but not the two Metal2 jogs of
-# clk_packer near (1499.4, 201.2) um that it flags on the routed database
-# itself, which sign-off's routing check passes.
 set open [open_nets $::env(RESULTS_DIR)/5_5_eco.spef]
 utl::info FLW 998 "[llength $open] nets open or partly extracted after the ECO: [lmap net $open { $net getName }]"
 lassign [marker_nets eco] markers close
 utl::info FLW 998 "$markers markers of the router's checker after the ECO, on [llength $close] nets: [lmap net $close { $net getName }]"
-foreach net $open {
-  if {$net in $rule_nets} {
-    utl::error FLW 977 "rule net [$net getName] is open after the ECO"
-  }
-}
 foreach net $close {
-  if {$net ni $open && $net ni $rule_nets} {
+  if {$net ni $open} {
     lappend open $net
   }
-}
-if {$markers && ![llength $open]} {
-  utl::error FLW 978 "$markers markers of the router's checker after the ECO name no net to route again"
 }
 if {[llength $open]} {
   remove_fillers
@@ -120,19 +56,16 @@ if {[llength $open]} {
     }
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_opens.rpt
-  clear_access_points
   detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-  lassign [marker_nets again] markers close
-  if {$markers} {
-    utl::error FLW 999 "$markers markers of the router's checker after routing again, on [lmap net $close { $net getName }]"
-  }
-  release_nets
   check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
   if {![design_is_routed]} {
     utl::error FLW 993 "nets left unrouted after the ECO"
   }
-  check_rule_wires
+  lassign [marker_nets again] markers close
+  if {$markers} {
+    utl::error FLW 999 "$markers markers of the router's checker after routing again, on [lmap net $close { $net getName }]"
+  }
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect

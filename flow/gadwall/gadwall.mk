@@ -144,7 +144,7 @@ TOP_ROUTE_INPUTS     = flow/gadwall/global_route.tcl flow/gadwall/antenna_guard.
 TOP_ECO_INPUTS       = flow/gadwall/eco.mk flow/gadwall/extract.tcl flow/gadwall/eco.tcl \
                        flow/gadwall/eco_opens.tcl flow/gadwall/eco_checks.tcl \
                        flow/common/corner_spef.tcl flow/common/isolate_slow_gates.tcl \
-                       flow/common/clock_pin_buffers.tcl flow/common/slew_buffers.tcl eco/trunk_hold.tcl
+                       flow/common/clock_pin_buffers.tcl flow/common/slew_buffers.tcl
 
 
 top_missing = $(if $(wildcard $(TOP_RESULTS)/$(1)),,FORCE)
@@ -227,10 +227,12 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done \
 	cp $< $@
 
 # The ECO repairs the routed top on its own extraction and routes again only
-# the nets of the cells that it adds or resizes, with the rule nets held as
-# special wires, so that they keep their rule and routed wires. Nets that its
-# extraction finds open, or that the router's checker names, are routed again
-# in a session of their own (eco_opens.tcl).
+# the nets of the cells that it adds or resizes. Nets that its extraction
+# finds open are routed again in a session of their own (eco_opens.tcl). The
+# rule nets that it touches keep the default width, since routing them again
+# under their rule from new guides lengthened clk_packer (R26). Holding them
+# as special wires left a Metal2 spacing marker between two of them and lost
+# 0.117 ns of setup in R36's first build.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
 	$(TOP_ORFS) run RUN_SCRIPT=flow/gadwall/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(call timed,$(TOP_TIMES),eco,$(TOP_ORFS) run \
