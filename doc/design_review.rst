@@ -248,3 +248,71 @@ CR-5  R34  mutants and lock in the ECO's whole  lock pass; mutants 25 of 30 agai
                                                 reason; no mutant was drawn in the new logic in the
                                                 default draw or in seeds 2 and 3 (R33)
 ===== ==== ==================================== ==========================================================
+
+In release 1.2 the change is part of the RTL and both levels are built from
+synthesis, so no ECO goals, frozen table or ECO configuration cover CR-2, CR-3
+and CR-5 any longer. Their cover in the base build is SC-4 (section 4).
+
+4 Review of the spare-cell release
+==================================
+
+The plan of release 1.2, which takes the record interrupt into the base and
+adds spare islands at both levels, was reviewed before it was built. Each
+finding is listed below with its severity, its fix in the plan and the test or
+check that covers it. The Gadwall-PDD specification, section 7.4, gives the
+islands.
+
+===== ============================================== ======== ======================================== ==============================
+ID    Failing case                                   Severity Fix, or reason for none                  Covered by
+===== ============================================== ======== ======================================== ==============================
+SC-1  The plan set dont_touch on every spare gate,   high     The supplies are connected before        the island check, seen to fail
+      and global_connect skips a dont_touch                   dont_touch is set, and the island check  on a spare with an open supply
+      instance, so no spare gate was ever connected           confirms that every spare supply pin is  pin; sign-off's grid check in
+      to the supplies.                                        on VDD or VSS.                           both whole runs
+SC-2  The island table left flops beyond the         medium   Two islands in the top's memory-writer   the island check's distance
+      distance rule: a flop of the top's                      port region and two in the partition's   figure on both final layouts
+      memory-writer port region at (100, 780) um lay          east column. The rule applies to every
+      440 um from any island, and a register of the           flop and clock gate.
+      partition's east column at (990, 20) um about
+      300 um. The rule was stated for flops in one
+      place and for every logic cell in another.
+SC-3  The island mix holds 18 cells, but the plan    low      18 cells an island.                      the island check's count
+      counted 19.
+SC-4  The record interrupt's row could not pass in a low      The record interrupt case passes on the  the bench and the gate-level
+      base build: CR-2 and CR-3 were covered by the           RTL and on the final netlist, a mutant   simulation in both whole runs,
+      ECO's goals and frozen table, and CR-5 by the           drawn in the record interrupt's logic    and the mutant check
+      mutant score of the ECO's configuration.                must be caught, and the release's mutant
+                                                              shortfall stays listed.
+===== ============================================== ======== ======================================== ==============================
+
+The same review scaled the top's static IR drop to full load. It comes to about
+0.77%, or 0.95% if the worst node draws mostly from the partitions, against the
+top's share of 1.0%. Sign-off now takes power and drop of both levels over the
+workload's full-load window (specification, section 13), so the release run
+measures the drop at full load.
+
+The checks named for SC-1 to SC-4 were run as listed below.
+
+===== ==== ==================================== ==========================================================
+ID    Run  Check                                Result
+===== ==== ==================================== ==========================================================
+SC-1  R36  island check on both final layouts:  pass at both levels
+           every spare supply pin
+SC-1  R36  island check's failing inputs        pass at both levels, each case fails on its item
+           (tests/check_spares_bad.sh): missing
+           cell, open supply pin, flop beyond
+           250 um, loaded gate output, untied
+           input
+SC-1  R36  grid check in both whole sign-off    pass in both whole runs, 7 of 7 items each
+           runs
+SC-2  R36  island check's distance figure,      partition 223.29 um, top
+           largest distance from any flop or    223.95 um, against 250 um
+           clock gate to an island
+SC-3  R36  island check's count and mix on both 19 and 24, every island 18 cells of the planned mix and ties
+           final layouts
+SC-4  R36  test=registers, its record interrupt pass, in gatesim (24 of 24 items) at both levels
+           case, on the RTL and in the
+           gate-level runs of both whole runs
+SC-4  R36  mutants in both whole sign-off runs  none drawn there (default draw, seeds 2 and 3); the release's shortfall
+                                                25 of 30, listed in signoff/pending
+===== ==== ==================================== ==========================================================

@@ -16,38 +16,51 @@ integration depends on them.
 ========
 
 Every measured figure in this document names the run that made it. The state
-of each level at its last whole sign-off run is listed below.
+of each level at its last whole sign-off runs is listed below.
 
-=============== === ======= ============ ============= ==========================
-Level           Run Commit  Verdict      Checks passed Build
-=============== === ======= ============ ============= ==========================
-gadwall_channel R34 69fe6df SIGNOFF PASS 30            one make signoff from a
-                                                       clean checkout, release
-                                                       1.1
-gadwall         R34 69fe6df SIGNOFF OPEN 30            the same run, release
-                                                       1.0.1's top; the only
-                                                       open item is the mutant
-                                                       score
-gadwall_eco     R34 69fe6df SIGNOFF OPEN 31            the same run, release
-                                                       1.1's top (section 12);
-                                                       the only open item is
-                                                       the mutant score
-=============== === ======= ============ ============= ==========================
+=============== === ============== ============================= ============================== ==========================
+Level           Run Commit         Verdict                       Checks passed                  Build
+=============== === ============== ============================= ============================== ==========================
+gadwall_channel R36 4ee93eb        SIGNOFF PASS                  30                             make signoff in a clean
+                                                                                                clone, release 1.2
+gadwall         R36 4ee93eb        OPEN so far: mutants; lvs and 28 with mutants open            the same run, release 1.2
+                                   drc still running
+gadwall_channel R34 69fe6df        SIGNOFF PASS                  30                             one make signoff from a
+                                                                                                clean checkout, release
+                                                                                                1.1
+gadwall         R34 69fe6df        SIGNOFF OPEN                  30                             the same run, release
+                                                                                                1.0.1's top; the only
+                                                                                                open item is the mutant
+                                                                                                score
+gadwall_eco     R34 69fe6df        SIGNOFF OPEN                  31                             the same run, release
+                                                                                                1.1's top (section
+                                                                                                12.2); the only open
+                                                                                                item is the mutant
+                                                                                                score
+=============== === ============== ============================= ============================== ==========================
 
-R34 built both levels from synthesis and the record interrupt ECO on the
-routed top by one `make signoff` from a clean checkout of 69fe6df, with an
-empty build folder, and closed with `signoff: 19 passed, 0 failed`. The
-partition and the release's top are release 1.0.1's (4d3d321, run R31) byte
-for byte, whose design is that of release 1.0 (9c280ee, run R25). The top's
-database is R25's, and the partition differs from R25's only in the routing of
-its ECO, which runs in a fixed folder with a fixed environment (section 10).
-The partition met setup (+0.066 ns) and hold (+0.050 ns) at every corner and
-mode. The top's sign-off run met setup (+0.105 ns) and hold (+0.023 ns) at
-every corner and mode, with drc, lvs and routing clean, the worst clock pin at
-114 ps and IR drop 0.30%; the ECO's met setup (+0.107 ns) and hold (+0.023 ns)
-with the same figures otherwise. Figures below that name R25 or R31 hold for
-R34's release top, whose database is the same, and, unless section 12 says
-otherwise, for release 1.1's.
+R36 built both levels of release 1.2 from synthesis in a clean clone with an
+empty build folder, and ran make signoff from 4ee93eb there
+(runs/r35_r36_release_1_2.rst). Release 1.2 holds the record interrupt in its RTL
+(section 12) and spare islands at both levels (section 13), so both levels
+are new layouts. The partition met setup (+0.097 ns) and
+hold (+0.048 ns). The top met setup (+0.074 ns)
+and hold (+0.035 ns), with block skew 0.738 ns (trunk report), and IR drop
+0.31% at full load.
+
+Figures below that name R25, R31 or R34 are those of release 1.1's build and
+describe the layouts of releases 1.0 to 1.1. R34 built both levels and the
+record interrupt ECO on the routed top by one `make signoff` from a clean
+checkout of 69fe6df, with an empty build folder, and closed with
+`signoff: 19 passed, 0 failed`. Its partition and release top were release
+1.0.1's (4d3d321, run R31) byte for byte, whose design is that of release 1.0
+(9c280ee, run R25). The top's database was R25's, and the partition differed
+from R25's only in the routing of its ECO, which runs in a fixed folder with a
+fixed environment (section 10). The partition met setup (+0.066 ns) and hold
+(+0.050 ns) at every corner and mode. The top's sign-off run met setup
+(+0.105 ns) and hold (+0.023 ns) at every corner and mode, with drc, lvs and
+routing clean, the worst clock pin at 114 ps and IR drop 0.30%, and the ECO's
+met setup (+0.107 ns) and hold (+0.023 ns) with the same figures otherwise.
 
 2 Outline
 =========
@@ -309,31 +322,49 @@ The static IR-drop limit is 3% of the supply per rail, counted from the block's
 supply pins. It is shared as listed below, because the drops of the two levels
 add.
 
-=============== ====== ====================================== ====
-Level           Share  Measured                               Run
-=============== ====== ====================================== ====
-gadwall_channel 2.0%   0.057%                                 R22, R25
-gadwall         1.0%   0.23% on VSS (2.78 mV), 0.30% on VDD   R25
-=============== ====== ====================================== ====
+=============== ====== ================================================ ========
+Level           Share  Measured                                         Run
+=============== ====== ================================================ ========
+gadwall_channel 2.0%   0.111%                    at full load           R36
+gadwall         1.0%   0.22% on VSS,                  R36
+                       0.31% on VDD, at full load
+gadwall_channel 2.0%   0.057%, over the whole workload run              R22, R25
+gadwall         1.0%   0.23% on VSS (2.78 mV), 0.30% on VDD, over the   R25
+                       whole workload run
+=============== ====== ================================================ ========
 
-Sign-off computes the drop at its power figure for the workload run, which was
-166.37 mW at the typical corner in R25. It feeds each rail over the whole of its
-pins, that is, along every TopMetal2 strap. The drop along the straps from the
-chip's feed points is therefore not in these figures (section 10).
+From release 1.2 on, sign-off computes the power and the IR drop of both levels
+over the workload run's full-load window (R = 4, every channel enabled), which
+the bench marks with the figures full_start_ns and full_end_ns. The top takes
+each partition instance's power from the partition's own full-load figure. In
+R36 sign-off's power at the typical corner was 96.41 mW for
+the partition. The top's figure comes with the end of its run.
+
+Up to release 1.1 the drop was computed at the workload's mean power over the
+whole run, idle window included: 166.37 mW at the typical corner in R25, while
+the full-load window draws 424.00 mW. Scaled to full load, the top's drop of
+R25 comes to about 0.77%, or 0.95% if the worst node draws mostly from the
+partitions (Gadwall-PDD design review, section 4).
+
+Sign-off feeds each rail over the whole of its pins, that is, along every
+TopMetal2 strap. The drop along the straps from the chip's feed points is
+therefore not in these figures (section 10).
 
 The power of the workload's windows at the typical corner, from the idle-power
-check of R25, is listed below.
+check, is listed below.
 
-========================================= ========== ================ ==========
-Window                                    Total (mW) Standard cells   SRAMs (mW)
-                                                     (mW)
-========================================= ========== ================ ==========
-full load at R = 4                        424.00     298.61           125.39
-idle, all five regional gates off         41.94      41.94            below 0.01
-========================================= ========== ================ ==========
+========================================= ====== ============================ ============================ =======================
+Window                                    Run    Total (mW)                   Standard cells (mW)          SRAMs (mW)
+========================================= ====== ============================ ============================ =======================
+full load at R = 4                        R36    430.03                       304.64                       125.39
+idle, all five regional gates off         R36    42.03                        42.02                        below 0.01
+full load at R = 4                        R25    424.00                       298.61                       125.39
+idle, all five regional gates off         R25    41.94                        41.94                        below 0.01
+========================================= ====== ============================ ============================ =======================
 
-The idle standard-cell power is 14.04% of full load, inside the
-specification's 15%. It was 15.42% in R23, with a top clock tree of
+The idle standard-cell power is 13.79% of full load in R36,
+against the specification's 15%. It was 14.04% in R25, with the top's clock
+tree of sg13g2_buf_4 and sg13g2_buf_8, and 15.42% in R23, with a tree of
 sg13g2_buf_16.
 
 7 Resets
@@ -412,6 +443,11 @@ the same bit numbers as scan_in. The 48 chains hold 13,652 flops, every flop of
 the block, and the scan shift simulation of R25 passes each of them with all 50
 synchronizer stages holding zero after the zero run.
 
+In release 1.2 the spare flops (section 13) and the record interrupt's three
+flops join these chains. R36's chains hold 13,855 (2,379 at the top, 48 of them spares, and 11,476 in the partitions, 152 of them spares) flops,
+the longest 318 flops, on scan_in[45] and scan_in[47], and its scan shift simulation gives
+51 passed, 0 failed, with every one of the 13,855 scan flops in a measured chain and all 50 synchronizer stages holding zero.
+
 9 Streaming and read-back as software sees them
 ===============================================
 
@@ -487,14 +523,15 @@ software restarts it with READBACK_START and reads from bucket 0 again.
 10 Known misses and weaknesses
 ==============================
 
-The miss that stands in the release build is listed below. It is open in the
-project's pending list with its cause.
+The misses that stand in the release build are listed below. They are open in
+the project's pending list with their causes.
 
 =============================== ================== ==================================================
 Item                            Limit              Figure
 =============================== ================== ==================================================
-mutants caught at the top       26 of 30           25 of 30 (R25), none of the five survivors
-                                                   changing the block's ports
+mutants caught at the top       26 of 30           25 of 30 (R36); 25 of 30 in R25, none
+                                                   of the five survivors changing the block's ports
+other open items of release 1.2 as listed          the trunk wires of the top's ECO (16 of 60 rule nets routed again at the default width)
 =============================== ================== ==================================================
 
 The five surviving mutants are shown by the formal proofs in CI to change
@@ -524,24 +561,43 @@ The further weaknesses below bear on the integration.
   holds the variables that the project's make files export, so a change to one
   of their values can give another partition, as can another version of
   openroad.
-- The top's ECO routes the trunk nets that it touches at the default width. In
-  R25 clk_packer lost its 0.40 um width and 0.42 um spacing, which added 53 ps
-  of slew at its buffers, 26 ps of insertion and 60 fF of coupling at the slow
-  corner (make top-trunk-wires).
-- The IR drop of R25 was computed at the workload's mean power of 166.37 mW,
-  while the full-load window draws 424.00 mW, and with each TopMetal2 strap fed
-  along its whole length. The drop at full load, and along the straps from the
-  chip's feed points, has not been analysed.
+- Up to release 1.1 the top's ECO routed the trunk nets that it touched at the
+  default width. In R25 clk_packer lost its 0.40 um width and 0.42 um spacing,
+  which added 53 ps of slew at its buffers, 26 ps of insertion and 60 fF of
+  coupling at the slow corner (make top-trunk-wires). Release 1.2's timing
+  ECO does the same, and the trunk wire compare on R36's final layout gives
+  16 of 60 rule nets routed again at the default width (miss: the hold was taken out). Holding the trunk nets as special wires while
+  the ECO routes was tried on R36's first build, and left a Metal2 spacing
+  marker between clk_packer and trunk_clk_packer_gate0_11_out and 0.117 ns
+  less setup after routing, so it was taken out again.
+- Each TopMetal2 strap is fed along its whole length in the IR-drop analysis,
+  so the drop along the straps from the chip's feed points has not been
+  analysed. The drop at full load is measured from release 1.2 on (section
+  6.3).
+- The Liberty views carry no derate. write_timing_model leaves out the 5%
+  derates of the constraint files, so a chip that times the block from the
+  views must add its own (the rise entry of rst_cfg_n's setup arc reads
+  -1.182 ns in release 1.1's slow view, and -0.831 ns with the derates).
+- The partition's scan_en tree starts with a sg13g2_buf_1 on 200 fF at
+  1.26 ns of slew in release 1.2. scan_en is timed only in shift mode, at
+  40 ns, where it has about 16 ns of slack, but its setup arc in the view is
+  2.2 ns later than release 1.1's (section 12.1).
+- Each island's tie-low cell drives 29 inputs. OpenSTA checks no fanout on a
+  constant net, so neither the flow nor sign-off limits it, and a spare taken
+  off the tie net by a later change leaves the others on it.
+- On a routed database repair_design sees no extracted wire (EST-0027), so
+  the top's ECO fixes slew only where flow/common/slew_buffers.tcl finds a pin
+  over its limit on the extracted parasitics.
 - The trunk report gives no figure at the typical corner and none for clk_cfg on
   its own, so those rows of section 4.2 rest on sign-off's mean arrival alone.
 - Figures that rest on the SRAMs' Liberty are estimates, because the kit gives
   only abstract views of the SRAMs.
-- The record interrupt ECO's database and netlist are not byte for byte
-  repeatable. R34 gave the DEF, GDS and views of R32 and R33, but swept the
-  same 15 cells in another order, because eco/netlist.tcl sorts OpenROAD's
-  object handles, whose text follows where the objects lie in memory. The
-  release's ECO scripts sort the drivers that they buffer the same way
-  (flow/common/eco.tcl, flow/common/eco_procs.tcl).
+- The record interrupt ECO of release 1.1 was not byte for byte repeatable.
+  R34 gave the DEF, GDS and views of R32 and R33, but swept the same 15 cells
+  in another order, because eco/netlist.tcl sorted OpenROAD's object handles,
+  whose text follows where the objects lie in memory. The top's ECO scripts
+  sorted the drivers that they buffer the same way. From release 1.2 every
+  ECO script orders objects by name.
 
 11 Rebuilding the views
 =======================
@@ -552,20 +608,31 @@ signoff command, OpenROAD and OpenROAD-flow-scripts with the IHP SG13G2 platform
 Python 3 with pytest, with the kit under $PDK_ROOT. build/ can be a link to a
 folder outside the checkout.
 
-`make signoff` does the whole rebuild in one pass. It builds the partition and
-then the top to GDS, ECOs included, writes the hand-off views of both levels
-into build/handoff/, and runs the signoff command on the partition and then on
-the top. Their rebuilt check compares the text views just written with the
-copies committed under handoff/. The record interrupt of release 1.1 (section
-12) is then built as an ECO on the released top and judged by its own
-configuration, signoff/gadwall_eco.toml: its layout, views and trunk checks run
-beside the partition's sign-off run, and its own sign-off run beside the top's.
-The project's own checks of both tops follow, and the manifests come last,
-since they give each configuration's verdict. The steps run as
-separate make runs, each even when an earlier one failed, and the closing line
-counts them and names the failed ones. `make handoff` writes the views and
-manifests of a build that has been signed off and then copies the text views
-to handoff/, which is how a changed design's views are committed.
+`make signoff` does the whole rebuild of release 1.2 in one pass. It builds
+the partition and then the top to GDS, each with its own timing ECO after
+routing, writes the hand-off views of both levels into build/handoff/, and
+runs the signoff command on the partition and on the top side by side. Their
+rebuilt check compares the text views just written with the copies committed
+under handoff/. The project's own checks of both levels follow, among them the
+island check on each final layout (section 13) and the trunk wire compare on
+the top's, and the manifests come last, since they give each configuration's
+verdict. The steps run as separate make runs, each even when an earlier one
+failed, and the closing line counts them and names the failed ones. `make
+handoff` writes the views and manifests of a build that has been signed off
+and then copies the text views to handoff/, which is how a changed design's
+views are committed.
+
+make signoff and make ci build no functional ECO. The earlier releases are
+rebuilt from their own commits, each from a clean checkout with the limits
+locked in it, as listed below.
+
+======= ======= ========================================== ===========
+Release Commit  Command                                    Release run
+======= ======= ========================================== ===========
+1.0.1   4d3d321 `make signoff` from a clean checkout       R31
+1.1     69fe6df `make signoff` from a clean checkout, with R34
+                release 1.1's ECO on the routed top
+======= ======= ========================================== ===========
 
 The partition runs at NUM_CORES threads (6) and the top at TOP_NUM_CORES (10).
 Both are fixed in the Makefile and not read from the environment, since the
@@ -581,8 +648,9 @@ changed with the checkout's path and the caller's environment. Builds on one
 machine take that folder one at a time.
 
 The files of each level in build/handoff/<level>/ are listed below. The text
-views and the manifest are committed under handoff/. The level gadwall_eco is
-the top of release 1.1, whose views hold the cell gadwall as the release's do.
+views and the manifest are committed under handoff/. A functional ECO on the
+routed top writes its views under the level gadwall_eco, with the cell named
+gadwall.
 
 ========================= ===================================================
 File                      Source
@@ -625,19 +693,20 @@ top-trunk-wires   the rule nets that the top's ECO routed again, with their widt
                   slew, insertion and capacitance before and after, in
                   build/gadwall/checks/trunk_wires/
 handoff-views     the views of both levels, in build/handoff/<level>/
-eco-layout        the record interrupt ECO on the routed top, in
-                  build/eco/results/ihp-sg13g2/gadwall/eco/
-handoff-eco       the views of the ECO's top, release 1.1, in
-                  build/handoff/gadwall_eco/ (after handoff-views)
-signoff-eco       the ECO judged by signoff/gadwall_eco.toml, in
-                  build/signoff/gadwall_eco/
-signoff           all of the above, both levels and the ECO judged by the
-                  signoff command, the project's own checks and the manifests
+signoff           all of the above, both levels judged by the signoff command, the
+                  project's own checks and the manifests
 handoff           the views and manifests of a signed build, with the text views
                   copied to handoff/
-ci                the model's tests, the bench with mutants and coverage (with the
-                  record interrupt's patched copy beside it), the four-state run,
-                  and both levels through placement with their checks
+ci                the model's tests, the bench with mutants and coverage, the
+                  four-state run, and both levels through placement with their
+                  checks
+eco-layout        a functional ECO on the routed top, given by ECO_PATCHES and
+                  ECO_CONFIG on make's command line, in
+                  build/eco/results/ihp-sg13g2/gadwall/eco/
+handoff-eco       the views of that ECO's top, in build/handoff/gadwall_eco/
+                  (after handoff-views)
+signoff-eco       that ECO judged by the configuration ECO_CONFIG, in
+                  build/signoff/gadwall_eco/
 ================= ====================================================================
 
 The top reads the partition's views from the partition's build if they exist
@@ -646,28 +715,28 @@ database, so channel-views must finish before top-final is started when the two
 are run by hand. The pin and supply tables of sections 3 and 6 are printed again
 by `python3 scripts/pin_table.py` once top-final has run.
 
-12 Release 1.1: the record interrupt
-====================================
+12 The record interrupt
+=======================
 
-Release 1.1 adds RECORD_DONE, bit 3 of IRQ_STATUS with its enable in bit 3 of
-IRQ_ENABLE, as a functional ECO on the routed top of release 1.0.1. The
-interface specification's section 5.7 defines the event, and the
-specification gives the change and what the ECO leaves frozen. For the
+RECORD_DONE, bit 3 of IRQ_STATUS with its enable in bit 3 of IRQ_ENABLE, is
+part of the design from release 1.2 on and is built from synthesis with the
+rest of the block. Release 1.1 added it as a functional ECO on the routed top
+of release 1.0.1. The interface specification's section 5.7 defines the event,
+and the specification gives the change (sections 4.2 and 15.1). For the
 integration:
 
-- Ports, pins, pin order, outline, supply pins and grid, clock ports and the
-  partition are those of release 1.0.1, and so is every released cell's place.
-  The ECO adds cells to the register file in the south strip only.
-- A chip that takes release 1.1 reads the top's views from
-  handoff/gadwall_eco/ in place of handoff/gadwall/. The files carry the
-  level's name (gadwall_eco_slow.lib and so on); the cell, its pins and its
-  library names are gadwall, as in release 1.0.1.
+- Ports, pins, pin order, outline, supply pins and clock ports are those of
+  releases 1.0.1 and 1.1. Both levels are new layouts, so cell places and
+  timing arcs differ from release 1.1's (section 12.1).
+- A chip that takes release 1.2 reads the top's views from handoff/gadwall/,
+  as for release 1.0.1. The views of release 1.1's top are not kept in the
+  checkout, and are rebuilt from its commit (section 11).
 - IRQ_STATUS bit 3 is set on the first clk_cfg edge after RECORDS_DONE is
   incremented, and axi_irq rises on the same edge when IRQ_ENABLE bit 3 is
   set. The bit is cleared by writing 1 to it; an event and a clear in the
   same clk_cfg cycle leave it set.
 - The event says that the sequencer has closed a record, not that the
-  record's pairs have been streamed: software finds the stream position
+  record's pairs have been streamed. Software finds the stream position
   through STREAM_WORDS, and the number of records through RECORDS_DONE, since
   records that end while the bit is set raise it only once.
 - IRQ_ENABLE resets to zero, so axi_irq behaves as in release 1.0.1 until
@@ -676,32 +745,184 @@ integration:
   IRQ_STATUS leaves bit 3 set.
 - rst_cfg_n alone clears the bit with the rest of the register file, and
   raises no event for the records counted before it.
-- The three new flops are scan flops in the top's chain 43 (scan_in[43] to
-  scan_out[43]), which grows by three; handoff/gadwall_eco/ lists the chains.
+- The three new flops are scan flops of clk_cfg, stitched by the flow with the
+  top's other flops into the chain on scan_in[43]. The chain holds
+  169 flops in R36, spare flops included.
 
-The ECO's sign-off run in R34 met setup (+0.107 ns at the slow corner) and hold
-(+0.023 ns at the fast corner) at every corner and mode, against the same port
-budgets as release 1.0.1, with block skew 0.783 ns, clock pin slew 114 ps, IR
-drop 0.30% and drc, lvs and routing clean. It added 97 cells and removed 15,
-and no released cell moved. The clk_cfg trunk's insertion rose by 14 ps at
-most, and no trunk net's wires changed. The views of release 1.1's top differ
-from release 1.0.1's in 207 timing arcs by more than 1 ps at the slow corner
-(187 at the fast corner). The largest are listed below, as release 1.1's value
-less release 1.0.1's (runs/r33_r34_release_1_1.rst, from
-scripts/lib_arcs_compare.py on the committed views).
+12.1 Timing arcs against release 1.1
+------------------------------------
 
-============== ========================== ========== ==========
-Pin            Arc                        Slow (ps)  Fast (ps)
-============== ========================== ========== ==========
-rst_cfg_n      hold against clk_cfg       +240.05    +103.28
-rst_cfg_n      setup against clk_cfg      +207.42    +69.51
-axi_rdata[3]   clock to output, clk_cfg   +152.98    +49.59
-test_mode      setup against clk_cfg      +147.87    +49.03
-scan_out[9]    from scan_en               +84.52     +29.25
-scan_out[43]   clock to output, clk_cfg   +81.08     +28.11
-axi_wstrb[0]   setup against clk_cfg      +74.91     +25.31
-============== ========================== ========== ==========
+Both levels of release 1.2 are new layouts, so nearly every arc of their
+views moved. The top's views differ from release 1.1's in 2,855 of 2,868 arcs
+by more than 1 ps at the slow corner, 1,441 of them by more than 50 ps (686 at
+the fast corner), and the partition's in 535 of 538, 167 of them by more than
+50 ps (78 at the fast corner). Each arc that moved by more than 50 ps is traced
+to its paths and cause in runs/arcs/, and the run record of R36 (section 3)
+sums up the causes. The largest at the top are listed below, as release 1.2's
+value less release 1.1's (scripts/lib_arcs_compare.py on the committed views).
+All of them are scan paths, which are timed in shift mode only.
 
-A chip that takes release 1.1 times its top again with these views. The port
-budgets in the views' SDC are release 1.0.1's; only the reference pins of the
-clk_cfg budgets moved, to the register nearest the new mean clock arrival.
+================= ================= ================= =================
+Pin               Arc               Slow (ps)         Fast (ps)
+================= ================= ================= =================
+scan_out[32]      from scan_en      +2,635.09         +819.67
+scan_out[39]      from scan_en      +2,558.56         +798.31
+scan_en           setup, clk_smp    +2,494.73         +859.84
+scan_out[0]       from scan_en      +2,456.18         +733.43
+scan_out[38]      from scan_en      +2,252.66         +704.99
+================= ================= ================= =================
+
+A chip that takes release 1.2 times its top again with these views. The port
+budgets in the views' SDC are those of release 1.1. The input setup and hold
+arcs move by up to 0.8 ns where one build put a hold cell on an input path and
+the other did not, so the chip's own hold margin at those inputs must be
+checked again.
+
+12.2 Release 1.1
+----------------
+
+Release 1.1's ECO, judged in R34, met setup (+0.107 ns at the slow corner) and
+hold (+0.023 ns at the fast corner) at every corner and mode, against the same
+port budgets as release 1.0.1, with block skew 0.783 ns, clock pin slew
+114 ps, IR drop 0.30% and drc, lvs and routing clean. It added 97 cells and
+removed 15, no released cell moved, and no trunk net's wires changed. Its
+views differed from release 1.0.1's in 207 timing arcs by more than 1 ps at
+the slow corner (187 at the fast corner), the largest in rst_cfg_n's hold
+against clk_cfg (+240.05 ps) and setup (+207.42 ps), and in axi_rdata[3]'s
+clock to output (+152.98 ps). runs/r33_r34_release_1_1.rst lists them.
+
+13 Spare islands for a metal-only change
+========================================
+
+Both levels of release 1.2 carry spare islands, so that the next fix (release
+1.2.1) can be made in the metal layers alone, with every cell of the base
+layers in place. The islands add no port and change no budget. Their flops
+are on the scan chains, so scan patterns pass through them.
+
+13.1 Cells and names
+--------------------
+
+An island holds 18 cells: 16 gates, two ties among them, and 2 scan flops.
+Each cell is named spare_island<N>_<role>, where N is the island's number in
+its level. The roles and masters are listed below.
+
+================ ==================== =====
+Roles            Master               Count
+================ ==================== =====
+inv_0, inv_1     sg13g2_inv_2         2
+nand2_0, nand2_1 sg13g2_nand2_2       2
+nor2_0, nor2_1   sg13g2_nor2_2        2
+and2             sg13g2_and2_2        1
+or2              sg13g2_or2_2         1
+a21oi            sg13g2_a21oi_2       1
+o21ai            sg13g2_o21ai_1       1
+xor2             sg13g2_xor2_1        1
+mux2             sg13g2_mux2_2        1
+buf              sg13g2_buf_4         1
+dlygate          sg13g2_dlygate4sd3_1 1
+flop_0, flop_1   sg13g2_sdfrbp_1      2
+tielo            sg13g2_tielo         1
+tiehi            sg13g2_tiehi         1
+================ ==================== =====
+
+The tie nets are spare_island<N>_lo and spare_island<N>_hi. Every input of a
+logic gate and the D input of each flop are on the low net, each flop's RESET_B
+is on the high net, and the gate outputs are open. Each flop's SCE is on
+scan_en, and the flop sits in a scan chain of its clock, where the scan chain
+view marks it "(spare)". The partition holds 19 islands (342 cells, 38 of them
+flops) and the top 24 (432 cells, 48 flops), so the block holds 100 islands
+and 1,800 spare cells.
+
+13.2 Places and clocks
+----------------------
+
+The islands are created after global placement at the planned places below
+and legalized with the other cells, and the top holds its islands in place
+from then on. Every flop and clock gate of a level lies within 250 um of an
+island, which the island check measures on each final layout. R36 gives a
+largest distance of 223.29 um in the partition and
+223.95 um at the top.
+
+Each spare flop takes the clock net of the nearest flop of its island's clock
+that no enable gates, and at the top a regional gate counts as its region's
+clock, so the flops of islands 4 and 5 sit on the packer's branch behind its
+regional gate. The partition's 19 islands all take clk_smp. The tables give
+each island's planned centre and its centre on R36's final layout (the mean
+of its cells' centres, from the island check), in the level's own
+coordinates. The instances are spare_island<N>_<role> with the roles of
+section 13.1.
+
+====== =============== =============== =============== =======
+Island Region          Plan (um)       Final (um)      Clock
+====== =============== =============== =============== =======
+0      input_registers 170.00, 1480.00 164.65, 1478.19 clk_smp
+1      input_registers 500.00, 1480.00 495.13, 1477.77 clk_smp
+2      input_registers 830.00, 1480.00 826.36, 1477.14 clk_smp
+3      network         170.00, 1240.00 165.91, 1238.58 clk_smp
+4      network         500.00, 1240.00 496.49, 1237.32 clk_smp
+5      network         830.00, 1240.00 825.32, 1237.11 clk_smp
+6      network         170.00, 1000.00 167.53, 998.76  clk_smp
+7      rotator         500.00, 1000.00 496.17, 999.60  clk_smp
+8      extremum        830.00, 1000.00 826.12, 996.87  clk_smp
+9      bank0_channel   190.00, 845.00  186.60, 844.83  clk_smp
+10     bank0_channel   530.00, 845.00  529.61, 845.67  clk_smp
+11     bank1_channel   190.00, 627.00  192.76, 624.96  clk_smp
+12     bank1_channel   530.00, 627.00  528.20, 619.92  clk_smp
+13     bank2_channel   190.00, 408.00  185.53, 406.14  clk_smp
+14     bank2_channel   530.00, 408.00  521.77, 406.35  clk_smp
+15     bank3_channel   190.00, 189.00  194.49, 186.27  clk_smp
+16     bank3_channel   530.00, 189.00  531.85, 182.70  clk_smp
+17     east_column     855.00, 180.00  853.13, 178.92  clk_smp
+18     east_column     855.00, 560.00  851.51, 556.71  clk_smp
+====== =============== =============== =============== =======
+
+The top's 24 islands are listed below, in the block's coordinates.
+
+====== ============ =============== =============== =======
+Island Region       Plan (um)       Final (um)      Clock
+====== ============ =============== =============== =======
+0      control      2880.00, 240.00 2876.97, 233.31 clk_smp
+1      control      3050.00, 170.00 3047.13, 166.95 clk_cfg
+2      control      3300.00, 170.00 3296.92, 167.79 clk_cfg
+3      control      3470.00, 240.00 3467.03, 235.83 clk_smp
+4      packer       1235.00, 230.00 1231.29, 224.91 clk_smp
+5      packer       1640.00, 230.00 1636.17, 226.17 clk_smp
+6      fifo_write   985.00, 200.00  981.88, 198.03  clk_smp
+7      fifo_write   985.00, 420.00  981.88, 417.27  clk_smp
+8      mem_port     105.00, 290.00  100.47, 288.12  clk_mem
+9      mem_port     105.00, 630.00  101.91, 628.53  clk_mem
+10     readback_in  60.00, 60.00    55.96, 55.23    clk_mem
+11     readback_in  200.00, 60.00   195.48, 56.49   clk_mem
+12     readback_out 5100.00, 60.00  5098.89, 58.80  clk_mem
+13     readback_out 5240.00, 60.00  5237.75, 52.92  clk_mem
+14     fifo_read    430.00, 278.00  425.35, 277.41  clk_mem
+15     fifo_read    760.00, 278.00  756.09, 276.78  clk_mem
+16     fifo_read    430.00, 448.00  426.25, 446.04  clk_mem
+17     fifo_read    760.00, 448.00  756.07, 447.72  clk_mem
+18     fifo_read    430.00, 618.00  423.72, 614.46  clk_mem
+19     fifo_read    760.00, 618.00  755.99, 613.83  clk_mem
+20     fifo_read    430.00, 788.00  425.91, 784.14  clk_mem
+21     fifo_read    760.00, 788.00  756.09, 783.93  clk_mem
+22     south_strip  2020.00, 260.00 2016.95, 258.51 clk_smp
+23     south_strip  2420.00, 260.00 2416.92, 257.25 clk_smp
+====== ============ =============== =============== =======
+
+13.3 dont_touch
+---------------
+
+The 16 gates of each island are dont_touch, so that no repair step sizes,
+moves or removes them. Their supplies are connected before the flag is set,
+because global_connect skips a dont_touch instance, and the island check
+confirms that every spare supply pin is on VDD or VSS. The two flops are not
+dont_touch, since a dont_touch flop stops the clock tree builder.
+
+13.4 Using the spares
+---------------------
+
+A metal-only change clears dont_touch on each spare that it rewires, moves the
+spare's inputs from the tie net to the nets of the fix, joins its output, and
+sets dont_touch again afterwards. A new register bit uses an island's flop,
+whose clock is already on the tree, so only its data, reset and output wires
+change. The flop stays on its scan chain. The change's views and sign-off are
+then made again, and its timing arcs are compared with release 1.2's as in
+section 12.1.

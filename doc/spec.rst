@@ -818,11 +818,12 @@ clk_mem skew                                          0.6 ns
 clk_mem west and east clusters                        within 0.3 ns
 ===================================================== ================================
 
-The top's timing ECO after routing holds the trunk nets as special wires while
-it routes the nets that it touches, as release 1.1's ECO did. clk_packer,
-clk_mem_trunk and clk_channel[0] therefore keep their 0.40 um width and 0.42 um
-spacing, which the ECO of releases 1.0 and 1.0.1 lost. The trunk wire compare
-shows it on the final layout (section 13).
+The top's timing ECO after routing routes the trunk nets that it touches
+again at the default width, as in releases 1.0 to 1.1, so those nets lose their
+0.40 um width and 0.42 um spacing. The trunk wire compare (make
+top-trunk-wires) lists them on the final layout. Holding them as special wires
+while the ECO routes, as release 1.1's functional ECO did, was tried for
+release 1.2 and left a spacing marker between two trunk nets (section 16).
 
 9 Power grid
 ============
@@ -1139,3 +1140,10 @@ ECO.
 Every ECO script, the top's own timing ECO included, orders objects by name and
 not by handle. A handle's text follows where the object lies in memory, so an
 order by handle could differ from one build to the next.
+
+The top's own timing ECO was also given the trunk hold of the functional ECO
+for release 1.2. On the first routed top of the release run it left a Metal2
+spacing marker between clk_packer and trunk_clk_packer_gate0_11_out, two held
+trunk nets, and routing the changed nets cost 0.117 ns of setup, so it was
+taken out again and the touched trunk nets are routed at the default width as
+before (section 8).

@@ -107,6 +107,14 @@ R34  69fe6df    both levels and the ECO by one   GDS, whole        +0.066 /  0  
                 make signoff from a clean        sign-off (PASS /  +0.105 /            +0.023 /           0 /   354,605 /
                 checkout, release 1.1            OPEN / OPEN:      +0.107              +0.023             0     355,479
                 (partition / top / ECO)          mutants only)
+R35  955d2e4    both levels with spare islands   GDS, whole        +0.096 /  0 /       +0.048 /  0        0 /   not read
+     (tree)     in the working tree (partition / sign-off (FAIL:   -0.001    -0.001    +0.032             0
+                top)                             views / FAIL:
+                                                 slack, slew)
+R36  4ee93eb    both levels in a clean clone,    GDS, whole        +0.097 /  0         +0.048 /  0        0 /   378,709 /
+                make signoff from 4ee93eb,       sign-off (PASS /  +0.074              +0.035             0     not read
+                release 1.2 (partition / top)    top's lvs and drc
+                                                 still running)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
@@ -115,12 +123,13 @@ r5_top_cts.rst. R7 is recorded in r7_channel_route.rst, R8 to R11 in r8_r11_chan
 R12 in r12_top_route.rst, R13 to R15 in r13_r15_closure.rst, R16 to R19 in
 r16_r19_closure.rst, R20 to R24 in r20_r23_closure.rst, R25 in
 r25_release.rst, R26 to R29 in r26_r28_release_1_0_1.rst, R30 and R31 in r30_r31_release_1_0_1.rst, R32 in
-r32_record_interrupt_eco.rst, and R33 and R34 in r33_r34_release_1_1.rst. top_place.png, top_route.png and channel_route.png show the
-placed top of R22 (R25's placement is the same), and the routed layouts of R25
-(top, identical in R31) and R31 (partition), drawn by
-scripts/layout_map.py (make pictures) with the units in colour, the SRAMs, the
-regions, the clock trunk and the ten worst setup paths. channel_place.png is a
-small view of R2's placed partition.
+r32_record_interrupt_eco.rst, R33 and R34 in r33_r34_release_1_1.rst, and R35 and R36 in
+r35_r36_release_1_2.rst. top_place.png shows the placed top of R22 (R25's
+placement is the same), and top_route.png and channel_route.png the routed
+layouts of R36, drawn by the commands of make pictures (scripts/layout_map.py)
+with the units in colour, the SRAMs, the regions, the clock trunk, the spare
+islands in yellow and the ten worst setup paths. channel_place.png is a small
+view of R2's placed partition.
 
 Mutants of the bench, run by signoff in R17 and again in R22, R23, R25, R28, R31 and R34, catch 25 of 30 over all modules
 against a bar of 26, and 18 of 20 in control logic against 14. The five

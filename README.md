@@ -9,13 +9,65 @@ across acquisitions. The block is built in IHP SG13G2 at 137.5 MHz in two levels
 the channel partition gadwall_channel, hardened once and placed four times, and
 the top gadwall.
 
-![Routed partition, run R31 (runs/README.rst)](runs/channel_route.png)
+![Routed partition with its spare islands in yellow, run R36 (runs/README.rst)](runs/channel_route.png)
 
-**Release 1.1: the per-record interrupt (RECORD_DONE, IRQ_STATUS bit 3),
-added as an ECO on release 1.0.1's routed top. The partition is signed off;
-the top and the ECO meet every target of the specification but the mutant
-score, their only open item.** Release 1.1 is commit 69fe6df. R34,
-`make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of 69fe6df
+**Release 1.2: the per-record interrupt (RECORD_DONE, IRQ_STATUS bit 3) in
+the base design, spare islands at both levels for a fix in the metal layers
+alone, and sign-off power and IR drop over the workload's full-load window.**
+Release 1.2 is commit 4ee93eb. R36 built both levels from synthesis in a
+clean clone with an empty build folder: the steps of make signoff up to the
+views ran from 27f3efc, with the top's ECO fixed twice on the way (9f0f8da,
+76f868c), the views were committed as 4ee93eb, and `make signoff
+SIGNOFF_RUN_FLAGS=--record` then ran from 4ee93eb in that clone, with every
+stage already built (runs/r35_r36_release_1_2.rst). Its sign-off runs gave:
+
+- gadwall_channel: `SIGNOFF PASS gadwall_channel: 30 passed; not applicable: frozen, levels, faults, record`
+- gadwall: every check ended passed but mutants (open, listed) while lvs
+  and drc were still running when this was written
+
+The record interrupt that release 1.1 built as an ECO is now part of the RTL,
+model, bench and cases, and the RTL is frozen again with it as the one listed
+change (specification, section 15.1). Both levels carry spare islands of 18
+cells, 19 in the partition and 24 at the top, so that release 1.2.1 can be
+made in the metal layers alone (specification, section 7.4; integration
+notes, section 13). Sign-off takes the power and IR drop of both levels over
+the full-load window (R = 4, every channel enabled), where it took the mean
+over a run that holds the idle window too. Every ECO script orders objects by
+name. The top's timing ECO still routes the trunk nets that it touches at the
+default width, since holding them left a spacing marker between two of them
+(runs/r35_r36_release_1_2.rst). The
+design review's section 4 lists the review of this release (SC-1 to SC-4)
+with its checks.
+
+| Target | Limit | Measured (R36) |
+|---|---|---|
+| Bench on RTL, 12 runs, with the record interrupt case | pass | pass, 12 of 12 runs (bench 17 of 17 items) |
+| Record interrupt case on the final netlists | pass | pass, in gatesim (24 of 24 items) at both levels |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 18 of 20 |
+| A mutant drawn in the record interrupt's logic | caught | none drawn there (default draw, seeds 2 and 3) |
+| Partition setup / hold WNS, all corners and modes | 0 at sign-off | +0.097 ns / +0.048 ns |
+| Top setup / hold WNS, all corners and modes | 0 at sign-off | +0.074 ns / +0.035 ns |
+| Partition static IR drop at full load | 2.0% | 0.111% |
+| Top static IR drop at full load | 1.0% | 0.31% (VDD), 0.22% (VSS) |
+| Block skew | 0.8 ns | 0.738 ns (trunk report) |
+| Idle standard-cell power | <= 15% of full load at R = 4 | 13.79% |
+| Spare islands, count and mix | 19 and 24 islands of 18 cells | 19 and 24, every island 18 cells of the planned mix and ties |
+| Largest distance from a flop or clock gate to an island, partition / top | 250 um | 223.29 um / 223.95 um |
+| Trunk nets after the top's timing ECO | 0.40 um width and 0.42 um spacing kept | 16 of 60 rule nets routed again at the default width (miss: the hold was taken out) |
+| Lock and rebuilt, both levels | pass | pass at both levels (rebuilt 8 of 8 at the top) |
+
+Open items of release 1.2 are the mutant score, 25 of 30 against 26 since
+release 1.0 (25 of 30 in R36), which stands in signoff/pending with
+its cause, and the trunk wires of the top's ECO (16 of 60 rule nets routed again at the default width). CI ran from a clean checkout of
+4ee93eb and printed `ci: 6 passed, 0 failed`.
+
+## Earlier releases
+
+Release 1.1 is commit 69fe6df. It added the record interrupt as an ECO on
+release 1.0.1's routed top: patches of the RTL, model, bench and cases in
+eco/, which make applied to a copy of the frozen sources, and the ECO's stages
+on the routed top, judged by a configuration of its own (signoff/gadwall_eco.toml).
+R34, `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean checkout of 69fe6df
 with an empty build folder, rebuilt release 1.0.1's databases byte for byte,
 built the ECO on its routed top, and printed `signoff: 19 passed, 0 failed`
 in 170 minutes. Its sign-off runs gave:
@@ -38,43 +90,45 @@ The own checks passed on both tops: flat timing (setup +0.0658 ns, hold
 enables, and, on the release, idle power (14.04%) and the trunk report; on
 the ECO the trunk report, a compare of the trunk's wires (none of the 60
 trunk nets changed) and of every register's next state against the patched
-synthesis. The hand-off views and manifests under handoff/ are R34's; those
-of release 1.1's top are in handoff/gadwall_eco/, with the cell named gadwall
-as before (integration notes, section 12).
-
-The change lives in eco/: patches of the RTL, model, bench and cases that
-make applies to a copy of the frozen sources (make eco-bench-signoff, in CI),
-and the ECO's stages on the routed top (eco/layout.mk), judged by
-signoff/gadwall_eco.toml. The interface specification (section 5.7) defines
-the event, the specification (section 16) the change, and the design review
-(section 3) lists the review's findings CR-1 to CR-5 with their tests.
-runs/r33_r34_release_1_1.rst records R33 (the ECO on release 1.0.1's
-partition, at two paths, and its views) and R34; runs/r32_record_interrupt_eco.rst
-the ECO's first build. The mutant score stays at 25 of 30 against 26, and the
-row stands in signoff/pending for both tops with its cause.
+synthesis. At 69fe6df the views of release 1.1's top were committed in
+handoff/gadwall_eco/, with the cell named gadwall. Release 1.2 took the change
+into its sources and removed the patches, the ECO's configuration and those
+views. runs/r33_r34_release_1_1.rst records R33 (the ECO on release 1.0.1's
+partition, at two paths, and its views) and R34, and
+runs/r32_record_interrupt_eco.rst the ECO's first build.
 
 Release 1.0.1 (commit 4d3d321, run R31, runs/r30_r31_release_1_0_1.rst) gave
 release 1.0's design (commit 9c280ee) a flow whose partition ECO repeats from
 one checkout to another, through a fixed folder and environment
 (flow/common/fixed_session.sh). runs/release_1_1.rst lists release 1.1's
 verdicts, misses and margins, and runs/release_1_0_1.rst and
-runs/release_1_0.rst those of the earlier releases. The
-RTL is frozen at commit beea55e with three later changes, one for simulation
-only, one for the packer's timing and one fix (specification, section 15).
+runs/release_1_0.rst those of the earlier releases. The RTL of release 1.0 was
+frozen at commit beea55e with three later changes, one for simulation only,
+one for the packer's timing and one fix (specification, section 15.2), and
+releases 1.0.1 and 1.1 kept it.
 
-![Routed top, run R25 (runs/README.rst)](runs/top_route.png)
+An earlier release is rebuilt from a clean checkout of its commit, with an
+empty build folder, against the limits locked in that commit:
 
-## Targets and results
+| Release | Commit | Command | Release run |
+|---|---|---|---|
+| 1.0.1 | 4d3d321 | `make signoff` | R31 |
+| 1.1 | 69fe6df | `make signoff` (release 1.0.1's databases and the record interrupt ECO on its routed top) | R34 |
+
+![Routed top with its spare islands in yellow, run R36 (runs/README.rst)](runs/top_route.png)
+
+## Targets and results of release 1.1
 
 Figures come from the runs named beside them (runs/README.rst), whose commits are
-given there. R34 is `make signoff` from a clean checkout of 69fe6df, the
-release run of release 1.1; it rebuilt release 1.0.1's databases byte for
-byte, so its figures for the partition and the release's top are R31's.
-Rows that R34 did not measure again keep the run that did. The record
-interrupt ECO's own rows follow the release's. CI last ran from a clean
-checkout of commit 69fe6df (`ci: 6 passed, 0 failed`, 23 minutes, with the
-record interrupt's bench check beside the release's); the later commits
-change only documents and records.
+given there, and describe the layouts of release 1.1 and earlier; release
+1.2's are in the table above. R34 is `make signoff` from a clean checkout of
+69fe6df, the release run of release 1.1; it rebuilt release 1.0.1's databases
+byte for byte, so its figures for the partition and the release's top are
+R31's. Rows that R34 did not measure again keep the run that did. The record
+interrupt ECO's own rows follow the release's. The sign-off power and IR drop
+of these runs were taken over the whole workload run, idle window included.
+CI ran from a clean checkout of commit 69fe6df (`ci: 6 passed, 0 failed`, 23
+minutes, with the record interrupt's bench check beside the release's).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -118,12 +172,13 @@ Open items with their figures are listed in signoff/pending and runs/README.rst.
 
 Known weaknesses:
 
-- Idle power passes at 14.04%, 0.96 points inside its 15% target. Most of
+- Idle power passed at 14.04% in release 1.1 (R34), 0.96 points inside its
+  15% target, and reads 13.79% in R36. Most of
   the idle window's power is the read-back corridor, a pass-through bus that
   the bench drives with random data in both windows: its 272 nets of 5 mm
   switch about 11.5 mW of wire, and its repeaters are set by slew and load, not
   by the wire limit (runs/r20_r23_closure.rst, section 3).
-- Margins left by the smaller top tree (R25): block skew 0.785 ns against
+- Margins left by the smaller top tree of releases 1.0 to 1.1 (R25): block skew 0.785 ns against
   0.8 ns, the top's hold +0.023 ns at the fast corner (flat timing reads the
   same), and its clk_smp port register skew 0.432 ns against 0.5 ns. The tree's
   sg13g2_buf_4 and sg13g2_buf_8 spread the leaves more than the tool's
@@ -148,35 +203,44 @@ Known weaknesses:
   folder, /var/tmp/gadwall-session, is shared by every build on a machine,
   one at a time under a lock. The other stages gave the same databases
   wherever they ran.
-- The record interrupt ECO's database and netlist are not byte for byte
-  repeatable: R34 gave the same DEF, GDS and views as R32 and R33, but its
-  netlist stage swept the same 15 cells in another order. eco/netlist.tcl
-  sorts object handles, whose text follows where the objects lie in memory,
-  and so do the release's ECO scripts when they order the drivers that they
-  buffer (flow/common/eco.tcl, flow/common/eco_procs.tcl). Sorting by name
-  would change the release's layout, so it waits for a release that may.
-- Release 1.1's top views differ from release 1.0.1's in 207 timing arcs by
-  more than 1 ps at the slow corner, the most in rst_cfg_n's setup and hold
-  against clk_cfg (+207 and +240 ps; +70 and +103 ps at the fast corner) and
-  axi_rdata[3]'s clock to output (+153 ps), so a chip that takes release 1.1
-  must time its top again with them (runs/r33_r34_release_1_1.rst).
-- No mutant has been drawn in the record interrupt's logic in the default
-  draw or in two other seeds, so no draw has yet tested the bench against a
-  fault there; its case in test=registers was written from the interface
-  specification's section 5.7.
-- The ECO's hold repair times its new nets without their wires, so it added
-  delay cells on irq_status_q[3] and axi_rdata[3] that sign-off may not have
-  needed, and 107 released nets are routed again only for pin clearance
-  around the new cells. Any edit to eco/layout.mk runs the whole ECO again
+- Release 1.1's record interrupt ECO was not byte for byte repeatable: R34
+  gave the same DEF, GDS and views as R32 and R33, but its netlist stage swept
+  the same 15 cells in another order. eco/netlist.tcl sorted object handles,
+  whose text follows where the objects lie in memory, and so did the top's
+  ECO scripts when they ordered the drivers that they buffer
+  (flow/common/eco.tcl, flow/common/eco_procs.tcl). Release 1.2 builds new
+  layouts in any case, so every ECO script now orders objects by name.
+- Release 1.2's top views differ from release 1.1's in
+  1,441 timing arcs by more than 1 ps at the slow
+  corner (integration notes, section 12.1), so a chip that takes release 1.2
+  must time its top again with them. Release 1.1's differed from release
+  1.0.1's in 207, the most in rst_cfg_n's setup and hold against clk_cfg
+  (+207 and +240 ps) and axi_rdata[3]'s clock to output (+153 ps)
+  (runs/r33_r34_release_1_1.rst).
+- In release 1.1 no mutant was drawn in the record interrupt's logic, in the
+  default draw or in two other seeds, and its case in test=registers was
+  written from the interface specification's section 5.7. Release 1.2 asks
+  that a mutant drawn there be caught: none drawn there (default draw, seeds 2 and 3).
+- Release 1.1's ECO timed the hold of its new nets without their wires, so it
+  added delay cells on irq_status_q[3] and axi_rdata[3] that sign-off may not
+  have needed, and routed 107 released nets again only for pin clearance
+  around the new cells. Any edit to eco/layout.mk runs a whole ECO again
   (about 15 minutes).
-- The top's ECO routes the trunk nets that it touches at the default width:
-  in R25 and R28 clk_channel[0], clk_mem_trunk and clk_packer lost their
-  0.40 um width and 0.42 um spacing. clk_packer's slew at the slow corner rose
-  from 0.490 to 0.543 ns and its loads' insertion by 26 ps, and it now couples
-  60 fF of its 361 fF to its neighbours; the other two moved by 2 ps or less.
-  Routing the three again under their rule after the ECO (R26) lengthened
-  clk_packer to 0.767 ns of slew and made block skew fail (0.885 ns), so they
-  stay at the default width (make top-trunk-wires lists them).
+- Up to release 1.1 the top's timing ECO routed the trunk nets that it touched
+  at the default width: in R25 and R28 clk_channel[0], clk_mem_trunk and
+  clk_packer lost their 0.40 um width and 0.42 um spacing. clk_packer's slew
+  at the slow corner rose from 0.490 to 0.543 ns and its loads' insertion by
+  26 ps, and it coupled 60 fF of its 361 fF to its neighbours; the other two
+  moved by 2 ps or less. Routing the three again under their rule after the
+  ECO (R26) lengthened clk_packer to 0.767 ns of slew and made block skew fail
+  (0.885 ns). Release 1.2's timing ECO does the same, and the trunk wire
+  compare on R36's final layout gives 16 of 60 rule nets routed again at the default width (miss: the hold was taken out). Holding the
+  trunk nets while the ECO routes, as release 1.1's functional ECO did, was
+  tried and taken out again (runs/r35_r36_release_1_2.rst).
+- No metal-only change has yet been made on the spare islands, so their mix
+  and places rest on the plan and on the island check alone. The 196 spare
+  flops of the block (38 in each partition, 44 at the top) lengthen the scan
+  chains that they join.
 - The detailed router's incremental run reported no marker for two faults that
   sign-off found after the top's ECO: an open trunk net (R22) and a TopMetal1
   spacing error (R24). The ECO's last session (flow/gadwall/eco_opens.tcl) now
@@ -206,12 +270,12 @@ Known weaknesses:
 | model/ | Python reference model and its tests |
 | constraints/ | SDC of each level: the flow's, and the func and shift sign-off modes |
 | flow/ | ORFS configuration and hooks of each level, floorplan generation |
-| scripts/ | floorplan and final-layout checks, trunk report, flat timing, idle power, layout pictures, Liberty arc compare |
-| eco/ | release 1.1's record interrupt: patches of the frozen sources and the ECO's stages on the routed top |
+| scripts/ | floorplan and final-layout checks, spare island check, trunk report, flat timing, idle power, layout pictures, Liberty arc compare |
+| eco/ | stages of a functional ECO on the routed top (cone copy, held trunk nets, register and trunk wire compares), for a change given on make's command line |
 | signoff/ | sign-off configurations, the specification's locked limits, open items |
 | doc/ | specification, interface specification, design review, integration notes |
 | runs/ | run table, run records, sign-off figures and layout pictures |
-| handoff/ | text views for integrators (LEF, Liberty, SDC, scan chains, manifest), written by `make handoff`; gadwall_eco/ holds release 1.1's top |
+| handoff/ | text views for integrators (LEF, Liberty, SDC, scan chains, manifest), written by `make handoff` |
 
 ## Tools
 
@@ -228,31 +292,27 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's tests, the bench with mutants and coverage under `signoff run
---only lock,design,bench,mutants,coverage`, beside it the same checks and the
-model's tests on the record interrupt's patched copy (signoff/gadwall_eco.toml),
-the four-state check, the mutant
+--only lock,design,bench,mutants,coverage`, the four-state check, the mutant
 proofs, and both levels through placement with their floorplan checks and
 `signoff run --early`. It closes with a line that counts the passed and failed
 steps and names the failed ones. build/ can be a link to a folder outside the
 checkout. Stages are rebuilt when the content of their inputs changes.
 
-`make signoff`, outside CI, rebuilds both levels to GDS, ECOs included, writes
-the hand-off views of both levels into build/handoff, and runs the signoff
-command on each (partition first), whose rebuilt check compares those views
-with the committed ones under handoff/. The project's own checks of the
-targets that the command does not measure follow: the partition's final
-floorplan check, TopMetal2 spacing on both GDS, the routed top's outline,
-channels, origins and routing layers, the trunk report on the routed top
-(judged at the slow corner, the fast corner for reference), the rule nets that
-the top's ECO routed again, flat timing of both levels in sta, the idle-power
-ratio, scan shift through every chain of both final netlists, the four-state
-run on the top's netlist and the regional gates' enable report. The record
-interrupt ECO of release 1.1 is built on the routed top, its views written and
-its trunk and registers compared beside the partition's sign-off run, and it
-is judged by signoff/gadwall_eco.toml beside the top's run, with scan shift,
-four-state, flat timing and gate enables on its layout. The manifests, which
+`make signoff`, outside CI, rebuilds both levels of release 1.2 to GDS, each
+with its timing ECO after routing, writes the hand-off views of both levels
+into build/handoff, and runs the signoff command on the two side by side,
+whose rebuilt check compares those views with the committed ones under
+handoff/. The project's own checks of the targets that the command does not
+measure follow: the partition's final floorplan check, TopMetal2 spacing on
+both GDS, the routed top's outline, channels, origins and routing layers, the
+spare island check on each final layout, the trunk report on the routed top
+(judged at the slow corner, the fast corner for reference), the trunk wires
+after the top's ECO, flat timing of both levels in sta, the idle-power ratio,
+scan shift through every chain of both final netlists, the four-state run on
+the top's netlist and the regional gates' enable report. The manifests, which
 name the run, its commit and each configuration's verdict, come last, and a
-closing line counts the passed and failed steps. `make signoff
+closing line counts the passed and failed steps. Neither make signoff nor
+make ci builds a functional ECO. `make signoff
 SIGNOFF_RUN_FLAGS=--record` renews runs/signoff.csv from the runs. The
 machine's `signoff` command is needed, and only its SIGNOFF PASS is signed
 off.
@@ -267,8 +327,12 @@ Other targets: `channel-synth`, `channel-floorplan`, `channel-place`,
 `top-grt`, `top-eco`, `top-trunk-report`, `top-trunk-final`, `flat-timing`,
 `idle-power`, `scan-shift-channel`, `scan-shift-top`, `four-state`,
 `four-state-netlist`, `gate-enables`, `handoff`, `handoff-views`,
-`handoff-manifest`, `top-trunk-wires`, `pictures`, `formal`, `eco-sources`,
-`eco-model-test`, `eco-bench-signoff`, and for the record interrupt ECO on
-the routed top `eco-synth`, `eco-layout`, `eco-top`, `eco-trunk`,
-`eco-scan-shift`, `eco-four-state`, `eco-flat-timing`, `eco-gate-enables`,
-`handoff-eco` and `signoff-eco` (eco/layout.mk).
+`handoff-manifest`, `top-trunk-wires`, `pictures` and `formal`.
+
+A functional ECO on the routed top takes its patches and its sign-off
+configuration from make's command line, as in
+`make eco-top ECO_PATCHES="<patches>" ECO_CONFIG=<configuration>`, and make
+stops with a message when no patch is given. Its targets are `eco-sources`, `eco-model-test` and
+`eco-bench-signoff` (eco/eco.mk), and `eco-synth`, `eco-layout`, `eco-top`,
+`eco-trunk`, `eco-scan-shift`, `eco-four-state`, `eco-flat-timing`,
+`eco-gate-enables`, `handoff-eco` and `signoff-eco` (eco/layout.mk).
