@@ -313,6 +313,6 @@ SC-3  R36  island check's count and mix on both 19 and 24, every island 18 cells
 SC-4  R36  test=registers, its record interrupt pass, in gatesim (24 of 24 items) at both levels
            case, on the RTL and in the
            gate-level runs of both whole runs
-SC-4  R36  mutants in both whole sign-off runs  none drawn there (default draw, seeds 2 and 3); the release's shortfall
+SC-4  R36  mutants in both whole sign-off runs  none drawn there, nor with seeds 2 and 3 on the same RTL; the release's shortfall
                                                 25 of 30, listed in signoff/pending
 ===== ==== ==================================== ==========================================================

@@ -44,7 +44,7 @@ with its checks.
 | Bench on RTL, 12 runs, with the record interrupt case | pass | pass, 12 of 12 runs (bench 17 of 17 items) |
 | Record interrupt case on the final netlists | pass | pass, in gatesim (24 of 24 items) at both levels |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 18 of 20 |
-| A mutant drawn in the record interrupt's logic | caught | none drawn there (default draw, seeds 2 and 3) |
+| A mutant drawn in the record interrupt's logic | caught | none drawn there in R36, nor in two other draws (seeds 2 and 3) on the same RTL |
 | Partition setup / hold WNS, all corners and modes | 0 at sign-off | +0.097 ns / +0.048 ns |
 | Top setup / hold WNS, all corners and modes | 0 at sign-off | +0.074 ns / +0.035 ns |
 | Partition static IR drop at full load | 2.0% | 0.111% |
