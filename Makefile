@@ -57,20 +57,6 @@ define stage_hashes
 endef
 
 # Stage timer: $(1) log, $(2) stage name, $(3) command.
-# Two makes side by side: $(1) targets in the background, with their log
-# $(2) printed once both have ended, and $(3) targets in the foreground. Each
-# make goes on past a failed target (-k), and the step fails if either does.
-define beside
-	@mkdir -p $(dir $(2))
-	@$(MAKE) --no-print-directory -k $(1) > $(2) 2>&1 & background=$$!; \
-	foreground=0; $(MAKE) --no-print-directory -k $(3) || foreground=1; \
-	status=0; wait $$background || status=1; \
-	echo "--- $(1) (beside $(3))"; cat $(2); \
-	[ $$foreground -eq 0 ] || echo "$@: $(3) failed"; \
-	[ $$status -eq 0 ] || echo "$@: $(1) failed"; \
-	test $$foreground -eq 0 -a $$status -eq 0
-endef
-
 define timed
 	@start=$$(date +%s); \
 	$(3); \
@@ -370,15 +356,11 @@ SIGNOFF_RUN_FLAGS ?=
 
 .PHONY: signoff signoff-channel signoff-top top-final-check own-final-checks
 
-SIGNOFF_CHANNEL = $(SIGNOFF) run signoff/gadwall_channel.toml --out $(SIGNOFF_OUT)/gadwall_channel \
-                  -j $(NUM_CORES) $(SIGNOFF_RUN_FLAGS)
-SIGNOFF_TOP     = $(SIGNOFF) run signoff/gadwall.toml --out $(SIGNOFF_OUT)/gadwall -j $(NUM_CORES) $(SIGNOFF_RUN_FLAGS)
-
 signoff-channel: channel-views
-	$(SIGNOFF_CHANNEL)
+	$(SIGNOFF) run signoff/gadwall_channel.toml --out $(SIGNOFF_OUT)/gadwall_channel -j $(NUM_CORES) $(SIGNOFF_RUN_FLAGS)
 
 signoff-top: top-final
-	$(SIGNOFF_TOP)
+	$(SIGNOFF) run signoff/gadwall.toml --out $(SIGNOFF_OUT)/gadwall -j $(NUM_CORES) $(SIGNOFF_RUN_FLAGS)
 
 # TopMetal2 spacing on both GDS, the routed top's outline, channels, origins
 # and routing layers, and the top's spare islands
@@ -415,23 +397,12 @@ idle-power:
 # Both levels are built to GDS and their hand-off views written before the
 # sign-off runs, which compare the views with the committed copies. The
 # partition's own views come before the top, which is built against them.
-# The two sign-off runs go side by side, and the manifests, which name their
-# verdicts, come last.
+# The top's sign-off run follows the partition's, since its lvs and levels
+# checks read the partition's verdict (R36 ran them side by side, and both
+# failed). The manifests, which name the verdicts, come last.
 SIGNOFF_STEPS = handoff-source channel-final-check channel-views top-final-check handoff-tests handoff-views \
-                signoff-levels scan-shift-channel top-trunk-final top-trunk-wires \
+                signoff-channel signoff-top scan-shift-channel top-trunk-final top-trunk-wires \
                 flat-timing idle-power scan-shift-top four-state-netlist gate-enables handoff-manifest
-
-# The side-by-side runs have no prerequisites of their own, so that the two
-# makes never rewrite a stage's stamp at the same time.
-.PHONY: signoff-levels signoff-channel-run signoff-top-run
-signoff-levels: channel-views top-final
-	$(call beside,signoff-channel-run,$(SIGNOFF_OUT)/signoff_channel.log,signoff-top-run)
-
-signoff-channel-run:
-	$(SIGNOFF_CHANNEL)
-
-signoff-top-run:
-	$(SIGNOFF_TOP)
 
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))

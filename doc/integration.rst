@@ -23,8 +23,9 @@ Level           Run Commit         Verdict                       Checks passed  
 =============== === ============== ============================= ============================== ==========================
 gadwall_channel R36 4ee93eb        SIGNOFF PASS                  30                             make signoff in a clean
                                                                                                 clone, release 1.2
-gadwall         R36 4ee93eb        OPEN so far: mutants; lvs and 28 with mutants open            the same run, release 1.2
-                                   drc still running
+gadwall         R36 4ee93eb        SIGNOFF FAIL: lvs, levels;    28                             the same run, release 1.2;
+                                   open: mutants                                                lvs and levels ran before
+                                                                                                the partition's verdict
 gadwall_channel R34 69fe6df        SIGNOFF PASS                  30                             one make signoff from a
                                                                                                 clean checkout, release
                                                                                                 1.1

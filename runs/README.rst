@@ -112,9 +112,12 @@ R35  955d2e4    both levels with spare islands   GDS, whole        +0.096 /  0 /
                 top)                             views / FAIL:
                                                  slack, slew)
 R36  4ee93eb    both levels in a clean clone,    GDS, whole        +0.097 /  0         +0.048 /  0        0 /   378,709 /
-                make signoff from 4ee93eb,       sign-off (PASS /  +0.074              +0.035             0     not read
-                release 1.2 (partition / top)    top's lvs and drc
-                                                 still running)
+                make signoff from 4ee93eb,       sign-off (PASS /  +0.074              +0.035             0     364,783
+                release 1.2 (partition / top)    FAIL: lvs and
+                                                 levels, run ahead
+                                                 of the
+                                                 partition's
+                                                 verdict)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.

@@ -138,17 +138,31 @@ The views that the steps then wrote were committed as 4ee93eb, which
 changes nothing else, and pulled into the clone. `make signoff
 SIGNOFF_RUN_FLAGS=--record` then ran the whole list from that commit, from
 20:45, with every stage of both levels already built and its stamp matching.
-The partition's sign-off run ended at 21:03 with its verdict. The top's was
-still in its lvs and drc checks at 22:40, when this record was written: its
-drc decks ran three to four times as long as in R35, on a merged GDS of
-146 MB against 115 MB. The make steps after the sign-off runs had not run
-then, so the same steps were run by hand in the clone, beside the top's run
-and on its netlists and parasitics, and their results are given below. The
-partition and the top are new layouts, so the views could not be committed
-before the run that wrote them. No stage input changed between 27f3efc and
-4ee93eb except those of the top's ECO, so a clean clone of
-4ee93eb would build the same stages, by the content stamps; that clone
-was not built.
+The partition's sign-off run ended at 21:03 with its verdict. The top's ran
+beside it and ended at 23:16: its drc decks ran three to four times as long
+as in R35, on a merged GDS of 146 MB against 115 MB, and passed. Its verdict:
+
+::
+
+    SIGNOFF FAIL gadwall (not signed off): 28 passed; failed: lvs, levels; open: mutants;
+      not applicable: frozen, faults, record
+    ERROR lvs          11 of 12 items passed, 491 s
+            error inside/gadwall_channel: nothing shows that this macro is clean: give its
+            SPICE as netlist, or give its gds and sign that off first
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail gadwall_channel: no run of its own has judged this GDS
+
+Both checks read the partition's verdict, which its run had not yet written
+when they ran, since make signoff ran the two sign-off runs side by side
+(the signoff-levels step of 27f3efc). The top's power figure (40.76 mW)
+lacks the partitions' power for the same reason; R35's run, made after the
+partition's, read 426.25 mW. The Makefile now runs the partition's sign-off
+before the top's. `signoff run signoff/gadwall.toml --only lvs,levels` was
+started in the clone after the partition's verdict, and had not ended when
+this record was committed. make signoff's own steps after the sign-off runs
+were still running then too, so the same steps were run by hand in the
+clone, beside the top's run and on its netlists and parasitics, and their
+results are given below.
 
 2.1 Partition
 -------------
@@ -200,15 +214,15 @@ The island check passed on the final layout:
     check_spares: worst distance 223.95 um, u_packer/write_data\[59\]$_DFFE_PN0P_ (sg13g2_sdfrbpq_1) to island 4, limit 250 um
     check_spares: PASS 24 islands of 18 cells, 2393 flops and clock gates within 250 um of an island
 
-The top's whole sign-off run had, at 22:40, passed every check that had
-ended but mutants, which stays open as listed: lock, size, rebuilt (8 of 8
+The top's whole sign-off run passed every check but lvs and levels (above)
+and mutants, which stays open as listed: lock, drc, size, rebuilt (8 of 8
 views), design, structure, antenna, equiv, placement, crossings, parasitics,
 electrical, slack (36 of 36), bench, corners, grid, clocks, constrained,
 exceptions, coverage, routing, sdc, power, gatesim, macros, ir and rtl.
 Setup was +0.0736 ns at the slow corner in func mode and hold +0.0348 ns at
 the fast corner in shift mode (timing/*/sta.tsv), and the drop 0.31% on VDD
-and 0.22% on VSS at full load (ir/*.log), against 1.0%. lvs and drc had not
-ended.
+and 0.22% on VSS at full load (ir/*.log), against 1.0%, computed without the
+partitions' power.
 
 The own checks that make signoff runs after the sign-off runs, run by hand in the
 clone from 22:02 to 22:21 (make flat-timing, idle-power, scan-shift-channel,
@@ -242,11 +256,11 @@ Figure                                 R34          R36
 setup, slow corner, func               +0.105 ns    +0.074 ns            
 hold, fast corner                      +0.023 ns    +0.035 ns           
 block skew (trunk report)              0.785 ns     0.738 ns
-clk_smp port register skew             0.432 ns     not read             
-clock pin slew, typical corner         114 ps       not read              
+clk_smp port register skew             0.432 ns     0.418 ns             
+clock pin slew, typical corner         114 ps       116 ps                
 IR drop                                0.30% (whole 0.31% (full   
                                        run)         load)
-sign-off power                         166.37 mW    not read         
+sign-off power                         166.37 mW    see above        
 flat timing, setup / hold              +0.0658 /    +0.0736 /
                                        +0.0228 ns   +0.0348 ns
 idle power                             14.04%       13.79%

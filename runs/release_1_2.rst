@@ -20,11 +20,15 @@ Configuration   Run    Verdict
 =============== ====== ========================================================
 gadwall_channel R36    SIGNOFF PASS gadwall_channel: 30 passed; not
                        applicable: frozen, levels, faults, record
-gadwall         R36    not printed yet: every check that had ended passed but
-                       mutants (open, listed); lvs and drc still running
+gadwall         R36    SIGNOFF FAIL gadwall (not signed off): 28 passed;
+                       failed: lvs, levels; open: mutants; not applicable:
+                       frozen, faults, record
 =============== ====== ========================================================
 
-No release run (`signoff run --release`) was made. The release bars allow no
+The top's lvs and levels failed on the order of the runs, not on the layout:
+R36 ran the two sign-off runs side by side, and both checks read the
+partition's verdict, which was written only at 21:03. make signoff now runs
+the partition's sign-off first. No release run (`signoff run --release`) was made. The release bars allow no
 open item, so the top would fail there on the mutant score.
 
 2 Misses that stand

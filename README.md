@@ -22,8 +22,13 @@ SIGNOFF_RUN_FLAGS=--record` then ran from 4ee93eb in that clone, with every
 stage already built (runs/r35_r36_release_1_2.rst). Its sign-off runs gave:
 
 - gadwall_channel: `SIGNOFF PASS gadwall_channel: 30 passed; not applicable: frozen, levels, faults, record`
-- gadwall: every check ended passed but mutants (open, listed) while lvs
-  and drc were still running when this was written
+- gadwall: `SIGNOFF FAIL gadwall (not signed off): 28 passed; failed: lvs, levels; open: mutants; not applicable: frozen, faults, record`
+
+The top's lvs and levels failed because R36 ran the two sign-off runs side by
+side, and both checks read the partition's verdict, which was not yet written
+when they ran (`nothing shows that this macro is clean`). make signoff now runs
+the partition's sign-off before the top's. Every other check of the top
+passed, drc included, and mutants stays open as listed.
 
 The record interrupt that release 1.1 built as an ECO is now part of the RTL,
 model, bench and cases, and the RTL is frozen again with it as the one listed
