@@ -47,7 +47,9 @@ empty build folder, and ran make signoff from 4ee93eb there
 are new layouts. The partition met setup (+0.097 ns) and
 hold (+0.048 ns). The top met setup (+0.074 ns)
 and hold (+0.035 ns), with block skew 0.738 ns (trunk report), and IR drop
-0.31% at full load.
+0.31% at full load, computed without the partitions' power because the top's
+run went beside the partition's (R35's run, after the partition's, read
+0.306% at 426.25 mW). The top's lvs and levels failed for the same reason.
 
 Figures below that name R25, R31 or R34 are those of release 1.1's build and
 describe the layouts of releases 1.0 to 1.1. R34 built both levels and the

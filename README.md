@@ -53,7 +53,7 @@ with its checks.
 | Partition setup / hold WNS, all corners and modes | 0 at sign-off | +0.097 ns / +0.048 ns |
 | Top setup / hold WNS, all corners and modes | 0 at sign-off | +0.074 ns / +0.035 ns |
 | Partition static IR drop at full load | 2.0% | 0.111% |
-| Top static IR drop at full load | 1.0% | 0.31% (VDD), 0.22% (VSS) |
+| Top static IR drop at full load | 1.0% | 0.31% (VDD), 0.22% (VSS), without the partitions' power (R35, with it: 0.306%) |
 | Block skew | 0.8 ns | 0.738 ns (trunk report) |
 | Idle standard-cell power | <= 15% of full load at R = 4 | 13.79% |
 | Spare islands, count and mix | 19 and 24 islands of 18 cells | 19 and 24, every island 18 cells of the planned mix and ties |
