@@ -157,9 +157,10 @@ when they ran, since make signoff ran the two sign-off runs side by side
 (the signoff-levels step of 27f3efc). The top's power figure (40.76 mW)
 lacks the partitions' power for the same reason; R35's run, made after the
 partition's, read 426.25 mW. The Makefile now runs the partition's sign-off
-before the top's. `signoff run signoff/gadwall.toml --only lvs,levels` was
-started in the clone after the partition's verdict, and had not ended when
-this record was committed. make signoff's own steps after the sign-off runs
+before the top's. `signoff run signoff/gadwall.toml --only lvs,levels` in the
+clone, after the partition's verdict, printed `PASS  lvs  11 of 11 items
+passed` and `PASS  levels  1 of 1 items passed` (SIGNOFF PARTIAL, since it
+ran two checks). A whole top run after the partition's was not made. make signoff's own steps after the sign-off runs
 were still running then too, so the same steps were run by hand in the
 clone, beside the top's run and on its netlists and parasitics, and their
 results are given below.

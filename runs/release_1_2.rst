@@ -28,7 +28,9 @@ gadwall         R36    SIGNOFF FAIL gadwall (not signed off): 28 passed;
 The top's lvs and levels failed on the order of the runs, not on the layout:
 R36 ran the two sign-off runs side by side, and both checks read the
 partition's verdict, which was written only at 21:03. make signoff now runs
-the partition's sign-off first. No release run (`signoff run --release`) was made. The release bars allow no
+the partition's sign-off first. Run again after the partition's verdict
+(`--only lvs,levels`), both passed; a whole top run in that order was not
+made. No release run (`signoff run --release`) was made. The release bars allow no
 open item, so the top would fail there on the mutant score.
 
 2 Misses that stand

@@ -27,8 +27,10 @@ stage already built (runs/r35_r36_release_1_2.rst). Its sign-off runs gave:
 The top's lvs and levels failed because R36 ran the two sign-off runs side by
 side, and both checks read the partition's verdict, which was not yet written
 when they ran (`nothing shows that this macro is clean`). make signoff now runs
-the partition's sign-off before the top's. Every other check of the top
-passed, drc included, and mutants stays open as listed.
+the partition's sign-off before the top's. Run again after the partition's
+verdict (`--only lvs,levels`), both passed. Every other check of the top
+passed, drc included, and mutants stays open as listed. A whole top run in
+the fixed order was not made, so the top is not signed off.
 
 The record interrupt that release 1.1 built as an ECO is now part of the RTL,
 model, bench and cases, and the RTL is frozen again with it as the one listed
