@@ -356,11 +356,15 @@ SIGNOFF_RUN_FLAGS ?=
 
 .PHONY: signoff signoff-channel signoff-top top-final-check own-final-checks
 
+# The sign-off runs follow one another, so each takes more threads than a
+# flow stage.
+SIGNOFF_JOBS = 12
+
 signoff-channel: channel-views
-	$(SIGNOFF) run signoff/gadwall_channel.toml --out $(SIGNOFF_OUT)/gadwall_channel -j $(NUM_CORES) $(SIGNOFF_RUN_FLAGS)
+	$(SIGNOFF) run signoff/gadwall_channel.toml --out $(SIGNOFF_OUT)/gadwall_channel -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS)
 
 signoff-top: top-final
-	$(SIGNOFF) run signoff/gadwall.toml --out $(SIGNOFF_OUT)/gadwall -j $(NUM_CORES) $(SIGNOFF_RUN_FLAGS)
+	$(SIGNOFF) run signoff/gadwall.toml --out $(SIGNOFF_OUT)/gadwall -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_FLAGS)
 
 # TopMetal2 spacing on both GDS, the routed top's outline, channels, origins
 # and routing layers, and the top's spare islands
@@ -394,15 +398,21 @@ idle-power:
 	  --partition-netlist $(SIGNOFF_OUT)/gadwall_channel/layout/final.v \
 	  --partition-spef $(SIGNOFF_OUT)/gadwall_channel/parasitics/typ_1p20V_25C.spef
 
-# Both levels are built to GDS and their hand-off views written before the
+# Both levels of release 1.2 and the metal-only change of release 1.2.1 on
+# its top are built to GDS, and their hand-off views written, before the
 # sign-off runs, which compare the views with the committed copies. The
 # partition's own views come before the top, which is built against them.
-# The top's sign-off run follows the partition's, since its lvs and levels
-# checks read the partition's verdict (R36 ran them side by side, and both
-# failed). The manifests, which name the verdicts, come last.
-SIGNOFF_STEPS = handoff-source channel-final-check channel-views top-final-check handoff-tests handoff-views \
-                signoff-channel signoff-top scan-shift-channel top-trunk-final top-trunk-wires \
-                flat-timing idle-power scan-shift-top four-state-netlist gate-enables handoff-manifest
+# The sign-off runs follow one another, the partition's first, since the
+# tops' lvs and levels checks read its verdict (R36 ran two of them side by
+# side, and both failed). The manifests, which name the verdicts, come last.
+SIGNOFF_STEPS = handoff-source channel-final-check channel-views top-final-check eco-layout eco-final-check \
+                handoff-tests handoff-views \
+                signoff-channel signoff-top signoff-eco \
+                scan-shift-channel top-trunk-final top-trunk-wires flat-timing idle-power scan-shift-top \
+                four-state-netlist gate-enables \
+                eco-trunk eco-trunk-rules eco-scan-shift eco-four-state eco-flat-timing eco-idle-power eco-gate-enables \
+                eco-view-arcs \
+                handoff-manifest
 
 signoff:
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
@@ -432,6 +442,14 @@ pictures: top-final channel-views
 	$(PYTHON_EXE) scripts/layout_map.py --odb $(CHANNEL_RESULTS)/6_final.odb --regions-odb $(CHANNEL_RESULTS)/3_place.odb \
 	  --paths $(PICTURES)/channel_paths.txt --highlight "spare_island*" --out $(PICTURES)/channel_route.png
 
+# The control region of release 1.2.1's top, with the used spares drawn on top
+.PHONY: eco-picture
+eco-picture: $(ECO_STAMPS)/final.done
+	@mkdir -p $(PICTURES)
+	$(PYTHON_EXE) scripts/layout_map.py --odb $(ECO_RESULTS)/6_final.odb --regions-odb $(TOP_RESULTS)/3_place.odb \
+	  --highlight "$$(grep -v '^#' $(ECO_USED_SPARES) | paste -sd ' ')" --window 2780 0 3540 330 \
+	  --width 900 --out $(PICTURES)/eco_spares.png
+
 # =============================================================================
 # Hand-off
 # =============================================================================
@@ -442,7 +460,7 @@ include flow/handoff.mk
 # =============================================================================
 # The top is placed against views of the partition's placed database,
 # so ci-channel comes before ci-top.
-CI_STEPS = model-test ci-bench four-state formal ci-channel ci-top
+CI_STEPS = model-test ci-bench ci-eco-bench four-state formal ci-channel ci-top
 
 .PHONY: ci ci-bench
 ci:

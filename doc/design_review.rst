@@ -316,3 +316,93 @@ SC-4  R36  test=registers, its record interrupt pass, in gatesim (24 of 24 items
 SC-4  R36  mutants in both whole sign-off runs  none drawn there, nor with seeds 2 and 3 on the same RTL; the release's shortfall
                                                 25 of 30, listed in signoff/pending
 ===== ==== ==================================== ==========================================================
+
+5 Review of the metal-only change
+=================================
+
+The plan of release 1.2.1, which adds ERROR bit 4 (COMMAND_IGNORED) on the
+top's spare islands in the metal layers alone, was reviewed before it was built,
+against the requirements, the released design and the sign-off command's help.
+The review found sound that one sequencer flop suffices, that the case table
+follows the sequencer's ignore decision (state not idle and a start edge), that
+the logic fits two islands on each side, that the islands' flops sit on ungated
+leaves, and that each planted fault can fail the bench. Two findings were serious
+and two minor, and the plan was fixed for each. The interface specification,
+section 5.8, defines the bit.
+
+===== ============================================== ======== ======================================== ==============================
+ID    Failing case                                   Severity Fix, or reason for none                  Covered by
+===== ============================================== ======== ======================================== ==============================
+MO-1  The plan routed the touched nets with the      high     The touched nets are routed in a scratch sign-off frozen and goals, and
+      router on the whole routed top, which also              session read from the DEF, with every    the trunk wire compare of the
+      moves neighbours and clock trunks whatever              other net held as special wires, and     change's layout against
+      their wire type or dont_touch. The island               spliced back, as release 1.1's ECO did.  release 1.2's top
+      flops' leaves and the trunk nets beside the             No other net is released, and
+      rewired gates would be routed again, as 16 of           nets_rerouted equals the committed count
+      the 60 rule nets were in release 1.2's timing           of touched nets.
+      ECO, and a goal that counts released nets
+      could not be fixed before routing.
+MO-2  With a run active, a RUN_START taking effect   high     The flop is cleared on the clk_smp edge  test=registers: rst_smp_n
+      on clk_cfg edge C0 sets the sequencer's flop            with its asynchronous reset tied high,   asserted 10 ns after the
+      on the mid-cycle clk_smp edge, and rst_smp_n            like the sequencer's other flops that    start's edge (flagged) and
+      is asserted before C1. A clear on the clk_smp           clk_cfg reads. The case reads: a clk_smp 2 ns after it (not flagged),
+      edge leaves ERROR bit 4 set at C1, although             reset raises no event, and a start       on the patched RTL and in
+      the plan said that a clk_smp reset sets                 ignored before the reset began is still  gate-level simulation of the
+      nothing. An asynchronous clear can fall at any          flagged.                                 change's netlist
+      time before C1, so error_q[4], IRQ_STATUS bit
+      2 and irq_q could capture different values.
+MO-3  The event follows the CONTROL write by one     low      The interface specification states that  equiv in the change's whole
+      clk_cfg cycle and the next write, an ERROR              the two cannot meet for bit 4, and why.  sign-off
+      clear, takes effect three cycles after it at            Equivalence of the final netlist with
+      the earliest. A bench case with an event and a          the patched RTL, in which bit 4 shares
+      clear of bit 4 in one cycle cannot be written,          the next-state logic of bits 0 to 3,
+      so a fault in which the clear wins would pass           holds the priority.
+      the bench.
+MO-4  The plan gave the phase-dependent outcome to   low      The case table gives both outcomes for   test=registers: last record
+      the clk_cfg cycle after RUN_DONE is set. A              the cycle that ends on the done event,   end in clocks 20 and 21 with
+      start in that cycle is decided while the                and "not set" for the cycle after.       the stimulus started on a
+      sequencer is idle and is always taken. The                                                       clk_cfg edge, RUN_START and
+      cycle that depends on phase is the one that                                                      READBACK_START in both cycles;
+      ends on the edge setting RUN_DONE: the start                                                     a read-back ended by ABORT
+      is flagged if the drain ended on the                                                             with a start racing
+      mid-cycle clk_smp edge and taken if it ended                                                     READBACK_DONE
+      on the aligned edge.
+===== ============================================== ======== ======================================== ==============================
+
+The checks named for MO-1 to MO-4 and the change's faults were run as listed
+below, on the patched copy that make eco-sources writes and with the change's
+sign-off configuration. The runs that need the change's layout or netlist have
+not been made yet.
+
+===== ======================= ===================================== ==============================================================
+ID    Run                     Check                                 Result
+===== ======================= ===================================== ==============================================================
+MO-1  none yet                sign-off frozen and goals, and the    not run: the change's layout stage is not built, so no
+                              trunk wire compare of the change's    layout, goal figure or wire compare exists yet
+                              layout against release 1.2's top
+MO-2  eco-bench-signoff       test=registers, rst_smp_n after and   pass on the patched RTL; gate-level simulation of the
+                              before the decision                   change's netlist not run
+MO-3  none yet                equiv in the change's whole sign-off  not run: needs the change's final netlist
+MO-4  eco-bench-signoff       test=registers, starts racing the end pass; with the racing write of a run that goes idle on the
+                              of a run and of a read-back           first edge of a cycle placed one clk_cfg cycle earlier, the
+                                                                    bench failed, so the writes lie on the boundary
+All   lock, design, bench and the three planted faults: clear of    3 of 3 caught, each by test=registers
+      faults                  bit 4 lost, both starts while idle
+                              flagged, no IRQ_STATUS bit 2
+All   eco-bench-signoff       coverage and mutants of the patched   coverage pass (lines 99.83%, branches 99.49%); mutants
+                              copy                                  all 25 of 30 against 26, the release's five survivors of
+                                                                    signoff/pending, and control 18 of 20 against 14; no
+                                                                    mutant drawn in the new logic
+All   mutants, seeds 2 and 3  review draws on the patched copy      seed 2 drew the new flop's reset value and seed 3 the ERROR
+                                                                    write decode, both caught by test=registers; seed 2 reads
+                                                                    all 23 of 30, its seven survivors in release 1.2's logic,
+                                                                    and seed 3 passes both draws
+===== ======================= ===================================== ==============================================================
+
+The two control survivors of the default draw cannot be caught at the ports. Bit
+16 of the sequencer's start clock count is zero for every ratio that the register
+file accepts, because R = 2^20 gives 0xFFFF at most. clear_e8 of a channel's
+envelope merge feeds only flops that rst_smp_n clears, and the reset
+synchronizer holds every reset across at least one clk_smp edge, on which
+clear_e8 copies its cleared input, so a lost reset of it changes nothing that
+leaves the merge.

@@ -10,9 +10,11 @@ stream port after a run. This document gives what is seen at the block's ports
 and registers. The internal pipeline, floorplan and clocking are in the
 Gadwall-PDD specification.
 
-This document describes release 1.2. The per-record interrupt (section 5.7),
-which release 1.1 added to release 1.0.1 as an ECO, is part of the design.
-Ports, registers and port budgets are those of release 1.1.
+This document describes release 1.2.1 beside release 1.2. Release 1.2.1 adds
+ERROR bit 4, COMMAND_IGNORED (section 5.8), in the metal layers of release
+1.2's routed top and is release 1.2 in every other respect. The per-record
+interrupt (section 5.7), which release 1.1 added to release 1.0.1 as an ECO, is
+part of both. Ports and port budgets are those of release 1.1.
 
 1 Clocks and resets
 ===================
@@ -204,8 +206,10 @@ The fields of the control and status registers are given below.
 Register      Bits  Field             Function
 ============= ===== ================= =============================================================
 CONTROL       0     RUN_START         start a run; ignored while a run or read-back is active
+                                          (section 5.8)
 CONTROL       1     ABORT             end the active run or read-back (section 5.6)
 CONTROL       2     READBACK_START    start a read-back; ignored while a run or read-back is active
+                                          (section 5.8)
 CONFIG        0     CLEAR_ON_START    clear the envelope of the enabled channels before the first record
 CONFIG        1     STREAM_ENABLE     stream pairs to memory when R is 16 or more
 CONFIG        7:4   CHANNEL_ENABLE    one bit per channel; a run needs at least one
@@ -218,6 +222,9 @@ ERROR         1     STREAM_FLUSHED    rst_mem_n flushed the FIFO during a run wi
                                           had already stopped
 ERROR         2     VALID_MISMATCH    during a run, the enabled channels' valids differed in a clock
 ERROR         3     READBACK_FLUSHED  rst_mem_n flushed the FIFO during a read-back; it stopped
+ERROR         4     COMMAND_IGNORED   RUN_START or READBACK_START was ignored because a run or
+                                          read-back was active (release 1.2.1, section 5.8); reads
+                                          as zero in release 1.2
 IRQ_STATUS    0     RUN_DONE          a run ended, normally or by ABORT
 IRQ_STATUS    1     READBACK_DONE     a read-back ended, normally, by ABORT or by a flush
 IRQ_STATUS    2     ERROR             an error event occurred, whether or not its ERROR bit was set
@@ -236,8 +243,10 @@ RATIO, RECORD_LENGTH, RECORD_COUNT and CONFIG are copied by the sequencer when a
 run or read-back starts. A write during a run is accepted and takes effect at the
 next RUN_START or READBACK_START. RECORDS_DONE and STREAM_WORDS are cleared at
 RUN_START. A RW1C bit is cleared by writing 1 to it; an event and a clear in the
-same clk_cfg cycle leave the bit set. A write takes effect on the clk_cfg edge on
-which its response is presented.
+same clk_cfg cycle leave the bit set. Every ERROR and IRQ_STATUS bit lies in byte
+0, so a write with strobe 0 low clears none of them. A write takes effect on the
+clk_cfg edge on which its response is presented, and the next write takes effect
+three clk_cfg cycles later at the earliest.
 
 4 Data formats
 ==============
@@ -397,6 +406,65 @@ A reset of clk_cfg alone clears the bit with the rest of the register file and
 raises no RECORD_DONE for records counted before it, although RECORDS_DONE keeps
 its value through that reset.
 
+5.8 Ignored commands
+--------------------
+
+In release 1.2.1 a RUN_START or READBACK_START that the block ignores, because a
+run or read-back is active, sets COMMAND_IGNORED (ERROR bit 4) and raises
+IRQ_STATUS bit 2, as every ERROR event does. Release 1.2 ignores such a command
+without a trace. The command is still ignored in both releases.
+
+A CONTROL write gives a command pulse of one clk_cfg cycle, from the edge on
+which the write takes effect. The sequencer decides on the second clk_smp edge of
+that cycle, the one between the two clk_cfg edges, from its state before that
+edge. A run is active from its RUN_START to the end of its drain, through the
+clear, the records and the hold-off, and a read-back from its READBACK_START to
+the end of its drain. COMMAND_IGNORED is set on the clk_cfg edge that ends the
+command's cycle, one cycle after the write took effect, and axi_irq rises on the
+same edge when IRQ_ENABLE bit 2 is set. The outcome of each case is given below.
+
+=============================================== ===================================================
+Case                                            COMMAND_IGNORED
+=============================================== ===================================================
+RUN_START or READBACK_START while a run (clear, set
+records or drain) or a read-back is active
+ABORT and RUN_START in one write while a run is set; ABORT is taken and RUN_START ignored
+active
+ABORT and RUN_START in one write while idle     not set; the run starts
+RUN_START and READBACK_START in one write while not set; the run starts, and READBACK_START is
+idle                                            not counted as ignored
+A start whose clk_cfg cycle ends on the edge    set if the run or read-back went idle on the
+that sets RUN_DONE or READBACK_DONE             cycle's second clk_smp edge, because the decision
+                                                reads the state before that edge; not set if it
+                                                went idle on the first, and the start is taken
+A start in the clk_cfg cycle after that         not set; the sequencer is idle at the decision
+ABORT alone, in any state                       not set
+Reset of clk_cfg, taken as ABORT                not set; the reset clears the bit
+Reset of clk_smp                                raises no event; a start ignored before the reset
+                                                was asserted is still flagged
+=============================================== ===================================================
+
+A run or read-back goes idle 20 clk_smp cycles after the edge on which ABORT is
+taken or, for a run, on which its last record ends at the sequencer (section
+5.7). RUN_DONE or READBACK_DONE is set on the first clk_cfg edge after that. A
+run or read-back ended by ABORT therefore always goes idle on the second clk_smp
+edge of a clk_cfg cycle, and a start in the cycle that ends on its done event is
+flagged. The end of a last record can fall on either edge.
+
+The flag is cleared by rst_smp_n on a clk_smp edge and never asynchronously. A
+reset of clk_smp asserted after the decision and before the next clk_cfg edge
+therefore leaves the start flagged, because clk_cfg captures the flag on that
+edge. A reset asserted before the decision ends the run first, and the start is
+lost with it.
+
+COMMAND_IGNORED is RW1C like ERROR bits 0 to 3. An event and a clear of bit 4
+cannot meet in one clk_cfg cycle, because the event follows a CONTROL write by
+one cycle and the next write takes effect three cycles after that write at the
+earliest. The priority of an event over a clear (section 3) cannot be exercised
+at the ports for this bit. It holds because the final netlist is proved
+equivalent to the RTL, in which bit 4 has the same next-state logic as bits 0 to
+3.
+
 6 Concurrent requests
 =====================
 
@@ -412,11 +480,13 @@ AW before W, or W before AW                          each is accepted and held; 
 Several reads                                        one is outstanding at a time; axi_arready is low until
                                                      the read data has been taken
 Configuration write during a run or read-back        accepted; used from the next RUN_START or READBACK_START
-RW1C write and a new event in one cycle              the bit stays set
-RUN_START or READBACK_START while either is active   ignored
+RW1C write and a new event in one cycle              the bit stays set; for ERROR bit 4 the two cannot meet
+                                                     (section 5.8)
+RUN_START or READBACK_START while either is active   ignored; release 1.2.1 sets COMMAND_IGNORED (section 5.8)
 ABORT and RUN_START in one write                     ABORT is taken and RUN_START ignored while a run is active;
                                                      while idle, the run starts
 RUN_START and READBACK_START in one write            while idle, the run starts and READBACK_START is ignored
+                                                     without setting COMMAND_IGNORED
 Trigger during a clear, hold-off or while not armed  ignored, not counted
 Trigger in a clock that is not valid                 ignored
 Read-back and streaming                              never overlap: a read-back starts only with no run active

@@ -10,7 +10,7 @@ block reduces each channel to min/max pairs over a decimation ratio R from 4 to
 them to the memory writer when R is 16 or more. The ports, registers and data
 formats are given in the Gadwall-PDD interface specification and are not repeated
 here. Findings of the Gadwall-PDD design review are cited by their numbers (DR-1 to
-DR-15, CR-1 to CR-5 and SC-1 to SC-4).
+DR-15, CR-1 to CR-5, SC-1 to SC-4 and MO-1 to MO-4).
 
 This specification describes release 1.2. The per-record interrupt, which
 release 1.1 added to release 1.0.1 as an ECO on its routed top, is part of the
@@ -18,6 +18,11 @@ design (sections 4.2 and 15). Both levels carry spare islands, so that a later
 fix can be made in the metal layers alone (section 7.4), and sign-off takes
 power and IR drop over the workload's full-load window (section 13). Everything
 else is as in release 1.1.
+
+Release 1.2.1 adds ERROR bit 4, COMMAND_IGNORED, to release 1.2 in the metal
+layers of the routed top, with the top's spare islands (sections 4.2 and 16.2).
+The partition, the base layers and every target are release 1.2's. Where the two
+releases differ, both are given.
 
 1 Design
 ========
@@ -358,6 +363,29 @@ least 5 clk_smp cycles apart, so each increment is seen alone. The flop has no
 reset, so that it follows the count through a reset of clk_cfg and records
 counted before that reset raise no event after it. The sequencer is unchanged,
 since the register file needs nothing from it but the count (CR-2).
+
+The error events of the sequencer are listed below. Each sets its ERROR bit and
+raises IRQ_STATUS bit 2 on the same clk_cfg edge, through one OR of all of them.
+
+================= === ================================================ ====================================
+Event             Bit Source in the sequencer                          Width at clk_cfg
+================= === ================================================ ====================================
+STREAM_OVERFLOW   0   the packer's overflow                            stretched to two clk_smp cycles
+STREAM_FLUSHED    1   a flush during a streaming run, once per run     stretched to two clk_smp cycles
+VALID_MISMATCH    2   enabled valids differ in a clock of a run        stretched to two clk_smp cycles
+READBACK_FLUSHED  3   a flush during a read-back, once per read-back   stretched to two clk_smp cycles
+COMMAND_IGNORED   4   a start decided while the state is not idle      one clk_smp cycle (release 1.2.1)
+                      (release 1.2.1)
+================= === ================================================ ====================================
+
+COMMAND_IGNORED comes from one clk_smp flop, which holds the ignore decision for
+one cycle. A command pulse lasts one clk_cfg cycle and its start edge is decided
+on the clk_smp edge between two clk_cfg edges, so the flop is high exactly when
+the next clk_cfg edge samples it and needs no stretch. Like the sequencer's
+other flops that clk_cfg reads, it is cleared by rst_smp_n on a clk_smp edge. An
+asynchronous clear could fall just before the clk_cfg edge and leave ERROR bit 4,
+IRQ_STATUS bit 2 and axi_irq disagreeing (MO-2). ERROR is five bits wide in the
+register file, and bit 4 is read, cleared and reset as bits 0 to 3 are.
 
 4.3 Record sequencer
 --------------------
@@ -1118,24 +1146,67 @@ single bit there, and it checks axi_irq on the exact edge of the event at both
 phases of clk_cfg. The case must pass on the RTL and on the final netlist, and
 a mutant drawn in the record interrupt's logic must be caught (SC-4).
 
-16.2 Later changes
+16.2 Release 1.2.1: ignored commands
+------------------------------------
+
+Release 1.2.1 adds COMMAND_IGNORED (Gadwall-PDD interface specification,
+section 5.8) in the metal layers alone, with the top's spare islands of section
+7.4. The released sources stay frozen. As in release 1.1, the RTL, model, bench
+and cases are patches under eco/command_ignored/, which make eco-sources applies
+in the order rtl, model, bench, cases and design to a copy under build/eco/src,
+and the change has a sign-off configuration of its own (signoff/gadwall_eco.toml).
+
+The RTL patch adds the sequencer's flop and the fifth ERROR bit (section 4.2).
+The model sets the bit for every start while a run or read-back is active,
+ABORT with a start included. The cases add a part to test=registers that works
+through each row of the interface's case table, with RW1C writes at strobe 0
+high and low and axi_irq with IRQ_ENABLE bit 2 off and on. Two testbench
+operations serve it. A stimulus can start on a clk_smp edge of a chosen
+clk_cfg phase, and a write can be timed to take effect on the edge that drives
+a given clock of the stimulus, with rst_smp_n asserted a given time after that
+edge. The cases below rest on them.
+
+======================================== ===================================================
+Case                                     Timing
+======================================== ===================================================
+start racing the end of a run (MO-4)     last record end in clock 20 and 21, so that the run
+                                         goes idle on either clk_smp phase; RUN_START and
+                                         READBACK_START in the cycle that ends on RUN_DONE
+                                         and in the cycle after
+start racing the end of a read-back      ABORT in clock 20; READBACK_START and RUN_START in
+                                         the cycle that ends on READBACK_DONE, and RUN_START
+                                         in the cycle after
+rst_smp_n during an ignored start (MO-2) asserted 10 ns after the write's edge, after the
+                                         decision, and 2 ns after it, before the decision
+start in the hold-off                    READBACK_START taking effect 4 clocks after a
+                                         record's end
+======================================== ===================================================
+
+A write timed one clk_cfg cycle early in the racing case of a run that goes idle
+on the first edge was seen to make the bench fail, so each racing write lies on
+the boundary between the two outcomes. Three faults in the new logic, planted by
+tests/faults/command_ignored_*.patch in the patched copy, must each fail the bench:
+the clear of bit 4 ignored, RUN_START and READBACK_START in one write while idle
+flagged, and no IRQ_STATUS bit 2 for the event.
+
+16.3 Later changes
 ------------------
 
-The next fix, release 1.2.1, is to be made in the metal layers alone, with the
-spare islands of section 7.4. Such a change clears dont_touch on each spare
-that it rewires and sets it again afterwards. A new register bit uses an
-island's flop, whose clock is already on the tree, so only its data, reset and
-output wires change.
+A later fix in the metal layers alone uses the spare islands of section 7.4
+too. Such a change clears dont_touch on each spare that it rewires and sets it
+again afterwards. A new register bit uses an island's flop, whose clock is
+already on the tree, so only its data, reset and output wires change.
 
 A change that needs new cells in the base layers is made as an ECO on the
-routed top, by the stages that built release 1.1. They stay in the flow: the
-cone copy (eco/cone_patch.py), the trunk nets held as special wires while the
-touched nets are routed (eco/trunk_hold.tcl), the compare of every register's
-next state, the compare of the trunk's wires (eco/trunk_compare.sh), and the
-failing-input tests of these checks. make takes the change's patches and its
-sign-off configuration from its command line, as ECO_PATCHES and ECO_CONFIG,
-and stops with a message when none is given. make signoff and make ci build no
-ECO.
+routed top, as release 1.1 was, from that release's commit (69fe6df), whose
+cone copy and placement stages release 1.2.1 no longer carries. The stages
+that stay serve a change in the metal layers alone: the touched nets routed
+in a scratch session with every other net held as special wires
+(eco/route.tcl, eco/trunk_hold.tcl) and spliced back (eco/splice.tcl), and the
+compare of the trunk's and clock nets' wires (eco/trunk_compare.sh). make
+takes the change's patches and its sign-off configuration as ECO_PATCHES and
+ECO_CONFIG, whose defaults are release 1.2.1's patches and
+signoff/gadwall_eco.toml. make signoff builds release 1.2.1 after release 1.2.
 
 Every ECO script, the top's own timing ECO included, orders objects by name and
 not by handle. A handle's text follows where the object lies in memory, so an

@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
-# checks.tcl: markers and opens of the routed ECO, then fill
+# checks.tcl: markers, antennas and opens of the routed change
 # -----------------------------------------------------------------------------
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_3_route.odb eco_0_start.sdc
+load_design $::env(ECO_CHECKS_FROM) eco_0_start.sdc
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 source [file join [file dirname [info script]] .. flow common corner_spef.tcl]
@@ -17,22 +17,24 @@ if {$markers} {
 utl::info FLW 861 "no marker of the router's checker over the whole block"
 
 # Antennas of the spliced wires
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_4_antennas.log]
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/$::env(ECO_CHECKS_OUT)_antennas.log]
 if {$antennas} {
   utl::error FLW 864 "$antennas nets break the antenna rule after the ECO"
 }
 utl::info FLW 865 "no antenna violation"
 
-filler_placement $::env(FILL_CELLS)
+# Fill stays as released, since no cell moved.
 check_placement
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(ECO_RESULTS)/$::env(ECO_CHECKS_OUT).odb
+write_def $::env(ECO_RESULTS)/$::env(ECO_CHECKS_OUT).def
 
 # Extraction drops the router's patches from the database in memory, so it
 # runs after the database is written.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_RESULTS)/eco_4_routed.spef
-set open [open_nets $::env(ECO_RESULTS)/eco_4_routed.spef]
+write_spef $::env(ECO_RESULTS)/$::env(ECO_CHECKS_OUT).spef
+set open [open_nets $::env(ECO_RESULTS)/$::env(ECO_CHECKS_OUT).spef]
 if {[llength $open]} {
   utl::error FLW 862 "[llength $open] nets open or partly extracted: [lmap net $open { $net getName }]"
 }

@@ -5,14 +5,13 @@
 ECO_BUILD   = build/eco
 ECO_SOURCES = $(ECO_BUILD)/src
 ECO_TIMES   = $(ECO_BUILD)/stage_times.txt
-# A change's patches and its sign-off configuration are given on make's
-# command line. Release 1.2 holds the record interrupt in its base, so none
-# is pending.
-ECO_PATCHES ?=
+# Release 1.2.1's change (ERROR bit 4, COMMAND_IGNORED) is the default.
+# Another change gives its patches and configuration on make's command line.
+ECO_PATCHES ?= $(addprefix eco/command_ignored/,rtl.patch model.patch bench.patch cases.patch design.patch)
 ECO_CONFIG  ?= signoff/gadwall_eco.toml
 ECO_COPIED  = rtl tb tests model design.json
 
-.PHONY: eco-sources eco-model-test eco-bench-signoff eco-clean
+.PHONY: eco-sources eco-model-test eco-bench-signoff ci-eco-bench eco-clean
 
 eco-sources: $(ECO_BUILD)/sources.done
 
@@ -57,6 +56,11 @@ ECO_CHECKS = lock,design,bench,mutants,coverage
 eco-bench-signoff: eco-sources
 	$(call timed,$(ECO_TIMES),bench_signoff,$(SIGNOFF) run $(ECO_CONFIG) \
 	  --only $(ECO_CHECKS) --out $(ECO_BUILD)/signoff_bench -j 4)
+
+# CI runs the patched copy's bench and model beside the release's, without
+# the mutants, which take most of an hour.
+ci-eco-bench: eco-model-test
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_BUILD)/signoff_ci -j 4
 
 eco-clean:
 	rm -rf $(ECO_BUILD)

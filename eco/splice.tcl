@@ -1,14 +1,17 @@
 # -----------------------------------------------------------------------------
-# splice.tcl: wires of the rerouted nets copied into the placed ECO
+# splice.tcl: wires of routed nets copied from a scratch session
 # -----------------------------------------------------------------------------
+# ECO_SPLICE_INTO is the database that takes the wires, ECO_SPLICE_FROM the
+# scratch session's, ECO_SPLICE_NETS the nets and ECO_SPLICE_OUT the result.
+# A net routed under a non-default rule takes that rule here too.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_2_place.odb eco_0_start.sdc
+load_design $::env(ECO_SPLICE_INTO) eco_0_start.sdc
 source [file join [file dirname [info script]] trunk_hold.tcl]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 set scratch [odb::dbDatabase_create]
-odb::read_db $scratch $::env(ECO_RESULTS)/eco_3_scratch_2.odb
+odb::read_db $scratch $::env(ECO_RESULTS)/$::env(ECO_SPLICE_FROM)
 set source [[$scratch getChip] getBlock]
 
 # A wire decoded from the scratch database and encoded again here, its
@@ -35,14 +38,30 @@ proc copy_wire {from to} {
     }
   }
   set junctions {}
+  # A path's rule follows it as an opcode of its own (11), so each path
+  # is begun only when the next opcode is known.
+  set pending {}
   while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == 11} {
+      if {![llength $pending]} { utl::error FLW 876 "rule without a path in [$from getName]" }
+      set rule [$decoder getRule]
+      set ndr [$block findNonDefaultRule [[$rule getNonDefaultRule] getName]]
+      if {$ndr eq "NULL"} { utl::error FLW 876 "no rule [[$rule getNonDefaultRule] getName] in the database" }
+      set layer_rule [$ndr getLayerRule [$tech findLayer [[$rule getLayer] getName]]]
+      $encoder newPath {*}$pending $layer_rule
+      set pending {}
+      continue
+    }
+    if {[llength $pending]} {
+      $encoder newPath {*}$pending
+      set pending {}
+    }
     switch -- $op {
       0 {
-        set layer [$tech findLayer [[$decoder getLayer] getName]]
-        $encoder newPath $layer [$decoder getWireType]
+        set pending [list [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]]
       }
       1 {
-        $encoder newPath [dict get $junctions [$decoder getJunctionValue]] [$decoder getWireType]
+        set pending [list [dict get $junctions [$decoder getJunctionValue]] [$decoder getWireType]]
       }
       4 {
         lassign [$decoder getPoint] x y
@@ -81,11 +100,13 @@ proc copy_wire {from to} {
       }
     }
   }
-  if {[llength $patches] || [llength $extensions]} { utl::error FLW 871 "wire of [$from getName] does not decode" }
+  if {[llength $patches] || [llength $extensions] || [llength $pending]} {
+    utl::error FLW 871 "wire of [$from getName] does not decode"
+  }
   $encoder end
 }
 
-set stream [open $::env(ECO_RESULTS)/eco_3_nets_2.txt]
+set stream [open $::env(ECO_RESULTS)/$::env(ECO_SPLICE_NETS)]
 set names [split [string trim [read $stream]] "\n"]
 close $stream
 set copied 0
@@ -94,11 +115,13 @@ foreach name $names {
   set from [$source findNet $name]
   if {$net eq "NULL" || $from eq "NULL"} { utl::error FLW 873 "no net $name in both databases" }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set rule [$from getNonDefaultRule]
+  if {$rule ne "NULL"} { $net setNonDefaultRule [$block findNonDefaultRule [$rule getName]] }
   if {[$from getWire] eq "NULL"} continue
   copy_wire $from $net
   if {[wire_geometry $net] ne [wire_geometry $from]} { utl::error FLW 874 "wire of $name differs after the splice" }
   incr copied
 }
-utl::info FLW 875 "[llength $names] rerouted nets spliced, $copied with wires, geometry equal to the scratch session's"
+utl::info FLW 875 "[llength $names] nets spliced, $copied with wires, geometry equal to the scratch session's"
 
-orfs_write_db $::env(ECO_RESULTS)/eco_3_route.odb
+orfs_write_db $::env(ECO_RESULTS)/$::env(ECO_SPLICE_OUT)

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# trunk_hold.tcl: trunk nets, held wires and the trunk keep-out
+# trunk_hold.tcl: trunk nets, held wires and scratch routing
 # -----------------------------------------------------------------------------
 # Rule nets of the routed database ahead of its ECO, as trunk_nets.tcl
 # lists them
@@ -86,10 +86,9 @@ proc wire_geometry {net} {
 
 # The detailed router moves wires of ordinary nets whatever their wire type
 # or dont_touch says. A held net loses its wire to a store and gets its
-# shapes and patches as special wires, which the routers take as obstacles;
-# release puts the same wire back, so that its geometry is the one routed
-# before. The held nets lose their global-route guides for good, since the
-# detailed router stops on a special net with guides (DRT-0218).
+# shapes and patches as special wires, which the routers take as obstacles.
+# The held nets lose their global-route guides, since the detailed router
+# stops on a special net with guides (DRT-0218).
 set ::held_wires {}
 
 proc hold_nets {nets} {
@@ -114,88 +113,47 @@ proc hold_nets {nets} {
   utl::info FLW 822 "[dict size $::held_wires] nets held as special wires"
 }
 
-proc release_nets {} {
-  dict for {name item} $::held_wires {
-    lassign $item net wire special
-    odb::dbSWire_destroy $special
-    $net clearSpecial
-    $wire attach $net
+# Names in a list file, blank lines and # comments aside
+proc read_names {path} {
+  set stream [open $path]
+  set names {}
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} { lappend names $line }
   }
-  utl::info FLW 823 "[dict size $::held_wires] nets released with their own wires"
-  set ::held_wires {}
+  close $stream
+  return $names
 }
 
-# With nets held, the second detailed route of a session crashed as it wrote
-# the access points back, or stopped on a preferred access point that it did
-# not find again (DRT-0300). The access points are therefore cleared ahead of
-# each detailed route, which then finds them anew.
-proc clear_access_points {} {
-  foreach point [[ord::get_db_block] getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
+# A scratch session: the technology, cells and macros, and a DEF
+proc read_scratch {def} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
   }
+  read_def $def
 }
 
-# Boxes of a net's routed shapes, from its held wire where it is held
-proc routed_boxes {net} {
-  if {[dict exists $::held_wires [$net getName]]} {
-    set special [lindex [dict get $::held_wires [$net getName]] 2]
-    return [lmap box [$special getWires] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
-  }
-  return [lmap shape [wire_shapes $net] { lrange $shape end-3 end }]
-}
-
-# Placement blockages over the wires and cells of the trunk nets, widened by
-# the keep-out (um), within 200 um of the given cells. Returns the blockages,
-# which the caller removes after detailed placement, and their boxes.
-proc trunk_blockages {nets cells keep_out} {
+# The nets of a dict, name to net, routed alone: every other routed net is
+# held with its patches, and these lose their wires, so that the routers see
+# only them. Returns the detailed router's marker count.
+proc route_alone {routed report} {
   set block [ord::get_db_block]
-  set reach [ord::microns_to_dbu $keep_out]
-  set span  [ord::microns_to_dbu 200]
-  set area_x1 1e12
-  set area_y1 1e12
-  set area_x2 -1e12
-  set area_y2 -1e12
-  foreach inst $cells {
-    lassign [$inst getLocation] x y
-    set area_x1 [expr {min($area_x1, $x - $span)}]
-    set area_y1 [expr {min($area_y1, $y - $span)}]
-    set area_x2 [expr {max($area_x2, $x + $span)}]
-    set area_y2 [expr {max($area_y2, $y + $span)}]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $routed [$net getName]] || [$net getWire] eq "NULL"} continue
+    lappend held $net
   }
-  set keep_out_boxes {}
-  foreach net $nets {
-    lappend keep_out_boxes {*}[routed_boxes $net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} continue
-      set box [$inst getBBox]
-      lappend keep_out_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
+  hold_nets $held
+  dict for {name net} $routed {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  set blockages {}
-  set boxes {}
-  foreach box $keep_out_boxes {
-    lassign $box x1 y1 x2 y2
-    set x1 [expr {$x1 - $reach}]
-    set y1 [expr {$y1 - $reach}]
-    set x2 [expr {$x2 + $reach}]
-    set y2 [expr {$y2 + $reach}]
-    if {$x2 < $area_x1 || $x1 > $area_x2 || $y2 < $area_y1 || $y1 > $area_y2} continue
-    lappend boxes [list $x1 $y1 $x2 $y2]
-    lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
-  }
-  utl::info FLW 832 "[llength $blockages] keep-out boxes along the trunk near the new cells"
-  return [list $blockages $boxes]
-}
-
-proc check_keep_out {cells boxes} {
-  foreach inst $cells {
-    set box [$inst getBBox]
-    foreach keep $boxes {
-      lassign $keep x1 y1 x2 y2
-      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-        utl::error FLW 833 "[$inst getName] lies in the trunk keep-out"
-      }
-    }
-  }
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_report_file [file rootname $report]_congestion.rpt
+  detailed_route -output_drc $report -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
+  set stream [open $report]
+  set markers [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  return $markers
 }

@@ -257,11 +257,11 @@ endef
 # the same on a signed build and then copies the text views to handoff/.
 # An ECO's views (handoff-eco, eco/layout.mk) are written under the level
 # gadwall_eco.
-HANDOFF_LEVELS = gadwall_channel gadwall
+HANDOFF_LEVELS = gadwall_channel gadwall gadwall_eco
 
 handoff: handoff-tests handoff-source handoff-views handoff-manifest handoff-update
 
-handoff-views: handoff-gadwall_channel handoff-gadwall
+handoff-views: handoff-gadwall_channel handoff-gadwall handoff-eco
 
 handoff-manifest: $(addprefix handoff-manifest-,$(HANDOFF_LEVELS))
 

@@ -103,6 +103,27 @@ def read_plan(path):
     return rows, None
 
 
+def read_used(path):
+    """Spare names that an ECO connects as logic, or a message saying why not."""
+    if not Path(path).is_file():
+        return None, f"used list {path} not found"
+    try:
+        text = Path(path).read_text()
+    except (OSError, UnicodeDecodeError) as error:
+        return None, f"used list {path} could not be read ({error})"
+    names = []
+    for number, line in enumerate(text.splitlines(), start=1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) > 1:
+            return None, f"used list line {number} holds {len(fields)} names, not 1 ({line.strip()})"
+        if fields[0] in names:
+            return None, f"used list line {number} repeats {fields[0]}"
+        names.append(fields[0])
+    return names, None
+
+
 def read_block(path):
     if not Path(path).is_file():
         return None, f"database {path} not found"
@@ -242,6 +263,27 @@ def collect(block, findings):
     return islands
 
 
+def resolve_used(names, islands, findings):
+    """Roles of the listed spares by island number."""
+    used = defaultdict(set)
+    for name in names:
+        match = SPARE_NAME.match(name)
+        if match is None or not DECIMAL.match(match.group(1)):
+            findings.add("used", f"{name} is no spare cell name (spare_island<N>_<role>)")
+            continue
+        number, role = int(match.group(1)), match.group(2)
+        if role not in islands.get(number, {}):
+            findings.add("used", f"{name} matches no spare cell", number if number in islands else None)
+        elif role not in ROLES:
+            findings.add("used", f"{name} is no island role", number)
+        elif role in TIES:
+            # The tie cell drives the island's tie net, which every unused input still needs.
+            findings.add("used", f"{name} is a tie cell, which stays on the island's tie net", number)
+        else:
+            used[number].add(role)
+    return used
+
+
 def check_cells(number, cells, findings):
     """Roles and masters, and the cells whose pins can be judged."""
     usable = {}
@@ -261,17 +303,19 @@ def check_cells(number, cells, findings):
     return usable
 
 
-def check_ties(block, number, usable, findings):
+def check_ties(block, number, usable, used, findings):
     expected = {"lo": set(), "hi": set()}
+    taken = {usable[role].getName() for role in used if role in usable}
     for role, (output, level) in TIES.items():
         if role in usable:
             expected[level].add(f"{usable[role].getName()}/{output}")
     for role in LOGIC:
-        if role in usable:
+        if role in usable and role not in used:
             expected["lo"] |= {pin_name(pin) for pin in usable[role].getITerms() if pin.isInputSignal()}
     for role in FLOPS:
-        if role in usable:
+        if role in usable and role not in used:
             expected["lo"].add(f"{usable[role].getName()}/D")
+        if role in usable:
             expected["hi"].add(f"{usable[role].getName()}/RESET_B")
 
     for level in ("lo", "hi"):
@@ -280,7 +324,8 @@ def check_ties(block, number, usable, findings):
         if net is None:
             findings.add("ties", f"no net {name}", number)
             continue
-        present = {pin_name(pin) for pin in net.getITerms()}
+        present = {pin_name(pin) for pin in net.getITerms()
+                   if pin.getInst().getName() not in taken or pin.getMTerm().getName() == "RESET_B"}
         for pin in sorted(expected[level] - present):
             inst_name, terminal = pin.rsplit("/", 1)
             actual = block.findInst(inst_name).findITerm(terminal)
@@ -298,10 +343,10 @@ def open_output(pin):
     return not net.getBTerms() and [pin_name(other) for other in net.getITerms()] == [pin_name(pin)]
 
 
-def check_outputs(number, usable, findings):
-    pins = [pin for role in LOGIC if role in usable
+def check_outputs(number, usable, used, findings):
+    pins = [pin for role in LOGIC if role in usable and role not in used
             for pin in usable[role].getITerms() if pin.isOutputSignal()]
-    pins += [usable[role].findITerm("Q_N") for role in FLOPS if role in usable]
+    pins += [usable[role].findITerm("Q_N") for role in FLOPS if role in usable and role not in used]
     for pin in pins:
         if not open_output(pin):
             net = pin.getNet()
@@ -319,7 +364,8 @@ def tie_net(net):
     return isinstance(source, odb.dbITerm) and source.getInst().getMaster().getName() in TIE_MASTERS
 
 
-def check_flops(number, clock, usable, enables, findings):
+def check_flops(number, clock, usable, used, enables, findings):
+    # A used flop keeps its clock, scan enable and scan data.
     for role in FLOPS:
         if role not in usable:
             continue
@@ -356,6 +402,39 @@ def check_flops(number, clock, usable, enables, findings):
             findings.add("flops", f"{name}/SCD is on {net.getName()}, which has no driver", number)
         elif tie_net(net):
             findings.add("flops", f"{name}/SCD is on tie net {net.getName()}", number)
+
+
+def check_used(number, usable, used, findings):
+    """Inputs of the listed spares, and a line on each for the report."""
+    lines = []
+    for role in sorted(used):
+        if role not in usable:
+            continue
+        inst = usable[role]
+        inputs = []
+        for pin in inst.getITerms():
+            if not pin.isInputSignal():
+                continue
+            net = pin.getNet()
+            inputs.append(f"{pin.getMTerm().getName()} {net_name(pin)}")
+            # A used flop's reset stays tied high, and the tie check judges it.
+            if role in FLOPS and pin.getMTerm().getName() == "RESET_B":
+                continue
+            if net is None:
+                findings.add("used", f"{pin_name(pin)} is unconnected", number)
+            elif tie_net(net):
+                findings.add("used", f"{pin_name(pin)} is still on tie net {net.getName()}", number)
+            elif net.getSigType() in ("POWER", "GROUND"):
+                findings.add("used", f"{pin_name(pin)} is on supply net {net.getName()}", number)
+            elif driver(net) is None:
+                findings.add("used", f"{pin_name(pin)} is on {net.getName()}, which has no driver", number)
+        loads = 0
+        for pin in inst.getITerms():
+            if pin.isOutputSignal() and pin.getNet() is not None:
+                loads += len(pin.getNet().getITerms()) - 1 + len(pin.getNet().getBTerms())
+        lines.append(f"{inst.getName()} ({inst.getMaster().getName()}): {', '.join(inputs)}; "
+                     f"{loads} load{'' if loads == 1 else 's'}")
+    return lines
 
 
 def check_supplies(number, cells, findings):
@@ -439,6 +518,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--plan", required=True)
+    parser.add_argument("--used", help="spare cells connected as logic, one a line")
     parser.add_argument("--report", help="also write the output to this file")
     parser.add_argument("--max-distance", type=float, default=MAX_DISTANCE,
                         help="largest distance in um from a flop or clock gate to an island")
@@ -460,6 +540,12 @@ def main():
     if plan is None:
         say(f"check_spares: FAIL plan ({problem})")
         finish(1)
+    names = []
+    if args.used:
+        names, problem = read_used(args.used)
+        if names is None:
+            say(f"check_spares: FAIL used ({problem})")
+            finish(1)
     block, problem = read_block(args.odb)
     if block is None:
         say(f"check_spares: FAIL database ({problem})")
@@ -478,9 +564,10 @@ def main():
     for number in sorted(planned - set(islands)):
         findings.add("count", f"island {number} of the plan has no cells", number)
 
+    used = resolve_used(names, islands, findings)
     spares = {inst.getName() for cells in islands.values() for inst in cells.values()}
     enables = enable_nets(block, spares)
-    centres, table = {}, []
+    centres, table, taken = {}, [], []
     for row in plan:
         number = row["island"]
         cells = islands.get(number, {})
@@ -488,9 +575,10 @@ def main():
             table.append((row, None, 0))
             continue
         usable = check_cells(number, cells, findings)
-        check_ties(block, number, usable, findings)
-        check_outputs(number, usable, findings)
-        check_flops(number, row["clock"], usable, enables, findings)
+        check_ties(block, number, usable, used[number], findings)
+        check_outputs(number, usable, used[number], findings)
+        check_flops(number, row["clock"], usable, used[number], enables, findings)
+        taken += check_used(number, usable, used[number], findings)
         check_supplies(number, cells, findings)
         check_dont_touch(number, usable, findings)
         middle = check_grouping(number, row, usable, dbu, findings)
@@ -512,6 +600,10 @@ def main():
             offset = math.dist(middle, (row["x"], row["y"]))
             where = f"{middle[0]:9.2f} {middle[1]:9.2f} {offset:7.2f}"
         say(f"{number:>6}  {row['region']:<{width}} {where} {cells:>5}  {result}")
+    if args.used:
+        say(f"check_spares: {len(taken)} used spare{'' if len(taken) == 1 else 's'} listed in {args.used}")
+        for line in taken:
+            say(f"  used {line}")
     if worst is not None:
         distance, name, master, island = worst
         say(f"check_spares: worst distance {distance:.2f} um, {name} ({master}) to island {island}, "
@@ -531,8 +623,9 @@ def main():
         total = len(findings.entries)
         say(f"check_spares: FAIL {', '.join(failed)} ({total} finding{'s' if total > 1 else ''})")
         finish(1)
-    say(f"check_spares: PASS {len(plan)} islands of {len(ROLES)} cells, "
-        f"{count} flops and clock gates within {args.max_distance:g} um of an island")
+    say(f"check_spares: PASS {len(plan)} islands of {len(ROLES)} cells"
+        + (f", {len(taken)} used" if args.used else "")
+        + f", {count} flops and clock gates within {args.max_distance:g} um of an island")
     finish(0)
 
 

@@ -117,6 +117,22 @@ elif case == "untied":
     inst = spare("xor2")
     touchable(inst, inst.findITerm("B").disconnect)
 
+elif case == "rewired":
+    # The spare NAND takes the inputs of a NAND of the design and drives
+    # that cell's A input, as an ECO that uses the spare would.
+    cell = spare("nand2_0")
+    load = next(inst for inst in block.getInsts()
+                if inst.getMaster().getName().startswith("sg13g2_nand2") and not inst.getName().startswith("spare")
+                and not inst.isDoNotTouch() and all(inst.findITerm(pin).getNet() is not None for pin in "AB"))
+    for pin in "AB":
+        net = load.findITerm(pin).getNet()
+        touchable(net, lambda: touchable(cell, lambda: cell.findITerm(pin).connect(net)))
+    output = odb.dbNet_create(block, prefix + "nand2_0_eco")
+    touchable(cell, lambda: cell.findITerm("Y").connect(output))
+    source = load.findITerm("A").getNet()
+    touchable(source, lambda: load.findITerm("A").connect(output))
+    print(f"rewired {cell.getName()}/A to {cell.findITerm('A').getNet().getName()}, Y to {load.getName()}/A")
+
 elif case != "copy":
     raise SystemExit(f"unknown case {case}")
 
@@ -134,6 +150,12 @@ run_check() {
   local name=$1 plan_file=$2
   openroad -python -exit -no_init scripts/check_spares.py --odb "$scratch/$name.odb" --plan "$plan_file" \
     > "$scratch/$name.log" 2>&1
+}
+
+# run_used LABEL CASE USED_LIST
+run_used() {
+  openroad -python -exit -no_init scripts/check_spares.py --odb "$scratch/$2.odb" --plan "$plan" --used "$3" \
+    > "$scratch/$1.log" 2>&1
 }
 
 # expect_failure NAME ITEM DETAIL [PLAN]
@@ -186,6 +208,72 @@ else
   cat "$scratch/far.make.log"
   failures=$((failures + 1))
 fi
+
+# Used spares
+# Each list holds one name after a comment line. The databases are the
+# unchanged copy and the rewired case, built once for all of these runs.
+# used_list LABEL NAME
+used_list() {
+  printf '# spares used by the change\n%s  # %s\n' "$2" "$1" > "$scratch/used_$1.txt"
+  echo "$scratch/used_$1.txt"
+}
+printf '# no spare used\n' > "$scratch/used_none.txt"
+
+# expect_used_failure LABEL CASE ITEM DETAIL USED_LIST
+expect_used_failure() {
+  local label=$1 name=$2 item=$3 detail=$4 list=$5
+  if run_used "$label" "$name" "$list"; then
+    echo "check_spares_bad: $label passed, expected a failure on $item"
+    failures=$((failures + 1))
+  elif ! grep -q "^check_spares: FAIL .*\b$item\b" "$scratch/$label.log" \
+       || ! grep -qF "$detail" "$scratch/$label.log"; then
+    echo "check_spares_bad: $label failed without naming $item ($detail)"
+    grep -E "^(FAIL|check_spares)" "$scratch/$label.log"
+    failures=$((failures + 1))
+  else
+    echo "check_spares_bad: $label fails on $item as expected"
+  fi
+}
+
+# expect_used_pass LABEL CASE DETAIL USED_LIST
+expect_used_pass() {
+  local label=$1 name=$2 detail=$3 list=$4
+  if ! run_used "$label" "$name" "$list"; then
+    echo "check_spares_bad: $label failed, expected a pass"
+    grep -E "^(FAIL|check_spares)" "$scratch/$label.log"
+    failures=$((failures + 1))
+  elif ! grep -qF "$detail" "$scratch/$label.log"; then
+    echo "check_spares_bad: $label passed without reporting '$detail'"
+    cat "$scratch/$label.log"
+    failures=$((failures + 1))
+  else
+    echo "check_spares_bad: $label passes as expected"
+  fi
+}
+
+if ! { [ -f "$scratch/copy.odb" ] || make_case copy; } || ! make_case rewired; then
+  echo "check_spares_bad: databases for the used spares could not be built"
+  cat "$scratch/copy.make.log" "$scratch/rewired.make.log" 2>/dev/null
+  failures=$((failures + 1))
+else
+  rewired_net=$(sed -n 's/^rewired .*\/A to \(.*\), Y to .*/\1/p' "$scratch/rewired.make.log")
+  echo "check_spares_bad: rewired case $(grep '^rewired' "$scratch/rewired.make.log")"
+  spare=spare_island${island}_nand2_0
+
+  expect_used_pass    used_none     copy     "islands of 18 cells, 0 used," "$scratch/used_none.txt"
+  expect_used_pass    used_listed   rewired  "used $spare (sg13g2_nand2_2): A $rewired_net" \
+                      "$(used_list listed "$spare")"
+  expect_used_failure used_tied     copy     used  "$spare/A is still on tie net spare_island${island}_lo" \
+                      "$(used_list tied "$spare")"
+  expect_used_failure used_unlisted rewired  ties  "$spare/A is on $rewired_net, not spare_island${island}_lo" \
+                      "$scratch/used_none.txt"
+  expect_used_failure used_unknown  copy     used  "spare_island${island}_nand3_0 matches no spare cell" \
+                      "$(used_list unknown "spare_island${island}_nand3_0")"
+  expect_used_failure used_foreign  copy     used  "u_packer/spare_nand is no spare cell name" \
+                      "$(used_list foreign u_packer/spare_nand)"
+  expect_used_failure used_missing  copy     used  "used list $scratch/no_list.txt not found" "$scratch/no_list.txt"
+fi
+rm -f "$scratch/rewired.odb"
 
 # Unreadable and disagreeing inputs
 grep -v "^[[:space:]]*$island[[:space:]]" "$plan" > "$scratch/short_plan.txt"
