@@ -57,9 +57,25 @@ eco-bench-signoff: eco-sources
 	$(call timed,$(ECO_TIMES),bench_signoff,$(SIGNOFF) run $(ECO_CONFIG) \
 	  --only $(ECO_CHECKS) --out $(ECO_BUILD)/signoff_bench -j 4)
 
+# Each fault patch of the change must apply to the patched copy, as sign-off
+# plants it. A copy is patched, since patch does not write through a link.
+ECO_FAULTS = $(wildcard tests/faults/command_ignored_*.patch)
+
+.PHONY: eco-faults-apply
+eco-faults-apply: eco-sources
+	@[ -n "$(ECO_FAULTS)" ] || { echo "eco-faults-apply: no fault patch"; exit 1; }
+	@scratch=$$(mktemp -d); trap 'rm -rf "$$scratch"' EXIT; \
+	for fault in $(ECO_FAULTS); do \
+	  rm -rf $$scratch/build; mkdir -p $$scratch/$(ECO_SOURCES); cp -r $(ECO_SOURCES)/. $$scratch/$(ECO_SOURCES)/; \
+	  if ! patch -p1 --batch --dry-run --fuzz=0 -d $$scratch -i $(CURDIR)/$$fault > $$scratch/patch.log; then \
+	    cat $$scratch/patch.log; echo "eco-faults-apply: $$fault does not apply to the patched copy"; exit 1; \
+	  fi; \
+	  echo "eco-faults-apply: $$fault applies"; \
+	done
+
 # CI runs the patched copy's bench and model beside the release's, without
 # the mutants, which take most of an hour.
-ci-eco-bench: eco-model-test
+ci-eco-bench: eco-model-test eco-faults-apply
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_BUILD)/signoff_ci -j 4
 
 eco-clean:
