@@ -371,30 +371,33 @@ MO-4  The plan gave the phase-dependent outcome to   low      The case table giv
 
 The checks named for MO-1 to MO-4 and the change's faults were run as listed
 below, on the patched copy that make eco-sources writes and with the change's
-sign-off configuration. The runs that need the change's layout or netlist have
-not been made yet.
+sign-off configuration. R40 is the release run (make signoff from 48d4263),
+R39 the same run from 3e6a2e8, and eco-bench-signoff the patched copy's bench
+run while the change was written, before the sequencer's decision was
+rewritten for synthesis (run record of R37 to R40, section 2.2).
 
 ===== ======================= ===================================== ==============================================================
 ID    Run                     Check                                 Result
 ===== ======================= ===================================== ==============================================================
-MO-1  none yet                sign-off frozen and goals, and the    not run: the change's layout stage is not built, so no
-                              trunk wire compare of the change's    layout, goal figure or wire compare exists yet
-                              layout against release 1.2's top
-MO-2  eco-bench-signoff       test=registers, rst_smp_n after and   pass on the patched RTL; gate-level simulation of the
-                              before the decision                   change's netlist not run
-MO-3  none yet                equiv in the change's whole sign-off  not run: needs the change's final netlist
-MO-4  eco-bench-signoff       test=registers, starts racing the end pass; with the racing write of a run that goes idle on the
+MO-1  R39, R40                sign-off frozen and goals, and the    frozen 6 of 6 (base layers, ports, pins, pin order, outline,
+                              trunk wire compare of the change's    clock tree), goals 8 of 8 (0 cells added, removed, moved or
+                              layout against release 1.2's top      resized, 26 nets rerouted), 0 of 60 rule nets and 0 of 870
+                                                                    clock nets with other wires (make eco-trunk)
+MO-2  R39, eco-bench-signoff  test=registers, rst_smp_n after and   pass on the patched RTL (bench 17 of 17) and on the change's
+                              before the decision                   final netlist (gatesim 24 of 24)
+MO-3  R39, R40                equiv in the change's whole sign-off  6 of 6 items, every register of the patched synthesis matched
+MO-4  R39, eco-bench-signoff  test=registers, starts racing the end pass; with the racing write of a run that goes idle on the
                               of a run and of a read-back           first edge of a cycle placed one clk_cfg cycle earlier, the
                                                                     bench failed, so the writes lie on the boundary
-All   lock, design, bench and the three planted faults: clear of    3 of 3 caught, each by test=registers
-      faults                  bit 4 lost, both starts while idle
-                              flagged, no IRQ_STATUS bit 2
-All   eco-bench-signoff       coverage and mutants of the patched   coverage pass (lines 99.83%, branches 99.49%); mutants
-                              copy                                  all 25 of 30 against 26, the release's five survivors of
-                                                                    signoff/pending, and control 18 of 20 against 14; no
-                                                                    mutant drawn in the new logic
+All   R39, R40 faults         the three planted faults: clear of    R40: 3 of 3, each by test=registers. R39: 2 of 3, since the
+                              bit 4 lost, both starts while idle    patch of the both-starts fault was written against the first
+                              flagged, no IRQ_STATUS bit 2          form of the decision and no longer applied (an error, not a
+                                                                    catch)
+All   R39, R40 mutants        coverage and mutants of the patched   coverage 3 of 3; mutants all 25 of 30 against 26, the
+                              copy                                  release's five survivors, listed in signoff/pending, and
+                                                                    control 18 of 20; no mutant drawn in the new logic
 All   mutants, seeds 2 and 3  review draws on the patched copy      seed 2 drew the new flop's reset value and seed 3 the ERROR
-                                                                    write decode, both caught by test=registers; seed 2 reads
+                              (eco-bench-signoff)                   write decode, both caught by test=registers; seed 2 reads
                                                                     all 23 of 30, its seven survivors in release 1.2's logic,
                                                                     and seed 3 passes both draws
 ===== ======================= ===================================== ==============================================================

@@ -21,6 +21,13 @@ of each level at its last whole sign-off runs is listed below.
 =============== === ============== ============================= ============================== ==========================
 Level           Run Commit         Verdict                       Checks passed                  Build
 =============== === ============== ============================= ============================== ==========================
+gadwall_channel R40 48d4263        SIGNOFF PASS                  30                             make signoff on R36's
+                                                                                                release 1.2 stages
+gadwall         R40 48d4263        SIGNOFF OPEN: mutants         30                             the same run, release 1.2
+gadwall_eco     R40 48d4263        SIGNOFF OPEN: mutants         32                             the same run, release
+                                                                                                1.2.1 (section 14)
+gadwall         R37 7110396        SIGNOFF OPEN: mutants         30                             R36's build, after the
+                                                                                                partition's verdict
 gadwall_channel R36 4ee93eb        SIGNOFF PASS                  30                             make signoff in a clean
                                                                                                 clone, release 1.2
 gadwall         R36 4ee93eb        SIGNOFF FAIL: lvs, levels;    28                             the same run, release 1.2;
@@ -40,6 +47,12 @@ gadwall_eco     R34 69fe6df        SIGNOFF OPEN                  31             
                                                                                                 score
 =============== === ============== ============================= ============================== ==========================
 
+R40 is the release run of release 1.2.1: make signoff from a clone of
+48d4263 whose build folder held R36's release 1.2 stages, so that it signed
+off release 1.2's two levels again and built and signed off the change on
+the top from its synthesis (runs/r37_r39_release_1_2_1.rst; section 14).
+R39, the same run from 3e6a2e8, failed only the change's faults check, on a
+fault patch that no longer applied.
 R36 built both levels of release 1.2 from synthesis in a clean clone with an
 empty build folder, and ran make signoff from 4ee93eb there
 (runs/r35_r36_release_1_2.rst). Release 1.2 holds the record interrupt in its RTL
@@ -534,7 +547,9 @@ Item                            Limit              Figure
 =============================== ================== ==================================================
 mutants caught at the top       26 of 30           25 of 30 (R36); 25 of 30 in R25, none
                                                    of the five survivors changing the block's ports
-other open items of release 1.2 as listed          the trunk wires of the top's ECO (16 of 60 rule nets routed again at the default width)
+mutants caught, release 1.2.1   26 of 30           25 of 30 (R39, R40), the same five survivors
+trunk rule nets under their     60 of 60           2 of 60 in releases 1.0 to 1.2.1, the other
+rule                                               58 at the default width (runs/r37_r39_release_1_2_1.rst)
 =============================== ================== ==================================================
 
 The five surviving mutants are shown by the formal proofs in CI to change
@@ -564,15 +579,31 @@ The further weaknesses below bear on the integration.
   holds the variables that the project's make files export, so a change to one
   of their values can give another partition, as can another version of
   openroad.
-- Up to release 1.1 the top's ECO routed the trunk nets that it touched at the
-  default width. In R25 clk_packer lost its 0.40 um width and 0.42 um spacing,
-  which added 53 ps of slew at its buffers, 26 ps of insertion and 60 fF of
-  coupling at the slow corner (make top-trunk-wires). Release 1.2's timing
-  ECO does the same, and the trunk wire compare on R36's final layout gives
-  16 of 60 rule nets routed again at the default width (miss: the hold was taken out). Holding the trunk nets as special wires while
-  the ECO routes was tried on R36's first build, and left a Metal2 spacing
-  marker between clk_packer and trunk_clk_packer_gate0_11_out and 0.117 ns
-  less setup after routing, so it was taken out again.
+- The top's timing ECO takes the rules off the trunk's 60 rule nets before it
+  routes, and its detailed route writes every wire back at the default
+  width, also where the points stay. The rule check of release 1.2.1
+  (make eco-trunk-rules) finds 58 of the 60 nets without any length under
+  their rule on the final tops of releases 1.0.1 (whose top database is
+  release 1.0's), 1.1, 1.2 and 1.2.1; the other two had none in the first
+  routing either. The trunk wire compare, which looks at the
+  points only, gave 10 of 60 (release 1.1) and 16 of 60 (release 1.2). In R25
+  clk_packer alone lost 53 ps of slew at its buffers, 26 ps of insertion and
+  60 fF of coupling at the slow corner. Three attempts to keep or restore the
+  rule failed: routing the nets again under their rules on the whole database
+  (longer clk_packer, block skew broken), holding them during the ECO (a
+  Metal2 spacing marker, 0.117 ns less setup) and, in release 1.2.1, routing
+  the 60 alone under their rules with every other net held (13 router
+  markers, 12 on clk_mem_trunk over the FIFO SRAMs' supply pins).
+- The bench races a start against the end of a run on both clk_smp phases,
+  but a read-back only where ABORT ends it, which always goes idle on the
+  second edge of a clk_cfg cycle. The model raises COMMAND_IGNORED at the
+  write, a cycle early, which holds because the script's accesses run one
+  after another, and the drain's length in the racing cases is a constant of
+  the case generator that the bench checks.
+- The layer compare of two GDS does not see a shape added wholly inside
+  existing geometry of the same layer and cell, since the mask is then
+  unchanged, and it reports a cell's change even where other geometry hides
+  it in the flat die.
 - Each TopMetal2 strap is fed along its whole length in the IR-drop analysis,
   so the drop along the straps from the chip's feed points has not been
   analysed. The drop at full load is measured from release 1.2 on (section
@@ -611,10 +642,12 @@ signoff command, OpenROAD and OpenROAD-flow-scripts with the IHP SG13G2 platform
 Python 3 with pytest, with the kit under $PDK_ROOT. build/ can be a link to a
 folder outside the checkout.
 
-`make signoff` does the whole rebuild of release 1.2 in one pass. It builds
-the partition and then the top to GDS, each with its own timing ECO after
-routing, writes the hand-off views of both levels into build/handoff/, and
-runs the signoff command on the partition and on the top side by side. Their
+`make signoff` does the whole rebuild of releases 1.2 and 1.2.1 in one pass.
+It builds the partition and then the top to GDS, each with its own timing ECO
+after routing, then release 1.2.1's change on the routed top, writes the
+hand-off views of the three into build/handoff/, and runs the signoff command
+on the partition, on release 1.2's top and on release 1.2.1's, one after
+another. Their
 rebuilt check compares the text views just written with the copies committed
 under handoff/. The project's own checks of both levels follow, among them the
 island check on each final layout (section 13) and the trunk wire compare on
@@ -625,9 +658,9 @@ handoff` writes the views and manifests of a build that has been signed off
 and then copies the text views to handoff/, which is how a changed design's
 views are committed.
 
-make signoff and make ci build no functional ECO. The earlier releases are
-rebuilt from their own commits, each from a clean checkout with the limits
-locked in it, as listed below.
+make ci runs release 1.2.1's model tests and bench on its patched copy. The
+earlier releases are rebuilt from their own commits, each from a clean
+checkout with the limits locked in it, as listed below.
 
 ======= ======= ========================================== ===========
 Release Commit  Command                                    Release run
@@ -635,6 +668,8 @@ Release Commit  Command                                    Release run
 1.0.1   4d3d321 `make signoff` from a clean checkout       R31
 1.1     69fe6df `make signoff` from a clean checkout, with R34
                 release 1.1's ECO on the routed top
+1.2     3e6a2e8 `make signoff`, which builds release 1.2   R39 (R36's
+                and then release 1.2.1                     databases)
 ======= ======= ========================================== ===========
 
 The partition runs at NUM_CORES threads (6) and the top at TOP_NUM_CORES (10).
@@ -929,3 +964,98 @@ whose clock is already on the tree, so only its data, reset and output wires
 change. The flop stays on its scan chain. The change's views and sign-off are
 then made again, and its timing arcs are compared with release 1.2's as in
 section 12.1.
+
+14 COMMAND_IGNORED on the spares (release 1.2.1)
+================================================
+
+Release 1.2.1 adds ERROR bit 4 (COMMAND_IGNORED), which also raises IRQ_STATUS
+bit 2, in the metal layers alone, on release 1.2's routed top. The interface
+specification's section 5.8 defines the bit and its cases. The partition is
+release 1.2's, and its GDS, views and sign-off run are used unchanged.
+
+- Ports, pins, pin order, outline, base layers, placement and clock tree of the
+  top are release 1.2's, as sign-off's frozen check confirms. No cell was
+  added, removed, moved or resized, and 26 nets were routed again.
+- A chip that takes release 1.2.1 reads the top's views from
+  handoff/gadwall_eco/, whose cell is named gadwall. The views differ from
+  release 1.2's in a few arcs (section 14.3).
+- Software that reads ERROR sees bit 4 where release 1.2 read zero. A start
+  that is ignored now raises IRQ_STATUS bit 2, and axi_irq with it when
+  IRQ_ENABLE bit 2 is set.
+- The two used spare flops stay on their scan chains, in their places, so the
+  chains of release 1.2 are unchanged in length and order.
+
+14.1 Spares used
+----------------
+
+The change uses twelve spares of the control region's islands 0 and 1, named
+in eco/command_ignored/used_spares.txt, and leaves islands 2 and 3 and every
+other island untouched. Each used gate is dont_touch again after the change,
+and every input of the unused spares stays on its island's tie net. The
+connections, as eco/command_ignored/spares.tcl makes them, are listed below.
+
+====================== ====================== =====================================================
+Spare                  Role                   Connections
+====================== ====================== =====================================================
+spare_island0_nand2_0  ignore decision        A: u_record_sequencer/_0054_ (state not idle),
+                                              B: u_record_sequencer/_1451_ (run_start or
+                                              readback_start), Y: command_ignored_start_n
+spare_island0_nor2_0   synchronous reset      A: u_record_sequencer/_1061_ (smp_reset_n low),
+                                              B: command_ignored_start_n, Y: command_ignored_next
+spare_island0_flop_0   command_ignored_q      D: command_ignored_next, Q: its scan net
+                                              spare_island0_flop_0_scan_q, Q_N:
+                                              command_ignored_early_n, RESET_B tied high
+spare_island0_dlygate  hold delay             A: command_ignored_early_n, X: command_ignored_n
+spare_island1_or2      clear of bit 4         A: u_register_file/_0485_ (no write),
+                                              B: u_register_file/_0505_ (no strobe 0 or data
+                                              bit 4), X: command_ignored_clear_n
+spare_island1_o21ai    bit kept               A1: command_ignored_clear_n, A2:
+                                              u_register_file/_0855_ (not the ERROR address),
+                                              B1: spare_island1_flop_0_scan_q, Y:
+                                              command_ignored_kept_n
+spare_island1_a21oi    next state             A1: command_ignored_kept_n, A2: command_ignored_n,
+                                              B1: u_register_file/net3802 (clk_cfg reset), Y:
+                                              command_ignored_error_next
+spare_island1_flop_0   error_q[4]             D: command_ignored_error_next, Q: its scan net
+                                              spare_island1_flop_0_scan_q, RESET_B tied high
+spare_island1_dlygate  hold delay             A: spare_island0_flop_0_scan_q, X:
+                                              command_ignored_delayed
+spare_island1_nor2_0   interrupt term         A: u_register_file/net7558 (event_error[3]
+                                              delayed), B: command_ignored_delayed, Y:
+                                              command_ignored_interrupt_n, which replaces
+                                              u_register_file/_0857_ on pin B of
+                                              u_register_file/_1445_
+spare_island1_nand2_0  read select            A: u_register_file/_0359_ (ERROR read), B:
+                                              spare_island1_flop_0_scan_q, Y:
+                                              command_ignored_read_n
+spare_island1_and2     read term              A: u_register_file/_0349_, B: command_ignored_read_n,
+                                              X: command_ignored_read, which replaces
+                                              u_register_file/_0349_ on pin C of
+                                              u_register_file/_1696_
+====================== ====================== =====================================================
+
+The two delay cells hold the paths from the clk_smp flop to the clk_cfg flops,
+because clk_cfg reaches island 1 about 0.42 ns after clk_smp reaches island 0
+at the fast corner. Without them the path into error_q[4] missed hold by
+0.152 ns, and the interrupt term's path met it by 0.031 ns only.
+
+14.2 Masks
+----------
+
+A layer-by-layer compare of release 1.2's and release 1.2.1's top GDS
+(scripts/gds_layer_compare.py) finds nine changed layers: Metal1, Metal2,
+Metal3, Metal4 and Metal5 drawing, and Via1, Via2, Via3 and Via4. Every base
+layer, TopMetal1, TopMetal2, TopVia1 and TopVia2 are unchanged, and so is the
+partition's GDS. A metal-only revision of the chip thus needs new masks for
+Metal1 to Metal5 and Via1 to Via4.
+
+14.3 Timing arcs against release 1.2
+------------------------------------
+
+The change's views were compared with release 1.2's by
+scripts/view_arc_moves.py. One arc moved by more than 50 ps, none at the fast
+corner: rst_smp_n's setup against clk_smp rises by 94.5 ps at the slow
+corner, on the path to u_record_sequencer/records_done[2], because the reset's
+inverted copy u_record_sequencer/_1061_ drives the new reset gate of island 0
+and its wire was routed again. The other 21 arcs that moved by more than 1 ps
+moved by 39 ps at most (rst_cfg_n's setup).

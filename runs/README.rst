@@ -118,6 +118,22 @@ R36  4ee93eb    both levels in a clean clone,    GDS, whole        +0.097 /  0  
                                                  of the
                                                  partition's
                                                  verdict)
+R37  7110396    gadwall: R36's build signed off  GDS, whole        +0.074    0         +0.035    0        0     364,783
+                again after the partition's      sign-off (OPEN:
+                verdict, release 1.2             mutants only)
+R38  (tree)     gadwall_eco: COMMAND_IGNORED on  GDS, sign-off     +0.071    0         -0.152 /  0        0     as R37
+                the spares, builds of the        of slack, equiv,                      +0.035
+                working tree; trunk rule stage   frozen and goals
+                (13 markers, left out)
+R39  3e6a2e8    both levels of release 1.2 and   GDS, whole        +0.097 /  0         +0.048 /  0        0 /   378,709 /
+                release 1.2.1's change by make   sign-off (PASS /  +0.074 /            +0.035 /           0 /   364,783 /
+                signoff on R36's release 1.2     OPEN / FAIL:      +0.071              +0.035             0     364,783
+                stages (partition / top / ECO)   faults, a stale
+                                                 fault patch)
+R40  48d4263    R39 again from the fixed         GDS, whole        +0.097 /  0         +0.048 /  0        0 /   378,709 /
+                commit, release 1.2.1            sign-off (PASS /  +0.074 /            +0.035 /           0 /   364,783 /
+                (partition / top / ECO)          OPEN / OPEN:      +0.071              +0.035             0     364,783
+                                                 mutants only)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
@@ -126,12 +142,14 @@ r5_top_cts.rst. R7 is recorded in r7_channel_route.rst, R8 to R11 in r8_r11_chan
 R12 in r12_top_route.rst, R13 to R15 in r13_r15_closure.rst, R16 to R19 in
 r16_r19_closure.rst, R20 to R24 in r20_r23_closure.rst, R25 in
 r25_release.rst, R26 to R29 in r26_r28_release_1_0_1.rst, R30 and R31 in r30_r31_release_1_0_1.rst, R32 in
-r32_record_interrupt_eco.rst, R33 and R34 in r33_r34_release_1_1.rst, and R35 and R36 in
-r35_r36_release_1_2.rst. top_place.png shows the placed top of R22 (R25's
+r32_record_interrupt_eco.rst, R33 and R34 in r33_r34_release_1_1.rst, R35 and R36 in
+r35_r36_release_1_2.rst, and R37 to R40 in r37_r39_release_1_2_1.rst. top_place.png shows the placed top of R22 (R25's
 placement is the same), and top_route.png and channel_route.png the routed
 layouts of R36, drawn by the commands of make pictures (scripts/layout_map.py)
 with the units in colour, the SRAMs, the regions, the clock trunk, the spare
-islands in yellow and the ten worst setup paths. channel_place.png is a small
+islands in yellow and the ten worst setup paths. eco_spares.png shows the
+control region of R40's release 1.2.1 top with the twelve used spares in
+yellow (make eco-picture). channel_place.png is a small
 view of R2's placed partition.
 
 Mutants of the bench, run by signoff in R17 and again in R22, R23, R25, R28, R31 and R34, catch 25 of 30 over all modules

@@ -42,16 +42,16 @@ gadwall_eco,bench_full_start_ns,2833
 gadwall_eco,bench_idle_end_ns,30881
 gadwall_eco,bench_idle_start_ns,16337
 gadwall_eco,bench_stream_pairs_per_kcycle,1000
-gadwall_eco,cell_area_um2,355479
+gadwall_eco,cell_area_um2,364783
 gadwall_eco,core_area_um2,1.03432e+07
 gadwall_eco,die_area_um2,1.0402e+07
 gadwall_eco,excepted_endpoints,100
 gadwall_eco,exceptions,15
-gadwall_eco,hold_slack_ns,0.022819
+gadwall_eco,hold_slack_ns,0.034834
 gadwall_eco,max_delays_ns,7
 gadwall_eco,period_ns,7.2727
-gadwall_eco,power_mw,166.38
-gadwall_eco,setup_slack_ns,0.106561
-gadwall_eco,synth_cells,10182
-gadwall_eco,timed_endpoints,14046
-gadwall_eco,wire_length_um,3.0593e+06
+gadwall_eco,power_mw,426.418
+gadwall_eco,setup_slack_ns,0.070553
+gadwall_eco,synth_cells,10275
+gadwall_eco,timed_endpoints,14146
+gadwall_eco,wire_length_um,3.06962e+06

@@ -11,64 +11,97 @@ the top gadwall.
 
 ![Routed partition with its spare islands in yellow, run R36 (runs/README.rst)](runs/channel_route.png)
 
-**Release 1.2: the per-record interrupt (RECORD_DONE, IRQ_STATUS bit 3) in
-the base design, spare islands at both levels for a fix in the metal layers
-alone, and sign-off power and IR drop over the workload's full-load window.**
-Release 1.2 is commit 4ee93eb. R36 built both levels from synthesis in a
-clean clone with an empty build folder: the steps of make signoff up to the
-views ran from 27f3efc, with the top's ECO fixed twice on the way (9f0f8da,
-76f868c), the views were committed as 4ee93eb, and `make signoff
-SIGNOFF_RUN_FLAGS=--record` then ran from 4ee93eb in that clone, with every
-stage already built (runs/r35_r36_release_1_2.rst). Its sign-off runs gave:
+**Release 1.2.1: COMMAND_IGNORED (ERROR bit 4, which also raises IRQ_STATUS
+bit 2) on release 1.2's routed top, in the metal layers alone.** Release 1.2.1
+is commit 48d4263. R40 ran `make signoff SIGNOFF_RUN_FLAGS=--record` from a
+clone of 48d4263 whose build folder held R36's release 1.2 stages, with every
+stage and output of the change removed, so that the run built the change from
+its synthesis (runs/r37_r39_release_1_2_1.rst). It closed with
+`signoff: 27 passed, 1 failed (failed: eco-trunk-rules)` after 133 minutes. Its sign-off runs gave:
 
 - gadwall_channel: `SIGNOFF PASS gadwall_channel: 30 passed; not applicable: frozen, levels, faults, record`
-- gadwall: `SIGNOFF FAIL gadwall (not signed off): 28 passed; failed: lvs, levels; open: mutants; not applicable: frozen, faults, record`
+- gadwall (release 1.2): `SIGNOFF OPEN gadwall (not signed off): 30 passed; open: mutants; not applicable: frozen, faults, record`
+- gadwall_eco (release 1.2.1): `SIGNOFF OPEN gadwall_eco (not signed off): 32 passed; open: mutants; not applicable: record`
 
-The top's lvs and levels failed because R36 ran the two sign-off runs side by
-side, and both checks read the partition's verdict, which was not yet written
-when they ran (`nothing shows that this macro is clean`). make signoff now runs
-the partition's sign-off before the top's. Run again after the partition's
-verdict (`--only lvs,levels`), both passed. Every other check of the top
-passed, drc included, and mutants stays open as listed. A whole top run in
-the fixed order was not made, so the top is not signed off.
+R39, the same run from 3e6a2e8, gave the partition PASS and release 1.2's top
+OPEN (mutants only), and release 1.2.1's top `SIGNOFF FAIL gadwall_eco (not
+signed off): 31 passed; failed: faults; open: mutants`. The patch of one
+planted fault had been cut against an earlier form of the RTL change and no
+longer applied. 48d4263 cuts it again, and make ci now checks that every
+fault patch applies.
 
-The record interrupt that release 1.1 built as an ECO is now part of the RTL,
-model, bench and cases, and the RTL is frozen again with it as the one listed
-change (specification, section 15.1). Both levels carry spare islands of 18
-cells, 19 in the partition and 24 at the top, so that release 1.2.1 can be
-made in the metal layers alone (specification, section 7.4; integration
-notes, section 13). Sign-off takes the power and IR drop of both levels over
-the full-load window (R = 4, every channel enabled), where it took the mean
-over a run that holds the idle window too. Every ECO script orders objects by
-name. The top's timing ECO still routes the trunk nets that it touches at the
-default width, since holding them left a spacing marker between two of them
-(runs/r35_r36_release_1_2.rst). The
-design review's section 4 lists the review of this release (SC-1 to SC-4)
-with its checks.
+The change uses twelve spares of the control region's islands 0 and 1 and
+rewires 26 nets, which are routed in a scratch session with every other net
+held and spliced back (integration notes, section 14). Sign-off's frozen check
+keeps release 1.2's base layers, placement, ports, pins, pin order, outline
+and clock tree, and its goals hold cells added, removed, moved and resized at
+0 and nets rerouted at 26. The patched RTL, model, bench and cases are
+patches in eco/command_ignored/ on a copy of the frozen sources, equiv
+compares the final netlist with the patched copy's synthesis, and three
+planted faults in the new logic each fail the bench. Only Metal1 to Metal5
+and Via1 to Via4 change. The design review's section 5 lists the review of
+the change (MO-1 to MO-4) with its checks.
 
-| Target | Limit | Measured (R36) |
+![Control region of release 1.2.1's top, with the twelve used spares in yellow, run R40 (runs/README.rst)](runs/eco_spares.png)
+
+The trunk rule is not restored. The rule check written for this release
+shows that the top's timing ECO has left 58 of the 60 rule nets without
+their rule since release 1.0 (the other two had none in the first routing
+either), not 16 as release 1.2's records say, because its detailed route
+writes every wire back without its rule. The third attempt,
+which routes the 60 nets again under their rules with every other net held,
+left 13 router markers, 12 of them on clk_mem_trunk over the FIFO SRAMs'
+supply pins, so it is left out of the release (runs/r37_r39_release_1_2_1.rst,
+section 3).
+
+The figures of release 1.2.1's top are listed below, as R39 and R40 measured
+them. The two runs built the same change database and gave the same figures,
+faults aside.
+
+| Target | Limit | Measured |
 |---|---|---|
-| Bench on RTL, 12 runs, with the record interrupt case | pass | pass, 12 of 12 runs (bench 17 of 17 items) |
-| Record interrupt case on the final netlists | pass | pass, in gatesim (24 of 24 items) at both levels |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 18 of 20 |
-| A mutant drawn in the record interrupt's logic | caught | none drawn there in R36, nor in two other draws (seeds 2 and 3) on the same RTL |
-| Partition setup / hold WNS, all corners and modes | 0 at sign-off | +0.097 ns / +0.048 ns |
-| Top setup / hold WNS, all corners and modes | 0 at sign-off | +0.074 ns / +0.035 ns |
-| Partition static IR drop at full load | 2.0% | 0.111% |
-| Top static IR drop at full load | 1.0% | 0.31% (VDD), 0.22% (VSS), without the partitions' power (R35, with it: 0.306%) |
+| Frozen against release 1.2's routed top | base layers, ports, pins, pin order, outline, clock tree | 6 of 6 items |
+| Cells added, removed, moved, resized | 0 | 0, 0, 0, 0 |
+| Nets rerouted | 26 (eco/command_ignored/nets.txt) | 26 |
+| equiv against the patched copy's synthesis | pass | 6 of 6 items |
+| COMMAND_IGNORED cases on the RTL and the final netlist | pass | bench 17 of 17, gatesim 24 of 24 (test=registers holds the cases) |
+| Planted faults in the new logic | each fails the bench | 3 of 3 (R40; in R39 2 of 3, one patch stale) |
+| Setup / hold WNS, all corners and modes | 0 at sign-off | +0.0706 ns / +0.0348 ns (flat timing +0.0706 / +0.0349 ns) |
 | Block skew | 0.8 ns | 0.738 ns (trunk report) |
+| Top static IR drop at full load | 1.0% | 0.305%, with the partitions (426.42 mW) |
 | Idle standard-cell power | <= 15% of full load at R = 4 | 13.79% |
-| Spare islands, count and mix | 19 and 24 islands of 18 cells | 19 and 24, every island 18 cells of the planned mix and ties |
-| Largest distance from a flop or clock gate to an island, partition / top | 250 um | 223.29 um / 223.95 um |
-| Trunk nets after the top's timing ECO | 0.40 um width and 0.42 um spacing kept | 16 of 60 rule nets routed again at the default width (miss: the hold was taken out) |
-| Lock and rebuilt, both levels | pass | pass at both levels (rebuilt 8 of 8 at the top) |
+| Trunk and clock nets rerouted by the change | none | 0 of 60 rule nets, 0 of 870 clock nets (make eco-trunk) |
+| Trunk rule nets under their rule | 60 of 60 | 2 of 60 (miss, as in releases 1.0 to 1.2) |
+| Masks that change | metal and via layers only | Metal1 to Metal5, Via1 to Via4 |
+| Spare islands, used spares named | pass | pass, 12 used, every unused input tied, worst distance 223.95 um |
+| Scan shift, four-state, gate enables | pass | 51 of 51 scan checks, 8 of 8 four-state orders, gate enables pass |
+| View arcs moved by more than 50 ps against release 1.2 | each traced | 1, rst_smp_n setup +94.5 ps at the slow corner, traced to its path (integration notes, section 14.3) |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 25 of 30 / 18 of 20, the release's five survivors; none drawn in the new logic |
 
-Open items of release 1.2 are the mutant score, 25 of 30 against 26 since
-release 1.0 (25 of 30 in R36), which stands in signoff/pending with
-its cause, and the trunk wires of the top's ECO (16 of 60 rule nets routed again at the default width). CI ran from a clean checkout of
-4ee93eb and printed `ci: 6 passed, 0 failed`.
+Open items of release 1.2.1 are the mutant score, 25 of 30 against 26 at
+both tops, listed in signoff/pending with its cause; the trunk rule (58 of 60
+rule nets at the default width); the views without derate; the partition's
+scan_en tree starting on a sg13g2_buf_1; and the tie-low cells of 29 loads
+(integration notes, section 10). CI ran from a clean checkout of 48d4263 and
+printed `ci: 7 passed, 0 failed` (24 minutes, beside R40).
 
 ## Earlier releases
+
+Release 1.2 is commit 4ee93eb. It holds the per-record interrupt (RECORD_DONE,
+IRQ_STATUS bit 3) in the base design, spare islands at both levels (19 in the
+partition, 24 at the top, 18 cells each) and sign-off power and IR drop over
+the workload's full-load window. R36 built both levels from synthesis in a
+clean clone (runs/r35_r36_release_1_2.rst). Its partition run gave `SIGNOFF
+PASS gadwall_channel: 30 passed`, and its top run failed lvs and levels
+because it ran beside the partition's, before the partition's verdict existed.
+R37 ran the top's whole sign-off again on R36's build after that verdict, and
+gave `SIGNOFF OPEN gadwall (not signed off): 30 passed; open: mutants; not
+applicable: frozen, faults, record`, with setup +0.0736 ns, hold +0.0348 ns,
+power 426.42 mW and drc clean (runs/r37_r39_release_1_2_1.rst). R39 and R40,
+release 1.2.1's runs, signed release 1.2's two levels off again on R36's
+databases.
+4ee93eb's make signoff still runs the two sign-off runs side by side, so
+release 1.2 is rebuilt with its verdicts by make signoff at 48d4263.
 
 Release 1.1 is commit 69fe6df. It added the record interrupt as an ECO on
 release 1.0.1's routed top: patches of the RTL, model, bench and cases in
@@ -121,6 +154,7 @@ empty build folder, against the limits locked in that commit:
 |---|---|---|---|
 | 1.0.1 | 4d3d321 | `make signoff` | R31 |
 | 1.1 | 69fe6df | `make signoff` (release 1.0.1's databases and the record interrupt ECO on its routed top) | R34 |
+| 1.2 | 48d4263 | `make signoff` (release 1.2's databases, then release 1.2.1's change) | R40 (R36's databases) |
 
 ![Routed top with its spare islands in yellow, run R36 (runs/README.rst)](runs/top_route.png)
 
@@ -264,9 +298,7 @@ Known weaknesses:
   clock-pin buffering that flow/common holds for the top's ECO. The formal
   harnesses repeat the port lists of the modules that they instantiate, and the
   gate-enable, flat timing and trunk wire wrappers share their argument handling. The
-  partition's clock balance repeats its gate round for the banks. The ECO's
-  placement repeats the cone copy's reading of the patch and its register
-  names (eco/place.tcl and eco/netlist.tcl).
+  partition's clock balance repeats its gate round for the banks.
 
 ## Layout of the repository
 
@@ -278,7 +310,7 @@ Known weaknesses:
 | constraints/ | SDC of each level: the flow's, and the func and shift sign-off modes |
 | flow/ | ORFS configuration and hooks of each level, floorplan generation |
 | scripts/ | floorplan and final-layout checks, spare island check, trunk report, flat timing, idle power, layout pictures, Liberty arc compare |
-| eco/ | stages of a functional ECO on the routed top (cone copy, held trunk nets, register and trunk wire compares), for a change given on make's command line |
+| eco/ | release 1.2.1's change in the metal layers alone: its patches and gate-level wiring on the spares (eco/command_ignored/), the scratch routing and splice of the touched nets, the trunk rule stage, and the trunk, clock and rule checks |
 | signoff/ | sign-off configurations, the specification's locked limits, open items |
 | doc/ | specification, interface specification, design review, integration notes |
 | runs/ | run table, run records, sign-off figures and layout pictures |
@@ -299,30 +331,34 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's tests, the bench with mutants and coverage under `signoff run
---only lock,design,bench,mutants,coverage`, the four-state check, the mutant
+--only lock,design,bench,mutants,coverage`, release 1.2.1's model tests and
+bench on its patched copy, the four-state check, the mutant
 proofs, and both levels through placement with their floorplan checks and
 `signoff run --early`. It closes with a line that counts the passed and failed
 steps and names the failed ones. build/ can be a link to a folder outside the
 checkout. Stages are rebuilt when the content of their inputs changes.
 
 `make signoff`, outside CI, rebuilds both levels of release 1.2 to GDS, each
-with its timing ECO after routing, writes the hand-off views of both levels
-into build/handoff, and runs the signoff command on the two side by side,
-whose rebuilt check compares those views with the committed ones under
+with its timing ECO after routing, and then release 1.2.1's change on the
+routed top. It writes the hand-off views of the three into build/handoff, and
+runs the signoff command on the partition, on release 1.2's top
+(signoff/gadwall.toml) and on release 1.2.1's (signoff/gadwall_eco.toml), one
+after another, since the tops' lvs and levels checks read the partition's
+verdict. Their rebuilt check compares the views with the committed ones under
 handoff/. The project's own checks of the targets that the command does not
 measure follow: the partition's final floorplan check, TopMetal2 spacing on
-both GDS, the routed top's outline, channels, origins and routing layers, the
-spare island check on each final layout, the trunk report on the routed top
-(judged at the slow corner, the fast corner for reference), the trunk wires
-after the top's ECO, flat timing of both levels in sta, the idle-power ratio,
-scan shift through every chain of both final netlists, the four-state run on
-the top's netlist and the regional gates' enable report. The manifests, which
-name the run, its commit and each configuration's verdict, come last, and a
-closing line counts the passed and failed steps. Neither make signoff nor
-make ci builds a functional ECO. `make signoff
-SIGNOFF_RUN_FLAGS=--record` renews runs/signoff.csv from the runs. The
-machine's `signoff` command is needed, and only its SIGNOFF PASS is signed
-off.
+each GDS, the routed tops' outline, channels, origins and routing layers, the
+spare island check on each final layout (with the used spares named on
+release 1.2.1's), the trunk report, the trunk wires after the top's ECO, flat
+timing in sta, the idle-power ratio, scan shift through every chain, the
+four-state run, the regional gates' enable report, and on release 1.2.1's top
+the compare of its trunk and clock wires and of its masks with release 1.2's,
+the trunk rule check and the trace of every view arc that moved by more than
+50 ps. The manifests, which name the run, its commit and each configuration's
+verdict, come last, and a closing line counts the passed and failed steps.
+`make signoff SIGNOFF_RUN_FLAGS=--record` renews runs/signoff.csv from the
+runs. The machine's `signoff` command is needed, and only its SIGNOFF PASS is
+signed off.
 
 `make handoff` writes the views and manifests of a signed build and copies the
 text views to handoff/ (integration notes, section 11), and `make pictures` the
@@ -336,10 +372,11 @@ Other targets: `channel-synth`, `channel-floorplan`, `channel-place`,
 `four-state-netlist`, `gate-enables`, `handoff`, `handoff-views`,
 `handoff-manifest`, `top-trunk-wires`, `pictures` and `formal`.
 
-A functional ECO on the routed top takes its patches and its sign-off
-configuration from make's command line, as in
-`make eco-top ECO_PATCHES="<patches>" ECO_CONFIG=<configuration>`, and make
-stops with a message when no patch is given. Its targets are `eco-sources`, `eco-model-test` and
-`eco-bench-signoff` (eco/eco.mk), and `eco-synth`, `eco-layout`, `eco-top`,
-`eco-trunk`, `eco-scan-shift`, `eco-four-state`, `eco-flat-timing`,
-`eco-gate-enables`, `handoff-eco` and `signoff-eco` (eco/layout.mk).
+Release 1.2.1's change takes its patches and its sign-off configuration from
+ECO_PATCHES and ECO_CONFIG, whose defaults are eco/command_ignored/*.patch and
+signoff/gadwall_eco.toml. Its targets are `eco-sources`, `eco-model-test`,
+`eco-bench-signoff` and `ci-eco-bench` (eco/eco.mk), and `eco-synth`,
+`eco-layout`, `eco-final-check`, `eco-trunk`, `eco-trunk-rules`,
+`eco-scan-shift`, `eco-four-state`, `eco-flat-timing`, `eco-idle-power`,
+`eco-gate-enables`, `eco-view-arcs`, `handoff-eco` and `signoff-eco`
+(eco/layout.mk), and `eco-picture`.
