@@ -340,9 +340,6 @@ scan-shift-top: top-final channel-final
 four-state-netlist: top-final channel-final
 	FOUR_STATE_BUILD=build/four_state/netlist FOUR_STATE_JOBS=4 bash tests/four_state/run.sh --netlist
 
-include eco/eco.mk
-include eco/layout.mk
-
 # =============================================================================
 # Sign-off
 # =============================================================================
@@ -398,20 +395,17 @@ idle-power:
 	  --partition-netlist $(SIGNOFF_OUT)/gadwall_channel/layout/final.v \
 	  --partition-spef $(SIGNOFF_OUT)/gadwall_channel/parasitics/typ_1p20V_25C.spef
 
-# Both levels of release 1.2 and the metal-only change of release 1.2.1 on
-# its top are built to GDS, and their hand-off views written, before the
+# Both levels are built to GDS, and their hand-off views written, before the
 # sign-off runs, which compare the views with the committed copies. The
 # partition's own views come before the top, which is built against them.
 # The sign-off runs follow one another, the partition's first, since the
-# tops' lvs and levels checks read its verdict (R36 ran two of them side by
-# side, and both failed). The manifests, which name the verdicts, come last.
-SIGNOFF_STEPS = handoff-source channel-final-check channel-views top-final-check eco-layout eco-final-check \
+# top's lvs and levels checks read its verdict. The manifests, which name the
+# verdicts, come last.
+SIGNOFF_STEPS = handoff-source channel-final-check channel-views top-final-check \
                 handoff-tests handoff-views \
-                signoff-channel signoff-top signoff-eco \
+                signoff-channel signoff-top \
                 scan-shift-channel top-trunk-final top-trunk-wires flat-timing idle-power scan-shift-top \
                 four-state-netlist gate-enables \
-                eco-trunk eco-trunk-rules eco-scan-shift eco-four-state eco-flat-timing eco-idle-power eco-gate-enables \
-                eco-view-arcs \
                 handoff-manifest
 
 signoff:
@@ -442,14 +436,6 @@ pictures: top-final channel-views
 	$(PYTHON_EXE) scripts/layout_map.py --odb $(CHANNEL_RESULTS)/6_final.odb --regions-odb $(CHANNEL_RESULTS)/3_place.odb \
 	  --paths $(PICTURES)/channel_paths.txt --highlight "spare_island*" --out $(PICTURES)/channel_route.png
 
-# The control region of release 1.2.1's top, with the used spares drawn on top
-.PHONY: eco-picture
-eco-picture: $(ECO_STAMPS)/final.done
-	@mkdir -p $(PICTURES)
-	$(PYTHON_EXE) scripts/layout_map.py --odb $(ECO_RESULTS)/6_final.odb --regions-odb $(TOP_RESULTS)/3_place.odb \
-	  --highlight "$$(grep -v '^#' $(ECO_USED_SPARES) | paste -sd ' ')" --window 2780 0 3540 330 \
-	  --width 900 --out $(PICTURES)/eco_spares.png
-
 # =============================================================================
 # Hand-off
 # =============================================================================
@@ -460,7 +446,7 @@ include flow/handoff.mk
 # =============================================================================
 # The top is placed against views of the partition's placed database,
 # so ci-channel comes before ci-top.
-CI_STEPS = model-test ci-bench ci-eco-bench four-state formal ci-channel ci-top
+CI_STEPS = model-test ci-bench four-state formal ci-channel ci-top
 
 .PHONY: ci ci-bench
 ci:

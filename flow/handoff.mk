@@ -250,18 +250,16 @@ endef
 # =============================================================================
 .PHONY: handoff handoff-views handoff-manifest handoff-update handoff-source handoff-tests \
         handoff-gadwall_channel handoff-gadwall handoff-manifest-gadwall_channel handoff-manifest-gadwall \
-        handoff-manifest-gadwall_eco handoff-lef-check gate-enables
+        handoff-lef-check gate-enables
 
 # make signoff writes the views before its sign-off runs, which compare them
 # with the committed copies, and the manifests after them. make handoff does
 # the same on a signed build and then copies the text views to handoff/.
-# An ECO's views (handoff-eco, eco/layout.mk) are written under the level
-# gadwall_eco.
-HANDOFF_LEVELS = gadwall_channel gadwall gadwall_eco
+HANDOFF_LEVELS = gadwall_channel gadwall
 
 handoff: handoff-tests handoff-source handoff-views handoff-manifest handoff-update
 
-handoff-views: handoff-gadwall_channel handoff-gadwall handoff-eco
+handoff-views: handoff-gadwall_channel handoff-gadwall
 
 handoff-manifest: $(addprefix handoff-manifest-,$(HANDOFF_LEVELS))
 
@@ -366,9 +364,6 @@ handoff-gadwall: handoff-gadwall_channel
 
 handoff-manifest-gadwall: handoff-signed-gadwall
 	$(call handoff_manifest,gadwall)
-
-handoff-manifest-gadwall_eco: handoff-signed-gadwall_eco
-	$(call handoff_manifest,gadwall_eco)
 
 # The abstract check alone, for its failing-input test
 handoff-lef-check: FORCE

@@ -70,6 +70,8 @@ STREAM_OVERFLOW  = 1 << 0
 STREAM_FLUSHED   = 1 << 1
 VALID_MISMATCH   = 1 << 2
 READBACK_FLUSHED = 1 << 3
+COMMAND_IGNORED  = 1 << 4
+ERROR_MASK       = 0x1F
 
 # IRQ_STATUS and IRQ_ENABLE
 IRQ_RUN_DONE      = 1 << 0
@@ -334,6 +336,9 @@ class GadwallModel:
         return OKAY
 
     def command(self, bits):
+        # ABORT with a start while active is taken, and the start is still flagged
+        if bits & (RUN_START | READBACK_START) and self.active is not None:
+            self.error_event(COMMAND_IGNORED)
         if bits & ABORT and self.active is not None:
             self.abort()
             return

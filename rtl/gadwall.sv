@@ -110,7 +110,7 @@ module gadwall (
   logic [25:0] stream_words;
   logic        event_run_done;
   logic        event_readback_done;
-  logic [3:0]  event_error;
+  logic [4:0]  event_error;
 
   gadwall_register_file u_register_file (
     .clk_cfg                (clk_cfg),

@@ -25,7 +25,7 @@ module gadwall_record_sequencer (
   output logic [15:0] records_done,
   output logic        event_run_done,
   output logic        event_readback_done,
-  output logic [3:0]  event_error,
+  output logic [4:0]  event_error,
 
   output logic        ctl_valid,
   output logic        ctl_start,
@@ -724,6 +724,9 @@ module gadwall_record_sequencer (
 
   // These flops are read from clk_cfg, so they are cleared on the clock edge.
   // Events are stretched to two clk_smp cycles and caught once by clk_cfg.
+  // An ignored start needs no stretch, because a command's start edge always
+  // falls on the mid-cycle clk_smp edge, one clk_smp cycle before clk_cfg
+  // samples it.
 
   logic       status_run_active_q;
   logic       status_readback_active_q;
@@ -732,6 +735,7 @@ module gadwall_record_sequencer (
   logic [5:0] event_first_q;
   logic [5:0] event_q;
   logic [5:0] event_next;
+  logic       command_ignored_q;
 
   assign event_next = {readback_flushed_next,
                        run_state & mismatch,
@@ -749,6 +753,7 @@ module gadwall_record_sequencer (
       packer_clear_count_q     <= 1'b0;
       event_first_q            <= '0;
       event_q                  <= '0;
+      command_ignored_q        <= 1'b0;
     end else begin
       status_run_active_q      <= run_state_next;
       status_readback_active_q <= readback_state_next;
@@ -756,6 +761,7 @@ module gadwall_record_sequencer (
       packer_clear_count_q     <= starting & run_start;
       event_first_q            <= event_next;
       event_q                  <= event_next | event_first_q;
+      command_ignored_q        <= !starting & (run_start | readback_start);
       if (starting && run_start) begin
         records_done_q <= '0;
       end else if (record_done) begin
@@ -771,6 +777,6 @@ module gadwall_record_sequencer (
   assign packer_clear_count     = packer_clear_count_q;
   assign event_run_done         = event_q[0];
   assign event_readback_done    = event_q[1];
-  assign event_error            = event_q[5:2];
+  assign event_error            = {command_ignored_q, event_q[5:2]};
 
 endmodule

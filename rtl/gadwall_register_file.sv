@@ -45,7 +45,7 @@ module gadwall_register_file (
   input  logic [25:0] stream_words,
   input  logic        event_run_done,
   input  logic        event_readback_done,
-  input  logic [3:0]  event_error
+  input  logic [4:0]  event_error
 );
 
   // Every flop here is cleared on a clk_cfg edge, because its outputs are
@@ -94,7 +94,7 @@ module gadwall_register_file (
   logic [20:0] ratio_q;
   logic [10:0] record_length_q;
   logic [15:0] record_count_q;
-  logic [3:0]  error_q;
+  logic [4:0]  error_q;
   logic [3:0]  irq_status_q;
   logic [3:0]  irq_enable_q;
   logic        irq_q;
@@ -105,7 +105,7 @@ module gadwall_register_file (
   logic [31:0] record_length_merged;
   logic [31:0] record_count_merged;
   logic        write_rejected;
-  logic [3:0]  error_next;
+  logic [4:0]  error_next;
   logic        record_event;
   logic [3:0]  irq_events;
   logic [3:0]  irq_status_next;
@@ -219,7 +219,7 @@ module gadwall_register_file (
     irq_enable_next = irq_enable_q;
     if (write_perform && write_strobe_q[0]) begin
       case (write_address_q)
-        ADDRESS_ERROR:      error_next      = (error_q & ~write_data_q[3:0]) | event_error;
+        ADDRESS_ERROR:      error_next      = (error_q & ~write_data_q[4:0]) | event_error;
         ADDRESS_IRQ_STATUS: irq_status_next = (irq_status_q & ~write_data_q[3:0]) | irq_events;
         ADDRESS_IRQ_ENABLE: irq_enable_next = write_data_q[3:0];
         default:            ;
@@ -283,7 +283,7 @@ module gadwall_register_file (
       ADDRESS_RECORD_LENGTH: read_value = {21'h0, record_length_q};
       ADDRESS_RECORD_COUNT:  read_value = {16'h0, record_count_q};
       ADDRESS_STATUS:        read_value = {29'h0, status_armed, status_readback_active, status_run_active};
-      ADDRESS_ERROR:         read_value = {28'h0, error_q};
+      ADDRESS_ERROR:         read_value = {27'h0, error_q};
       ADDRESS_IRQ_STATUS:    read_value = {28'h0, irq_status_q};
       ADDRESS_IRQ_ENABLE:    read_value = {28'h0, irq_enable_q};
       ADDRESS_RECORDS_DONE:  read_value = {16'h0, records_done};

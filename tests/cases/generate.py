@@ -54,6 +54,7 @@ OP_WATCHDOG     = 26
 OP_NOTE         = 27
 OP_WAIT_WORDS   = 28
 OP_RECORD_EDGE  = 29
+OP_TIMED_WRITE  = 30
 
 EXACT  = 0
 PADDED = 1
@@ -71,12 +72,23 @@ SMP = 0
 CFG = 1
 MEM = 2
 
+# stimulus start, as clk_smp edges on which clk_cfg rises or does not
+ANY_EDGE     = 0
+CFG_EDGE     = 1
+BETWEEN_EDGE = 2
+
 END           = 0xFFFF_FFFF
 RESET_PS      = 233_000
 ALL           = 0xF
 WORD_MASK     = (1 << 32) - 1
 SMP_PERIOD_NS = 7.2727
 DRIVE_NS      = 1.0      # the testbench drives its inputs this long after each clk_smp edge
+
+# The sequencer is idle from the 22nd clk_smp edge after the one that drives
+# the clock of a run's last end, and from the 21st after the edge on which an
+# ABORT write takes effect.
+END_EDGES     = 22
+ABORT_EDGES   = 21
 
 # with GADWALL_LISTING set to a folder, each script line is listed there with its source line
 LISTING       = os.environ.get('GADWALL_LISTING')
@@ -153,7 +165,7 @@ class Case:
     def drain(self, timeout_ns=60_000, quiet_ns=600):
         self.op(OP_DRAIN, timeout_ns, quiet_ns)
 
-    def play(self, lines):
+    def play(self, lines, phase=ANY_EDGE):
         first = len(self.lines)
         for line in lines:
             repeat = line.repeat
@@ -165,7 +177,7 @@ class Case:
                                        force=line.force))
                 repeat -= chunk
                 base += chunk
-        self.op(OP_STIMULUS, first, len(self.lines) - first)
+        self.op(OP_STIMULUS, first, len(self.lines) - first, phase)
         return first, len(self.lines) - first
 
     def replay(self, segment):
@@ -190,7 +202,7 @@ class Case:
                 assert self.write(address, value) == gm.OKAY
 
     def clear_events(self):
-        self.write(gm.ERROR, 0xF)
+        self.write(gm.ERROR, gm.ERROR_MASK)
         self.write(gm.IRQ_STATUS, gm.IRQ_MASK)
 
     def check_registers(self, *addresses):
@@ -260,6 +272,13 @@ class Case:
             self.model.write(*write)
         address, data = write if write else (END, 0)
         self.op(OP_RECORD_EDGE, clock, address, data, (offset & 0xFF) | (before << 8) | (after << 9))
+
+    def timed_write(self, clock, address, data, reset_ps=None, model=True):
+        """A write that takes effect on the clk_smp edge that drives the clock, optionally followed by rst_smp_n."""
+        if model:
+            assert self.model.write(address, data) == gm.OKAY
+        options = 0 if reset_ps is None else 1 | (reset_ps << 16)
+        self.op(OP_TIMED_WRITE, clock, address, data, options)
 
     def readback(self, mode=EXACT, events=(), at_once=False, wild=False):
         if not at_once:
@@ -1497,8 +1516,9 @@ def case_registers():
     case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
     case.wait_ns(300)
     case.read(gm.STATUS, 0)
-    case.read(gm.IRQ_STATUS, gm.IRQ_RUN_DONE)
-    case.write(gm.IRQ_STATUS, gm.IRQ_MASK)
+    case.read(gm.IRQ_STATUS)
+    case.read(gm.ERROR)
+    case.clear_events()
     case.write(gm.CONTROL, gm.ABORT | gm.RUN_START)
     case.wait_register(gm.STATUS, gm.ARMED, gm.ARMED)
     lines = case.random_lines(8, trigger=True, lane=0) + case.random_lines(8)
@@ -1509,6 +1529,7 @@ def case_registers():
     case.finish_run()
     case.readback()
     record_interrupt(case)
+    command_ignored(case)
     case.finish()
 
 
@@ -1615,6 +1636,214 @@ def record_interrupt(case):
         (90, lambda: between()),
     ])
     assert result.records_done == 1 and len(result.closes) == 3
+
+
+def command_ignored(case):
+    """COMMAND_IGNORED in every state, at the end of a drain on both clk_smp phases, with rst_smp_n, RW1C and axi_irq."""
+    ignored = (gm.ERROR, gm.COMMAND_IGNORED)
+
+    def check():
+        case.read(gm.ERROR)
+        case.read(gm.IRQ_STATUS)
+        case.op(OP_CHECK_IRQ, int(case.model.irq_line()))
+
+    def abort_run():
+        case.write(gm.IRQ_STATUS, gm.IRQ_RUN_DONE)
+        case.write(gm.CONTROL, gm.ABORT)
+        case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+        case.read(gm.STATUS, 0)
+
+    # starts and ABORT while idle
+    case.clear_events()
+    case.write(gm.IRQ_ENABLE, gm.IRQ_ERROR)
+    case.configure(ratio=16, length=16, count=1, channels=ALL, stream=False, clear=True)
+    case.write(gm.CONTROL, gm.ABORT)
+    check()
+    case.write(gm.CONTROL, gm.RUN_START | gm.READBACK_START)
+    case.read(gm.STATUS, gm.RUN_ACTIVE)
+    check()
+
+    # During the clear: RW1C with strobe 0 low and high, and a second event
+    # after IRQ_STATUS bit 2 alone was cleared
+    case.write(gm.CONTROL, gm.READBACK_START)
+    case.read(gm.STATUS, gm.RUN_ACTIVE)
+    check()
+    case.write(*ignored, strobe=0xE)
+    case.write(gm.ERROR, gm.ERROR_MASK & ~gm.COMMAND_IGNORED)
+    case.read(*ignored)
+    case.write(gm.IRQ_STATUS, gm.IRQ_ERROR)
+    check()
+    case.write(gm.CONTROL, gm.RUN_START)
+    check()
+    case.write(gm.CONTROL, gm.ABORT)
+    case.write(*ignored, strobe=0x1)
+    case.read(gm.ERROR, 0)
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+    check()
+    case.clear_events()
+
+    # while armed, with the enable off and on
+    case.write(gm.IRQ_ENABLE, gm.IRQ_MASK & ~gm.IRQ_ERROR)
+    case.configure(clear=False)
+    case.start_run()
+    case.write(gm.CONTROL, gm.READBACK_START)
+    check()
+    case.write(gm.IRQ_ENABLE, gm.IRQ_ERROR)
+    case.op(OP_CHECK_IRQ, 1)
+    case.clear_events()
+    case.write(gm.CONTROL, gm.ABORT | gm.READBACK_START)
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+    case.read(gm.STATUS, 0)
+    check()
+    case.clear_events()
+
+    # inside a record
+    case.configure(ratio=1024, length=4, count=2, clear=True)
+    lines = case.random_lines(2) + case.random_lines(260, trigger=True, lane=4) + case.random_lines(40)
+    lines += case.random_lines(260, trigger=True, lane=9) + case.random_lines(8)
+    case.run(lines, events=[
+        (100, lambda: case.write(gm.CONTROL, gm.RUN_START)),
+        (100, check),
+        (100, lambda: case.write(*ignored)),
+        (100, lambda: case.write(gm.CONTROL, gm.READBACK_START)),
+        (100, check),
+    ])
+    case.clear_events()
+
+    # in the hold-off, and armed between records
+    case.configure(ratio=4, length=1, count=2, clear=False)
+    lines = case.random_lines(12) + case.random_lines(30, trigger=True, lane=0)
+    lines += case.random_lines(30, trigger=True, lane=0) + case.random_lines(8)
+    case.op(OP_IDLE_MODE, 1)
+    case.start_run()
+    result = case.model.acquire(lines, end=False)
+    assert [end[0] for end in result.record_ends] == [12, 42]
+    case.play(lines, phase=CFG_EDGE)
+    case.timed_write(12 + 4, gm.CONTROL, gm.READBACK_START)
+    case.timed_write(30, gm.CONTROL, gm.RUN_START)
+    case.model.end_run()
+    case.wait_clock(END)
+    case.finish_run()
+    case.clear_events()
+
+    # during a read-back, and ABORT alone
+    case.configure(length=1024)
+    case.ready(1, chance=128)
+    case.write(gm.CONTROL, gm.READBACK_START)
+    case.expect(case.model.readback_words(case.model.run_config), PADDED)
+    case.write(gm.CONTROL, gm.RUN_START)
+    check()
+    case.write(*ignored)
+    case.write(gm.CONTROL, gm.READBACK_START)
+    check()
+    case.write(*ignored)
+    case.write(gm.IRQ_STATUS, gm.IRQ_ERROR)
+    case.write(gm.CONTROL, gm.ABORT)
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_READBACK_DONE, gm.IRQ_READBACK_DONE)
+    case.drain(quiet_ns=300)
+    case.read(gm.STATUS, 0)
+    check()
+    case.clear_events()
+
+    # A start in the clk_cfg cycle that ends on the edge setting RUN_DONE is
+    # decided on the cycle's second clk_smp edge. With the stimulus started on
+    # a clk_cfg edge, a run whose last end is in an odd clock goes idle on
+    # that second edge and the start is ignored. With an even clock it went
+    # idle on the first edge and the start is taken. A start one cycle later
+    # is always taken.
+    case.ready(0)
+    case.configure(ratio=4, length=1, count=1, clear=False)
+    for end_clock in (20, 21):
+        between = end_clock % 2 == 1
+        for command in (gm.RUN_START, gm.READBACK_START):
+            for later in (0, 1):
+                taken = later or not between
+                case.op(OP_IDLE_MODE, 1)
+                case.start_run()
+                lines = case.random_lines(end_clock) + case.random_lines(40, trigger=True, lane=0)
+                result = case.model.acquire(lines, end=False)
+                assert result.record_ends == [(end_clock, 3)]
+                if taken and command == gm.READBACK_START:
+                    case.expect(case.model.readback_words())
+                case.play(lines, phase=CFG_EDGE)
+                write_clock = end_clock + END_EDGES - (1 if between else 0) + 2 * later
+                if taken:
+                    case.model.end_run()
+                case.timed_write(write_clock, gm.CONTROL, command)
+                if not taken:
+                    case.model.end_run()
+                case.wait_clock(END)
+                case.wait_register(gm.IRQ_STATUS, gm.IRQ_RUN_DONE, gm.IRQ_RUN_DONE)
+                if taken and command == gm.READBACK_START:
+                    case.model.end_readback()
+                    case.wait_register(gm.IRQ_STATUS, gm.IRQ_READBACK_DONE, gm.IRQ_READBACK_DONE)
+                    case.drain()
+                check()
+                if taken and command == gm.RUN_START:
+                    case.read(gm.STATUS, gm.RUN_ACTIVE | gm.ARMED)
+                    abort_run()
+                    check()
+                else:
+                    case.read(gm.STATUS, 0)
+                case.clear_events()
+
+    # A read-back ended by ABORT goes idle between clk_cfg edges, so a start
+    # in the cycle ending on READBACK_DONE is ignored and one a cycle later
+    # is taken.
+    case.configure(length=1024)
+    case.ready(1, chance=128)
+    for command, later in ((gm.READBACK_START, 0), (gm.RUN_START, 0), (gm.RUN_START, 1)):
+        case.write(gm.CONTROL, gm.READBACK_START)
+        case.expect(case.model.readback_words(case.model.run_config), PADDED)
+        case.play(case.random_lines(80), phase=CFG_EDGE)
+        case.timed_write(20, gm.CONTROL, gm.ABORT, model=later)
+        case.timed_write(20 + ABORT_EDGES - 1 + 2 * later, gm.CONTROL, command)
+        if not later:
+            case.model.abort()
+        case.wait_clock(END)
+        case.wait_register(gm.IRQ_STATUS, gm.IRQ_READBACK_DONE, gm.IRQ_READBACK_DONE)
+        case.drain(quiet_ns=300)
+        check()
+        if later:
+            abort_run()
+            check()
+        case.clear_events()
+    case.ready(0)
+
+    # rst_smp_n asserted after the decision and before the next clk_cfg edge
+    # leaves the start flagged. Asserted before the decision, it ends the run
+    # first and the start is lost.
+    case.configure(length=16, clear=False)
+    for reset_ps, flagged in ((10_000, True), (2_000, False)):
+        case.start_run()
+        case.play(case.random_lines(60), phase=CFG_EDGE)
+        case.timed_write(20, gm.CONTROL, gm.RUN_START, reset_ps=reset_ps, model=flagged)
+        case.op(OP_WAIT_RESETS)
+        case.model.end_run()
+        case.model.registers[gm.IRQ_STATUS] &= ~gm.IRQ_RUN_DONE
+        case.model.stream_words = None
+        case.model.forget_envelope()
+        case.wait_clock(END)
+        case.read(gm.STATUS, 0)
+        check()
+        case.clear_events()
+
+    # rst_cfg_n clears the bit, and in a run it is taken as ABORT and flags nothing
+    case.write(gm.IRQ_ENABLE, gm.IRQ_MASK)
+    case.start_run()
+    case.write(gm.CONTROL, gm.RUN_START)
+    check()
+    case.reset(CFG)
+    case.op(OP_WAIT_RESETS)
+    case.model.reset_cfg()
+    case.model.end_run()
+    case.model.registers[gm.IRQ_STATUS] = 0
+    case.wait_register(gm.STATUS, 0x7, 0)
+    case.check_reset_values()
+    case.configure(ratio=16, length=16, count=1, channels=ALL, stream=True, clear=True)
+    lines = case.random_lines(2) + case.random_lines(18, trigger=True, lane=6) + case.random_lines(8)
+    case.run(lines)
+    case.readback()
 
 
 def case_control():
