@@ -111,6 +111,7 @@ module gadwall (
   logic        event_run_done;
   logic        event_readback_done;
   logic [4:0]  event_error;
+  logic        command_ready;
 
   gadwall_register_file u_register_file (
     .clk_cfg                (clk_cfg),
@@ -149,7 +150,8 @@ module gadwall (
     .stream_words           (stream_words),
     .event_run_done         (event_run_done),
     .event_readback_done    (event_readback_done),
-    .event_error            (event_error)
+    .event_error            (event_error),
+    .command_ready          (command_ready)
   );
 
   // ---------------------------------------------------------------------------
@@ -218,7 +220,8 @@ module gadwall (
     .fifo_flush_busy        (fifo_flush_busy),
     .fifo_free_words        (fifo_free_words),
     .channel_gate_enable    (channel_gate_enable),
-    .packer_gate_enable     (packer_gate_enable)
+    .packer_gate_enable     (packer_gate_enable),
+    .command_ready          (command_ready)
   );
 
   // ---------------------------------------------------------------------------

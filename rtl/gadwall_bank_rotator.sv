@@ -62,10 +62,12 @@ module gadwall_bank_rotator #(
   // ---------------------------------------------------------------------------
 
   // The port A enable has a register of its own, so that the macro pins are
-  // driven straight from flops.
+  // driven straight from flops. The flags are cleared on the clk_smp edge and
+  // the rows and pairs are never cleared, so the macro's read port changes
+  // only on clock edges, also when rst_smp_n is asserted between them.
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    always_ff @(posedge clk_smp) begin
       if (!rst_smp_n) begin
         bank_access[bank] <= 1'b0;
         bank_fold[bank]   <= 1'b0;
@@ -79,18 +81,14 @@ module gadwall_bank_rotator #(
       end
     end
 
-    always_ff @(posedge clk_smp or negedge rst_smp_n) begin
-      if (!rst_smp_n) begin
-        bank_row[bank] <= '0;
-      end else if (fold_d[bank] | read_d[bank] | clear) begin
+    always_ff @(posedge clk_smp) begin
+      if (fold_d[bank] | read_d[bank] | clear) begin
         bank_row[bank] <= row_d[bank];
       end
     end
 
-    always_ff @(posedge clk_smp or negedge rst_smp_n) begin
-      if (!rst_smp_n) begin
-        bank_pair[bank] <= '0;
-      end else if (fold_d[bank]) begin
+    always_ff @(posedge clk_smp) begin
+      if (fold_d[bank]) begin
         bank_pair[bank] <= pair_d[bank];
       end
     end

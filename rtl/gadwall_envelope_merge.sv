@@ -41,10 +41,15 @@ module gadwall_envelope_merge (
   logic [3:0][7:0]  row_e9;
   logic [3:0][31:0] word_e9;
 
+  // The macros' inputs change only on clk_smp edges, also when rst_smp_n is
+  // asserted between them: the flags of every stage are cleared on the edge,
+  // and the rows, pairs and words are loaded only beside a flag and never
+  // cleared. A fold whose write flag is taken on the edge that first sees the
+  // reset therefore writes a row and word loaded before it, whole.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
 
     // E7 bank read edge
-    always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    always_ff @(posedge clk_smp) begin
       if (!rst_smp_n) begin
         fold_e7[bank]  <= 1'b0;
         read_e7[bank]  <= 1'b0;
@@ -56,33 +61,25 @@ module gadwall_envelope_merge (
       end
     end
 
-    always_ff @(posedge clk_smp or negedge rst_smp_n) begin
-      if (!rst_smp_n) begin
-        row_e7[bank] <= '0;
-      end else if (bank_fold[bank] | bank_clear[bank]) begin
+    always_ff @(posedge clk_smp) begin
+      if (bank_fold[bank] | bank_clear[bank]) begin
         row_e7[bank] <= bank_row[bank];
       end
     end
 
-    always_ff @(posedge clk_smp or negedge rst_smp_n) begin
-      if (!rst_smp_n) begin
-        pair_e7[bank] <= '0;
-      end else if (bank_fold[bank]) begin
+    always_ff @(posedge clk_smp) begin
+      if (bank_fold[bank]) begin
         pair_e7[bank] <= bank_pair[bank];
       end
     end
 
     // E8 bank output registered with nothing in front of it, because the
     // macro's clock-to-output leaves little of the cycle.
-    always_ff @(posedge clk_smp or negedge rst_smp_n) begin
-      if (!rst_smp_n) begin
-        word_e8[bank] <= '0;
-      end else begin
-        word_e8[bank] <= bank_data[bank];
-      end
+    always_ff @(posedge clk_smp) begin
+      word_e8[bank] <= bank_data[bank];
     end
 
-    always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    always_ff @(posedge clk_smp) begin
       if (!rst_smp_n) begin
         fold_e8[bank]  <= 1'b0;
         read_e8[bank]  <= 1'b0;
@@ -94,18 +91,14 @@ module gadwall_envelope_merge (
       end
     end
 
-    always_ff @(posedge clk_smp or negedge rst_smp_n) begin
-      if (!rst_smp_n) begin
-        row_e8[bank] <= '0;
-      end else if (fold_e7[bank] | clear_e7[bank]) begin
+    always_ff @(posedge clk_smp) begin
+      if (fold_e7[bank] | clear_e7[bank]) begin
         row_e8[bank] <= row_e7[bank];
       end
     end
 
-    always_ff @(posedge clk_smp or negedge rst_smp_n) begin
-      if (!rst_smp_n) begin
-        pair_e8[bank] <= '0;
-      end else if (fold_e7[bank]) begin
+    always_ff @(posedge clk_smp) begin
+      if (fold_e7[bank]) begin
         pair_e8[bank] <= pair_e7[bank];
       end
     end
@@ -121,7 +114,7 @@ module gadwall_envelope_merge (
     assign merged_count = (&word_e8[bank][31:24]) ? 8'hFF : word_e8[bank][31:24] + 8'd1;
     assign merged_word  = clear_e8[bank] ? EMPTY_WORD : {merged_count, merged_max, merged_min};
 
-    always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    always_ff @(posedge clk_smp) begin
       if (!rst_smp_n) begin
         write_e9[bank] <= 1'b0;
       end else begin
@@ -129,11 +122,8 @@ module gadwall_envelope_merge (
       end
     end
 
-    always_ff @(posedge clk_smp or negedge rst_smp_n) begin
-      if (!rst_smp_n) begin
-        row_e9[bank]  <= '0;
-        word_e9[bank] <= '0;
-      end else if (fold_e8[bank] | clear_e8[bank]) begin
+    always_ff @(posedge clk_smp) begin
+      if (fold_e8[bank] | clear_e8[bank]) begin
         row_e9[bank]  <= row_e8[bank];
         word_e9[bank] <= merged_word;
       end

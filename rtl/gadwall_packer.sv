@@ -191,7 +191,11 @@ module gadwall_packer (
     end
   end
 
-  always_ff @(posedge clk_packer or negedge smp_reset_n) begin
+  // The word, its valid flag and the stop flag drive the FIFO macros' write
+  // port, so they are cleared on the clock edge and change only on edges,
+  // also when rst_smp_n is asserted between them. The regional gate is on
+  // throughout the reset.
+  always_ff @(posedge clk_packer) begin
     if (!smp_reset_n) begin
       accumulator_q      <= '0;
       fill_q             <= '0;
@@ -236,7 +240,7 @@ module gadwall_packer (
   assign write_data  = word_q;
   assign overflow    = write_valid & !write_accept & !flush_busy & !word_kind_q;
 
-  always_ff @(posedge clk_packer or negedge smp_reset_n) begin
+  always_ff @(posedge clk_packer) begin
     if (!smp_reset_n) begin
       stopped_q  <= 1'b0;
       overflow_q <= 1'b0;

@@ -49,7 +49,8 @@ module gadwall_record_sequencer (
   input  logic [8:0]  fifo_free_words,
 
   output logic [3:0]  channel_gate_enable,
-  output logic        packer_gate_enable
+  output logic        packer_gate_enable,
+  output logic        command_ready
 );
 
   // ---------------------------------------------------------------------------
@@ -736,6 +737,7 @@ module gadwall_record_sequencer (
   logic [5:0] event_q;
   logic [5:0] event_next;
   logic       command_ignored_q;
+  logic       command_ready_q;
 
   assign event_next = {readback_flushed_next,
                        run_state & mismatch,
@@ -754,6 +756,7 @@ module gadwall_record_sequencer (
       event_first_q            <= '0;
       event_q                  <= '0;
       command_ignored_q        <= 1'b0;
+      command_ready_q          <= 1'b0;
     end else begin
       status_run_active_q      <= run_state_next;
       status_readback_active_q <= readback_state_next;
@@ -762,6 +765,7 @@ module gadwall_record_sequencer (
       event_first_q            <= event_next;
       event_q                  <= event_next | event_first_q;
       command_ignored_q        <= !starting & (run_start | readback_start);
+      command_ready_q          <= 1'b1;
       if (starting && run_start) begin
         records_done_q <= '0;
       end else if (record_done) begin
@@ -778,5 +782,9 @@ module gadwall_record_sequencer (
   assign event_run_done         = event_q[0];
   assign event_readback_done    = event_q[1];
   assign event_error            = {command_ignored_q, event_q[5:2]};
+  // High from the first clk_smp edge after the reset's release, when the
+  // command edges and the state are out of reset; the register file holds a
+  // CONTROL write until then.
+  assign command_ready          = command_ready_q;
 
 endmodule

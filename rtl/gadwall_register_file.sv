@@ -45,11 +45,16 @@ module gadwall_register_file (
   input  logic [25:0] stream_words,
   input  logic        event_run_done,
   input  logic        event_readback_done,
-  input  logic [4:0]  event_error
+  input  logic [4:0]  event_error,
+  input  logic        command_ready
 );
 
-  // Every flop here is cleared on a clk_cfg edge, because its outputs are
-  // either AXI outputs or paths into clk_smp that are timed from clk_cfg.
+  // The flops behind the AXI outputs and axi_irq launch no path into clk_smp,
+  // so cfg_reset_n clears them at once, as the interface asks of a reset. The
+  // rest are cleared on a clk_cfg edge, because they launch paths into clk_smp
+  // that are timed from clk_cfg, or feed the write decision, whose clear on
+  // the edge keeps the command and configuration registers from taking a
+  // write in the cycle in which the reset is asserted.
 
   localparam logic [31:0] IDENTIFIER = 32'h4744_5044;
 
@@ -116,43 +121,55 @@ module gadwall_register_file (
   // ---------------------------------------------------------------------------
 
   // Address and data are held independently. The write takes place in the
-  // cycle after both are held, and the response follows it.
-  assign write_perform = write_address_held_q & write_data_held_q & !bvalid_q;
+  // cycle after both are held, and the response follows it. A write of
+  // CONTROL waits while the sequencer is in reset, since it could not take
+  // the command; command_ready comes from a flop cleared on a clk_smp edge.
+  assign write_perform = write_address_held_q & write_data_held_q & !bvalid_q
+                       & (command_ready | (write_address_q != ADDRESS_CONTROL));
   assign write_done    = bvalid_q & axi_bready;
 
   always_ff @(posedge clk_cfg) begin
     if (!cfg_reset_n) begin
-      awready_q            <= 1'b0;
       write_address_held_q <= 1'b0;
       write_address_q      <= '0;
-      wready_q             <= 1'b0;
       write_data_held_q    <= 1'b0;
       write_data_q         <= '0;
       write_strobe_q       <= '0;
-      bvalid_q             <= 1'b0;
-      bresp_q              <= RESPONSE_OKAY;
     end else begin
       if (awready_q && axi_awvalid) begin
         write_address_held_q <= 1'b1;
         write_address_q      <= axi_awaddr[11:2];
-        awready_q            <= 1'b0;
       end else if (write_done) begin
         write_address_held_q <= 1'b0;
-        awready_q            <= 1'b1;
-      end else if (!write_address_held_q) begin
-        awready_q            <= 1'b1;
       end
 
       if (wready_q && axi_wvalid) begin
         write_data_held_q <= 1'b1;
         write_data_q      <= axi_wdata;
         write_strobe_q    <= axi_wstrb;
-        wready_q          <= 1'b0;
       end else if (write_done) begin
         write_data_held_q <= 1'b0;
-        wready_q          <= 1'b1;
-      end else if (!write_data_held_q) begin
-        wready_q          <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_cfg or negedge cfg_reset_n) begin
+    if (!cfg_reset_n) begin
+      awready_q <= 1'b0;
+      wready_q  <= 1'b0;
+      bvalid_q  <= 1'b0;
+      bresp_q   <= RESPONSE_OKAY;
+    end else begin
+      if (awready_q && axi_awvalid) begin
+        awready_q <= 1'b0;
+      end else if (write_done || !write_address_held_q) begin
+        awready_q <= 1'b1;
+      end
+
+      if (wready_q && axi_wvalid) begin
+        wready_q <= 1'b0;
+      end else if (write_done || !write_data_held_q) begin
+        wready_q <= 1'b1;
       end
 
       if (write_perform) begin
@@ -238,7 +255,6 @@ module gadwall_register_file (
       error_q          <= '0;
       irq_status_q     <= '0;
       irq_enable_q     <= '0;
-      irq_q            <= 1'b0;
     end else begin
       command_q <= '0;
       if (write_perform && !write_rejected) begin
@@ -265,7 +281,14 @@ module gadwall_register_file (
       error_q      <= error_next;
       irq_status_q <= irq_status_next;
       irq_enable_q <= irq_enable_next;
-      irq_q        <= |(irq_status_next & irq_enable_next);
+    end
+  end
+
+  always_ff @(posedge clk_cfg or negedge cfg_reset_n) begin
+    if (!cfg_reset_n) begin
+      irq_q <= 1'b0;
+    end else begin
+      irq_q <= |(irq_status_next & irq_enable_next);
     end
   end
 
@@ -296,27 +319,35 @@ module gadwall_register_file (
   // that meets a write to the same register returns the value before it.
   always_ff @(posedge clk_cfg) begin
     if (!cfg_reset_n) begin
-      arready_q      <= 1'b0;
       read_held_q    <= 1'b0;
       read_address_q <= '0;
-      rvalid_q       <= 1'b0;
-      rdata_q        <= '0;
     end else begin
       if (arready_q && axi_arvalid) begin
-        arready_q      <= 1'b0;
         read_held_q    <= 1'b1;
         read_address_q <= axi_araddr[11:2];
-      end else if (!read_held_q && !rvalid_q) begin
+      end else if (read_held_q) begin
+        read_held_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_cfg or negedge cfg_reset_n) begin
+    if (!cfg_reset_n) begin
+      arready_q <= 1'b0;
+      rvalid_q  <= 1'b0;
+      rdata_q   <= '0;
+    end else begin
+      if (arready_q && axi_arvalid) begin
+        arready_q <= 1'b0;
+      end else if ((!read_held_q && !rvalid_q) || (rvalid_q && axi_rready)) begin
         arready_q <= 1'b1;
       end
 
       if (read_held_q) begin
-        read_held_q <= 1'b0;
-        rvalid_q    <= 1'b1;
-        rdata_q     <= read_value;
+        rvalid_q <= 1'b1;
+        rdata_q  <= read_value;
       end else if (rvalid_q && axi_rready) begin
-        rvalid_q  <= 1'b0;
-        arready_q <= 1'b1;
+        rvalid_q <= 1'b0;
       end
     end
   end

@@ -54,4 +54,37 @@ module gadwall_sram_2p256x32 (
   );
   // verilator lint_on PINCONNECTEMPTY
 
+`ifndef SYNTHESIS
+  // The macro's inputs have setup and hold times against its clock, so each
+  // input of a port may change only in the time step of a rising edge of
+  // that port's clock, and never because a reset is asserted between edges.
+  // Armed at each port's first rising edge, after the power-up values.
+  realtime a_edge_time = 0.0;
+  realtime b_edge_time = 0.0;
+  bit      a_armed = 1'b0;
+  bit      b_armed = 1'b0;
+
+  always @(posedge a_clk) begin
+    a_edge_time = $realtime;
+    a_armed = 1'b1;
+  end
+
+  always @(posedge b_clk) begin
+    b_edge_time = $realtime;
+    b_armed = 1'b1;
+  end
+
+  always @(a_read or a_address) begin
+    if (a_armed && $realtime != a_edge_time) begin
+      $error("%m: a port A input changed between rising edges of a_clk");
+    end
+  end
+
+  always @(b_write or b_address or b_data) begin
+    if (b_armed && $realtime != b_edge_time) begin
+      $error("%m: a port B input changed between rising edges of b_clk");
+    end
+  end
+`endif
+
 endmodule

@@ -102,8 +102,9 @@ module gadwall_stream_fifo (
   end
 
   // Acknowledge waits three cycles so that the packer gate is on and the
-  // write pointer has been cleared on the gated branch.
-  always_ff @(posedge clk_smp or negedge smp_reset_n) begin
+  // write pointer has been cleared on the gated branch. Cleared on the clock
+  // edge, as is every flop behind the macros' write enable.
+  always_ff @(posedge clk_smp) begin
     if (!smp_reset_n) begin
       smp_respond_count_q <= '0;
       smp_acknowledge_q   <= 1'b0;
@@ -155,7 +156,7 @@ module gadwall_stream_fifo (
 
   assign used_words = write_pointer_q - read_pointer_sync_q;
 
-  always_ff @(posedge clk_smp or negedge smp_reset_n) begin
+  always_ff @(posedge clk_smp) begin
     if (!smp_reset_n) begin
       read_pointer_sync_q <= '0;
       free_q              <= '0;
@@ -187,8 +188,10 @@ module gadwall_stream_fifo (
     mem_acknowledged_q <= mem_request_q & smp_acknowledge_sync;
   end
 
-  // The acknowledge does not wait for mem_ready: the port word is kept
-  always_ff @(posedge clk_mem or negedge mem_reset_n) begin
+  // The acknowledge does not wait for mem_ready: the port word is kept.
+  // Cleared on the clock edge, as is every flop behind the macros' read
+  // enable.
+  always_ff @(posedge clk_mem) begin
     if (!mem_reset_n) begin
       mem_respond_q     <= 1'b0;
       mem_acknowledge_q <= 1'b0;
@@ -205,9 +208,11 @@ module gadwall_stream_fifo (
   // Read pointer and crossing
   // ---------------------------------------------------------------------------
 
+  // Not cleared by the reset, since it decides the macros' read enable: the
+  // flush handshake holds reads off until a cleared pointer has crossed.
   gadwall_sync #(.WIDTH(9)) u_sync_write_gray (
     .clk       (clk_mem),
-    .reset_n   (mem_reset_n),
+    .reset_n   (1'b1),
     .data      (write_gray_q),
     .data_sync (write_gray_sync)
   );

@@ -56,10 +56,15 @@ module gadwall_tb;
   localparam int OP_WAIT_WORDS   = 28;
   localparam int OP_RECORD_EDGE  = 29;
   localparam int OP_TIMED_WRITE  = 30;
+  localparam int OP_RESET_HELD   = 31;
+  localparam int OP_RESET_WAIT   = 32;
+  localparam int OP_RESET_CMD    = 33;
 
   // expectation modes
   localparam int EXPECT_EXACT  = 0;
   localparam int EXPECT_PADDED = 1;
+  localparam int EXPECT_PREFIX = 2;
+  localparam int EXPECT_EITHER = 3;
 
   // ===========================================================================
   // Ports
@@ -233,6 +238,7 @@ module gadwall_tb;
   realtime last_mem_edge = 0;
   longint  smp_cycles = 0;
   longint  mem_cycles = 0;
+  longint  cfg_cycles = 0;
 
   // clk_cfg toggles on every rising edge of clk_smp, so their rising edges coincide.
   task automatic run_sample_clock();
@@ -262,7 +268,10 @@ module gadwall_tb;
     smp_cycles++;
   end
 
-  always @(posedge clk_cfg) last_cfg_edge = $realtime;
+  always @(posedge clk_cfg) begin
+    last_cfg_edge = $realtime;
+    cfg_cycles++;
+  end
 
   always @(posedge clk_mem) begin
     last_mem_edge = $realtime;
@@ -400,6 +409,17 @@ module gadwall_tb;
     return 1'b0;
   endfunction
 
+  // An item of mode EXPECT_EITHER holds two words for each word it expects,
+  // and each 32-bit bucket of the word may match the same bucket of either.
+  function automatic bit either_match(input logic [127:0] word, input logic [127:0] first,
+                                      input logic [127:0] second);
+    for (int bucket = 0; bucket < 4; bucket++) begin
+      if (word[32*bucket +: 32] !== first[32*bucket +: 32] && word[32*bucket +: 32] !== second[32*bucket +: 32])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   task automatic close_item();
     closed_count = item_seen[item_head];
     item_head++;
@@ -410,6 +430,15 @@ module gadwall_tb;
     received++;
     if (item_head == item_tail) begin
       fail($sformatf("unexpected word %032h on mem_data", word));
+      return;
+    end
+    if (item_mode[item_head] == EXPECT_EITHER) begin
+      index = item_first[item_head] + 2 * item_seen[item_head];
+      item_seen[item_head]++;
+      if (!either_match(word, words[index], words[index + 1]))
+        fail($sformatf("word %0d of item %0d: got %032h, expected %032h or %032h bucket by bucket",
+                       item_seen[item_head] - 1, item_head, word, words[index], words[index + 1]));
+      if (item_seen[item_head] == item_count[item_head]) close_item();
       return;
     end
     index = item_first[item_head] + item_seen[item_head];
@@ -486,9 +515,32 @@ module gadwall_tb;
     if (checks_on && $realtime != last_mem_edge) fail("mem_valid or mem_data changed between clk_mem edges");
   end
 
-  always @(axi_awready or axi_wready or axi_bvalid or axi_bresp or axi_arready or axi_rvalid or axi_rdata
-           or axi_rresp or axi_irq) begin
-    if (checks_on && $realtime != last_cfg_edge) fail("an AXI output or axi_irq changed between clk_cfg edges");
+  // Every one of these outputs resets to zero. Between clk_cfg edges they may
+  // only fall, and only in the time step in which rst_cfg_n is asserted. The
+  // outputs are judged whole 1 ps later, because a netlist without delays
+  // can clear the bits of one output in different delta cycles.
+  logic [41:0] axi_outputs;
+  logic [41:0] axi_outputs_last = '0;
+  realtime     cfg_fall_time = -1.0;
+
+  assign axi_outputs = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata,
+                        axi_rresp, axi_irq};
+
+  always @(axi_outputs) begin
+    if (checks_on && $realtime != last_cfg_edge) begin
+      if ($realtime != cfg_fall_time) fail("an AXI output or axi_irq changed between clk_cfg edges");
+      else if ((axi_outputs & ~axi_outputs_last) !== '0) fail("an AXI output or axi_irq rose at rst_cfg_n");
+    end
+    axi_outputs_last = axi_outputs;
+  end
+
+  always @(negedge rst_cfg_n) begin
+    cfg_fall_time = $realtime;
+    if (checks_on) begin
+      #(0.001);
+      if (axi_outputs !== '0)
+        fail($sformatf("AXI outputs %011h not at their reset values at rst_cfg_n", axi_outputs));
+    end
   end
 
   // ===========================================================================
@@ -732,10 +784,23 @@ module gadwall_tb;
 
   int resets_active = 0;
 
-  task automatic pulse_reset(input int which, input real delay_ns, input real length_ns);
+  // align 1 counts the delay from the next rising edge of the reset's own
+  // clock, and 2 from the first clk_mem edge that finds a word offered on
+  // mem_data (then from the next edge of the own clock).
+  task automatic pulse_reset(input int which, input real delay_ns, input real length_ns, input int align = 0);
     resets_active++;
     fork
       begin
+        if (align == 2) begin
+          do @(posedge clk_mem); while (!mem_valid);
+        end
+        if (align == 1 || (align == 2 && which != 2)) begin
+          case (which)
+            0: @(posedge clk_smp);
+            1: @(posedge clk_cfg);
+            default: @(posedge clk_mem);
+          endcase
+        end
         #(delay_ns);
         case (which)
           0: rst_smp_n = 1'b0;
@@ -779,6 +844,148 @@ module gadwall_tb;
       fail($sformatf("access after rst_cfg_n held off %0d/%0d/%0d cycles", aw_waited, w_waited, ar_waited));
     if (response !== 2'b00) fail("write after rst_cfg_n not OKAY");
     if (value !== expected) fail($sformatf("read after rst_cfg_n returned %08h, expected %08h", value, expected));
+  endtask
+
+  // A write and a read answered and held by the master, with an interrupt
+  // pending, then rst_cfg_n between edges. Every AXI output and axi_irq must
+  // be at its reset value before the next edge, and neither answer returns.
+  task automatic reset_held(input logic [11:0] address, input logic [31:0] data, input logic [1:0] response,
+                            input logic [11:0] read_address, input logic [31:0] expected);
+    int waited;
+    int aw_waited;
+    int w_waited;
+    int ar_waited;
+    @(posedge clk_cfg);
+    fork
+      axi_address_write(address, 0, aw_waited);
+      axi_data_write(data, 4'hF, 0, w_waited);
+      axi_address_read(read_address, 0, ar_waited);
+    join
+    waited = 0;
+    while (!(axi_bvalid && axi_rvalid) && waited < AXI_TIMEOUT) begin
+      @(posedge clk_cfg);
+      #(DRIVE_NS);
+      waited++;
+    end
+    if (!(axi_bvalid && axi_rvalid)) fail("write response and read data not both held before rst_cfg_n");
+    if (axi_bresp !== response) fail($sformatf("held write answered %0d, expected %0d", axi_bresp, response));
+    if (axi_rdata !== expected) fail($sformatf("held read returned %08h, expected %08h", axi_rdata, expected));
+    if (!axi_irq) fail("no interrupt pending before rst_cfg_n");
+
+    // assertion between edges
+    @(posedge clk_cfg);
+    #(5.0);
+    rst_cfg_n = 1'b0;
+    #(1.0);
+    if (axi_bvalid || axi_rvalid) fail("axi_bvalid or axi_rvalid high after rst_cfg_n was asserted");
+    if (axi_awready || axi_wready || axi_arready) fail("AXI ready output high after rst_cfg_n was asserted");
+    if (axi_bresp !== 2'b00 || axi_rdata !== '0 || axi_rresp !== 2'b00)
+      fail("axi_bresp, axi_rdata or axi_rresp not zero after rst_cfg_n was asserted");
+    if (axi_irq) fail("axi_irq high after rst_cfg_n was asserted");
+    repeat (16) @(posedge clk_cfg);
+    #(5.0);
+    rst_cfg_n = 1'b1;
+
+    // answers dropped, bus idle again
+    for (int cycle = 1; cycle <= 8; cycle++) begin
+      @(posedge clk_cfg);
+      #(DRIVE_NS);
+      if (axi_bvalid || axi_rvalid) begin
+        fail("an answer dropped by rst_cfg_n was presented again");
+        break;
+      end
+      if (cycle == 4 && !(axi_awready && axi_wready && axi_arready))
+        fail("AXI ready outputs still low four clk_cfg edges after rst_cfg_n");
+    end
+  endtask
+
+  // A read, or a write with its data, raised right after rst_cfg_n is
+  // asserted between edges and held by the master. No handshake may complete
+  // in reset, and the request must complete after the release with at most
+  // three cycles of hold-off, as one presented in the first cycle after it.
+  task automatic reset_waiting(input bit write, input logic [11:0] address, input logic [31:0] data,
+                               input logic [31:0] expected);
+    int          edges;
+    bit          aw_taken;
+    bit          w_taken;
+    bit          ar_taken;
+    bit          answered;
+    logic [31:0] value;
+    @(posedge clk_cfg);
+    #(DRIVE_NS);
+    if (!(axi_awready && axi_wready && axi_arready)) fail("AXI bus not idle before rst_cfg_n");
+    #(5.0 - DRIVE_NS);
+    rst_cfg_n = 1'b0;
+    #(0.5);
+    if (write) begin
+      axi_awaddr = address;
+      axi_awvalid = 1'b1;
+      axi_wdata = data;
+      axi_wstrb = 4'hF;
+      axi_wvalid = 1'b1;
+    end else begin
+      axi_araddr = address;
+      axi_arvalid = 1'b1;
+    end
+    #(0.5);
+    if (axi_awready || axi_wready || axi_arready) fail("AXI ready output high after rst_cfg_n was asserted");
+
+    // edges counts clk_cfg edges after the release
+    edges = 0;
+    fork
+      begin
+        repeat (16) @(posedge clk_cfg);
+        #(5.0);
+        rst_cfg_n = 1'b1;
+      end
+      while (axi_awvalid || axi_wvalid || axi_arvalid) begin
+        @(posedge clk_cfg);
+        if (rst_cfg_n) edges++;
+        aw_taken = axi_awvalid && axi_awready;
+        w_taken = axi_wvalid && axi_wready;
+        ar_taken = axi_arvalid && axi_arready;
+        if ((aw_taken || w_taken || ar_taken) && !rst_cfg_n)
+          fail("AXI request accepted while rst_cfg_n was asserted");
+        #(DRIVE_NS);
+        if (aw_taken) axi_awvalid = 1'b0;
+        if (w_taken) axi_wvalid = 1'b0;
+        if (ar_taken) axi_arvalid = 1'b0;
+        if (edges >= 5 && (axi_awvalid || axi_wvalid || axi_arvalid)) begin
+          fail("AXI request held off more than three cycles after rst_cfg_n");
+          axi_awvalid = 1'b0;
+          axi_wvalid = 1'b0;
+          axi_arvalid = 1'b0;
+        end
+      end
+    join
+
+    // answer
+    answered = 1'b0;
+    value = 'x;
+    axi_bready = write;
+    axi_rready = !write;
+    for (int cycle = 0; cycle < 8 && !answered; cycle++) begin
+      @(posedge clk_cfg);
+      if (write && axi_bvalid) begin
+        answered = 1'b1;
+        if (axi_bresp !== 2'b00) fail("write held through rst_cfg_n not OKAY");
+      end
+      if (!write && axi_rvalid) begin
+        answered = 1'b1;
+        value = axi_rdata;
+      end
+    end
+    #(DRIVE_NS);
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+    if (!answered) begin
+      fail("request held through rst_cfg_n never answered");
+      return;
+    end
+    if (write) axi_read(address, value);
+    if (value !== expected)
+      fail($sformatf("register %03h reads %08h after a request held through rst_cfg_n, expected %08h", address,
+                     value, expected));
   endtask
 
   // ===========================================================================
@@ -887,6 +1094,110 @@ module gadwall_tb;
         if (options[0]) pulse_reset(0, real'(options[31:16]) / 1000.0 - DRIVE_NS / 2.0, TIMED_RESET_NS);
       end
     join
+  endtask
+
+  // ===========================================================================
+  // Commands during rst_smp_n
+  // ===========================================================================
+
+  int holdoff_worst = -1;
+
+  // Called between clk_cfg edges. edges counts the clk_cfg edges from the
+  // call to the one on which the response is presented, -1 for none.
+  task automatic write_answer(input logic [11:0] address, input logic [31:0] data, output int edges,
+                              output realtime answer_time);
+    longint     start;
+    logic [1:0] response;
+    start = cfg_cycles;
+    edges = -1;
+    answer_time = 0;
+    fork
+      axi_write(address, data, 4'hF, 0, response);
+      begin
+        while (!axi_bvalid && cfg_cycles - start <= AXI_TIMEOUT + 4) @(posedge axi_bvalid or posedge clk_cfg);
+        if (axi_bvalid) begin
+          edges = int'(cfg_cycles - start);
+          answer_time = $realtime;
+        end
+      end
+    join
+    if (response !== 2'b00) fail($sformatf("write of %08h to %03h not OKAY", data, address));
+  endtask
+
+  // rst_smp_n alone for 16 clk_cfg cycles plus timing[3:0] clk_smp cycles,
+  // asserted timing[31:16] ps after a clk_cfg edge (at least DRIVE_NS / 2).
+  // The CONTROL write is presented so that it would take effect timing[15:8]
+  // clk_cfg edges before the last clk_cfg edge ahead of the release. A write
+  // to another register, when given, is made outside the reset and then in
+  // it, and must be answered as fast in both.
+  task automatic reset_command(input logic [31:0] command, input logic [31:0] timing, input logic [31:0] address,
+                               input logic [31:0] data);
+    int      extra;
+    int      effect;
+    int      reference;
+    int      edges;
+    int      holdoff;
+    real     phase_ns;
+    longint  origin;
+    longint  start;
+    longint  released;
+    realtime release_time;
+    realtime answer_time;
+    bit      other;
+    extra = int'(timing[3:0]);
+    phase_ns = real'(timing[31:16]) / 1000.0;
+    effect = 16 + extra / 2 - int'(timing[15:8]);
+    other = address != 32'hFFFF_FFFF;
+
+    if (other) begin
+      @(posedge clk_cfg);
+      #(DRIVE_NS / 2.0);
+      write_answer(address[11:0], data, reference, answer_time);
+    end
+
+    @(posedge clk_cfg);
+    #(DRIVE_NS / 2.0);
+    origin = cfg_cycles;
+    #(phase_ns - DRIVE_NS / 2.0);
+    rst_smp_n = 1'b0;
+    released = 0;
+    release_time = 0;
+    fork
+      begin
+        repeat (32 + extra) @(posedge clk_smp);
+        #(phase_ns);
+        rst_smp_n = 1'b1;
+        released = cfg_cycles;
+        release_time = $realtime;
+      end
+      begin
+        if (other) begin
+          write_answer(address[11:0], data, edges, answer_time);
+          if (rst_smp_n)
+            fail($sformatf("write to %03h during rst_smp_n not answered before the release", address[11:0]));
+          else if (edges != reference)
+            fail($sformatf("write to %03h during rst_smp_n answered after %0d clk_cfg edges, outside it after %0d",
+                           address[11:0], edges, reference));
+        end
+
+        // axi_write presents AW and W after its first edge and would land on the second
+        if (cfg_cycles > origin + effect - 3) fail("CONTROL write during rst_smp_n cannot be timed as asked");
+        while (cfg_cycles < origin + effect - 3) begin
+          @(posedge clk_cfg);
+          #(DRIVE_NS / 2.0);
+        end
+        start = cfg_cycles;
+        write_answer(12'h004, command, edges, answer_time);
+      end
+    join
+
+    if (edges < 0) return;
+    if (answer_time < release_time)
+      fail($sformatf("CONTROL write of %0h answered while rst_smp_n was asserted", command));
+    holdoff = int'(start + edges - released);
+    $display("%0.1f ns: CONTROL %0h held through rst_smp_n, answered on clk_cfg edge %0d after the release, %0.1f ns",
+             $realtime, command, holdoff, answer_time - release_time);
+    if (holdoff > holdoff_worst) holdoff_worst = holdoff;
   endtask
 
   // ===========================================================================
@@ -1030,7 +1341,8 @@ module gadwall_tb;
           forever begin
             if (item_head == item_tail) break;
             if (last_offer > quiet_from) quiet_from = last_offer;
-            if (item_mode[item_head] != EXPECT_EXACT && $realtime - quiet_from > a1) begin
+            if ((item_mode[item_head] == EXPECT_PADDED || item_mode[item_head] == EXPECT_PREFIX)
+                && $realtime - quiet_from > a1) begin
               close_item();
               continue;
             end
@@ -1052,7 +1364,7 @@ module gadwall_tb;
           gap_left = 0;
         end
 
-        OP_RESET: pulse_reset(int'(a0), a1 / 1000.0, a2 / 1000.0);
+        OP_RESET: pulse_reset(int'(a0), a1 / 1000.0, a2 / 1000.0, int'(a3));
 
         OP_WAIT_RESETS: begin
           wait (resets_active == 0);
@@ -1185,6 +1497,12 @@ module gadwall_tb;
 
         OP_TIMED_WRITE: timed_write(int'(a0), a1[11:0], a2, a3);
 
+        OP_RESET_HELD: reset_held(a0[11:0], a1, a0[17:16], a2[11:0], a3);
+
+        OP_RESET_WAIT: reset_waiting(a0[16], a0[11:0], a1, a2);
+
+        OP_RESET_CMD: reset_command(a0, a1, a2, a3);
+
         default: begin
           fail($sformatf("unknown script operation %0d at line %0d", code, pc - 1));
           break;
@@ -1241,6 +1559,7 @@ module gadwall_tb;
 
     repeat (4) @(posedge clk_cfg);
     if (item_head != item_tail) fail($sformatf("%0d expected word groups left open", item_tail - item_head));
+    if (holdoff_worst >= 0) $display("FIGURE command_holdoff_cycles %0d", holdoff_worst);
     $display("FIGURE cycles %0d", smp_cycles);
     $display("%0d clk_smp cycles, %0d words received", smp_cycles, received);
     if (errors == 0) $display("BENCH PASS");

@@ -29,6 +29,7 @@ mapfile -t RTL < <(python3 -c 'import json; print("\n".join(json.load(open("desi
 
 # Build
 mkdir -p "$BUILD"
+rm -f "$BUILD/obj/gadwall_tb"
 verilator --binary --timing -Wno-fatal -j 3 --top-module gadwall_tb --timescale 1ns/1ps -DFUNCTIONAL \
     -Mdir "$BUILD/obj" -o gadwall_tb \
     "${RTL[@]}" tb/gadwall_tb.sv \

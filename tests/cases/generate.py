@@ -55,10 +55,14 @@ OP_NOTE         = 27
 OP_WAIT_WORDS   = 28
 OP_RECORD_EDGE  = 29
 OP_TIMED_WRITE  = 30
+OP_RESET_HELD   = 31
+OP_RESET_WAIT   = 32
+OP_RESET_CMD    = 33
 
 EXACT  = 0
 PADDED = 1
 PREFIX = 2
+EITHER = 3
 
 # comparisons of OP_READ_COMPARE
 EQUALS_COUNT   = 0
@@ -71,6 +75,12 @@ MASKED_EQUALS  = 5
 SMP = 0
 CFG = 1
 MEM = 2
+
+# reset timing of OP_RESET: from the op, from the next edge of the reset's own
+# clock, or from a clk_mem edge that finds a word offered on mem_data
+FREE          = 0
+OWN_EDGE      = 1
+OFFERED_WORD  = 2
 
 # stimulus start, as clk_smp edges on which clk_cfg rises or does not
 ANY_EDGE     = 0
@@ -153,13 +163,21 @@ class Case:
     def wait_ns(self, time):
         self.op(OP_WAIT_NS, int(time))
 
-    def reset(self, which, delay_ps=0, length_ps=RESET_PS):
-        self.op(OP_RESET, which, delay_ps, length_ps)
+    def reset(self, which, delay_ps=0, length_ps=RESET_PS, align=FREE):
+        self.op(OP_RESET, which, delay_ps, length_ps, align)
 
     def expect(self, words, mode=EXACT):
         base = len(self.words)
         self.words.extend(words)
         self.op(OP_EXPECT, base, len(words), mode)
+        return base
+
+    def expect_either(self, words, others):
+        """Each 32-bit bucket of each word may match the same bucket in either list."""
+        base = len(self.words)
+        for word, other in zip(words, others):
+            self.words.extend([word, other])
+        self.op(OP_EXPECT, base, len(words), EITHER)
         return base
 
     def drain(self, timeout_ns=60_000, quiet_ns=600):
@@ -280,12 +298,19 @@ class Case:
         options = 0 if reset_ps is None else 1 | (reset_ps << 16)
         self.op(OP_TIMED_WRITE, clock, address, data, options)
 
-    def readback(self, mode=EXACT, events=(), at_once=False, wild=False):
+    def readback(self, mode=EXACT, events=(), at_once=False, wild=False, window=None):
+        """window (first, last, others) lets words first to last - 1 match others instead."""
         if not at_once:
             self.op(OP_IDLE_MODE, 0 if wild else 1)
         self.write(gm.CONTROL, gm.READBACK_START)
         words = self.model.readback()
-        self.expect(words, mode)
+        if window is None:
+            self.expect(words, mode)
+        else:
+            first, last, others = window
+            self.expect(words[:first], mode)
+            self.expect_either(words[first:last], others[first:last])
+            self.expect(words[last:], mode)
         for action in events:
             action()
         self.wait_register(gm.IRQ_STATUS, gm.IRQ_READBACK_DONE, gm.IRQ_READBACK_DONE, timeout=40_000)
@@ -1050,6 +1075,26 @@ def case_resets():
     case.configure(length=16)
     case.readback()
 
+    # rst_cfg_n between edges with a write response and read data held and an interrupt pending
+    # The held write is rejected, so that axi_bresp holds SLVERR.
+    case.write(gm.IRQ_ENABLE, 0x7)
+    case.write(gm.CONTROL, gm.READBACK_START)
+    case.expect(case.model.readback())
+    case.wait_register(gm.IRQ_STATUS, gm.IRQ_READBACK_DONE, gm.IRQ_READBACK_DONE, timeout=40_000)
+    case.drain()
+    case.op(OP_CHECK_IRQ, 1)
+    assert case.model.write(gm.RATIO, 3) == gm.SLVERR
+    case.op(OP_RESET_HELD, gm.RATIO | (gm.SLVERR << 16), 3, gm.ID, gm.ID_VALUE)
+    case.model.reset_cfg()
+    case.check_reset_values()
+
+    # a read and a write raised right after rst_cfg_n is asserted wait for its release
+    case.op(OP_RESET_WAIT, gm.ID, 0, gm.ID_VALUE)
+    case.model.reset_cfg()
+    case.op(OP_RESET_WAIT, gm.RATIO | (1 << 16), 99, 99)
+    case.model.reset_cfg()
+    assert case.model.write(gm.RATIO, 99) == gm.OKAY
+
     # AXI write and read in the first clk_cfg cycle after rst_cfg_n
     case.write(gm.RATIO, 99)
     case.write(gm.IRQ_ENABLE, 0x5)
@@ -1164,6 +1209,39 @@ def case_resets():
         case.write(gm.IRQ_STATUS, gm.IRQ_MASK)
         case.write(gm.IRQ_ENABLE, 0x7)
 
+    # rst_mem_n and rst_smp_n between edges while stream words are read out
+    # One channel at R = 64 writes a word about every 21 clocks, so the FIFO
+    # has been read empty when a word has just been offered.
+    case.ready(0)
+    case.configure(ratio=64, length=32, count=1, channels=0x1, stream=True, clear=False)
+    for which in (MEM, SMP):
+        lines = case.random_lines(3)
+        lines += case.random_lines(4 * 32 + 1, trigger=True, lane=case.rng.randrange(16))
+        lines += case.random_lines(8)
+        case.op(OP_IDLE_MODE, 1)
+        case.start_run()
+        result = case.model.acquire(lines, end=False)
+        case.expect(result.words, PREFIX)
+        case.play(lines)
+        case.reset(which, 3000, align=OFFERED_WORD)
+        case.op(OP_WAIT_RESETS)
+        case.wait_clock(END)
+        case.model.stream_words = None
+        if which == MEM:
+            case.model.end_run()
+            case.model.error_event(gm.STREAM_FLUSHED)
+            case.finish_run()
+            case.compare(gm.STREAM_WORDS, AT_LEAST_COUNT)
+        else:
+            case.model.cut(0)
+            case.model.end_run()
+            case.model.registers[gm.IRQ_STATUS] &= ~gm.IRQ_RUN_DONE
+            case.model.forget_envelope()
+            case.wait_register(gm.STATUS, 0x7, 0)
+            case.drain()
+            case.check_registers(gm.RECORDS_DONE, gm.ERROR, gm.IRQ_STATUS)
+        case.clear_events()
+
     # the block is whole afterwards
     case.configure(ratio=16, length=128, count=2, channels=ALL, stream=True, clear=True)
     lines = case.random_lines(2)
@@ -1173,26 +1251,73 @@ def case_resets():
     case.run(lines)
     case.readback()
 
-    # rst_smp_n a quarter period before the E10 bank writes of one clock
-    # The pairs of clock 10 are written 11 edges after the edge that drives
-    # the clock. A reset after the falling edge before that write must leave
-    # them out of the envelope, and every earlier clock folded. At R = 4 each
-    # clock writes all four banks.
+    # RUN_START and READBACK_START written during rst_smp_n alone wait for its release
+    # Each timing gives the clk_smp cycles that the reset lasts beyond 16
+    # clk_cfg cycles, the clk_cfg edges from the write's effect to the last
+    # clk_cfg edge before the release, and the assertion's phase in ps after
+    # a clk_cfg edge. The write would take effect 0.3 to 22.6 clk_smp cycles
+    # before the release at the port, which the reset synchronizer passes on
+    # two clk_smp edges later. The first timing of each command also writes
+    # RATIO during the reset.
+    timings = [(0, 0, 2500), (1, 0, 5100), (2, 1, 3300), (3, 3, 1200), (4, 6, 6100), (5, 10, 4400), (0, 11, 4400)]
+    case.configure(ratio=16, length=4, count=1, channels=ALL, stream=False, clear=False)
+    for command in (gm.RUN_START, gm.READBACK_START):
+        for index, (extra, before, phase_ps) in enumerate(timings):
+            lead = extra % 2 + phase_ps / (SMP_PERIOD_NS * 1000) + 2 * before
+            assert lead < 23 and 16 + extra // 2 - before >= (8 if index == 0 else 3)
+            other = (gm.RATIO, case.model.registers[gm.RATIO]) if index == 0 else (END, 0)
+            case.op(OP_IDLE_MODE, 1)
+            case.op(OP_RESET_CMD, command, extra | (before << 8) | (phase_ps << 16), *other)
+            case.model.records_done = 0
+            assert case.model.write(gm.CONTROL, command) == gm.OKAY
+            if command == gm.RUN_START:
+                case.wait_register(gm.STATUS, gm.ARMED, gm.ARMED)
+                case.read(gm.STATUS, gm.RUN_ACTIVE | gm.ARMED)
+                lines = stream_lines(4)
+                case.model.acquire(lines, end=False)
+                case.play(lines)
+                case.model.end_run()
+                case.wait_clock(END)
+                case.finish_run()
+            else:
+                case.expect(case.model.readback())
+                case.wait_register(gm.IRQ_STATUS, gm.IRQ_READBACK_DONE, gm.IRQ_READBACK_DONE)
+                case.drain()
+                case.read(gm.STATUS, 0)
+                case.check_registers(gm.ERROR, gm.IRQ_STATUS, gm.RECORDS_DONE, gm.STREAM_WORDS)
+                case.write(gm.IRQ_STATUS, gm.IRQ_READBACK_DONE)
+
+    # rst_smp_n between two edges of a record at R = 4, into the extrema of earlier runs
+    # The pairs of a clock are written on the 11th edge after the edge that
+    # drives the clock, and every clock writes all four banks. With the reset
+    # between the 10th and the 11th edge after clock 10 is driven, clock 9 and
+    # the clocks before it are folded. Clocks 10 to 19 reached the block before
+    # the reset, and each of their buckets may hold either the folded value or
+    # the one before. Later buckets keep the extrema of the earlier run.
     reset_clock = 10
-    reset_ps = round((11 - 0.25) * SMP_PERIOD_NS * 1000 - DRIVE_NS * 1000)
-    case.configure(ratio=4, length=64, count=1, channels=ALL, stream=False, clear=True)
-    lines = case.random_lines(2) + case.random_lines(17, trigger=True, lane=0) + case.random_lines(6)
-    case.op(OP_IDLE_MODE, 1)
-    case.start_run()
-    case.model.acquire(lines, abort_clock=reset_clock)
-    case.model.registers[gm.IRQ_STATUS] &= ~gm.IRQ_RUN_DONE
-    case.play(lines)
-    case.wait_clock(reset_clock)
-    case.reset(SMP, reset_ps)
-    case.op(OP_WAIT_RESETS)
-    case.wait_clock(END)
-    case.read(gm.IRQ_STATUS)
-    case.readback()
+    for reset_ps in (round((11 - 0.25) * SMP_PERIOD_NS * 1000 - DRIVE_NS * 1000),
+                     round(10 * SMP_PERIOD_NS * 1000 + 300)):
+        case.configure(ratio=16, length=128, count=1, channels=ALL, stream=False, clear=True)
+        case.run(case.random_lines(2) + case.random_lines(129, trigger=True, lane=case.rng.randrange(16))
+                 + case.random_lines(6))
+        case.configure(ratio=4, clear=False)
+        lines = case.random_lines(2) + case.random_lines(33, trigger=True, lane=0) + case.random_lines(6)
+        before = case.model.readback_words()
+        case.op(OP_IDLE_MODE, 1)
+        case.start_run()
+        result = case.model.acquire(lines, abort_clock=reset_clock + 10)
+        case.model.registers[gm.IRQ_STATUS] &= ~gm.IRQ_RUN_DONE
+        late = [close.bucket for close in result.closes if close.clock >= reset_clock]
+        first, last = min(late), max(late) + 1
+        assert (first, last) == (32, 72) and case.model.readback_words()[last:] == before[last:]
+        case.play(lines)
+        case.wait_clock(reset_clock)
+        case.reset(SMP, reset_ps)
+        case.op(OP_WAIT_RESETS)
+        case.wait_clock(END)
+        case.read(gm.IRQ_STATUS)
+        case.readback(window=(first, last, before))
+        case.model.forget_envelope()
     case.finish()
 
 
