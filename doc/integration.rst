@@ -396,12 +396,17 @@ Reset     Minimum length        Effect when asserted alone
 ========= ===================== =================================================================
 rst_smp_n 16 clk_cfg cycles     sequencer, partitions, packer and FIFO write side cleared. A run
           (232.7 ns)            or read-back ends without its done interrupt. The FIFO read side
-                                is flushed, except a word already offered on mem_data, which
-                                stays with mem_valid high until mem_ready takes it. Samples are
-                                ignored until the flush handshake completes.
-rst_cfg_n 16 clk_cfg cycles     register file cleared, AXI transactions dropped and the ready and
-                                valid outputs low. The sequencer takes it as ABORT, whose done
-                                event is lost. Envelope, FIFO and read-back bus are untouched.
+                                is flushed. The read side keeps delivering until the flush
+                                request reaches it, so up to four words, in order, can still be
+                                taken at mem_data after rst_smp_n is asserted. The word offered
+                                when the request arrives stays until mem_ready takes it, and the
+                                words behind it are flushed. Samples are ignored until the flush
+                                handshake completes. A CONTROL write is held, with axi_bvalid
+                                low, until the sequencer has left reset.
+rst_cfg_n 16 clk_cfg cycles     register file cleared and AXI transactions dropped. The AXI
+                                outputs and axi_irq are low from the assertion. The sequencer
+                                takes it as ABORT, whose done event is lost. Envelope, FIFO and
+                                read-back bus are untouched.
 rst_mem_n 16 clk_cfg cycles     FIFO read side, memory-writer port and both read-back stages
                                 cleared, mem_valid and rb_out low. The FIFO write side is
                                 flushed. A stream stops for the rest of the run
@@ -413,9 +418,11 @@ FIFO sides and the regional gates turning on, so all three clocks must run while
 a reset is asserted. The block needs no reset order. Resets asserted together,
 in any order and overlap, leave it in the state of all of them, and a reset
 changes an output of another domain only on that domain's clock edge. mem_valid
-and mem_data change only on clk_mem edges. rb_out is zero for two clk_mem edges
-after rst_mem_n is released, and an AXI request in the first clk_cfg cycle
-after rst_cfg_n rises is held off for at most three cycles.
+and mem_data change only on clk_mem edges. rb_out is zero on the first four
+clk_mem edges after rst_mem_n rises at the port and equals rb_in of two edges
+earlier from the fifth. An AXI request raised during rst_cfg_n, or in the first
+clk_cfg cycle after it rises, is held off for at most three cycles after the
+rise.
 
 The four-state run checked 8 assertion and release orders (together at the
 minimum length, the six orders of release, and staggered assertion) on the RTL
@@ -472,9 +479,11 @@ the longest 318 flops, on scan_in[45] and scan_in[47], and its scan shift simula
 
 Software writes RATIO, RECORD_LENGTH, RECORD_COUNT and CONFIG, then RUN_START.
 The sequencer copies them at the start, so writes during a run take effect at
-the next start. With CLEAR_ON_START set, the envelope of the enabled channels is
-cleared in 256 clk_smp cycles and the block is armed 16 cycles later, otherwise
-at once. Each record starts at the first trigger in a valid clock, closes
+the next start. The block sets up for three clk_smp cycles after RUN_START is
+decided, or longer while the flush handshake of a reset is open. With
+CLEAR_ON_START set, the envelope of the enabled channels is then cleared in 256
+clk_smp cycles and the block is armed 16 cycles later, otherwise at the end of
+the setup. Each record starts at the first trigger in a valid clock, closes
 RECORD_LENGTH intervals of R samples, and is followed by a hold-off of 4 cycles.
 RUN_DONE is raised after the last record, once the pipeline and the packer's
 last word have drained. STATUS shows RUN_ACTIVE, READBACK_ACTIVE and ARMED, and

@@ -40,15 +40,35 @@ Reset       Minimum length Effect when asserted alone
 rst_smp_n   16 clk_cfg     Sequencer, partitions, packer and FIFO write side are cleared.
             cycles         A run or read-back in progress ends without its done
             (233 ns)       interrupt. The FIFO read side is flushed through the flush
-                           handshake, except that a word already offered on mem_data
-                           stays there with mem_valid high until mem_ready takes it.
+                           handshake. The read side keeps delivering until the flush
+                           request reaches it, so up to four words, in order, can
+                           still be taken at mem_data after rst_smp_n is asserted.
+                           The word offered when the request arrives stays until
+                           mem_ready takes it, and the words behind it are flushed.
                            Samples are ignored while the reset is asserted and until
-                           the flush handshake has completed.
-rst_cfg_n   16 clk_cfg     Register file is cleared to its reset values, outstanding
-            cycles         AXI transactions are dropped, and axi_awready, axi_wready,
-                           axi_arready, axi_bvalid and axi_rvalid are low. The sequencer
-                           takes the reset as an abort (section 5.6) on a clk_smp edge.
-                           The envelope, the FIFO and the read-back bus are not touched.
+                           the flush handshake has completed. RECORDS_DONE and
+                           STREAM_WORDS read zero afterwards.
+                           The envelope keeps every fold written before the reset.
+                           A fold in flight when rst_smp_n is asserted is written
+                           whole or not at all, so each bucket holds either its
+                           value before the fold or the folded value. The envelope
+                           is otherwise unchanged by the reset.
+                           A CONTROL write is not performed while the sequencer is
+                           in reset, and its response is withheld. The write is
+                           answered, and its command takes effect as usual, at most
+                           3 clk_cfg cycles after rst_smp_n rises at the port.
+                           A CONTROL write that takes effect within one clk_smp
+                           cycle after rst_smp_n is asserted is answered at once,
+                           and the reset then clears its command, like any command
+                           taken just before a reset. Writes to other registers are
+                           answered as usual.
+rst_cfg_n   16 clk_cfg     Register file is cleared to its reset values, and
+            cycles         outstanding AXI transactions are dropped. axi_awready,
+                           axi_wready, axi_arready, axi_bvalid, axi_bresp, axi_rvalid,
+                           axi_rdata and axi_irq are cleared at the assertion, and the
+                           registers on the next clk_cfg edge. The sequencer takes the
+                           reset as an abort (section 5.6) on a clk_smp edge. The
+                           envelope, the FIFO and the read-back bus are not touched.
 rst_mem_n   16 clk_cfg     FIFO read side, memory-writer port and both read-back stages
             cycles         are cleared, and mem_valid and rb_out are low. The FIFO write
                            side is flushed through the flush handshake. A stream in
@@ -67,9 +87,9 @@ reset never changes an output of another domain except on an edge of that
 domain's clock.
 
 No port accepts a transfer while the logic behind it is in reset, and the first
-transfer after a reset is accepted normally. An AXI request presented in the first
-clk_cfg cycle after rst_cfg_n rises is held off by low ready outputs for at most
-three cycles and is then completed.
+transfer after a reset is accepted normally. An AXI request raised while rst_cfg_n
+is asserted, or in the first clk_cfg cycle after it rises, is held off by low ready
+outputs for at most three cycles after the rise and is then completed.
 
 2 Ports
 =======
@@ -122,8 +142,10 @@ rb_out      out   272   rb_in delayed by exactly two clk_mem cycles, east edge
 =========== ===== ===== ============================================================
 
 rb_out at an edge equals rb_in sampled two edges earlier. Both stages are cleared
-by rst_mem_n, so rb_out is zero for the two edges after the reset is released.
-Input and output delays are 4.0 ns.
+by rst_mem_n. rb_out is zero on the first four clk_mem edges after rst_mem_n rises
+at the port and equals rb_in of two edges earlier from the fifth, so rb_in of the
+first two edges after the release is not passed. Input and output delays are
+4.0 ns.
 
 2.4 Register interface (south, clk_cfg)
 ---------------------------------------
@@ -153,7 +175,8 @@ and axi_arprot are not implemented.
 
 axi_bresp holds the response of the last write until the next write response is
 presented, and axi_rdata and axi_rresp hold the last read data until the next read
-data are presented. rst_cfg_n clears all three to zero.
+data are presented. rst_cfg_n clears axi_bresp and axi_rdata to zero at its
+assertion, and axi_rresp is always zero.
 
 2.5 Test (south)
 ----------------
@@ -235,9 +258,10 @@ IRQ_ENABLE    3:0   (as IRQ_STATUS)   enables for axi_irq
 
 A write of RATIO, RECORD_LENGTH or RECORD_COUNT outside its range, or of CONFIG
 with CHANNEL_ENABLE zero, is rejected with SLVERR and leaves the register
-unchanged. A ratio of 3 or less is rejected, because 16 lanes can close at most
-four intervals in one clock. RUN_START with no channel enabled cannot happen,
-since that CONFIG value is rejected.
+unchanged. The range is checked on the value that the register would hold after
+the write's byte strobes. A ratio of 3 or less is rejected, because 16 lanes can
+close at most four intervals in one clock. RUN_START with no channel enabled
+cannot happen, since that CONFIG value is rejected.
 
 RATIO, RECORD_LENGTH, RECORD_COUNT and CONFIG are copied by the sequencer when a
 run or read-back starts. A write during a run is accepted and takes effect at the
@@ -306,11 +330,18 @@ always begins on a new word and leaves the envelope unchanged.
 
 A run is started by RUN_START. It clears the envelope of the enabled channels if
 CLEAR_ON_START is set, then acquires RECORD_COUNT records and ends with the
-RUN_DONE event. During the clear the block writes the empty word to every bucket,
-four buckets per channel in each clk_smp cycle (256 cycles), and ignores triggers.
-The block is armed 16 clk_smp cycles after the last clear cycle, which leaves at
-least 4 cycles between the clear's last write and the first read of a record. With
-no clear, the block is armed at once.
+RUN_DONE event. A run clears and folds only the enabled channels. The envelope of
+any other channel is left unchanged. During the clear the block writes the empty
+word to every bucket, four buckets per channel in each clk_smp cycle (256 cycles),
+and ignores triggers. The block is armed 16 clk_smp cycles after the last clear
+cycle, which leaves at least 4 cycles between the clear's last write and the first
+read of a record.
+
+The block sets up for three clk_smp cycles after the edge on which RUN_START is
+decided (section 5.8), and until the flush handshake of a reset has completed.
+With no clear it is then armed, so the first trigger that can start a record is
+in the clock captured on the third edge after the decision. With a clear, that
+trigger is in the clock captured on the 275th edge after the decision.
 
 5.2 Records and trigger alignment
 ---------------------------------
@@ -423,33 +454,53 @@ the end of its drain. COMMAND_IGNORED is set on the clk_cfg edge that ends the
 command's cycle, one cycle after the write took effect, and axi_irq rises on the
 same edge when IRQ_ENABLE bit 2 is set. The outcome of each case is given below.
 
-=============================================== ===================================================
-Case                                            COMMAND_IGNORED
-=============================================== ===================================================
-RUN_START or READBACK_START while a run (clear, set
-records or drain) or a read-back is active
-ABORT and RUN_START in one write while a run is set; ABORT is taken and RUN_START ignored
-active
-ABORT and RUN_START in one write while idle     not set; the run starts
-RUN_START and READBACK_START in one write while not set; the run starts, and READBACK_START is
-idle                                            not counted as ignored
-A start whose clk_cfg cycle ends on the edge    set if the run or read-back went idle on the
-that sets RUN_DONE or READBACK_DONE             cycle's second clk_smp edge, because the decision
-                                                reads the state before that edge; not set if it
-                                                went idle on the first, and the start is taken
-A start in the clk_cfg cycle after that         not set; the sequencer is idle at the decision
-ABORT alone, in any state                       not set
-Reset of clk_cfg, taken as ABORT                not set; the reset clears the bit
-Reset of clk_smp                                raises no event; a start ignored before the reset
-                                                was asserted is still flagged
-=============================================== ===================================================
++-------------------------------------------------+-----------------------------------------------------+
+| Case                                            | COMMAND_IGNORED                                     |
++=================================================+=====================================================+
+| RUN_START or READBACK_START while a run (clear, | set                                                 |
+| records or drain) or a read-back is active      |                                                     |
++-------------------------------------------------+-----------------------------------------------------+
+| ABORT and RUN_START in one write while a run is | set; ABORT is taken and RUN_START ignored           |
+| active                                          |                                                     |
++-------------------------------------------------+-----------------------------------------------------+
+| ABORT and RUN_START in one write while idle     | not set; the run starts                             |
++-------------------------------------------------+-----------------------------------------------------+
+| ABORT with READBACK_START, or with both starts, | set; ABORT is taken and the start is ignored        |
+| in one write while a run or read-back is active |                                                     |
++-------------------------------------------------+-----------------------------------------------------+
+| ABORT with READBACK_START, or with both starts, | not set; the start is taken, RUN_START before       |
+| in one write while idle                         | READBACK_START                                      |
++-------------------------------------------------+-----------------------------------------------------+
+| RUN_START and READBACK_START in one write while | not set; the run starts, and READBACK_START is not  |
+| idle                                            | counted as ignored                                  |
++-------------------------------------------------+-----------------------------------------------------+
+| A start whose clk_cfg cycle ends on the edge    | set if the run or read-back went idle on the        |
+| that sets RUN_DONE or READBACK_DONE             | cycle's second clk_smp edge, because the decision   |
+|                                                 | reads the state before that edge; not set if it     |
+|                                                 | went idle on the first, and the start is taken      |
++-------------------------------------------------+-----------------------------------------------------+
+| A start in the clk_cfg cycle after that         | not set; the sequencer is idle at the decision      |
++-------------------------------------------------+-----------------------------------------------------+
+| ABORT alone, in any state                       | not set                                             |
++-------------------------------------------------+-----------------------------------------------------+
+| Reset of clk_cfg, taken as ABORT                | not set; the reset clears the bit                   |
++-------------------------------------------------+-----------------------------------------------------+
+| Reset of clk_smp                                | raises no event; a start ignored before the reset   |
+|                                                 | was asserted is still flagged. A CONTROL write is   |
+|                                                 | held while the sequencer is in reset and takes      |
+|                                                 | effect at most 3 clk_cfg cycles after rst_smp_n     |
+|                                                 | rises at the port                                   |
++-------------------------------------------------+-----------------------------------------------------+
 
 A run or read-back goes idle 20 clk_smp cycles after the edge on which ABORT is
-taken or, for a run, on which its last record ends at the sequencer (section
-5.7). RUN_DONE or READBACK_DONE is set on the first clk_cfg edge after that. A
-run or read-back ended by ABORT therefore always goes idle on the second clk_smp
-edge of a clk_cfg cycle, and a start in the cycle that ends on its done event is
-flagged. The end of a last record can fall on either edge.
+taken, on which a run's last record ends at the sequencer (section 5.7), or on
+which a read-back issues its last bucket. ABORT after the last record has ended
+at the sequencer, or after a read-back has issued its last bucket, has no effect.
+RUN_DONE or READBACK_DONE is set on the first clk_cfg edge after the run or
+read-back goes idle. A run or read-back ended by ABORT therefore always goes idle
+on the second clk_smp edge of a clk_cfg cycle, and a start in the cycle that ends
+on its done event is flagged. The end of a last record, and the issue of a
+read-back's last bucket, can fall on either edge.
 
 The flag is cleared by rst_smp_n on a clk_smp edge and never asynchronously. A
 reset of clk_smp asserted after the decision and before the next clk_cfg edge
@@ -470,31 +521,35 @@ equivalent to the RTL, in which bit 4 has the same next-state logic as bits 0 to
 
 Where requests can meet on one address or resource, the outcome is as follows.
 
-==================================================== ============================================================
-Case                                                 Outcome
-==================================================== ============================================================
-AXI write and read of one register in one cycle      both complete; the read returns the value before the write
-AW before W, or W before AW                          each is accepted and held; the write takes place when both
-                                                     are held, and the response follows; one write is
-                                                     outstanding at a time
-Several reads                                        one is outstanding at a time; axi_arready is low until
-                                                     the read data has been taken
-Configuration write during a run or read-back        accepted; used from the next RUN_START or READBACK_START
-RW1C write and a new event in one cycle              the bit stays set; for ERROR bit 4 the two cannot meet
-                                                     (section 5.8)
-RUN_START or READBACK_START while either is active   ignored; release 1.2.1 sets COMMAND_IGNORED (section 5.8)
-ABORT and RUN_START in one write                     ABORT is taken and RUN_START ignored while a run is active;
-                                                     while idle, the run starts
-RUN_START and READBACK_START in one write            while idle, the run starts and READBACK_START is ignored
-                                                     without setting COMMAND_IGNORED
-Trigger during a clear, hold-off or while not armed  ignored, not counted
-Trigger in a clock that is not valid                 ignored
-Read-back and streaming                              never overlap: a read-back starts only with no run active
-FIFO full at a stream word                           STREAM_OVERFLOW, stream stops for the run (section 4.2)
-FIFO full during read-back                           read-back waits; no word is lost
-FIFO empty                                           mem_valid low
-Valids of enabled channels differ                    the clock is skipped; VALID_MISMATCH during a run
-SRAM ports A and B on one address                    never occurs: port A reads a bucket at least four cycles after
-                                                     the read of its previous fold, whose write lands three cycles
-                                                     after that read, and never on the edge of a write to it
-==================================================== ============================================================
+======================================================== ============================================================
+Case                                                     Outcome
+======================================================== ============================================================
+AXI write and read of one register in one cycle          both complete; the read returns the value before the write
+AW before W, or W before AW                              each is accepted and held; the write takes place when both
+                                                         are held, and the response follows; one write is
+                                                         outstanding at a time
+Several reads                                            one is outstanding at a time; axi_arready is low until
+                                                         the read data has been taken
+Configuration write during a run or read-back            accepted; used from the next RUN_START or READBACK_START
+RW1C write and a new event in one cycle                  the bit stays set; for ERROR bit 4 the two cannot meet
+                                                         (section 5.8)
+RUN_START or READBACK_START while either is active       ignored; release 1.2.1 sets COMMAND_IGNORED (section 5.8)
+ABORT and RUN_START in one write                         ABORT is taken and RUN_START ignored while a run is active;
+                                                         while idle, the run starts
+RUN_START and READBACK_START in one write                while idle, the run starts and READBACK_START is ignored
+                                                         without setting COMMAND_IGNORED
+ABORT with READBACK_START, or both starts, in one write  ABORT is taken, and the start is ignored and sets
+                                                         COMMAND_IGNORED, while a run or read-back is active;
+                                                         while idle, the start is taken, RUN_START before
+                                                         READBACK_START, and nothing is flagged
+Trigger during a clear, hold-off or while not armed      ignored, not counted
+Trigger in a clock that is not valid                     ignored
+Read-back and streaming                                  never overlap: a read-back starts only with no run active
+FIFO full at a stream word                               STREAM_OVERFLOW, stream stops for the run (section 4.2)
+FIFO full during read-back                               read-back waits; no word is lost
+FIFO empty                                               mem_valid low
+Valids of enabled channels differ                        the clock is skipped; VALID_MISMATCH during a run
+SRAM ports A and B on one address                        never occurs: port A reads a bucket at least four cycles after
+                                                         the read of its previous fold, whose write lands three cycles
+                                                         after that read, and never on the edge of a write to it
+======================================================== ============================================================

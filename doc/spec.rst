@@ -399,14 +399,17 @@ during a run. The states are listed below.
 ========= ============================== ============================================== ========================
 State     Entered on                     Work                                           Left for
 ========= ============================== ============================================== ========================
-idle      reset, or the end of a run or  all five regional gates off                    clear, armed or
-          read-back                                                                     read-back
-clear     RUN_START with CLEAR_ON_START  ctl_clear for rows 0 to 255, one row per       armed
-          set                            clock, then a wait of 16 clocks, with triggers
+idle      reset, or the end of a run or  all five regional gates off                    setup
+          read-back
+setup     RUN_START or READBACK_START    gates on, for 3 clocks and until the flush     clear, armed or
+                                         handshake of a reset has completed             read-back
+clear     setup after RUN_START with     ctl_clear for rows 0 to 255, one row per       armed
+          CLEAR_ON_START set             clock, then a wait of 16 clocks, with triggers
                                          ignored
-armed     the end of the clear,          waits for the first trigger in a valid clock   record
-          RUN_START with no clear, or
-          the hold-off with records left
+armed     the end of the clear, setup    waits for the first trigger in a valid clock   record
+          after RUN_START with no clear,
+          or the hold-off with records
+          left
 record    a trigger                      ctl_start at smp_trig_lane, end masks and      hold-off
                                          buckets, and ctl_stop in the clock of the last
                                          end
@@ -414,7 +417,7 @@ hold-off  the last end of a record       4 clocks from the clock of the last end
                                          triggers ignored                               the last record
 drain     the hold-off after the last    waits for the pipeline and the packer's pad    idle
           record, or an abort of a run   word, then raises RUN_DONE
-read-back READBACK_START                 buckets 0 to RECORD_LENGTH - 1, one bucket of  idle, with READBACK_DONE
+read-back setup after READBACK_START     buckets 0 to RECORD_LENGTH - 1, one bucket of  idle, with READBACK_DONE
                                          each enabled channel per clock, paced by FIFO
                                          free space
 abort     ABORT, or rst_cfg_n asserted   ctl_stop with an empty end mask, and the pairs drain after a run, idle
@@ -471,14 +474,15 @@ A reset of one side reaches the other side only as a flush request, which is
 answered by an acknowledge. The handshake in each direction is listed below.
 
 ========= ======================= =================== ================================= ========================
-Reset     Cleared at once         Request             Flushed on the other side         Acknowledge
+Reset     Cleared                 Request             Flushed on the other side         Acknowledge
 ========= ======================= =================== ================================= ========================
 rst_mem_n FIFO read side, port    gadwall_sync on the write pointer, packer and the     gadwall_sync on clk_mem
           registers, read-back    ungated clk_smp     words in flight, with the stream
           stages                                      or read-back stopped
 rst_smp_n sequencer, partitions,  gadwall_sync on     storage, SRAM output register and gadwall_sync on clk_smp,
-          packer, FIFO write side clk_mem             skid buffer, but not a word       sent without waiting for
-                                                      offered at mem_data               mem_ready
+          packer, FIFO write side clk_mem             skid buffer, but not the word     sent without waiting for
+                                                      offered at mem_data when the      mem_ready
+                                                      request arrives
 ========= ======================= =================== ================================= ========================
 
 After the handshake the FIFO is empty, apart from a word still offered at
@@ -492,8 +496,10 @@ rst_mem_n with the packer gate off The write side's flush synchronizer runs on t
                                    pending flush forces the packer gate on until the flush is acknowledged.
 rst_mem_n during read-back         The read-back stops and READBACK_FLUSHED and READBACK_DONE are set, so
                                    no later bucket moves into the place of a lost word.
-rst_smp_n with a word offered      The word at mem_data and mem_valid stay until mem_ready takes the word,
-                                   and all words behind it are flushed.
+rst_smp_n with a word offered      The read side keeps delivering until the flush request reaches it, so up
+                                   to four words, in order, can still be taken at mem_data after rst_smp_n
+                                   is asserted. The word offered when the request arrives stays until
+                                   mem_ready takes it, and the words behind it are flushed.
 end of a run                       The partial stream word is padded and written before any read-back word.
 ================================== ========================================================================
 
@@ -972,6 +978,30 @@ domain. They therefore change only on the edges from which those paths are timed
 gate enables reset to on, so that gated regions receive the edges that synchronous
 clears need. The partitions get rst_smp_n from the top's synchronizer, asserted
 asynchronously and released synchronously.
+
+In the register file, the flops behind axi_awready, axi_wready, axi_arready,
+axi_bvalid, axi_bresp, axi_rvalid, axi_rdata and axi_irq launch no path into
+clk_smp. They are cleared asynchronously from the synchronized reset, so these
+outputs fall at the assertion of rst_cfg_n and no request is accepted during the
+reset. axi_rresp is constant zero. The held address and data and the command,
+configuration, ERROR and IRQ registers are cleared on a clk_cfg edge, because they
+launch paths into clk_smp or feed the write decision.
+
+The register file performs no CONTROL write while the sequencer is in reset. The
+sequencer's reset state reaches clk_cfg through command_ready_q, which is cleared
+on a clk_smp edge and set on the first clk_smp edge after the synchronized reset
+is released. Until it is set, the response to a CONTROL write is withheld.
+
+No SRAM input changes between edges of its port's clock because a reset is
+asserted. In the partition, the stage flags of the bank rotator and the envelope
+merge (access, fold, read, clear and write) are cleared on the clk_smp edge, and
+the rows, pairs and merged words are loaded only beside a flag and never cleared.
+In the top, the packer's word, valid and stop flags and the stream FIFO's
+acknowledge and registered read pointer, which drive the macros' write port, are
+cleared on the clk_smp edge. The flops that decide the read enable are cleared on
+the clk_mem edge or are not reset. The write-pointer synchronizer on clk_mem is
+not reset, because the flush handshake holds reads off until a cleared pointer has
+crossed.
 
 13 Sign-off
 ===========
