@@ -717,6 +717,25 @@ for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   }
 }
 
+# A bank still early with no later tap within reach gets delay buffers in
+# front of its clock buffer, as an early gate does, since the skew targets
+# count the banks' clock pins with the flops.
+clock_parasitics
+dict for {bank pins} $banks {
+  set times {}
+  foreach pin $pins {
+    lappend times [clock_arrival $bank [[$pin getMTerm] getName]]
+  }
+  set error [expr {[mean $times] - $bank_time}]
+  if {$error >= -$tolerance} {
+    continue
+  }
+  set count [expr {max(1, round(-$error / $::env(CLOCK_DELAY_STEP)))}]
+  utl::info FLW 913 [format "%s: clock at %.3f ns, %d delay buffers in front of its clock buffer" \
+    [$bank getName] [mean $times] $count]
+  delay_pin [[$block findInst "[$bank getName]_clock_buffer"] findITerm A] $count
+}
+
 # Bank buffers load the taps they join, so the gates get one more round.
 # A gate still over the gate slew after it gets a delay buffer of its own,
 # since the ECO would put one there anyway.

@@ -77,11 +77,12 @@ export CLOCK_SKEW_SLACK         = 0.30
 export CLOCK_SKEW_LIMIT         = 0.25
 
 # The banks are clocked this far ahead of the gates' target, and no further
-# ahead of the latest flop than the skew limit. The specification allows
-# 0.6 ns. Each bank gets its own clock buffer.
+# ahead of the latest flop than the skew limit. Their clock pins count in the
+# partition's 0.6 ns of skew, so the limit leaves 0.2 ns for routing; the
+# read path keeps over 1 ns of slack. Each bank gets its own clock buffer.
 export SRAM_CLOCK_PINS          = A_CLK B_CLK
-export SRAM_CLOCK_LEAD          = 0.35
-export SRAM_CLOCK_SKEW          = 0.55
+export SRAM_CLOCK_LEAD          = 0.15
+export SRAM_CLOCK_SKEW          = 0.40
 export SRAM_CLOCK_BUFFER        = sg13g2_buf_8
 export SRAM_CLOCK_BUFFER_DELAY  = 0.12
 
