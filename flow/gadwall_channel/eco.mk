@@ -26,6 +26,8 @@ export ECO_CLOCK_BUFFER    = sg13g2_buf_4
 export ECO_CLOCK_SLEW      = 0.17
 
 # Gates of paths inside the setup margin with a slower output edge than this
-# get a buffer beside them.
-export ECO_PATH_SLEW       = 0.40
+# get a buffer beside them. The sync clears from rst_smp_n end in a21oi_2
+# gates on 45 fF of wire at 0.36 ns, which sign-off's derate on the port's
+# whole launch clock read 0.2 ns worse than the ECO's extraction.
+export ECO_PATH_SLEW       = 0.30
 export ECO_ISOLATION_BUFFER = sg13g2_buf_4
