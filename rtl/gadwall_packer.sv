@@ -191,42 +191,51 @@ module gadwall_packer (
     end
   end
 
-  // The word, its valid flag and the stop flag drive the FIFO macros' write
-  // port, so they are cleared on the clock edge and change only on edges,
-  // also when rst_smp_n is asserted between them. The regional gate is on
-  // throughout the reset.
-  always_ff @(posedge clk_packer) begin
+  always_ff @(posedge clk_packer or negedge smp_reset_n) begin
     if (!smp_reset_n) begin
       accumulator_q      <= '0;
       fill_q             <= '0;
       accumulator_kind_q <= 1'b0;
-      word_q             <= '0;
-      word_valid_q       <= 1'b0;
       word_kind_q        <= 1'b0;
     end else if (begin_pulse) begin
       accumulator_q      <= '0;
       fill_q             <= '0;
-      word_valid_q       <= 1'b0;
     end else if (chunk_valid_q) begin
       accumulator_kind_q <= chunk_kind_q;
       if (fill_total[4]) begin
-        word_q        <= accumulator_q | (chunk_rotated & keep_mask);
-        word_valid_q  <= 1'b1;
         word_kind_q   <= chunk_kind_q;
         accumulator_q <= chunk_rotated & ~keep_mask;
       end else begin
-        word_valid_q  <= 1'b0;
         accumulator_q <= accumulator_q | chunk_rotated;
       end
       fill_q <= fill_total[3:0];
     end else if (pad_request && fill_q != 4'd0) begin
-      word_q        <= accumulator_q;
-      word_valid_q  <= 1'b1;
       word_kind_q   <= accumulator_kind_q;
       accumulator_q <= '0;
       fill_q        <= '0;
+    end
+  end
+
+  // The word and its valid flag drive the FIFO macros' write port, so they
+  // change only on clock edges, also when rst_smp_n is asserted between them.
+  // The flag is cleared on the edge, with the regional gate on throughout the
+  // reset, and the word is never cleared, since a clear in front of it lay on
+  // the packer's slowest path.
+  always_ff @(posedge clk_packer) begin
+    if (!smp_reset_n || begin_pulse) begin
+      word_valid_q <= 1'b0;
+    end else if (chunk_valid_q) begin
+      word_valid_q <= fill_total[4];
     end else begin
-      word_valid_q  <= 1'b0;
+      word_valid_q <= pad_request && fill_q != 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk_packer) begin
+    if (!begin_pulse && chunk_valid_q && fill_total[4]) begin
+      word_q <= accumulator_q | (chunk_rotated & keep_mask);
+    end else if (!begin_pulse && !chunk_valid_q && pad_request && fill_q != 4'd0) begin
+      word_q <= accumulator_q;
     end
   end
 
