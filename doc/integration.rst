@@ -651,24 +651,21 @@ signoff command, OpenROAD and OpenROAD-flow-scripts with the IHP SG13G2 platform
 Python 3 with pytest, with the kit under $PDK_ROOT. build/ can be a link to a
 folder outside the checkout.
 
-`make signoff` does the whole rebuild of releases 1.2 and 1.2.1 in one pass.
-It builds the partition and then the top to GDS, each with its own timing ECO
-after routing, then release 1.2.1's change on the routed top, writes the
-hand-off views of the three into build/handoff/, and runs the signoff command
-on the partition, on release 1.2's top and on release 1.2.1's, one after
-another. Their
-rebuilt check compares the text views just written with the copies committed
-under handoff/. The project's own checks of both levels follow, among them the
-island check on each final layout (section 13) and the trunk wire compare on
-the top's, and the manifests come last, since they give each configuration's
-verdict. The steps run as separate make runs, each even when an earlier one
-failed, and the closing line counts them and names the failed ones. `make
-handoff` writes the views and manifests of a build that has been signed off
-and then copies the text views to handoff/, which is how a changed design's
-views are committed.
+`make signoff` does the whole rebuild of release 1.3 in one pass. It builds
+the partition and then the top to GDS, each with its own timing ECO after
+routing, writes the hand-off views of both into build/handoff/, and runs the
+signoff command on the partition and then on the top. Their rebuilt check
+compares the text views just written with the copies committed under
+handoff/. The project's own checks of both levels follow, among them the
+island check on each final layout (section 13), the trunk report on both
+final layouts and the trunk wire compare on the top's, and the manifests come
+last, since they give each configuration's verdict. The steps run as separate
+make runs, each even when an earlier one failed, and the closing line counts
+them and names the failed ones. `make handoff` writes the views and manifests
+of a build that has been signed off and then copies the text views to
+handoff/, which is how a changed design's views are committed.
 
-make ci runs release 1.2.1's model tests and bench on its patched copy. The
-earlier releases are rebuilt from their own commits, each from a clean
+The earlier releases are rebuilt from their own commits, each from a clean
 checkout with the limits locked in it, as listed below.
 
 ======= ======= ========================================== ===========
@@ -677,8 +674,9 @@ Release Commit  Command                                    Release run
 1.0.1   4d3d321 `make signoff` from a clean checkout       R31
 1.1     69fe6df `make signoff` from a clean checkout, with R34
                 release 1.1's ECO on the routed top
-1.2     3e6a2e8 `make signoff`, which builds release 1.2   R39 (R36's
+1.2     48d4263 `make signoff`, which builds release 1.2   R40 (R36's
                 and then release 1.2.1                     databases)
+1.2.1   48d4263 the same run                               R40
 ======= ======= ========================================== ===========
 
 The partition runs at NUM_CORES threads (6) and the top at TOP_NUM_CORES (10).
@@ -981,12 +979,16 @@ Release 1.2.1 adds ERROR bit 4 (COMMAND_IGNORED), which also raises IRQ_STATUS
 bit 2, in the metal layers alone, on release 1.2's routed top. The interface
 specification's section 5.8 defines the bit and its cases. The partition is
 release 1.2's, and its GDS, views and sign-off run are used unchanged.
+Release 1.3 holds the bit in its RTL and builds both levels anew, so this
+section describes the layout of commit 48d4263, whose views were committed
+under handoff/gadwall_eco/ up to commit 8e5c7f5. The change's scripts in eco/
+run at that commit.
 
 - Ports, pins, pin order, outline, base layers, placement and clock tree of the
   top are release 1.2's, as sign-off's frozen check confirms. No cell was
   added, removed, moved or resized, and 26 nets were routed again.
 - A chip that takes release 1.2.1 reads the top's views from
-  handoff/gadwall_eco/, whose cell is named gadwall. The views differ from
+  handoff/gadwall_eco/ at commit 8e5c7f5, whose cell is named gadwall. The views differ from
   release 1.2's in a few arcs (section 14.3).
 - Software that reads ERROR sees bit 4 where release 1.2 read zero. A start
   that is ignored now raises IRQ_STATUS bit 2, and axi_irq with it when

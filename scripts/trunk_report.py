@@ -7,15 +7,20 @@
 Run it from the project's root as `python3 scripts/trunk_report.py`, with
 --odb for a database other than the one after the clock tree and --spef for
 the extracted parasitics of a routed database. Without --spef the wires are
-placement estimates. Each corner is measured by openroad in a session of its
-own, and the first corner given is judged. The exit status is 1 when a
-target is missed and 2 when the report can't be made.
+placement estimates. The partition's flops and banks are measured on its
+final layout with its own extraction (--partition-odb, by default the
+partition's 6_final.odb where it exists), and --partition-only reports that
+level alone. Each corner of each level is measured by openroad in a session
+of its own, and the first corner given is judged. The exit status is 1 when
+a target is missed and 2 when the report can't be made.
 """
 
 import argparse
+import contextlib
 import json
 import os
 import re
+import statistics
 import subprocess
 import sys
 import tempfile
@@ -28,6 +33,10 @@ SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 PARTITION = "gadwall_channel"
 RESULTS = Path("build/gadwall/results/ihp-sg13g2/gadwall/base")
 PARTITION_RESULTS = Path("build/gadwall_channel/results/ihp-sg13g2/gadwall_channel/base")
+
+# Memories of the Gadwall-PDD specification, section 6
+BANKS = 4                       # envelope banks in each partition, 16 in the block
+FIFO_SRAMS = 4                  # stream FIFO, port A on clk_mem, port B on clk_smp
 
 CORNERS = {
     "slow": ("sg13g2_stdcell_slow_1p08V_125C", "slow_1p08V_125C"),
@@ -62,15 +71,47 @@ class ReportError(Exception):
 # =============================================================================
 # Inputs
 # =============================================================================
-def liberty_files(corner, views):
+def cell_libraries(corner):
     cell, suffix = CORNERS[corner]
     files = [PLATFORM / "lib" / f"{cell}.lib",
-             PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_sram/lib" / f"{SRAM}_{suffix}.lib",
-             views / f"{PARTITION}_{corner}.lib"]
+             PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_sram/lib" / f"{SRAM}_{suffix}.lib"]
     for path in files:
         if not path.is_file():
             raise ReportError(f"no Liberty file {path}")
     return files
+
+
+def liberty_files(corner, views):
+    view = views / f"{PARTITION}_{corner}.lib"
+    if not view.is_file():
+        raise ReportError(f"no Liberty file {view}")
+    return cell_libraries(corner) + [view]
+
+
+def partition_layout(args):
+    """The partition's final database, SDC and SPEF, or None where it has no
+    final database and none was named."""
+    odb = args.partition_odb or PARTITION_RESULTS / "6_final.odb"
+    if args.partition_odb is None and not odb.is_file():
+        return None
+    layout = {"odb": odb,
+              "sdc": args.partition_sdc or odb.with_suffix(".sdc"),
+              "spef": args.partition_spef or odb.with_suffix(".spef")}
+    for path in layout.values():
+        if not path.is_file():
+            raise ReportError(f"no file {path}")
+    return layout
+
+
+def spef_link(spef, folder):
+    """A link to the SPEF in the scratch folder, where corner_spef.tcl then
+    writes its scaled copies, never beside the flow's results."""
+    folder.mkdir(parents=True, exist_ok=True)
+    link = folder / spef.name
+    if link.is_symlink() or link.exists():
+        link.unlink()
+    link.symlink_to(spef.resolve())
+    return link
 
 
 def internal_latency(corner, views):
@@ -100,31 +141,62 @@ def default_views():
     return Path("build/gadwall/partition_views")
 
 
-def measure(args, corner, views, scratch):
-    out = Path(scratch) / f"{corner}.json"
+def session(args, script, env, out, what):
+    """Runs one openroad session and reads the JSON that it writes."""
+    command = [args.openroad, "-exit", "-no_init", "-threads", str(args.threads),
+               str(Path(__file__).with_name(script))]
+    try:
+        run = subprocess.run(command, env=env, capture_output=True, text=True, timeout=args.timeout)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise ReportError(f"openroad did not finish {what}: {error}")
+    out.with_suffix(".log").write_text(run.stdout + run.stderr)
+    if run.returncode != 0 or not out.is_file():
+        tail = "\n".join((run.stdout + run.stderr).strip().splitlines()[-5:])
+        raise ReportError(f"openroad failed on {what}:\n{tail}")
+    try:
+        return json.loads(out.read_text())
+    except json.JSONDecodeError as error:
+        raise ReportError(f"unreadable measurement of {what}: {error}")
+
+
+def measure(args, corner, views, scratch, spef):
+    out = scratch / f"{corner}.json"
     env = dict(os.environ,
                TRUNK_CORNER=corner,
                TRUNK_LIBS=" ".join(str(path) for path in liberty_files(corner, views)),
                TRUNK_ODB=str(args.odb), TRUNK_SDC=str(args.sdc), TRUNK_RC=str(args.rc),
-               TRUNK_PARASITICS=str(args.spef or ""),
+               TRUNK_PARASITICS=str(spef or ""),
                TRUNK_PARTITION=PARTITION, TRUNK_OUT=str(out),
-               TRUNK_SPEF=str(Path(scratch) / f"{corner}_estimate.spef"), PLATFORM_DIR=str(PLATFORM))
-    command = [args.openroad, "-exit", "-no_init", "-threads", str(args.threads),
-               str(Path(__file__).with_name("trunk_measure.tcl"))]
-    try:
-        run = subprocess.run(command, env=env, capture_output=True, text=True, timeout=args.timeout)
-    except (OSError, subprocess.TimeoutExpired) as error:
-        raise ReportError(f"openroad did not finish the {corner} corner: {error}")
-    log = Path(scratch) / f"{corner}.log"
-    log.write_text(run.stdout + run.stderr)
-    if run.returncode != 0 or not out.is_file():
-        tail = "\n".join((run.stdout + run.stderr).strip().splitlines()[-5:])
-        raise ReportError(f"openroad failed on the {corner} corner:\n{tail}")
-    try:
-        data = json.loads(out.read_text())
-    except json.JSONDecodeError as error:
-        raise ReportError(f"unreadable measurement of the {corner} corner: {error}")
+               TRUNK_SPEF=str(scratch / f"{corner}_estimate.spef"), PLATFORM_DIR=str(PLATFORM))
+    data = session(args, "trunk_measure.tcl", env, out, f"the top's {corner} corner")
     data["sdc_limits"] = sdc_slew_limits(Path(f"{out}.sdc"))
+    return data
+
+
+def measure_partition(args, corner, layout, scratch, spef):
+    out = scratch / f"partition_{corner}.json"
+    env = dict(os.environ,
+               TRUNK_CORNER=corner,
+               TRUNK_LIBS=" ".join(str(path) for path in cell_libraries(corner)),
+               TRUNK_ODB=str(layout["odb"]), TRUNK_SDC=str(layout["sdc"]),
+               TRUNK_PARASITICS=str(spef), TRUNK_SRAM=SRAM, TRUNK_OUT=str(out))
+    data = session(args, "partition_clock.tcl", env, out, f"the partition's {corner} corner")
+    for key in ("flops", "banks"):
+        if not isinstance(data.get(key), list) or not data[key]:
+            raise ReportError(f"the partition's {corner} corner has no {key}")
+    for entry in data["flops"] + data["banks"]:
+        if not all(isinstance(entry.get(key), (int, float)) for key in ("early", "late")):
+            raise ReportError(f"no early and late arrival in {entry}")
+    banks = {}
+    for entry in data["banks"]:
+        banks.setdefault(entry["bank"], {})[entry["term"]] = entry
+    if len(banks) != BANKS:
+        raise ReportError(f"found {len(banks)} banks in the partition, {BANKS} expected")
+    for bank, terms in banks.items():
+        if sorted(terms) != ["A_CLK", "B_CLK"]:
+            raise ReportError(f"bank {bank} has clock pins {', '.join(sorted(terms))}, A_CLK and B_CLK expected")
+    data["by_bank"] = banks
+    data["parasitics"] = f"read from SPEF {layout['spef']} at the {corner} corner's capacitance"
     return data
 
 
@@ -253,8 +325,62 @@ def short(pin):
     return pin.rsplit("/", 1)[0]
 
 
-def figures(data, corner, views):
-    """Rows of (target, limit text, figure, passed, note) for one corner."""
+def span(sinks):
+    """Skew over (latency, label) pairs, with its earliest and latest sink."""
+    first = min(sinks)
+    last = max(sinks)
+    return last[0] - first[0], f"{first[0]:.3f} at {first[1]} to {last[0]:.3f} at {last[1]}"
+
+
+def fifo_pins(entries, term, clock):
+    pins = [entry for entry in entries if entry["pin"].endswith(f"/{term}")]
+    if len(pins) != FIFO_SRAMS or len(pins) != len(entries):
+        raise ReportError(f"{clock} reaches {len(entries)} SRAM clock pins, {len(pins)} of them {term}, "
+                          f"{FIFO_SRAMS} {term} pins expected")
+    return pins
+
+
+def partition_rows(part):
+    """Rows of the partition's own clock over its flops and banks, from its
+    clock port."""
+    rows = []
+    flops = [(nominal(entry), entry["pin"]) for entry in part["flops"]]
+    banks = [(nominal(entry), entry["pin"]) for entry in part["banks"]]
+    skew, where = span(flops + banks)
+    rows.append(("clk_smp skew inside a partition, flops and banks", f"{LIMITS['partition_skew']:.2f}", skew,
+                 skew <= LIMITS["partition_skew"], f"{len(flops)} flop and {len(banks)} bank clock pins, {where}"))
+    skew, where = span(flops)
+    rows.append(("clk_smp skew inside a partition, flops", "info", skew, None, where))
+    skew, where = span(banks)
+    rows.append(("clk_smp skew inside a partition, banks", "info", skew, None, where))
+
+    # bank insertion and lead
+    first = min(part["banks"], key=lambda entry: entry["late"])
+    last = max(part["banks"], key=lambda entry: entry["late"])
+    rows.append(("bank insertion, earliest pin", "info", first["late"], None, f"late, at {first['pin']}"))
+    rows.append(("bank insertion, latest pin", "info", last["late"], None, f"late, at {last['pin']}"))
+    median = statistics.median(time for time, _ in flops)
+    latest = max(time for time, _ in flops)
+    leads = [median - time for time, _ in banks]
+    rows.append(("bank lead on the flops' median", "info", sum(leads) / len(leads), None,
+                 f"mean of {len(leads)} pins, least {min(leads):.3f}, most {max(leads):.3f}, "
+                 f"flops' median {median:.3f}"))
+    leads = [latest - time for time, _ in banks]
+    rows.append(("bank lead on the latest flop", "info", max(leads), None,
+                 f"most, least {min(leads):.3f}, latest flop {latest:.3f}"))
+    for bank, terms in sorted(part["by_bank"].items()):
+        a_clk, b_clk = terms["A_CLK"], terms["B_CLK"]
+        lead = median - (nominal(a_clk) + nominal(b_clk)) / 2
+        rows.append((f"insertion at {bank}", "info", max(a_clk["late"], b_clk["late"]), None,
+                     f"A_CLK {a_clk['early']:.3f} / {a_clk['late']:.3f}, B_CLK {b_clk['early']:.3f} / "
+                     f"{b_clk['late']:.3f} early / late, {lead:.3f} ahead of the flops' median"))
+    return rows
+
+
+def figures(data, corner, views, part):
+    """Rows of (target, limit text, figure, passed, note) for one corner. The
+    partition's flops and banks come from its final layout (part), or where
+    it has none, its flops from the view's clock tree path arcs."""
     rows = []
     low, high, basis, estimate = internal_latency(corner, views)
     gates = data["gates"]
@@ -287,43 +413,86 @@ def figures(data, corner, views):
     smp = data["clk_smp"]
     if not smp["flops"]:
         raise ReportError("clk_smp reaches no flop of the top")
-    top = smp["flops"] + smp["macros"]
+    fifo = fifo_pins(smp["macros"], "B_CLK", "clk_smp")
+    top = smp["flops"] + fifo
     worst = max(top, key=lambda entry: entry["late"])
     rows.append(("clk_smp insertion, top flops and SRAMs", f"{LIMITS['smp_insertion']:.2f}", worst["late"],
                  worst["late"] <= LIMITS["smp_insertion"], f"late, at {short(worst['pin'])}"))
-    inside = max(gate["port"]["late"] for gate in branches) + high * LATE_DERATE
+    latest_port = max(gate["port"]["late"] for gate in branches)
+    inside = latest_port + high * LATE_DERATE
     rows.append(("clk_smp insertion, partition flops", f"{LIMITS['smp_insertion']:.2f}", inside,
                  inside <= LIMITS["smp_insertion"],
                  f"estimate: latest port plus {high:.3f} internal, derated, {basis}" if estimate else
                  f"latest port plus {high:.3f} internal, derated"))
+    if part:
+        last = max(part["banks"], key=lambda entry: entry["late"])
+        inside = latest_port + last["late"]
+        rows.append(("clk_smp insertion, partition banks", f"{LIMITS['smp_insertion']:.2f}", inside,
+                     inside <= LIMITS["smp_insertion"],
+                     f"latest port plus {last['late']:.3f} internal at {last['pin']}, both late"))
 
-    # skews
-    rows.append(("clk_smp skew inside a partition", f"{LIMITS['partition_skew']:.2f}", high - low,
-                 high - low <= LIMITS["partition_skew"],
-                 f"estimate: {basis}" if estimate else "from the view's clock tree path arcs"))
+    # clk_smp skew inside a partition
+    view_note = f"estimate: {basis}" if estimate else "from the view's clock tree path arcs"
+    if part:
+        rows += partition_rows(part)
+        rows.append(("clk_smp skew inside a partition, view arcs", "info", high - low, None,
+                     f"flops alone, late, {view_note}"))
+    else:
+        rows.append(("clk_smp skew inside a partition, flops", f"{LIMITS['partition_skew']:.2f}", high - low,
+                     high - low <= LIMITS["partition_skew"],
+                     f"flops alone, late, {view_note}, banks left out without a final partition layout"))
+
+    # clk_smp skew across the block
     cfg = data["clk_cfg"]["flops"]
-    values = [nominal(entry) for entry in smp["flops"] + cfg]
-    values += [port + low for port in ports] + [port + high for port in ports]
-    skew = max(values) - min(values)
-    rows.append(("clk_smp skew across the block, clk_cfg included", f"{LIMITS['block_skew']:.2f}", skew,
-                 skew <= LIMITS["block_skew"],
-                 f"{len(smp['flops'])} + {len(cfg)} top flops and the partitions' flops"
-                 + (" (estimate)" if estimate else "")))
+    flops = [(nominal(entry), short(entry["pin"])) for entry in smp["flops"] + cfg]
+    srams = [(nominal(entry), entry["pin"]) for entry in fifo]
+    arcs = []
+    for gate in branches:
+        port = nominal(gate["port"])
+        arcs += [(port + low, f"{gate['partition']} earliest flop"), (port + high, f"{gate['partition']} latest flop")]
+    counted = f"{len(smp['flops'])} + {len(cfg)} top flops, {len(srams)} FIFO SRAM B_CLK pins"
+    if part:
+        inside = []
+        for gate in branches:
+            port = nominal(gate["port"])
+            inside += [(port + nominal(entry), f"{gate['partition']}/{short(entry['pin'])}")
+                       for entry in part["flops"]]
+            inside += [(port + nominal(entry), f"{gate['partition']}/{entry['pin']}") for entry in part["banks"]]
+        skew, where = span(flops + srams + inside)
+        rows.append(("clk_smp skew across the block, clk_cfg included", f"{LIMITS['block_skew']:.2f}", skew,
+                     skew <= LIMITS["block_skew"],
+                     f"{counted}, the partitions' {len(part['flops'])} flops and {len(part['banks'])} bank pins "
+                     f"each, {where}"))
+        skew, where = span(flops + arcs)
+        rows.append(("clk_smp skew across the block, flops", "info", skew, None,
+                     f"partitions' flops from the view's clock tree path arcs, {where}"))
+    else:
+        skew, where = span(flops + srams + arcs)
+        rows.append(("clk_smp skew across the block, clk_cfg included", f"{LIMITS['block_skew']:.2f}", skew,
+                     skew <= LIMITS["block_skew"],
+                     f"{counted} and the partitions' flops" + (" (estimate)" if estimate else "")
+                     + f", banks left out, no final partition layout, {where}"))
     flop_mean = sum(nominal(entry) for entry in smp["flops"]) / len(smp["flops"])
-    for entry in smp["macros"]:
+    for entry in fifo:
         rows.append((f"clk_smp at SRAM {short(entry['pin'])}", "info", nominal(entry) - flop_mean, None,
                      "offset from the mean of the top's clk_smp flops"))
 
     # clk_mem
     mem = data["clk_mem"]
-    middle = max(entry["x"] for entry in mem["flops"] + mem["macros"]) / 2
-    worst = max(mem["flops"] + mem["macros"], key=lambda entry: entry["late"])
+    if not mem["flops"]:
+        raise ReportError("clk_mem reaches no flop of the top")
+    ports = fifo_pins(mem["macros"], "A_CLK", "clk_mem")
+    middle = max(entry["x"] for entry in mem["flops"] + ports) / 2
+    worst = max(mem["flops"] + ports, key=lambda entry: entry["late"])
     rows.append(("clk_mem insertion", f"{LIMITS['mem_insertion']:.2f}", worst["late"],
                  worst["late"] <= LIMITS["mem_insertion"], f"late, at {short(worst['pin'])}"))
-    values = [nominal(entry) for entry in mem["flops"]]
-    skew = max(values) - min(values)
-    rows.append(("clk_mem skew", f"{LIMITS['mem_skew']:.2f}", skew, skew <= LIMITS["mem_skew"],
-                 f"{len(values)} flops"))
+    flops = [(nominal(entry), short(entry["pin"])) for entry in mem["flops"]]
+    srams = [(nominal(entry), entry["pin"]) for entry in ports]
+    skew, where = span(flops + srams)
+    rows.append(("clk_mem skew, flops and SRAMs", f"{LIMITS['mem_skew']:.2f}", skew, skew <= LIMITS["mem_skew"],
+                 f"{len(flops)} flops and {len(srams)} FIFO SRAM A_CLK pins, {where}"))
+    skew, where = span(flops)
+    rows.append(("clk_mem skew, flops", "info", skew, None, f"{len(flops)} flops, {where}"))
     west = [nominal(entry) for entry in mem["flops"] if entry["x"] < middle]
     east = [nominal(entry) for entry in mem["flops"] if entry["x"] >= middle]
     if not west or not east:
@@ -339,6 +508,16 @@ def figures(data, corner, views):
 # =============================================================================
 # Report
 # =============================================================================
+@contextlib.contextmanager
+def scratch_folder(path):
+    if path:
+        path.mkdir(parents=True, exist_ok=True)
+        yield path
+    else:
+        with tempfile.TemporaryDirectory() as folder:
+            yield Path(folder)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--odb", type=Path, default=RESULTS / "4_cts.odb")
@@ -346,9 +525,14 @@ def main():
     parser.add_argument("--rc", type=Path, default=Path("flow/gadwall/set_rc.tcl"))
     parser.add_argument("--views", type=Path, default=None)
     parser.add_argument("--spef", type=Path)
+    parser.add_argument("--partition-odb", type=Path)
+    parser.add_argument("--partition-sdc", type=Path)
+    parser.add_argument("--partition-spef", type=Path)
+    parser.add_argument("--partition-only", action="store_true")
     parser.add_argument("--corners", "--corner", nargs="+", default=["slow", "fast"])
     parser.add_argument("--limit", action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--json", type=Path)
+    parser.add_argument("--scratch", type=Path, help="folder kept with each session's files and log")
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
@@ -360,36 +544,59 @@ def main():
             if name not in LIMITS:
                 raise ReportError(f"no limit named {name}; limits are {', '.join(LIMITS)}")
             LIMITS[name] = float(value)
-        views = args.views or default_views()
-        for path in (args.odb, args.sdc, args.rc) + ((args.spef,) if args.spef else ()):
-            if not path.is_file():
-                raise ReportError(f"no file {path}")
+        for corner in args.corners:
+            if corner not in CORNERS:
+                raise ReportError(f"no corner {corner}")
+        layout = partition_layout(args)
+        if args.partition_only and layout is None:
+            raise ReportError(f"no file {PARTITION_RESULTS / '6_final.odb'}")
+        if not args.partition_only:
+            views = args.views or default_views()
+            for path in (args.odb, args.sdc, args.rc) + ((args.spef,) if args.spef else ()):
+                if not path.is_file():
+                    raise ReportError(f"no file {path}")
         results = {}
-        with tempfile.TemporaryDirectory() as scratch:
+        with scratch_folder(args.scratch) as scratch:
+            top_spef = spef_link(args.spef, scratch / "top") if args.spef and not args.partition_only else None
+            part_spef = spef_link(layout["spef"], scratch / "partition") if layout else None
             for corner in args.corners:
-                if corner not in CORNERS:
-                    raise ReportError(f"no corner {corner}")
-                data = measure(args, corner, views, scratch)
+                part = measure_partition(args, corner, layout, scratch, part_spef) if layout else None
+                if args.partition_only:
+                    results[corner] = (None, part, partition_rows(part), [], None)
+                    continue
+                data = measure(args, corner, views, scratch, top_spef)
                 rows, over, statement = slew_rows(data, corner, views)
-                results[corner] = (data, figures(data, corner, views) + rows, over, statement)
-    except (ReportError, OSError, KeyError, ValueError) as error:
+                results[corner] = (data, part, figures(data, corner, views, part) + rows, over, statement)
+    except (ReportError, OSError, KeyError, ValueError, TypeError) as error:
         print(f"trunk_report: ERROR {error}")
         return 2
 
     # The one extraction serves every corner, at each corner's capacitance.
-    if args.spef:
+    if args.spef and not args.partition_only:
         print(f"trunk_report: parasitics read from {args.spef} at each corner's capacitance")
-    else:
+    elif not args.partition_only:
         routed = any(data["routed"] for data, *_ in results.values())
         print("trunk_report: no SPEF given (--spef), so the wires are placement estimates"
               + (", although the database is routed" if routed else ""))
+    if layout:
+        print(f"trunk_report: {PARTITION} measured on its final layout {layout['odb']} with {layout['spef']}, "
+              "from an ideal edge at its clock port")
+    else:
+        print(f"trunk_report: the partition's banks are left out, since it has no final layout "
+              f"({PARTITION_RESULTS / '6_final.odb'}), and its flops follow the view's clock tree path arcs")
 
     failed = 0
     judged = args.corners[0]
-    for corner, (data, rows, over, statement) in results.items():
+    for corner, (data, part, rows, over, statement) in results.items():
         role = "judged" if corner == judged else "for reference"
-        print(f"trunk_report: {args.odb}, {corner} corner ({role}), {data['parasitics']}")
-        print(f"  {statement}")
+        if data:
+            print(f"trunk_report: {args.odb}, {corner} corner ({role}), {data['parasitics']}")
+        else:
+            print(f"trunk_report: {layout['odb']}, {corner} corner ({role})")
+        if part:
+            print(f"  partition: {part['parasitics']}")
+        if statement:
+            print(f"  {statement}")
         print(f"  {'target':<50} {'limit':>12} {'figure':>8}  result  note")
         for target, limit, value, passed, note in rows:
             if passed is None:
@@ -405,15 +612,26 @@ def main():
                   f"{entry['limit']:.3f} ns ({entry['basis']})")
         if len(over) > SLEW_REPORT_LIMIT:
             print(f"  and {len(over) - SLEW_REPORT_LIMIT} more pins over their slew limit")
-    print("  Latencies are midway between early and late, insertion is the late arrival,")
-    print("  and the partitions' flops follow their clock ports by the internal latency of the view.")
+    print("  Latencies are midway between early and late, skews are taken over latencies,")
+    print("  and insertion is the late arrival.")
+    if args.partition_only:
+        print("  Every arrival counts from the partition's clock port.")
+    elif layout:
+        print("  The partitions' flops and banks follow their clock ports by the arrivals")
+        print("  measured on the partition's final layout.")
+    else:
+        print("  The partitions' flops follow their clock ports by the internal latency of the view.")
     if args.json:
-        args.json.write_text(json.dumps({corner: {"parasitics": data["parasitics"],
-                                                  "slew_limits": statement,
-                                                  "rows": [list(row) for row in rows],
-                                                  "slew_over": over}
-                                         for corner, (data, rows, over, statement) in results.items()},
-                                        indent=2) + "\n")
+        report = {}
+        for corner, (data, part, rows, over, statement) in results.items():
+            entry = {"rows": [list(row) for row in rows]}
+            if data:
+                entry.update(parasitics=data["parasitics"], slew_limits=statement, slew_over=over)
+            if part:
+                entry["partition"] = {"database": str(layout["odb"]), "parasitics": part["parasitics"],
+                                      "flops": len(part["flops"]), "banks": part["banks"]}
+            report[corner] = entry
+        args.json.write_text(json.dumps(report, indent=2) + "\n")
     print(f"trunk_report: {'FAIL' if failed else 'PASS'} ({failed} targets missed at the {judged} corner)")
     return 1 if failed else 0
 

@@ -276,22 +276,28 @@ ci-top: top-place
 	  -D partition_views=$(PARTITION_DIR)
 
 # The trunk report judges the clock trunk of the tree's database at the slow
-# corner, and its own test shows that it fails on a missed target.
+# corner, and its own test shows that it fails on a missed target. The
+# partition's flops and banks are measured on its final layout where one
+# exists, and the report says that its banks are left out where none does.
 .PHONY: top-trunk-report
 top-trunk-report: top-cts
 	@mkdir -p $(TOP_CHECKS)
 	$(PYTHON) scripts/trunk_report.py --odb $(TOP_RESULTS)/4_cts.odb --views $(PARTITION_DIR) \
 	  --json $(TOP_CHECKS)/trunk.json | tee $(TOP_CHECKS)/trunk.txt
-	bash tests/trunk_report_bad.sh $(TOP_RESULTS)/4_cts.odb $(PARTITION_DIR)
+	bash tests/trunk_report_bad.sh $(TOP_RESULTS)/4_cts.odb $(PARTITION_DIR) \
+	  $(wildcard $(PARTITION_RESULTS)/6_final.odb)
 
-# The same on the routed top with its extracted wires, judged at the slow
-# corner, with the fast corner's figures for reference
+# The same on the routed top and the partition's final layout, each with its
+# own extraction, judged at the slow corner, with the fast corner's figures
+# for reference. The partition's cases of the report's test follow.
 .PHONY: top-trunk-final
 top-trunk-final: top-final
 	@mkdir -p $(TOP_CHECKS)
 	$(PYTHON) scripts/trunk_report.py --odb $(TOP_RESULTS)/6_final.odb --spef $(TOP_RESULTS)/6_final.spef \
+	  --partition-odb $(PARTITION_RESULTS)/6_final.odb \
 	  --views $(PARTITION_DIR) --corners slow fast --json $(TOP_CHECKS)/trunk_final.json \
 	  | tee $(TOP_CHECKS)/trunk_final.txt
+	bash tests/trunk_report_bad.sh - $(PARTITION_DIR) $(PARTITION_RESULTS)/6_final.odb
 
 # Wires, slew and insertion of the rule nets before and after the ECO
 .PHONY: top-trunk-wires

@@ -310,7 +310,7 @@ Known weaknesses:
 | constraints/ | SDC of each level: the flow's, and the func and shift sign-off modes |
 | flow/ | ORFS configuration and hooks of each level, floorplan generation |
 | scripts/ | floorplan and final-layout checks, spare island check, trunk report, flat timing, idle power, layout pictures, Liberty arc compare |
-| eco/ | release 1.2.1's change in the metal layers alone: its patches and gate-level wiring on the spares (eco/command_ignored/), the scratch routing and splice of the touched nets, the trunk rule stage, and the trunk, clock and rule checks |
+| eco/ | release 1.2.1's change in the metal layers alone: its patches and gate-level wiring on the spares (eco/command_ignored/), the scratch routing and splice of the touched nets, the trunk rule stage, and the trunk, clock and rule checks. Outside make and CI since release 1.3, which holds the change in its sources; they run at commit 8e5c7f5 |
 | signoff/ | sign-off configurations, the specification's locked limits, open items |
 | doc/ | specification, interface specification, design review, integration notes |
 | runs/ | run table, run records, sign-off figures and layout pictures |
@@ -331,31 +331,25 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's tests, the bench with mutants and coverage under `signoff run
---only lock,design,bench,mutants,coverage`, release 1.2.1's model tests and
-bench on its patched copy, the four-state check, the mutant
+--only lock,design,bench,mutants,coverage`, the four-state check, the mutant
 proofs, and both levels through placement with their floorplan checks and
 `signoff run --early`. It closes with a line that counts the passed and failed
 steps and names the failed ones. build/ can be a link to a folder outside the
 checkout. Stages are rebuilt when the content of their inputs changes.
 
-`make signoff`, outside CI, rebuilds both levels of release 1.2 to GDS, each
-with its timing ECO after routing, and then release 1.2.1's change on the
-routed top. It writes the hand-off views of the three into build/handoff, and
-runs the signoff command on the partition, on release 1.2's top
-(signoff/gadwall.toml) and on release 1.2.1's (signoff/gadwall_eco.toml), one
-after another, since the tops' lvs and levels checks read the partition's
-verdict. Their rebuilt check compares the views with the committed ones under
-handoff/. The project's own checks of the targets that the command does not
-measure follow: the partition's final floorplan check, TopMetal2 spacing on
-each GDS, the routed tops' outline, channels, origins and routing layers, the
-spare island check on each final layout (with the used spares named on
-release 1.2.1's), the trunk report, the trunk wires after the top's ECO, flat
+`make signoff`, outside CI, rebuilds both levels to GDS, each with its timing
+ECO after routing, writes their hand-off views into build/handoff, and runs
+the signoff command on the partition and then on the top, since the top's lvs
+and levels checks read the partition's verdict. Their rebuilt check compares
+the views with the committed ones under handoff/. The project's own checks of
+the targets that the command does not measure follow: the partition's final
+floorplan check, TopMetal2 spacing on each GDS, the routed top's outline,
+channels, origins and routing layers, the spare island check, the trunk
+report on both final layouts, the trunk wires after the top's ECO, flat
 timing in sta, the idle-power ratio, scan shift through every chain, the
-four-state run, the regional gates' enable report, and on release 1.2.1's top
-the compare of its trunk and clock wires and of its masks with release 1.2's,
-the trunk rule check and the trace of every view arc that moved by more than
-50 ps. The manifests, which name the run, its commit and each configuration's
-verdict, come last, and a closing line counts the passed and failed steps.
+four-state run and the regional gates' enable report. The manifests, which
+name the run, its commit and each configuration's verdict, come last, and a
+closing line counts the passed and failed steps.
 `make signoff SIGNOFF_RUN_FLAGS=--record` renews runs/signoff.csv from the
 runs. The machine's `signoff` command is needed, and only its SIGNOFF PASS is
 signed off.
@@ -372,11 +366,6 @@ Other targets: `channel-synth`, `channel-floorplan`, `channel-place`,
 `four-state-netlist`, `gate-enables`, `handoff`, `handoff-views`,
 `handoff-manifest`, `top-trunk-wires`, `pictures` and `formal`.
 
-Release 1.2.1's change takes its patches and its sign-off configuration from
-ECO_PATCHES and ECO_CONFIG, whose defaults are eco/command_ignored/*.patch and
-signoff/gadwall_eco.toml. Its targets are `eco-sources`, `eco-model-test`,
-`eco-bench-signoff` and `ci-eco-bench` (eco/eco.mk), and `eco-synth`,
-`eco-layout`, `eco-final-check`, `eco-trunk`, `eco-trunk-rules`,
-`eco-scan-shift`, `eco-four-state`, `eco-flat-timing`, `eco-idle-power`,
-`eco-gate-enables`, `eco-view-arcs`, `handoff-eco` and `signoff-eco`
-(eco/layout.mk), and `eco-picture`.
+Release 1.2.1's metal-only change (eco/, signoff/gadwall_eco.toml) and its
+targets run at commit 8e5c7f5, whose make signoff builds release 1.2 and then
+the change. Release 1.3 holds the change in its sources.
