@@ -30,3 +30,44 @@ foreach inst [$block getInsts] {
   }
 }
 puts "region_members: $joined cells joined the region they stand in"
+
+# A member that crosses its region's edge is moved just inside it. When the
+# legalizer cannot place one member of a group near its place, it packs the
+# whole group against the region's edges instead: one FIFO gate that joined
+# the packer across its west edge emptied the middle of the packer's region
+# and carried spare islands 4 and 5 69 to 91 um from their places (R43).
+set core       [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc region_snap {value origin pitch up} {
+  set steps [expr {double($value - $origin) / $pitch}]
+  set steps [expr {$up ? int(ceil($steps)) : int(floor($steps))}]
+  return [expr {$origin + $steps * $pitch}]
+}
+set moved 0
+foreach {box group} $areas {
+  foreach inst [$group getInsts] {
+    if {![$inst isPlaced] || [$inst getPlacementStatus] in {LOCKED FIRM FIXED COVER}} continue
+    set cell [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set width  [expr {[$cell xMax] - [$cell xMin]}]
+    set height [expr {[$cell yMax] - [$cell yMin]}]
+    set new_x $x
+    set new_y $y
+    if {[$cell xMin] < [$box xMin]} {
+      set new_x [region_snap [$box xMin] [$core xMin] $site_width 1]
+    } elseif {[$cell xMax] > [$box xMax]} {
+      set new_x [region_snap [expr {[$box xMax] - $width}] [$core xMin] $site_width 0]
+    }
+    if {[$cell yMin] < [$box yMin]} {
+      set new_y [region_snap [$box yMin] [$core yMin] $row_height 1]
+    } elseif {[$cell yMax] > [$box yMax]} {
+      set new_y [region_snap [expr {[$box yMax] - $height}] [$core yMin] $row_height 0]
+    }
+    if {$new_x != $x || $new_y != $y} {
+      $inst setLocation $new_x $new_y
+      incr moved
+    }
+  }
+}
+puts "region_members: $moved members moved inside their region's edge"

@@ -9,7 +9,7 @@ BUILD=${FOUR_STATE_BUILD:-build/four_state}/bad_input
 
 # Mutations: name, file, and the exact reset line that is removed from a copy
 MUTATIONS=(
-    "bvalid|rtl/gadwall_register_file.sv|      bvalid_q             <= 1'b0;"
+    "bvalid|rtl/gadwall_register_file.sv|      bvalid_q  <= 1'b0;"
     "sequencer_state|rtl/gadwall_record_sequencer.sv|      state_q         <= STATE_IDLE;"
 )
 
