@@ -18,24 +18,25 @@ gadwall,setup_slack_ns,0.073554
 gadwall,synth_cells,10182
 gadwall,timed_endpoints,14142
 gadwall,wire_length_um,3.06789e+06
+gadwall_channel,bench_command_holdoff_cycles,3
 gadwall_channel,bench_cycles,5600
 gadwall_channel,bench_full_end_ns,14250
 gadwall_channel,bench_full_start_ns,2833
 gadwall_channel,bench_idle_end_ns,30881
 gadwall_channel,bench_idle_start_ns,16337
 gadwall_channel,bench_stream_pairs_per_kcycle,1000
-gadwall_channel,cell_area_um2,378709
+gadwall_channel,cell_area_um2,388075
 gadwall_channel,core_area_um2,1.58196e+06
 gadwall_channel,die_area_um2,1.61241e+06
 gadwall_channel,excepted_endpoints,0
 gadwall_channel,exceptions,5
-gadwall_channel,hold_slack_ns,0.047759
+gadwall_channel,hold_slack_ns,0.051348
 gadwall_channel,period_ns,7.2727
-gadwall_channel,power_mw,96.4143
-gadwall_channel,setup_slack_ns,0.096745
-gadwall_channel,synth_cells,15178
-gadwall_channel,timed_endpoints,14813
-gadwall_channel,wire_length_um,1.77099e+06
+gadwall_channel,power_mw,97.9749
+gadwall_channel,setup_slack_ns,0.10851
+gadwall_channel,synth_cells,15280
+gadwall_channel,timed_endpoints,14100
+gadwall_channel,wire_length_um,1.8933e+06
 gadwall_eco,bench_cycles,5600
 gadwall_eco,bench_full_end_ns,14250
 gadwall_eco,bench_full_start_ns,2833
