@@ -150,9 +150,24 @@ echo $? > "$BUILD/run.status"
 # =============================================================================
 # Power of each window
 # =============================================================================
+# The kit's SRAM models dump real variables (time_a, time_b). sta's VCD
+# reader stops on a real value with a fraction ("Error: stoll", R45), and
+# they carry no pin activity, so their declarations and value changes are
+# dropped, and the count is written beside the window's log.
+drop_reals() {
+    awk -v count="$2" '
+        !body && /^[ \t]*\$var real / { dropped++; next }
+        /^\$enddefinitions/ { body = 1 }
+        body && /^r/ { next }
+        { print }
+        END { print dropped + 0 > count }' "$1" > "$1.tmp" && mv "$1.tmp" "$1"
+}
+
 pids=()
 for window in full idle; do
     [ -f "$BUILD/$window.vcd" ] || continue
+    drop_reals "$BUILD/$window.vcd" "$BUILD/$window.reals" || fail "cannot filter $BUILD/$window.vcd"
+    echo "$window window: $(cat "$BUILD/$window.reals") real variables of simulation models dropped from the VCD"
     IDLE_POWER_TOP_NETLIST=$TOP_NETLIST IDLE_POWER_TOP_SPEF=$TOP_SPEF \
     IDLE_POWER_PARTITION_NETLIST=$PARTITION_NETLIST IDLE_POWER_PARTITION_SPEF=$PARTITION_SPEF \
     IDLE_POWER_SDC=$SDC IDLE_POWER_VCD=$BUILD/$window.vcd IDLE_POWER_RESULT=$BUILD/$window.result \

@@ -26,3 +26,7 @@ export ECO_ISOLATION_BUFFER = sg13g2_buf_4
 # Nets of a non-default rule that pass this close (um) to a changed cell are
 # routed again whole.
 export ECO_NDR_REACH      = 10
+
+# Partition inputs that get a delay cell in front of them after the ECO, for
+# hold as flat timing sees it (eco_flat_hold.tcl)
+export ECO_FLAT_HOLD      = $(TOP_FLOW)/flat_hold.txt

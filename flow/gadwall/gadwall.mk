@@ -143,6 +143,7 @@ TOP_ROUTE_INPUTS     = flow/gadwall/global_route.tcl flow/gadwall/antenna_guard.
 
 TOP_ECO_INPUTS       = flow/gadwall/eco.mk flow/gadwall/extract.tcl flow/gadwall/eco.tcl \
                        flow/gadwall/eco_opens.tcl flow/gadwall/eco_checks.tcl \
+                       flow/gadwall/eco_flat_hold.tcl flow/gadwall/flat_hold.txt \
                        flow/common/corner_spef.tcl flow/common/isolate_slow_gates.tcl \
                        flow/common/clock_pin_buffers.tcl flow/common/slew_buffers.tcl
 
@@ -241,6 +242,9 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
 	$(call timed,$(TOP_TIMES),eco_opens,$(TOP_ORFS) run \
 	  RUN_SCRIPT=flow/gadwall/eco_opens.tcl RUN_LOG_NAME_STEM=5_6_eco_opens)
 	$(call top_markers,5_5_eco_drc.rpt)
+	$(call timed,$(TOP_TIMES),eco_flat_hold,$(TOP_ORFS) run \
+	  RUN_SCRIPT=flow/gadwall/eco_flat_hold.tcl RUN_LOG_NAME_STEM=5_7_eco_flat_hold)
+	$(call top_markers,5_7_eco_flat_hold_drc.rpt)
 	$(call stage_hashes,$(TOP_BUILD),$(TOP_RESULTS),5_route.odb)
 	cp $< $@
 
