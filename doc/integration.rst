@@ -21,6 +21,14 @@ of each level at its last whole sign-off runs is listed below.
 =============== === ============== ============================= ============================== ==========================
 Level           Run Commit         Verdict                       Checks passed                  Build
 =============== === ============== ============================= ============================== ==========================
+gadwall_channel R44 0c3de88        SIGNOFF PASS                  30                             make signoff-channel,
+                                                                                                release 1.3
+gadwall         R47 5fdb38e        SIGNOFF OPEN: mutants         30                             make signoff-top on the
+                                                                                                build of R45 with the flat
+                                                                                                hold cell, release 1.3
+gadwall         R45 41f9c76        SIGNOFF OPEN: mutants         30                             make signoff-top, release
+                                                                                                1.3 before the flat hold
+                                                                                                cell
 gadwall_channel R40 48d4263        SIGNOFF PASS                  30                             make signoff on R36's
                                                                                                 release 1.2 stages
 gadwall         R40 48d4263        SIGNOFF OPEN: mutants         30                             the same run, release 1.2
@@ -46,6 +54,15 @@ gadwall_eco     R34 69fe6df        SIGNOFF OPEN                  31             
                                                                                                 item is the mutant
                                                                                                 score
 =============== === ============== ============================= ============================== ==========================
+
+Release 1.3 holds release 1.2.1's change in its sources and is a new layout
+of both levels (runs/r41_r47_release_1_3.rst). R44 signed off the partition
+at 0c3de88: setup +0.1085 ns, hold +0.0513 ns, 97.97 mW. R45 built the top at
+747a9e8 and signed it off OPEN, with the mutant score the only open item, but
+the project's own checks found block skew over flops and SRAM clock pins at
+0.834 ns against 0.8 ns and one flat hold miss at the fast corner
+(-0.027 ns). R47 is R45's build with a delay cell in front of that partition
+input (section 10). The block skew miss stands.
 
 R40 is the release run of release 1.2.1: make signoff from a clone of
 48d4263 whose build folder held R36's release 1.2 stages, so that it signed
@@ -554,15 +571,28 @@ the project's pending list with their causes.
 =============================== ================== ==================================================
 Item                            Limit              Figure
 =============================== ================== ==================================================
-mutants caught at the top       26 of 30           25 of 30 (R36); 25 of 30 in R25, none
-                                                   of the five survivors changing the block's ports
+mutants caught at the top       26 of 30           24 of 30 in release 1.3 (R45, R47): five survivors
+                                                   that change nothing at the block's ports, and
+                                                   write_e9 left uncleared by rst_smp_n, which the
+                                                   interface specification allows; 25 of 30 in R36
+clk_smp skew across the block,  0.8 ns             0.834 ns (R45, R47), 0.665 ns over flops alone;
+flops and SRAM clock pins                          a trial that aimed the top's leaves 0.17 ns earlier
+                                                   read 0.773 ns with the regional gates below their
+                                                   window (R46)
 mutants caught, release 1.2.1   26 of 30           25 of 30 (R39, R40), the same five survivors
-trunk rule nets under their     60 of 60           2 of 60 in releases 1.0 to 1.2.1, the other
-rule                                               58 at the default width (runs/r37_r39_release_1_2_1.rst)
+trunk rule nets under their     60 of 60           not measured in full in release 1.3 (section
+rule                                               below); 2 of 60 in releases 1.0 to 1.2.1, the
+                                                   other 58 at the default width
 =============================== ================== ==================================================
 
-The five surviving mutants are shown by the formal proofs in CI to change
-nothing at the block's ports, and sign-off's own prover does not settle them.
+Four of the five surviving mutants that change nothing at the block's ports
+are shown so by the formal proofs in CI, and sign-off's own prover does not
+settle them; the fifth, bank 2's B_CLK on the inverted clock, has no proof.
+The block skew miss comes from the trunk's aim: the top's leaves are aimed at
+the partitions' flops as the views' derated arcs give them, without the
+banks, which lead the partition's flops by up to 0.209 ns, and the top's
+clk_cfg flops behind their inferred gate arrive last (4.808 ns at the slow
+corner).
 
 Idle power, a miss in R23 (15.42%), passes in R25 at 14.04% with the top's tree
 of sg13g2_buf_4 and sg13g2_buf_8. The skew inside the partition, a miss in R17
@@ -617,6 +647,19 @@ The further weaknesses below bear on the integration.
   so the drop along the straps from the chip's feed points has not been
   analysed. The drop at full load is measured from release 1.2 on (section
   6.3).
+- The top's ECO times the partitions through views without derate, so it
+  does not see a hold miss that flat timing finds at a partition input. In
+  R45 flat timing read -0.027 ns at the fast corner from smp_ch3_data[92]
+  to u_channel3/u_network/group_suffix_d[176], whose input delay is
+  referenced to a packer flop 0.23 ns ahead of the partition's flop. The
+  ECO's last session (flow/gadwall/eco_flat_hold.tcl) puts a delay cell in
+  front of each partition pin that flow/gadwall/flat_hold.txt names; the
+  list is written from a flat timing run, not found by the flow.
+- The rule check of release 1.2.1 (eco/trunk_rules.tcl) was not run in full
+  on release 1.3's top: its net list holds release 1.2's net names, and it
+  stopped at the first that release 1.3's netlist lacks, after reading six
+  trunk nets off their rule. The trunk wire compare reads 17 of 60 rule nets
+  routed again by the ECO (R45).
 - The Liberty views carry no derate. write_timing_model leaves out the 5%
   derates of the constraint files, so a chip that times the block from the
   views must add its own (the rise entry of rst_cfg_n's setup arc reads

@@ -134,6 +134,27 @@ R40  48d4263    R39 again from the fixed         GDS, whole        +0.097 /  0  
                 commit, release 1.2.1            sign-off (PASS /  +0.074 /            +0.035 /           0 /   364,783 /
                 (partition / top / ECO)          OPEN / OPEN:      +0.071              +0.035             0     364,783
                                                  mutants only)
+R41  a01c455    gadwall_channel with release     detailed route    not read  -         not read  -        -     not read
+                1.2's tree (banks 0.734 ns       (stopped)
+                from the flops)
+R42  51ac0b0    gadwall_channel, banks within    GDS, sign-off     +0.078 /  -         +0.048    0        0     not read
+                the skew; top against its views  (FAIL: slack) /   -0.636
+                                                 top global route
+                                                 (stopped)
+R43  92810e2,   gadwall_channel ECO; gadwall,    GDS (partition);  +0.108 /  0 /       +0.051 /  0        0     not read
+     4d725b8    packer word without a clear      GDS (top, flow's  -0.715    -2.261    +0.028
+                                                 figures)
+R44  0c3de88    gadwall_channel, sign-off of     GDS, whole        +0.1085   0         +0.0513   0        0     388,075
+                release 1.3                      sign-off (PASS)
+R45  747a9e8    gadwall: region members inside   GDS, whole        +0.0221   0         +0.0186   0        0     366,614
+                their regions (islands 4 and 5,  sign-off (OPEN:
+                packer detours)                  mutants only)
+R46  (tree)     gadwall trial: top leaves aimed  GDS (flow's       +0.184    0         +0.017    0        0     not read
+                0.17 ns ahead (block skew        figures, not
+                0.773 ns, gates 1.475 ns)        taken)
+R47  5fdb38e    gadwall: R45 with a delay cell   GDS, whole        +0.0221   0         +0.0186   0        0     366,629
+                for flat hold, release 1.3       sign-off (OPEN:
+                                                 mutants only)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
@@ -143,16 +164,17 @@ R12 in r12_top_route.rst, R13 to R15 in r13_r15_closure.rst, R16 to R19 in
 r16_r19_closure.rst, R20 to R24 in r20_r23_closure.rst, R25 in
 r25_release.rst, R26 to R29 in r26_r28_release_1_0_1.rst, R30 and R31 in r30_r31_release_1_0_1.rst, R32 in
 r32_record_interrupt_eco.rst, R33 and R34 in r33_r34_release_1_1.rst, R35 and R36 in
-r35_r36_release_1_2.rst, and R37 to R40 in r37_r39_release_1_2_1.rst. top_place.png shows the placed top of R22 (R25's
-placement is the same), and top_route.png and channel_route.png the routed
-layouts of R36, drawn by the commands of make pictures (scripts/layout_map.py)
+r35_r36_release_1_2.rst, R37 to R40 in r37_r39_release_1_2_1.rst, and R41 to R47 in
+r41_r47_release_1_3.rst. top_place.png shows the placed top of R47 (R45's
+placement), and top_route.png the routed top of R47 and channel_route.png the
+routed partition of R44, drawn by the commands of make pictures (scripts/layout_map.py)
 with the units in colour, the SRAMs, the regions, the clock trunk, the spare
 islands in yellow and the ten worst setup paths. eco_spares.png shows the
 control region of R40's release 1.2.1 top with the twelve used spares in
 yellow (make eco-picture). channel_place.png is a small
 view of R2's placed partition.
 
-Mutants of the bench, run by signoff in R17 and again in R22, R23, R25, R28, R31 and R34, catch 25 of 30 over all modules
+Release 1.3's draw (R45, R47) catches 24 of 30 over all modules and 18 of 20 in control logic; its survivors are listed in signoff/pending. Mutants of the bench, run by signoff in R17 and again in R22, R23, R25, R28, R31 and R34, catch 25 of 30 over all modules
 against a bar of 26, and 18 of 20 in control logic against 14. The five
 survivors of the all-modules draw are proved to change nothing at the block's
 ports by tests/formal (make formal, run in CI), so no bench run can catch them.

@@ -9,11 +9,74 @@ across acquisitions. The block is built in IHP SG13G2 at 137.5 MHz in two levels
 the channel partition gadwall_channel, hardened once and placed four times, and
 the top gadwall.
 
-![Routed partition with its spare islands in yellow, run R36 (runs/README.rst)](runs/channel_route.png)
+![Routed partition with its spare islands in yellow, run R44 (runs/README.rst)](runs/channel_route.png)
 
-**Release 1.2.1: COMMAND_IGNORED (ERROR bit 4, which also raises IRQ_STATUS
-bit 2) on release 1.2's routed top, in the metal layers alone.** Release 1.2.1
-is commit 48d4263. R40 ran `make signoff SIGNOFF_RUN_FLAGS=--record` from a
+**Release 1.3: release 1.2.1's COMMAND_IGNORED in the sources, four reset
+and clock faults mended, both levels new layouts.** The AXI outputs clear at
+the assertion of rst_cfg_n, a CONTROL write waits while the sequencer is in
+reset (at most 3 clk_cfg cycles after rst_smp_n rises), every SRAM input
+changes only on a clock edge, and the skew figures are taken over the flops
+and the SRAM clock pins (A_CLK, B_CLK) of the final layouts, with the
+partition banks' insertion beside them. The interface specification states
+what rst_smp_n lets through and closes seven gaps. runs/r41_r47_release_1_3.rst
+records the runs (R41 to R47).
+
+Sign-off, by the machine's `signoff` command:
+
+- gadwall_channel, R44 at 0c3de88: `SIGNOFF PASS gadwall_channel: 30 passed; not applicable: frozen, levels, faults, record`
+- gadwall, R47 at 5fdb38e: `SIGNOFF OPEN gadwall (not signed off): 30 passed; open: mutants; not applicable: frozen, faults, record`
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Bench on RTL, with the reset cases of this release | pass | pass (sign-off's bench group, 17 of 17 at the top) | CI, R47 |
+| CONTROL hold-off after rst_smp_n | at most 3 clk_cfg cycles | 3 | bench (FIGURE command_holdoff_cycles) |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 24 of 30 (miss) / 18 of 20 | R47 |
+| Partition setup / hold WNS, all corners and modes | 0 at sign-off | +0.1085 / +0.0513 ns | R44 |
+| Partition power at full load / IR drop | - / 2.0% | 97.97 mW / 0.116% | R44 |
+| Partition utilization | 48% +- 2 | 48.87% | R44 |
+| clk_smp skew inside a partition, flops and banks | 0.6 ns | 0.470 ns (0.370 over flops; banks 0.071 to 0.209 ns ahead of the flops' median, 1.977 to 2.122 ns of insertion) | R47 (trunk report on R44's final layout) |
+| Top setup / hold WNS, all corners and modes | 0 at sign-off | +0.0221 / +0.0186 ns | R47 |
+| Top DRC, LVS, routing, electrical, antennas | clean | clean (drc 3 of 3, lvs 11 of 11, routing 6 of 6, electrical 19 of 19, antenna) | R47 |
+| Top power at full load / IR drop | - / 1.0% | 432.28 mW, partitions included / 0.315% | R47 |
+| clk_smp skew across the block, clk_cfg and SRAM clock pins included | 0.8 ns | 0.834 ns (miss; 0.665 ns over flops alone) | R47 (trunk report) |
+| clk_mem insertion / skew over flops and FIFO SRAM A_CLK / clusters | 2.7 / 0.6 / 0.3 ns | 2.200 / 0.387 (0.294 over flops alone) / 0.100 ns | R47 (trunk report) |
+| Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.555 to 1.686 ns, within 0.131 ns | R47 (trunk report) |
+| clk_smp insertion, top flops and SRAMs / partition flops | 5.1 ns | 5.014 / 4.844 ns | R47 (trunk report) |
+| Flat timing, both levels | met | pass: setup +0.0221 ns (slow, func), hold +0.0186 ns (fast), no violating endpoint; R45 read hold -0.027 ns at one partition input, which now has a delay cell | R47 (flat_timing.sh) |
+| Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | 13.37% (41.55 of 310.87 mW), pass | R47 (idle_power.sh) |
+| Scan shift, four-state netlist, gate enables | pass | pass: 51 scan checks, 8 of 8 four-state release orders on the netlists, gate enables | R47 |
+| Spare islands | within 30 um of plan, 250 um of every flop | pass, worst flop 220.91 um from an island | R47 |
+
+Open items of release 1.3, each in signoff/pending or the integration notes'
+section 10 with its cause:
+
+- Block skew over flops and SRAM clock pins, 0.834 ns against 0.8 ns. The
+  trunk aims the top's leaves at the partitions' flops as the views' derated
+  clock tree path arcs give them, which leave out the banks; the banks lead
+  the partition's flops by up to 0.209 ns, as the partition's tree aims
+  them, and the top's clk_cfg flops behind their inferred gate arrive last
+  (4.808 ns). A trial build (R46) that aimed the top's leaves 0.17 ns earlier
+  read 0.773 ns, but put the regional gates at 1.475 ns, below their window,
+  so it was not taken; both need a new build of the top from its clock tree.
+- Mutants, 24 of 30 against 26. Five survivors change nothing at the ports,
+  four of them proved so by make formal;
+  the sixth, new in this release, leaves write_e9 uncleared by rst_smp_n,
+  which the interface specification allows (a fold in flight is written
+  whole or not at all), and no better test catches it yet.
+- The top's views carry no derate, so the top's ECO times a partition input
+  without the partition's derated clock path. One input missed hold in flat
+  timing (R45, -0.027 ns) and has a delay cell in front of it
+  (flow/gadwall/flat_hold.txt); another release may need more.
+- The trunk rule, the views without derate, the partition's scan_en tree and
+  the tie-low cells of 29 loads, as in release 1.2.1.
+
+![Routed top with its spare islands in yellow and its ten worst setup paths, run R47 (runs/README.rst)](runs/top_route.png)
+
+## Earlier releases
+
+Release 1.2.1 added COMMAND_IGNORED (ERROR bit 4, which also raises IRQ_STATUS
+bit 2) on release 1.2's routed top, in the metal layers alone. It is commit
+48d4263. R40 ran `make signoff SIGNOFF_RUN_FLAGS=--record` from a
 clone of 48d4263 whose build folder held R36's release 1.2 stages, with every
 stage and output of the change removed, so that the run built the change from
 its synthesis (runs/r37_r39_release_1_2_1.rst). It closed with
@@ -85,7 +148,6 @@ scan_en tree starting on a sg13g2_buf_1; and the tie-low cells of 29 loads
 (integration notes, section 10). CI ran from a clean checkout of 48d4263 and
 printed `ci: 7 passed, 0 failed` (24 minutes, beside R40).
 
-## Earlier releases
 
 Release 1.2 is commit 4ee93eb. It holds the per-record interrupt (RECORD_DONE,
 IRQ_STATUS bit 3) in the base design, spare islands at both levels (19 in the
@@ -155,14 +217,14 @@ empty build folder, against the limits locked in that commit:
 | 1.0.1 | 4d3d321 | `make signoff` | R31 |
 | 1.1 | 69fe6df | `make signoff` (release 1.0.1's databases and the record interrupt ECO on its routed top) | R34 |
 | 1.2 | 48d4263 | `make signoff` (release 1.2's databases, then release 1.2.1's change) | R40 (R36's databases) |
+| 1.2.1 | 48d4263 | the same run; the change's scripts in eco/ run at 8e5c7f5 | R40 |
 
-![Routed top with its spare islands in yellow, run R36 (runs/README.rst)](runs/top_route.png)
 
 ## Targets and results of release 1.1
 
 Figures come from the runs named beside them (runs/README.rst), whose commits are
 given there, and describe the layouts of release 1.1 and earlier; release
-1.2's are in the table above. R34 is `make signoff` from a clean checkout of
+1.3's are in the table at the top and release 1.2.1's above. R34 is `make signoff` from a clean checkout of
 69fe6df, the release run of release 1.1; it rebuilt release 1.0.1's databases
 byte for byte, so its figures for the partition and the release's top are
 R31's. Rows that R34 did not measure again keep the run that did. The record
@@ -298,7 +360,9 @@ Known weaknesses:
   clock-pin buffering that flow/common holds for the top's ECO. The formal
   harnesses repeat the port lists of the modules that they instantiate, and the
   gate-enable, flat timing and trunk wire wrappers share their argument handling. The
-  partition's clock balance repeats its gate round for the banks.
+  partition's clock balance repeats its gate round for the banks, and the
+  top's flat hold session the closing steps of its opens session (check,
+  fillers, extraction).
 
 ## Layout of the repository
 
