@@ -167,8 +167,9 @@ behind the middle of the partitions' flops and banks. A working-tree build
 from R45's placement aimed the top's clk_smp and clk_cfg leaves 0.17 ns
 earlier. Block skew then read 0.773 ns, but the regional gates, which the
 root chain trims to 1.60 ns in steps of 0.11 ns, landed at 1.475 to
-1.476 ns, below their 1.5 ns window, and the input hold of section 5 would
-have grown worse, since its reference flop is a top flop. Its detailed
+1.476 ns, below their 1.5 ns window. By reasoning, not measured on R46,
+the input hold miss of section 5 would have grown worse too, since its
+input delay is referenced to a top flop, which the change clocks earlier. Its detailed
 route left one Metal5 short for the ECO to mend. The trial was not taken
 into the release: both figures would have to be met together, which needs
 the gates aimed later as well, a new build of the top from its clock tree,
