@@ -10,11 +10,7 @@ stream port after a run. This document gives what is seen at the block's ports
 and registers. The internal pipeline, floorplan and clocking are in the
 Gadwall-PDD specification.
 
-This document describes release 1.2.1 beside release 1.2. Release 1.2.1 adds
-ERROR bit 4, COMMAND_IGNORED (section 5.8), in the metal layers of release
-1.2's routed top and is release 1.2 in every other respect. The per-record
-interrupt (section 5.7), which release 1.1 added to release 1.0.1 as an ECO, is
-part of both. Ports and port budgets are those of release 1.1.
+This document describes release 1.3.
 
 1 Clocks and resets
 ===================
@@ -246,8 +242,7 @@ ERROR         1     STREAM_FLUSHED    rst_mem_n flushed the FIFO during a run wi
 ERROR         2     VALID_MISMATCH    during a run, the enabled channels' valids differed in a clock
 ERROR         3     READBACK_FLUSHED  rst_mem_n flushed the FIFO during a read-back; it stopped
 ERROR         4     COMMAND_IGNORED   RUN_START or READBACK_START was ignored because a run or
-                                          read-back was active (release 1.2.1, section 5.8); reads
-                                          as zero in release 1.2
+                                          read-back was active (section 5.8)
 IRQ_STATUS    0     RUN_DONE          a run ended, normally or by ABORT
 IRQ_STATUS    1     READBACK_DONE     a read-back ended, normally, by ABORT or by a flush
 IRQ_STATUS    2     ERROR             an error event occurred, whether or not its ERROR bit was set
@@ -440,10 +435,9 @@ its value through that reset.
 5.8 Ignored commands
 --------------------
 
-In release 1.2.1 a RUN_START or READBACK_START that the block ignores, because a
-run or read-back is active, sets COMMAND_IGNORED (ERROR bit 4) and raises
-IRQ_STATUS bit 2, as every ERROR event does. Release 1.2 ignores such a command
-without a trace. The command is still ignored in both releases.
+A RUN_START or READBACK_START that the block ignores, because a run or
+read-back is active, sets COMMAND_IGNORED (ERROR bit 4) and raises IRQ_STATUS
+bit 2, as every ERROR event does.
 
 A CONTROL write gives a command pulse of one clk_cfg cycle, from the edge on
 which the write takes effect. The sequencer decides on the second clk_smp edge of
@@ -533,7 +527,7 @@ Several reads                                            one is outstanding at a
 Configuration write during a run or read-back            accepted; used from the next RUN_START or READBACK_START
 RW1C write and a new event in one cycle                  the bit stays set; for ERROR bit 4 the two cannot meet
                                                          (section 5.8)
-RUN_START or READBACK_START while either is active       ignored; release 1.2.1 sets COMMAND_IGNORED (section 5.8)
+RUN_START or READBACK_START while either is active       ignored, and COMMAND_IGNORED is set (section 5.8)
 ABORT and RUN_START in one write                         ABORT is taken and RUN_START ignored while a run is active;
                                                          while idle, the run starts
 RUN_START and READBACK_START in one write                while idle, the run starts and READBACK_START is ignored

@@ -12,17 +12,11 @@ formats are given in the Gadwall-PDD interface specification and are not repeate
 here. Findings of the Gadwall-PDD design review are cited by their numbers (DR-1 to
 DR-15, CR-1 to CR-5, SC-1 to SC-4 and MO-1 to MO-4).
 
-This specification describes release 1.2. The per-record interrupt, which
-release 1.1 added to release 1.0.1 as an ECO on its routed top, is part of the
-design (sections 4.2 and 15). Both levels carry spare islands, so that a later
-fix can be made in the metal layers alone (section 7.4), and sign-off takes
-power and IR drop over the workload's full-load window (section 13). Everything
-else is as in release 1.1.
-
-Release 1.2.1 adds ERROR bit 4, COMMAND_IGNORED, to release 1.2 in the metal
-layers of the routed top, with the top's spare islands (sections 4.2 and 16.2).
-The partition, the base layers and every target are release 1.2's. Where the two
-releases differ, both are given.
+This specification describes release 1.3. The per-record interrupt and ERROR
+bit 4, COMMAND_IGNORED, are part of the sources (sections 4.2, 15 and 16). Both
+levels carry spare islands, so that a later fix can be made in the metal layers
+alone (section 7.4), and sign-off takes power and IR drop over the workload's
+full-load window (section 13).
 
 1 Design
 ========
@@ -374,8 +368,7 @@ STREAM_OVERFLOW   0   the packer's overflow                            stretched
 STREAM_FLUSHED    1   a flush during a streaming run, once per run     stretched to two clk_smp cycles
 VALID_MISMATCH    2   enabled valids differ in a clock of a run        stretched to two clk_smp cycles
 READBACK_FLUSHED  3   a flush during a read-back, once per read-back   stretched to two clk_smp cycles
-COMMAND_IGNORED   4   a start decided while the state is not idle      one clk_smp cycle (release 1.2.1)
-                      (release 1.2.1)
+COMMAND_IGNORED   4   a start decided while the state is not idle      one clk_smp cycle
 ================= === ================================================ ====================================
 
 COMMAND_IGNORED comes from one clk_smp flop, which holds the ignore decision for
@@ -1085,13 +1078,45 @@ The four FIFO rules of section 4.5 were added later (DR-12 to DR-15).
 15 RTL freeze
 =============
 
-15.1 Release 1.2
+15.1 Release 1.3
 ----------------
 
-The RTL of both levels is frozen again at release 1.2, commit 955d2e4.
-As before, an RTL change after the freeze needs a reason from a report, a
-review or a failing test, named in its commit. The freeze lists the one change
-below against the RTL of releases 1.0, 1.0.1 and 1.1, which is the same.
+The RTL of both levels is frozen again at release 1.3, commit 4d725b8, after
+the three changes below to the RTL of release 1.2. An RTL change after the
+freeze needs a reason from a report, a review or a failing test, named in its
+commit.
+
+============== ======================================== ===================================
+Commit         Change                                   Reason
+============== ======================================== ===================================
+83926a7        The sequencer and the register file      Release 1.2.1 built the change in
+               set COMMAND_IGNORED (ERROR bit 4) for    the metal layers of release 1.2's
+               an ignored start (section 4.2).          top; it is taken into the sources
+                                                        (section 16.2).
+a01c455        The AXI outputs clear at the assertion   Reset faults: a read raised just
+               of rst_cfg_n; a CONTROL write waits      after rst_cfg_n's assertion was
+               while the sequencer is in reset; the     never answered, a start written in
+               SRAM inputs of the merge, rotator,       rst_smp_n was answered and lost,
+               packer and FIFO change only on clock     and SRAM inputs changed between
+               edges.                                   clock edges.
+4d725b8        The packer's 128-bit word is loaded      The clear of a01c455 sat at the end
+               beside its valid flag and never          of the packer's slowest path, and
+               cleared.                                 the top's tree stage read -0.636 ns
+                                                        of setup.
+============== ======================================== ===================================
+
+The changes add the COMMAND_IGNORED flop and bit and one flop in the
+sequencer that holds a CONTROL write's response through rst_smp_n
+(command_ready_q); the rest changes only how flops are cleared. The model,
+the bench and the cases carry the same changes, and each new bench check of
+a01c455 failed on the sources before it.
+
+15.2 Release 1.2
+----------------
+
+The RTL of both levels was frozen at release 1.2, commit 955d2e4, with the
+one change below against the RTL of releases 1.0, 1.0.1 and 1.1, which is
+the same.
 
 ============== ======================================== ===================================
 Commit         Change                                   Reason
@@ -1110,7 +1135,7 @@ sequencer, the partition and the top's wiring are unchanged. The model, the
 bench and the cases carry the record interrupt too, and its case in
 test=registers is part of the bench (section 16).
 
-15.2 Release 1.0
+15.3 Release 1.0
 ----------------
 
 The RTL of both levels was frozen at commit beea55e, the last commit that changed
@@ -1158,7 +1183,7 @@ Release 1.1 added the per-record interrupt (Gadwall-PDD interface
 specification, section 5.7) as an ECO on the routed top of release 1.0.1. Its
 RTL, model, bench and cases were patches, applied to a copy of the frozen
 sources, and the ECO on the routed top was judged by a sign-off configuration
-of its own. Release 1.2 takes the same change into the sources (section 15.1)
+of its own. Release 1.2 takes the same change into the sources (section 15.2)
 and builds both levels from synthesis. The patches, the ECO's configuration and
 the views of release 1.1's top are removed, and release 1.1 is rebuilt from its
 own commit, 69fe6df.
@@ -1176,18 +1201,18 @@ single bit there, and it checks axi_irq on the exact edge of the event at both
 phases of clk_cfg. The case must pass on the RTL and on the final netlist, and
 a mutant drawn in the record interrupt's logic must be caught (SC-4).
 
-16.2 Release 1.2.1: ignored commands
-------------------------------------
+16.2 Ignored commands
+---------------------
 
-Release 1.2.1 adds COMMAND_IGNORED (Gadwall-PDD interface specification,
-section 5.8) in the metal layers alone, with the top's spare islands of section
-7.4. The released sources stay frozen. As in release 1.1, the RTL, model, bench
-and cases are patches under eco/command_ignored/, which make eco-sources applies
-in the order rtl, model, bench, cases and design to a copy under build/eco/src,
-and the change has a sign-off configuration of its own (signoff/gadwall_eco.toml).
+COMMAND_IGNORED (Gadwall-PDD interface specification, section 5.8) is part of
+the sources (section 15.1). Release 1.2.1 built it in the metal layers of
+release 1.2's routed top, with the top's spare islands of section 7.4; its
+patches (eco/command_ignored/), its fault patches (tests/faults/), its stages
+(eco/) and its sign-off configuration (signoff/gadwall_eco.toml) are outside
+make and CI and run at commit 8e5c7f5.
 
-The RTL patch adds the sequencer's flop and the fifth ERROR bit (section 4.2).
-The model sets the bit for every start while a run or read-back is active,
+The sequencer holds the ignore decision in one flop, and the register file
+sets the fifth ERROR bit from it (section 4.2). The model sets the bit for every start while a run or read-back is active,
 ABORT with a start included. The cases add a part to test=registers that works
 through each row of the interface's case table, with RW1C writes at strobe 0
 high and low and axi_irq with IRQ_ENABLE bit 2 off and on. Two testbench
@@ -1214,10 +1239,11 @@ start in the hold-off                    READBACK_START taking effect 4 clocks a
 
 A write timed one clk_cfg cycle early in the racing case of a run that goes idle
 on the first edge was seen to make the bench fail, so each racing write lies on
-the boundary between the two outcomes. Three faults in the new logic, planted by
-tests/faults/command_ignored_*.patch in the patched copy, must each fail the bench:
-the clear of bit 4 ignored, RUN_START and READBACK_START in one write while idle
-flagged, and no IRQ_STATUS bit 2 for the event.
+the boundary between the two outcomes. Three faults in the new logic (the clear
+of bit 4 ignored, RUN_START and READBACK_START in one write while idle flagged,
+and no IRQ_STATUS bit 2 for the event) each failed the bench in release 1.2.1's
+run R40; their patches name that release's patched copy and are not run on
+release 1.3.
 
 16.3 Later changes
 ------------------
@@ -1228,15 +1254,11 @@ again afterwards. A new register bit uses an island's flop, whose clock is
 already on the tree, so only its data, reset and output wires change.
 
 A change that needs new cells in the base layers is made as an ECO on the
-routed top, as release 1.1 was, from that release's commit (69fe6df), whose
-cone copy and placement stages release 1.2.1 no longer carries. The stages
-that stay serve a change in the metal layers alone: the touched nets routed
-in a scratch session with every other net held as special wires
-(eco/route.tcl, eco/trunk_hold.tcl) and spliced back (eco/splice.tcl), and the
-compare of the trunk's and clock nets' wires (eco/trunk_compare.sh). make
-takes the change's patches and its sign-off configuration as ECO_PATCHES and
-ECO_CONFIG, whose defaults are release 1.2.1's patches and
-signoff/gadwall_eco.toml. make signoff builds release 1.2.1 after release 1.2.
+routed top, as release 1.1 was, from that release's commit (69fe6df). The
+stages of a change in the metal layers alone (the touched nets routed in a
+scratch session with every other net held as special wires, spliced back, and
+the compare of the trunk's and clock nets' wires) are those of eco/, outside
+make and CI in release 1.3, and run at commit 8e5c7f5.
 
 Every ECO script, the top's own timing ECO included, orders objects by name and
 not by handle. A handle's text follows where the object lies in memory, so an

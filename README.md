@@ -206,7 +206,7 @@ one checkout to another, through a fixed folder and environment
 verdicts, misses and margins, and runs/release_1_0_1.rst and
 runs/release_1_0.rst those of the earlier releases. The RTL of release 1.0 was
 frozen at commit beea55e with three later changes, one for simulation only,
-one for the packer's timing and one fix (specification, section 15.2), and
+one for the packer's timing and one fix (specification, section 15.3), and
 releases 1.0.1 and 1.1 kept it.
 
 An earlier release is rebuilt from a clean checkout of its commit, with an
