@@ -592,7 +592,11 @@ The block skew miss comes from the trunk's aim: the top's leaves are aimed at
 the partitions' flops as the views' derated arcs give them, without the
 banks, which lead the partition's flops by up to 0.209 ns, and the top's
 clk_cfg flops behind their inferred gate arrive last (4.808 ns at the slow
-corner).
+corner). Two trial builds of the top, not taken, are recorded in
+runs/r48_r50_trunk_trial.rst: with a tap for each run of the ungated flops,
+R50 read 0.532 ns on the tree's placement estimate and 0.843 ns routed, where
+the packer branch arrived 0.25 to 0.37 ns later than its estimate, so the
+chains need trimming on the routed wires.
 
 Idle power, a miss in R23 (15.42%), passes in R25 at 14.04% with the top's tree
 of sg13g2_buf_4 and sg13g2_buf_8. The skew inside the partition, a miss in R17

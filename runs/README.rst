@@ -155,6 +155,15 @@ R46  (tree)     gadwall trial: top leaves aimed  GDS (flow's       +0.184    0  
 R47  5fdb38e    gadwall: R45 with a delay cell   GDS, whole        +0.0221   0         +0.0186   0        0     366,629
                 for flat hold, release 1.3       sign-off (OPEN:
                                                  mutants only)
+R48  f2021c2    gadwall_channel: R44 rebuilt on  GDS, whole        +0.1085   0         +0.0513   0        0     388,075
+                a new machine, same digests      sign-off (PASS)
+R49  (trunk)    gadwall trial: gates at 1.65 ns, detailed route    not read  -         -         0        4     not read
+                leaf cap (block skew 0.805 ns    (4 shorts,
+                on the estimate)                 stopped)
+R50  (trunk)    gadwall trial: a tap for each    GDS (flow's       +0.152    0         -0.005    0        0     not read
+                run of ungated flops (block      figures, not
+                skew 0.532 ns estimate, 0.843    taken)
+                ns routed; insertion 5.130 ns)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
@@ -164,8 +173,9 @@ R12 in r12_top_route.rst, R13 to R15 in r13_r15_closure.rst, R16 to R19 in
 r16_r19_closure.rst, R20 to R24 in r20_r23_closure.rst, R25 in
 r25_release.rst, R26 to R29 in r26_r28_release_1_0_1.rst, R30 and R31 in r30_r31_release_1_0_1.rst, R32 in
 r32_record_interrupt_eco.rst, R33 and R34 in r33_r34_release_1_1.rst, R35 and R36 in
-r35_r36_release_1_2.rst, R37 to R40 in r37_r39_release_1_2_1.rst, and R41 to R47 in
-r41_r47_release_1_3.rst. top_place.png shows the placed top of R47 (R45's
+r35_r36_release_1_2.rst, R37 to R40 in r37_r39_release_1_2_1.rst, R41 to R47 in
+r41_r47_release_1_3.rst, and R48 to R50 in r48_r50_trunk_trial.rst (with the
+trial's trunk changes in r50_trunk_trial.patch). top_place.png shows the placed top of R47 (R45's
 placement), and top_route.png the routed top of R47 and channel_route.png the
 routed partition of R44, drawn by the commands of make pictures (scripts/layout_map.py)
 with the units in colour, the SRAMs, the regions, the clock trunk, the spare

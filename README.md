@@ -24,6 +24,8 @@ records the runs (R41 to R47).
 Sign-off, by the machine's `signoff` command:
 
 - gadwall_channel, R44 at 0c3de88: `SIGNOFF PASS gadwall_channel: 30 passed; not applicable: frozen, levels, faults, record`
+  (R48 rebuilt it from the committed files at f2021c2 on a new machine, with
+  R44's digests and views, and printed the same line)
 - gadwall, R47 at 5fdb38e: `SIGNOFF OPEN gadwall (not signed off): 30 passed; open: mutants; not applicable: frozen, faults, record`
 
 | Target | Limit | Measured | Run |
@@ -58,6 +60,10 @@ section 10 with its cause:
   (4.808 ns). A trial build (R46) that aimed the top's leaves 0.17 ns earlier
   read 0.773 ns, but put the regional gates at 1.475 ns, below their window,
   so it was not taken; both need a new build of the top from its clock tree.
+  A second trial (R50, runs/r48_r50_trunk_trial.rst) gave the ungated flops
+  a tap for each run along x: 0.532 ns on the tree's placement estimate, but
+  0.843 ns routed, with the packer branch 0.25 to 0.37 ns later than its
+  estimate and top insertion at 5.130 ns, so it was not taken either.
 - Mutants, 24 of 30 against 26. Five survivors change nothing at the ports,
   four of them proved so by make formal;
   the sixth, new in this release, leaves write_e9 uncleared by rst_smp_n,
