@@ -378,6 +378,18 @@ top-final-check: top-final channel-final
 	  --plan flow/gadwall/spares.txt --report $(TOP_CHECKS)/spares_final.txt
 	bash tests/check_spares_bad.sh $(TOP_RESULTS)/6_final.odb flow/gadwall/spares.txt
 
+# Antenna rules on the top's GDS, which holds the four partitions and the
+# SRAMs, with each driver and diode counted only from the metal that joins
+# it (scripts/antenna_strict.sh). Sign-off's antenna check reads the
+# abstracts and counts a driver on any layer, so this check stands in for
+# the nets across the hardened blocks' edges and from the input ports. The
+# deck takes over half an hour on the top.
+.PHONY: top-antenna-strict
+top-antenna-strict: top-final
+	bash tests/antenna_strict_bad.sh
+	ANTENNA_THREADS=4 bash scripts/antenna_strict.sh $(TOP_RESULTS)/6_final.gds gadwall $(TOP_CHECKS) \
+	  $(TOP_RESULTS)/6_final.odb
+
 # Flat timing of both levels from the sign-off runs' netlists and SPEF
 .PHONY: flat-timing
 flat-timing:
@@ -401,7 +413,7 @@ idle-power:
 # The sign-off runs follow one another, the partition's first, since the
 # top's lvs and levels checks read its verdict. The manifests, which name the
 # verdicts, come last.
-SIGNOFF_STEPS = handoff-source channel-final-check channel-views top-final-check \
+SIGNOFF_STEPS = handoff-source channel-final-check channel-views top-final-check top-antenna-strict \
                 handoff-tests handoff-views \
                 signoff-channel signoff-top \
                 scan-shift-channel top-trunk-final top-trunk-wires flat-timing idle-power scan-shift-top \

@@ -171,6 +171,12 @@ write address, write data, write response, read address and read data groups,
 axi_irq, test_mode, scan_en, scan_in[0] to scan_in[47] and scan_out[0] to
 scan_out[47].
 
+Inside the block, every gate that an input port drives from more than 20 um
+away has an antenna diode beside it. A gate within 20 um of its port has none,
+so the chip's wire into such a port must be protected by the chip's own
+diode or layer order. The output ports are driven by standard cells inside
+the block.
+
 4 Clocks
 ========
 

@@ -1060,7 +1060,21 @@ trunk wires        width, spacing and wires of each trunk net on    unchanged, t
                    before the top's ECO
 CI floorplan check utilization window, keep-outs, pin sides, macro  the placed design and flow settings
                    orientation, chains, routing layers              match sections 7, 9 and 10
+strict antennas    the kit's cumulative metal and via ratios on the no gate over the technology's limits
+                   top's GDS, partitions and SRAMs included, with   (200 for metal, 20 for vias)
+                   each driver and diode counted only from the
+                   metal that joins it to the gate
 ================== ================================================ =======================================
+
+Sign-off's antenna check runs check_antennas, which reads no metal or gate
+inside the partition and the SRAMs and counts a driver's diffusion on every
+layer of its net. The strict antenna check (make top-antenna-strict) stands in
+for it on the nets that cross a hardened block's edge and on those from the
+input ports. The top places an sg13g2_antennanp diode beside each input of a
+partition or SRAM, beside each top gate that a partition or SRAM drives, and
+beside each top gate that an input port drives from more than 20 um away,
+before global routing and again after the ECO for the pins that the ECO puts
+on new nets.
 
 14 Changes from the first plan
 ==============================

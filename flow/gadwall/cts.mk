@@ -69,10 +69,16 @@ export TRUNK_SPEF              = $(OBJECTS_DIR)/trunk_estimate.spef
 # =============================================================================
 # Routing
 # =============================================================================
-# Diodes guard the partition boundary, whose abstract has no antenna values.
+# Diodes guard the hardened blocks' pins and the input ports' loads
+# (antenna_guard.tcl). Offset, reach and short in um: a pin with a diode on
+# its net within the reach gets no other, and a port's load within the short
+# distance of the port gets none. Beside the SRAMs' row keep-outs the
+# legalizer puts a diode up to 60 um from the pin that it guards.
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/global_route.tcl
 export ANTENNA_GUARD_CELL      = sg13g2_antennanp
 export ANTENNA_GUARD_OFFSET    = 2.0
+export ANTENNA_GUARD_REACH     = 60.0
+export ANTENNA_GUARD_SHORT     = 20.0
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

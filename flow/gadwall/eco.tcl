@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 
 define_process_corner -ext_model_index 0 X
 source [file join [file dirname [info script]] .. common corner_spef.tcl]
+source [file join [file dirname [info script]] eco_checks.tcl]
 
 proc slack_summary {label} {
   utl::info FLW 990 [format "%s: setup %.3f ns (tns %.3f), hold %.3f ns" $label \
@@ -168,12 +169,6 @@ if {![design_is_routed]} {
   utl::error FLW 993 "nets left unrouted after the ECO"
 }
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_5_eco.spef
+write_session
 read_corner_spef $::env(RESULTS_DIR)/5_5_eco.spef
 slack_summary "after the ECO"

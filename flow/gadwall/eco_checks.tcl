@@ -91,3 +91,49 @@ proc named_nets {markers} {
   }
   return [lmap net_name [lsort [dict keys $nets]] { dict get $nets $net_name }]
 }
+
+# Fill, the routed database and its extraction
+proc write_session {} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_5_eco.spef
+}
+
+# The routing of a session's changes after global_route -start_incremental,
+# then fill and the extraction. A net left unrouted, a marker of the
+# router's checker or an open net stops the flow. name labels the reports and
+# what the messages.
+proc route_session {name drc_report what} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$name.rpt
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 887 "nets left unrouted after $what"
+  }
+  lassign [marker_nets $name] markers close
+  if {$markers} {
+    utl::error FLW 888 "$markers markers of the router's checker after $what, on [lmap net $close { $net getName }]"
+  }
+  write_session
+  set left [open_nets $::env(RESULTS_DIR)/5_5_eco.spef]
+  if {[llength $left]} {
+    utl::error FLW 889 "[llength $left] nets open after $what: [lmap net $left { $net getName }]"
+  }
+}
+
+# New cells legalized while every other cell keeps its place
+proc legalize_new {added} {
+  set firm {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend firm $inst
+    }
+  }
+  detailed_placement
+  foreach inst $firm { $inst setPlacementStatus PLACED }
+  check_placement
+}

@@ -10,8 +10,7 @@
 # partition's flop, and flat timing derates the partition's internal clock
 # path. Each partition pin named in ECO_FLAT_HOLD gets the named delay cell in
 # front of it, placed beside the pin's driver. The new cell and its two nets
-# are legalized and routed in this session, and the checker and extraction
-# are read as in eco_opens.tcl; a marker or an open net stops the flow.
+# are legalized and routed in this session (route_session in eco_checks.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -74,40 +73,10 @@ foreach entry $entries {
   lappend added $cell
   utl::info FLW 886 "$name ($master_name) in front of $path, after [[$driver getInst] getName]"
 }
-# Every other cell keeps its place while the new ones are legalized.
-set firm {}
-foreach inst [$block getInsts] {
-  if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend firm $inst
-  }
-}
-detailed_placement
-foreach inst $firm { $inst setPlacementStatus PLACED }
-check_placement
+legalize_new $added
 foreach cell $added {
   lassign [$cell getLocation] x y
   utl::info FLW 886 [format "%s at (%.2f, %.2f) um" [$cell getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_flat_hold.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_7_eco_flat_hold_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 887 "nets left unrouted after the flat hold cells"
-}
-lassign [marker_nets flat_hold] markers close
-if {$markers} {
-  utl::error FLW 888 "$markers markers of the router's checker after the flat hold cells, on [lmap net $close { $net getName }]"
-}
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_5_eco.spef
-set left [open_nets $::env(RESULTS_DIR)/5_5_eco.spef]
-if {[llength $left]} {
-  utl::error FLW 889 "[llength $left] nets open after the flat hold cells: [lmap net $left { $net getName }]"
-}
+route_session flat_hold $::env(REPORTS_DIR)/5_7_eco_flat_hold_drc.rpt "the flat hold cells"
 utl::info FLW 886 "[llength $added] flat hold cells, no marker and no open net"

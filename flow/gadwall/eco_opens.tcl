@@ -55,27 +55,7 @@ if {[llength $open]} {
       [$pin getInst] setDoNotTouch $held
     }
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_opens.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  route_session again $::env(REPORTS_DIR)/5_5_eco_drc.rpt "routing again"
   check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
-  if {![design_is_routed]} {
-    utl::error FLW 993 "nets left unrouted after the ECO"
-  }
-  lassign [marker_nets again] markers close
-  if {$markers} {
-    utl::error FLW 999 "$markers markers of the router's checker after routing again, on [lmap net $close { $net getName }]"
-  }
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  global_connect
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_5_eco.spef
-  set left [open_nets $::env(RESULTS_DIR)/5_5_eco.spef]
-  if {[llength $left]} {
-    utl::error FLW 999 "[llength $left] nets still open after routing again: [lmap net $left { $net getName }]"
-  }
   utl::info FLW 998 "no net open and no marker after routing again"
 }

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# global_route.tcl: regions opened and boundary diodes placed before routing
+# global_route.tcl: regions opened and antenna guards placed before routing
 # -----------------------------------------------------------------------------
 # The regions steer placement only. Hold buffers that repair adds after
 # global routing joined no group and could not be legalized beside the
@@ -15,6 +15,11 @@ foreach region [$block getRegions] {
 utl::info FLW 961 "$regions regions removed before global routing"
 
 source $::env(TOP_FLOW)/antenna_guard.tcl
+set guards [guard_all]
+global_connect
+detailed_placement
+check_placement -verbose
+guard_report $guards
 
 # Trunk nets
 # The trunk's nets are dont_touch from the tree on, which stops antenna
