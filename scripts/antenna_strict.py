@@ -6,7 +6,7 @@
 # that breaks a rule, with the cumulative ratio of the first layer over the
 # limit and the worst one. With --odb (run under openroad -python), each
 # marker is named by the instance that holds it and, for a hardened block,
-# the input pin nearest to it. Any marker fails the check, and so does a
+# the three input pins nearest to it. Any marker fails the check, and so does a
 # report database that is missing, holds a category that the deck does not
 # write, or an item whose values cannot be read.
 import argparse
@@ -132,22 +132,18 @@ class Namer:
                           for iterm in inst.getITerms()
                           if iterm.isInputSignal() and iterm.getNet() is not None)
             return f"{inst.getName()} ({master.getName()}; {', '.join(nets)})"
-        best = None
+        pins = []
         for iterm in inst.getITerms():
             if not iterm.isInputSignal() or iterm.getNet() is None:
                 continue
             found, ix, iy = iterm.getAvgXY()
-            if not found:
-                continue
-            distance = abs(ix - px) + abs(iy - py)
-            if best is None or distance < best[0]:
-                best = (distance, iterm)
-        if best is None:
+            if found:
+                pins.append((abs(ix - px) + abs(iy - py), iterm.getMTerm().getName(), iterm.getNet().getName()))
+        if not pins:
             return f"{inst.getName()} ({master.getName()})"
-        iterm = best[1]
-        return (f"{inst.getName()} ({master.getName()}), nearest input "
-                f"{iterm.getMTerm().getName()} on {iterm.getNet().getName()}, "
-                f"{best[0] / self.dbu:.1f} um away")
+        nearest = ", ".join(f"{pin} on {net} {distance / self.dbu:.1f} um"
+                            for distance, pin, net in sorted(pins)[:3])
+        return f"{inst.getName()} ({master.getName()}), nearest inputs {nearest}"
 
 
 def main():
