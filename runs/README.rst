@@ -164,6 +164,14 @@ R50  (trunk)    gadwall trial: a tap for each    GDS (flow's       +0.152    0  
                 run of ungated flops (block      figures, not
                 skew 0.532 ns estimate, 0.843    taken)
                 ns routed; insertion 5.130 ns)
+R51  (guards)   gadwall: a diode beside every    global route      not read  -         -         3        -     not read
+                hardened block pin and port load (GRT-0116,
+                                                 stopped)
+R52  e8b0fd8    gadwall: port loads within 20 um GDS, whole        +0.0851   0         +0.0511   0        0     374,476
+                of their port left out (strict   sign-off (OPEN:
+                antennas: two nets over)         mutants only)
+R53  (guards)   gadwall trial: SRAM clock pins   ECO (DRT-0206,    not read  -         -         0        0     not read
+                guarded, far diodes taken out    stopped)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
@@ -174,9 +182,10 @@ r16_r19_closure.rst, R20 to R24 in r20_r23_closure.rst, R25 in
 r25_release.rst, R26 to R29 in r26_r28_release_1_0_1.rst, R30 and R31 in r30_r31_release_1_0_1.rst, R32 in
 r32_record_interrupt_eco.rst, R33 and R34 in r33_r34_release_1_1.rst, R35 and R36 in
 r35_r36_release_1_2.rst, R37 to R40 in r37_r39_release_1_2_1.rst, R41 to R47 in
-r41_r47_release_1_3.rst, and R48 to R50 in r48_r50_trunk_trial.rst (with the
-trial's trunk changes in r50_trunk_trial.patch). top_place.png shows the placed top of R47 (R45's
-placement), and top_route.png the routed top of R47 and channel_route.png the
+r41_r47_release_1_3.rst, R48 to R50 in r48_r50_trunk_trial.rst (with the
+trial's trunk changes in r50_trunk_trial.patch), and R51 to R53 in
+r51_r53_antenna_guards.rst (with R53's changes in r53_guard_trial.patch).
+top_place.png shows the placed top of R52 (the placement of R45 and R47), and top_route.png the routed top of R52 and channel_route.png the
 routed partition of R44, drawn by the commands of make pictures (scripts/layout_map.py)
 with the units in colour, the SRAMs, the regions, the clock trunk, the spare
 islands in yellow and the ten worst setup paths. eco_spares.png shows the

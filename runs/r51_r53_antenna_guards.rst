@@ -1,6 +1,6 @@
-===============================================================
+=================================================================
 R51 to R53: antenna guards at the hardened blocks and input ports
-===============================================================
+=================================================================
 
 These runs were made on a new machine with an empty build folder. The
 partition was rebuilt from synthesis at e3e935d's sources and came out with
@@ -98,3 +98,33 @@ it had taken off their rule:
 
 R53 was stopped there, since a new layout would not have been routed and
 signed off within the session.
+
+4 R52's checks
+==============
+
+R52 is the top of this change, built by the flow of e8b0fd8 (the flow of
+d789504 is the same). Its route stage was built a second time from the same
+tree-stage database in a clone of d789504, to give the trunk wire compare
+its routed database, and gave the same 5_1_grt.odb, 5_2_route.odb and
+5_route.odb digests (3bae3221..., 71bc21e2..., b3695dca...).
+
+The project's own checks on R52's final layout read:
+
+================================== =============== ============================================
+Check                              Limit           R52
+================================== =============== ============================================
+block skew, flops, clk_cfg, SRAMs  0.8 ns          0.826 ns (miss; R47 0.834 ns), 3.976 ns at
+                                                   u_channel0 bank 1 A_CLK to 4.802 ns at
+                                                   u_packer/accumulator_q[63]
+block skew, flops alone            info            0.699 ns
+regional gate clock pins           1.5 to 2.0 ns   1.559 to 1.691 ns, within 0.132 ns
+clk_smp insertion, top / partition 5.1 ns          5.042 / 4.857 ns
+clk_mem insertion / skew /         2.7 / 0.6 /     2.054 / 0.313 / 0.043 ns
+clusters                           0.3 ns
+trunk rule nets routed again       info            13 of 60 (R45 17 of 60)
+strict antennas                    no gate over    two nets over (203.5, 205.6)
+scan shift, top                    pass            51 passed
+four-state reset on the netlists   pass            8 of 8 release orders
+spare islands                      250 um          pass, worst flop 220.91 um
+TopMetal2 spacing, outline         pass            pass
+================================== =============== ============================================

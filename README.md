@@ -11,6 +11,16 @@ the top gadwall.
 
 ![Routed partition with its spare islands in yellow, run R44 (runs/README.rst)](runs/channel_route.png)
 
+**Release 1.3.1: antenna diodes at the hardened blocks and the input
+ports, the top a new layout (R52).** The top places a diode beside each input
+of the partitions and the FIFO SRAMs, beside each top gate that they drive,
+and beside each top gate that an input port drives from more than 20 um away,
+before global routing and again after the ECO. A strict antenna check on the
+top's GDS stands in for sign-off's antenna check, which sees no metal inside
+the hardened blocks. Two nets stay over its limit, as listed below. The
+partition is release 1.3's (R44, rebuilt on a new machine with the same
+digests). runs/r51_r53_antenna_guards.rst records the runs (R51 to R53).
+
 **Release 1.3: release 1.2.1's COMMAND_IGNORED in the sources, four reset
 and clock faults mended, both levels new layouts.** The AXI outputs clear at
 the assertion of rst_cfg_n, a CONTROL write waits while the sequencer is in
@@ -26,33 +36,44 @@ Sign-off, by the machine's `signoff` command:
 - gadwall_channel, R44 at 0c3de88: `SIGNOFF PASS gadwall_channel: 30 passed; not applicable: frozen, levels, faults, record`
   (R48 rebuilt it from the committed files at f2021c2 on a new machine, with
   R44's digests and views, and printed the same line)
-- gadwall, R47 at 5fdb38e: `SIGNOFF OPEN gadwall (not signed off): 30 passed; open: mutants; not applicable: frozen, faults, record`
+  and again in R52's session from d789504's checkout (`SIGNOFF PASS
+  gadwall_channel: 31 passed; not applicable: frozen, levels, faults`)
+- gadwall, R52 at d789504: `SIGNOFF OPEN gadwall (not signed off): 30 passed; open: mutants; not applicable: frozen, faults, record`
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Bench on RTL, with the reset cases of this release | pass | pass (sign-off's bench group, 17 of 17 at the top) | CI, R47 |
 | CONTROL hold-off after rst_smp_n | at most 3 clk_cfg cycles | 3 | bench (FIGURE command_holdoff_cycles) |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 24 of 30 (miss) / 18 of 20 | R47 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 24 of 30 (miss) / 18 of 20 | R52 |
 | Partition setup / hold WNS, all corners and modes | 0 at sign-off | +0.1085 / +0.0513 ns | R44 |
 | Partition power at full load / IR drop | - / 2.0% | 97.97 mW / 0.116% | R44 |
 | Partition utilization | 48% +- 2 | 48.87% | R44 |
 | clk_smp skew inside a partition, flops and banks | 0.6 ns | 0.470 ns (0.370 over flops; banks 0.071 to 0.209 ns ahead of the flops' median, 1.977 to 2.122 ns of insertion) | R47 (trunk report on R44's final layout) |
-| Top setup / hold WNS, all corners and modes | 0 at sign-off | +0.0221 / +0.0186 ns | R47 |
-| Top DRC, LVS, routing, electrical, antennas | clean | clean (drc 3 of 3, lvs 11 of 11, routing 6 of 6, electrical 19 of 19, antenna) | R47 |
-| Top power at full load / IR drop | - / 1.0% | 432.28 mW, partitions included / 0.315% | R47 |
-| clk_smp skew across the block, clk_cfg and SRAM clock pins included | 0.8 ns | 0.834 ns (miss; 0.665 ns over flops alone) | R47 (trunk report) |
-| clk_mem insertion / skew over flops and FIFO SRAM A_CLK / clusters | 2.7 / 0.6 / 0.3 ns | 2.200 / 0.387 (0.294 over flops alone) / 0.100 ns | R47 (trunk report) |
-| Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.555 to 1.686 ns, within 0.131 ns | R47 (trunk report) |
-| clk_smp insertion, top flops and SRAMs / partition flops | 5.1 ns | 5.014 / 4.844 ns | R47 (trunk report) |
-| Flat timing, both levels | met | pass: setup +0.0221 ns (slow, func), hold +0.0186 ns (fast), no violating endpoint; R45 read hold -0.027 ns at one partition input, which now has a delay cell | R47 (flat_timing.sh) |
+| Top setup / hold WNS, all corners and modes | 0 at sign-off | +0.0851 / +0.0511 ns | R52 |
+| Top DRC, LVS, routing, electrical, antennas | clean | clean (drc 3 of 3, lvs 11 of 11, routing 6 of 6, electrical 19 of 19, antenna 1 of 1) | R52 |
+| Top antennas, strict check on the GDS with partitions and SRAMs | no gate over the ratio of 200 | two nets over (miss): 203.5 on Metal3 at the read-back hold cell on rb_in[10], 205.6 on TopMetal1 under FIFO SRAM 0's B_CLK | R52 (make top-antenna-strict) |
+| Top power at full load / IR drop | - / 1.0% | 432.32 mW, partitions included / 0.315% | R52 |
+| clk_smp skew across the block, clk_cfg and SRAM clock pins included | 0.8 ns | 0.826 ns (miss; 0.699 ns over flops alone) | R52 (trunk report) |
+| clk_mem insertion / skew over flops and FIFO SRAM A_CLK / clusters | 2.7 / 0.6 / 0.3 ns | 2.054 / 0.313 (0.313 over flops alone) / 0.043 ns | R52 (trunk report) |
+| Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.559 to 1.691 ns, within 0.132 ns | R52 (trunk report) |
+| clk_smp insertion, top flops and SRAMs / partition flops | 5.1 ns | 5.042 / 4.857 ns | R52 (trunk report) |
+| Flat timing, both levels | met | pass: setup +0.0851 ns (slow, func), hold +0.0367 ns (fast), no violating endpoint | R52 (flat_timing.sh) |
 | Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | 13.37% (41.55 of 310.87 mW), pass | R47 (idle_power.sh) |
 | Scan shift, four-state netlist, gate enables | pass | pass: 51 scan checks, 8 of 8 four-state release orders on the netlists, gate enables | R47 |
-| Spare islands | within 30 um of plan, 250 um of every flop | pass, worst flop 220.91 um from an island | R47 |
+| Spare islands | within 30 um of plan, 250 um of every flop | pass, worst flop 220.91 um from an island | R52 |
 
 Open items of release 1.3, each in signoff/pending or the integration notes'
 section 10 with its cause:
 
-- Block skew over flops and SRAM clock pins, 0.834 ns against 0.8 ns. The
+- Two nets over the antenna ratio of 200 in the strict check on the top's
+  GDS: 203.5 on Metal3 at the read-back hold cell on rb_in[10], whose guard
+  the legalizer could place only 125 um away in the packed read-back
+  corner, and 205.6 on TopMetal1 under FIFO SRAM 0's B_CLK, a clock leaf
+  that its driver joins only on TopMetal2 and that the guards leave alone.
+  A trial that guards the SRAM clock pins and takes out far diodes (R53,
+  runs/r53_guard_trial.patch) did not route to the end.
+- Block skew over flops and SRAM clock pins, 0.826 ns against 0.8 ns (R52;
+  R47 read 0.834 ns). The
   trunk aims the top's leaves at the partitions' flops as the views' derated
   clock tree path arcs give them, which leave out the banks; the banks lead
   the partition's flops by up to 0.209 ns, as the partition's tree aims
@@ -76,7 +97,7 @@ section 10 with its cause:
 - The trunk rule, the views without derate, the partition's scan_en tree and
   the tie-low cells of 29 loads, as in release 1.2.1.
 
-![Routed top with its spare islands in yellow and its ten worst setup paths, run R47 (runs/README.rst)](runs/top_route.png)
+![Routed top with its spare islands in yellow and its ten worst setup paths, run R52 (runs/README.rst)](runs/top_route.png)
 
 ## Earlier releases
 
@@ -379,7 +400,7 @@ Known weaknesses:
 | model/ | Python reference model and its tests |
 | constraints/ | SDC of each level: the flow's, and the func and shift sign-off modes |
 | flow/ | ORFS configuration and hooks of each level, floorplan generation |
-| scripts/ | floorplan and final-layout checks, spare island check, trunk report, flat timing, idle power, layout pictures, Liberty arc compare |
+| scripts/ | floorplan and final-layout checks, spare island check, strict antenna check, trunk report, flat timing, idle power, layout pictures, Liberty arc compare |
 | eco/ | release 1.2.1's change in the metal layers alone: its patches and gate-level wiring on the spares (eco/command_ignored/), the scratch routing and splice of the touched nets, the trunk rule stage, and the trunk, clock and rule checks. Outside make and CI since release 1.3, which holds the change in its sources; they run at commit 8e5c7f5 |
 | signoff/ | sign-off configurations, the specification's locked limits, open items |
 | doc/ | specification, interface specification, design review, integration notes |
@@ -393,6 +414,13 @@ OpenROAD-flow-scripts with the IHP SG13G2 platform ($FLOW_HOME), Yosys with
 read_slang, SymbiYosys with Yices 2 (the mutant proofs), Verilator 5, Icarus
 Verilog, KLayout, and Python 3 with pytest and numpy. The IHP SG13G2 kit is read
 from $PDK_ROOT.
+
+Sign-off's antenna check runs check_antennas, which sees no metal or gate
+inside the partition and the SRAMs and counts a driver on every layer of its
+net. The project's strict antenna check (`make top-antenna-strict`, the kit's
+antenna deck edited at run time so that a driver or diode counts only from
+the metal that joins it) stands in for it on the top's GDS, and its miss is
+a row of signoff/pending whose reason starts with 'tool:'.
 
 ## Use
 
@@ -413,7 +441,8 @@ the signoff command on the partition and then on the top, since the top's lvs
 and levels checks read the partition's verdict. Their rebuilt check compares
 the views with the committed ones under handoff/. The project's own checks of
 the targets that the command does not measure follow: the partition's final
-floorplan check, TopMetal2 spacing on each GDS, the routed top's outline,
+floorplan check, TopMetal2 spacing on each GDS, the strict antenna check on
+the top's GDS, the routed top's outline,
 channels, origins and routing layers, the spare island check, the trunk
 report on both final layouts, the trunk wires after the top's ECO, flat
 timing in sta, the idle-power ratio, scan shift through every chain, the
@@ -431,7 +460,7 @@ layout maps kept in runs/. `make formal` runs the mutant proofs.
 Other targets: `channel-synth`, `channel-floorplan`, `channel-place`,
 `channel-cts`, `channel-route`, `channel-eco`, `channel-final`, `channel-views`,
 `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final`,
-`top-grt`, `top-eco`, `top-trunk-report`, `top-trunk-final`, `flat-timing`,
+`top-grt`, `top-eco`, `top-trunk-report`, `top-trunk-final`, `top-antenna-strict`, `flat-timing`,
 `idle-power`, `scan-shift-channel`, `scan-shift-top`, `four-state`,
 `four-state-netlist`, `gate-enables`, `handoff`, `handoff-views`,
 `handoff-manifest`, `top-trunk-wires`, `pictures` and `formal`.
