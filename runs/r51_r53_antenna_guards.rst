@@ -127,4 +127,20 @@ scan shift, top                    pass            51 passed
 four-state reset on the netlists   pass            8 of 8 release orders
 spare islands                      250 um          pass, worst flop 220.91 um
 TopMetal2 spacing, outline         pass            pass
+flat timing, setup / hold          met             +0.0851 / +0.0367 ns
+idle standard-cell power           15% at most     13.38% (41.59 of 310.91 mW)
+gate enables                       pass            pass
 ================================== =============== ============================================
+
+`make signoff-top SIGNOFF_RUN_FLAGS=--record` at d789504 printed:
+
+::
+
+    SIGNOFF OPEN gadwall (not signed off): 30 passed; open: mutants; not applicable: frozen, faults, record
+
+with setup +0.0851 ns, hold +0.0511 ns, 432.32 mW, IR drop 0.315% (VDD) and
+drc 3 of 3 in 2,420 s. Its antenna check notes that it did not check the
+inputs of gadwall_channel, for want of ANTENNAGATEAREA in the LEF. The
+partition's run from the same checkout printed `SIGNOFF PASS gadwall_channel:
+31 passed; not applicable: frozen, levels, faults`. The mutant draw is
+release 1.3's, 24 of 30 with the same survivors.

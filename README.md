@@ -42,13 +42,13 @@ Sign-off, by the machine's `signoff` command:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on RTL, with the reset cases of this release | pass | pass (sign-off's bench group, 17 of 17 at the top) | CI, R47 |
+| Bench on RTL, with the reset cases of this release | pass | pass (sign-off's bench group, 17 of 17 at the top) | CI, R52 |
 | CONTROL hold-off after rst_smp_n | at most 3 clk_cfg cycles | 3 | bench (FIGURE command_holdoff_cycles) |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 24 of 30 (miss) / 18 of 20 | R52 |
 | Partition setup / hold WNS, all corners and modes | 0 at sign-off | +0.1085 / +0.0513 ns | R44 |
 | Partition power at full load / IR drop | - / 2.0% | 97.97 mW / 0.116% | R44 |
 | Partition utilization | 48% +- 2 | 48.87% | R44 |
-| clk_smp skew inside a partition, flops and banks | 0.6 ns | 0.470 ns (0.370 over flops; banks 0.071 to 0.209 ns ahead of the flops' median, 1.977 to 2.122 ns of insertion) | R47 (trunk report on R44's final layout) |
+| clk_smp skew inside a partition, flops and banks | 0.6 ns | 0.470 ns (0.370 over flops; banks 0.071 to 0.209 ns ahead of the flops' median, 1.977 to 2.122 ns of insertion) | R52 (trunk report on R44's final layout) |
 | Top setup / hold WNS, all corners and modes | 0 at sign-off | +0.0851 / +0.0511 ns | R52 |
 | Top DRC, LVS, routing, electrical, antennas | clean | clean (drc 3 of 3, lvs 11 of 11, routing 6 of 6, electrical 19 of 19, antenna 1 of 1) | R52 |
 | Top antennas, strict check on the GDS with partitions and SRAMs | no gate over the ratio of 200 | two nets over (miss): 203.5 on Metal3 at the read-back hold cell on rb_in[10], 205.6 on TopMetal1 under FIFO SRAM 0's B_CLK | R52 (make top-antenna-strict) |
@@ -58,8 +58,8 @@ Sign-off, by the machine's `signoff` command:
 | Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.559 to 1.691 ns, within 0.132 ns | R52 (trunk report) |
 | clk_smp insertion, top flops and SRAMs / partition flops | 5.1 ns | 5.042 / 4.857 ns | R52 (trunk report) |
 | Flat timing, both levels | met | pass: setup +0.0851 ns (slow, func), hold +0.0367 ns (fast), no violating endpoint | R52 (flat_timing.sh) |
-| Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | 13.37% (41.55 of 310.87 mW), pass | R47 (idle_power.sh) |
-| Scan shift, four-state netlist, gate enables | pass | pass: 51 scan checks, 8 of 8 four-state release orders on the netlists, gate enables | R47 |
+| Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | 13.38% (41.59 of 310.91 mW), pass | R52 (idle_power.sh) |
+| Scan shift, four-state netlist, gate enables | pass | pass: 51 scan checks, 8 of 8 four-state release orders on the netlists, gate enables | R52 |
 | Spare islands | within 30 um of plan, 250 um of every flop | pass, worst flop 220.91 um from an island | R52 |
 
 Open items of release 1.3, each in signoff/pending or the integration notes'
