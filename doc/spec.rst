@@ -1070,11 +1070,11 @@ Sign-off's antenna check runs check_antennas, which reads no metal or gate
 inside the partition and the SRAMs and counts a driver's diffusion on every
 layer of its net. The strict antenna check (make top-antenna-strict) stands in
 for it on the nets that cross a hardened block's edge and on those from the
-input ports. The top places an sg13g2_antennanp diode beside each input of a
-partition or SRAM, beside each top gate that a partition or SRAM drives, and
-beside each top gate that an input port drives from more than 20 um away,
-before global routing and again after the ECO for the pins that the ECO puts
-on new nets.
+input ports. The top places an sg13g2_antennanp diode beside each signal
+input of a partition or SRAM, beside each top gate that a partition or SRAM
+drives, and beside each top gate that an input port drives from more than
+20 um away, before global routing and again after the ECO for the pins that
+the ECO puts on new nets. Clock pins get none.
 
 14 Changes from the first plan
 ==============================
