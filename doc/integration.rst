@@ -184,7 +184,9 @@ axi_irq, test_mode, scan_en, scan_in[0] to scan_in[47] and scan_out[0] to
 scan_out[47].
 
 Inside the block, every gate that an input port drives from more than 20 um
-away has an antenna diode beside it. A gate within 20 um of its port has none,
+away has an antenna diode on its net, beside it where a site is free. The
+read-back inputs' hold cells are packed into the south-west corner, and 161
+of their diodes lie 60 to 193 um away (R52). A gate within 20 um of its port has none,
 so the chip's wire into such a port must be protected by the chip's own
 diode or layer order. The output ports are driven by standard cells inside
 the block.
