@@ -730,7 +730,7 @@ signoff command, OpenROAD and OpenROAD-flow-scripts with the IHP SG13G2 platform
 Python 3 with pytest, with the kit under $PDK_ROOT. build/ can be a link to a
 folder outside the checkout.
 
-`make signoff` does the whole rebuild of release 1.3 in one pass. It builds
+`make signoff` does the whole rebuild of release 1.3.1 in one pass. It builds
 the partition and then the top to GDS, each with its own timing ECO after
 routing, writes the hand-off views of both into build/handoff/, and runs the
 signoff command on the partition and then on the top. Their rebuilt check

@@ -10,7 +10,7 @@ stream port after a run. This document gives what is seen at the block's ports
 and registers. The internal pipeline, floorplan and clocking are in the
 Gadwall-PDD specification.
 
-This document describes release 1.3.
+This document describes release 1.3.1.
 
 1 Clocks and resets
 ===================

@@ -12,7 +12,7 @@ formats are given in the Gadwall-PDD interface specification and are not repeate
 here. Findings of the Gadwall-PDD design review are cited by their numbers (DR-1 to
 DR-15, CR-1 to CR-5, SC-1 to SC-4 and MO-1 to MO-4).
 
-This specification describes release 1.3. The per-record interrupt and ERROR
+This specification describes release 1.3.1. The per-record interrupt and ERROR
 bit 4, COMMAND_IGNORED, are part of the sources (sections 4.2, 15 and 16). Both
 levels carry spare islands, so that a later fix can be made in the metal layers
 alone (section 7.4), and sign-off takes power and IR drop over the workload's

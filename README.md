@@ -50,7 +50,7 @@ Sign-off, by the machine's `signoff` command:
 | Partition utilization | 48% +- 2 | 48.87% | R44 |
 | clk_smp skew inside a partition, flops and banks | 0.6 ns | 0.470 ns (0.370 over flops; banks 0.071 to 0.209 ns ahead of the flops' median, 1.977 to 2.122 ns of insertion) | R52 (trunk report on R44's final layout) |
 | Top setup / hold WNS, all corners and modes | 0 at sign-off | +0.0851 / +0.0511 ns | R52 |
-| Top DRC, LVS, routing, electrical, antennas | clean | clean (drc 3 of 3, lvs 11 of 11, routing 6 of 6, electrical 19 of 19, antenna 1 of 1) | R52 |
+| Top DRC, LVS, routing, electrical, sign-off's antenna check | clean | clean (drc 3 of 3, lvs 11 of 11, routing 6 of 6, electrical 19 of 19, antenna 1 of 1) | R52 |
 | Top antennas, strict check on the GDS with partitions and SRAMs | no gate over the ratio of 200 | two nets over (miss): 203.5 on Metal3 at the read-back hold cell on rb_in[10], 205.6 on TopMetal1 under FIFO SRAM 0's B_CLK | R52 (make top-antenna-strict) |
 | Top power at full load / IR drop | - / 1.0% | 432.32 mW, partitions included / 0.315% | R52 |
 | clk_smp skew across the block, clk_cfg and SRAM clock pins included | 0.8 ns | 0.826 ns (miss; 0.699 ns over flops alone) | R52 (trunk report) |
@@ -62,7 +62,7 @@ Sign-off, by the machine's `signoff` command:
 | Scan shift, four-state netlist, gate enables | pass | pass: 51 scan checks, 8 of 8 four-state release orders on the netlists, gate enables | R52 |
 | Spare islands | within 30 um of plan, 250 um of every flop | pass, worst flop 220.91 um from an island | R52 |
 
-Open items of release 1.3, each in signoff/pending or the integration notes'
+Open items of release 1.3.1, each in signoff/pending or the integration notes'
 section 10 with its cause:
 
 - Two nets over the antenna ratio of 200 in the strict check on the top's
