@@ -13,6 +13,7 @@ BUILD=$(realpath -m "${FORMAL_BUILD:-build/formal}")/bad_input
 MUTATIONS=(
     "record_open|gadwall_record_sequencer.sv|      STATE_HOLDOFF: begin|      STATE_HOLDOFF: begin ctl_valid_next = valid_clock;"
     "clear_reset|gadwall_envelope_merge.sv|        clear_e8[bank] <= 1'b0;|        clear_e8[bank] <= 1'b1;"
+    "bank_clock|gadwall_envelope_merge.sv|    .b_write   (write_e9[2]),|    .b_write   (write_e9[2] & rst_smp_n),"
     "network_load|gadwall_minmax_network.sv|      group_valid_q <= lane_valid_q;|      group_valid_q <= lane_valid_q & smp_valid;"
     "free_count|gadwall_record_sequencer.sv|  localparam logic [8:0] READBACK_RESERVE = 9'd16;|  localparam logic [8:0] READBACK_RESERVE = 9'd17;"
     "ratio_range|gadwall_register_file.sv|            ratio_q <= ratio_merged[20:0];|            ratio_q <= ratio_merged[20:0] | 21'h10_0000;"

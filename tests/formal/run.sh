@@ -14,7 +14,7 @@ fi
 ONLY=("$@")
 RTL=$(realpath -m "$RTL")
 FORMAL=$(realpath tests/formal)
-CHECKS=14
+CHECKS=15
 
 for tool in sby yosys yosys-abc yices-smt2 python3; do
     if ! command -v "$tool" > /dev/null; then
@@ -98,6 +98,22 @@ cutpoint -blackbox
 setundef -undriven -anyseq" \
     "${HARNESS[@]}" "$FORMAL/rotator_cut.sv" "$RTL/gadwall_envelope_merge.sv" "$RTL/gadwall_sram_2p256x32.sv" \
     "$FORMAL/sram_box.v" "$FORMAL/clear_reset.sv"
+
+# =============================================================================
+# Bank 2 written on the falling clock edge (envelope merge)
+# =============================================================================
+# The merge alone, with its clock, reset and rotator inputs free, covers every
+# channel and every gate waveform. A read that meets a write of its row on one
+# edge is undefined in the macro and is left out of the compare, so the merge's
+# collision check is dropped.
+prove bank_clock gadwall_envelope_merge "bank 2 reads unchanged with its write port on the inverted clock" \
+    on "smtbmc yices" 4 "chformal -remove c:*port_collision*
+delete c:u_bank_clock_check.u_free_row
+setundef -undriven -anyconst w:u_bank_clock_check.tracked_row
+cutpoint -blackbox
+setundef -undriven -anyseq" \
+    "$RTL/gadwall_envelope_merge.sv" "$RTL/gadwall_sram_2p256x32.sv" "$FORMAL/sram_box.v" \
+    "$FORMAL/sram_row.sv" "$FORMAL/bank_clock.sv"
 
 # =============================================================================
 # group_valid_q stuck at 1 (minmax network, channel 0)
