@@ -30,3 +30,7 @@ export ECO_NDR_REACH      = 10
 # Partition inputs that get a delay cell in front of them after the ECO, for
 # hold as flat timing sees it (eco_flat_hold.tcl)
 export ECO_FLAT_HOLD      = $(TOP_FLOW)/flat_hold.txt
+
+# Top SRAM masters whose clock pins get a diode after the ECO
+# (eco_antennas.tcl)
+export ANTENNA_CLOCK_GUARD_MASTERS = RM_IHPSG13_2P_*

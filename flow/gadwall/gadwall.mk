@@ -146,7 +146,8 @@ TOP_ECO_INPUTS       = flow/gadwall/eco.mk flow/gadwall/extract.tcl flow/gadwall
                        flow/gadwall/eco_flat_hold.tcl flow/gadwall/flat_hold.txt \
                        flow/common/corner_spef.tcl flow/common/isolate_slow_gates.tcl \
                        flow/common/clock_pin_buffers.tcl flow/common/slew_buffers.tcl \
-                       flow/gadwall/eco_guards.tcl flow/gadwall/antenna_guard.tcl
+                       flow/gadwall/eco_guards.tcl flow/gadwall/antenna_guard.tcl \
+                       flow/gadwall/eco_antennas.tcl
 
 
 top_missing = $(if $(wildcard $(TOP_RESULTS)/$(1)),,FORCE)
@@ -248,6 +249,8 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
 	$(call top_markers,5_7_eco_flat_hold_drc.rpt)
 	$(call timed,$(TOP_TIMES),eco_guards,$(TOP_ORFS) run \
 	  RUN_SCRIPT=flow/gadwall/eco_guards.tcl RUN_LOG_NAME_STEM=5_8_eco_guards)
+	$(call timed,$(TOP_TIMES),eco_antennas,$(TOP_ORFS) run \
+	  RUN_SCRIPT=flow/gadwall/eco_antennas.tcl RUN_LOG_NAME_STEM=5_9_eco_antennas)
 	$(call stage_hashes,$(TOP_BUILD),$(TOP_RESULTS),5_route.odb)
 	cp $< $@
 
