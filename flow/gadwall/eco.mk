@@ -31,6 +31,8 @@ export ECO_NDR_REACH      = 10
 # hold as flat timing sees it (eco_flat_hold.tcl)
 export ECO_FLAT_HOLD      = $(TOP_FLOW)/flat_hold.txt
 
-# Top SRAM masters whose clock pins get a diode after the ECO
+# Top SRAM masters whose clock pins get a diode after the ECO, and the
+# source-to-gate distance (um) under which a net's far diodes are removed
 # (eco_antennas.tcl)
 export ANTENNA_CLOCK_GUARD_MASTERS = RM_IHPSG13_2P_*
+export ANTENNA_STRAY_SHORT         = 80.0
