@@ -610,7 +610,10 @@ GDS                             technology's 200   read-back hold cell on rb_in[
 
 Four of the five surviving mutants that change nothing at the block's ports
 are shown so by the formal proofs in CI, and sign-off's own prover does not
-settle them; the fifth, bank 2's B_CLK on the inverted clock, has no proof.
+settle them. The fifth, bank 2's B_CLK on the inverted clock, is shown so by
+the bank_clock proof on the condition that no read meets a write of its row on
+one edge, which the merge's port_collision assertion checks in every bench run
+and no proof covers.
 The block skew miss comes from the trunk's aim: the top's leaves are aimed at
 the partitions' flops as the views' derated arcs give them, without the
 banks, which lead the partition's flops by up to 0.209 ns, and the top's
