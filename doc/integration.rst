@@ -23,11 +23,14 @@ Level           Run Commit         Verdict                       Checks passed  
 =============== === ============== ============================= ============================== ==========================
 gadwall_channel R44 0c3de88        SIGNOFF PASS                  30                             make signoff-channel,
                                                                                                 release 1.3
-gadwall         R52 d789504        SIGNOFF OPEN: mutants         30                             make signoff-top, release
+gadwall         R56 b1b869f        SIGNOFF OPEN: mutants         30                             make signoff-top, release
                                                                                                 1.3.1 with the antenna
                                                                                                 guards
-gadwall_channel R52 d789504        SIGNOFF PASS                  31                             make signoff-channel on
+gadwall_channel R56 d9176e5        SIGNOFF PASS                  30                             make signoff-channel on
                                                                                                 R44's rebuilt partition
+gadwall         R52 d789504        SIGNOFF OPEN: mutants         30                             make signoff-top, the
+                                                                                                first layout of release
+                                                                                                1.3.1
 gadwall         R47 5fdb38e        SIGNOFF OPEN: mutants         30                             make signoff-top on the
                                                                                                 build of R45 with the flat
                                                                                                 hold cell, release 1.3
@@ -60,12 +63,12 @@ gadwall_eco     R34 69fe6df        SIGNOFF OPEN                  31             
                                                                                                 score
 =============== === ============== ============================= ============================== ==========================
 
-Release 1.3.1 is a new layout of the top (R52) with antenna diodes at the
-hardened blocks' pins and the input ports' loads (section 3), on release
-1.3's partition, which R52's session rebuilt with R44's digests. R52 met
-setup (+0.0851 ns) and hold (+0.0511 ns) at 432.32 mW and 0.315% IR drop.
-The strict antenna check finds two nets over the limit and the block skew
-is 0.826 ns (section 10).
+Release 1.3.1 is a new layout of the top (R56) with antenna diodes at the
+hardened blocks' pins, the FIFO SRAMs' clock pins and the input ports' loads
+(section 3), on release 1.3's partition, which R56's session rebuilt with
+R44's digests. R56 met setup (+0.0851 ns) and hold (+0.0355 ns) at 432.33 mW
+and 0.315% IR drop. The strict antenna check finds no gate over the limit,
+and the block skew is 0.830 ns (section 10).
 
 Release 1.3 holds release 1.2.1's change in its sources and is a new layout
 of both levels (runs/r41_r47_release_1_3.rst). R44 signed off the partition
@@ -185,8 +188,10 @@ scan_out[47].
 
 Inside the block, every gate that an input port drives from more than 20 um
 away has an antenna diode on its net, beside it where a site is free. The
-read-back inputs' hold cells are packed into the south-west corner, and 161
-of their diodes lie 60 to 193 um away (R52). A gate within 20 um of its port has none,
+read-back inputs' hold cells are packed into the south-west corner, and 155
+of their diodes lie 61 to 185 um away (R56). Seven read-back nets whose gates
+lie within 80 um of their ports have none, because the ECO removed their far
+diodes (Gadwall-PDD specification, section 13). A gate within 20 um of its port has none,
 so the chip's wire into such a port must be protected by the chip's own
 diode or layer order. The output ports are driven by standard cells inside
 the block.
@@ -591,11 +596,11 @@ the project's pending list with their causes.
 =============================== ================== ==================================================
 Item                            Limit              Figure
 =============================== ================== ==================================================
-mutants caught at the top       26 of 30           24 of 30 in release 1.3 (R45, R47): five survivors
+mutants caught at the top       26 of 30           24 of 30 (R45, R47, R56): five survivors
                                                    that change nothing at the block's ports, and
                                                    write_e9 left uncleared by rst_smp_n, which the
                                                    interface specification allows; 25 of 30 in R36
-clk_smp skew across the block,  0.8 ns             0.826 ns (R52), 0.699 ns over flops alone; 0.834 ns (R45, R47);
+clk_smp skew across the block,  0.8 ns             0.830 ns (R56), 0.698 ns over flops alone; 0.834 ns (R45, R47);
 flops and SRAM clock pins                          a trial that aimed the top's leaves 0.17 ns earlier
                                                    read 0.773 ns with the regional gates below their
                                                    window (R46)
@@ -603,9 +608,6 @@ mutants caught, release 1.2.1   26 of 30           25 of 30 (R39, R40), the same
 trunk rule nets under their     60 of 60           not measured in full in release 1.3 (section
 rule                                               below); 2 of 60 in releases 1.0 to 1.2.1, the
                                                    other 58 at the default width
-strict antennas on the top's    no gate over the   two nets over (R52): 203.5 on Metal3 at the
-GDS                             technology's 200   read-back hold cell on rb_in[10], 205.6 on
-                                                   TopMetal1 under FIFO SRAM 0's B_CLK
 =============================== ================== ==================================================
 
 Four of the five surviving mutants that change nothing at the block's ports
@@ -614,24 +616,16 @@ settle them. The fifth, bank 2's B_CLK on the inverted clock, is shown so by
 the bank_clock proof on the condition that no read meets a write of its row on
 one edge, which the merge's port_collision assertion checks in every bench run
 and no proof covers.
+
 The block skew miss comes from the trunk's aim: the top's leaves are aimed at
 the partitions' flops as the views' derated arcs give them, without the
-banks, which lead the partition's flops by up to 0.209 ns, and the top's
-clk_cfg flops behind their inferred gate arrive last (4.808 ns at the slow
-corner). Two trial builds of the top, not taken, are recorded in
+banks, which lead the partition's flops by up to 0.209 ns. The latest sinks
+are FIFO SRAM 3's B_CLK (4.806 ns at the slow corner, R56) and the packer's
+accumulator flops (4.801 ns). Two trial builds of the top, not taken, are recorded in
 runs/r48_r50_trunk_trial.rst: with a tap for each run of the ungated flops,
 R50 read 0.532 ns on the tree's placement estimate and 0.843 ns routed, where
 the packer branch arrived 0.25 to 0.37 ns later than its estimate, so the
 chains need trimming on the routed wires.
-
-The two antenna misses lie where the guards do not reach. The read-back
-inputs drive hold cells packed into the south-west corner, where the
-legalizer finds no site near them, so rb_in[10]'s guard lies 125 um away and
-its wire to the diode joins the gate only on Metal4. The SRAMs' clock pins
-are left unguarded, and the leaf to FIFO SRAM 0's B_CLK comes down from
-TopMetal2, so its driver joins the gate only there. A trial that guards the
-SRAM clock pins and takes out far diodes (R53, runs/r51_r53_antenna_guards.rst)
-did not route to the end.
 
 Idle power, a miss in R23 (15.42%), passes in R25 at 14.04% with the top's tree
 of sg13g2_buf_4 and sg13g2_buf_8. The skew inside the partition, a miss in R17

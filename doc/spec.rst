@@ -1074,7 +1074,11 @@ input ports. The top places an sg13g2_antennanp diode beside each signal
 input of a partition or SRAM, beside each top gate that a partition or SRAM
 drives, and beside each top gate that an input port drives from more than
 20 um away, before global routing and again after the ECO for the pins that
-the ECO puts on new nets. Clock pins get none.
+the ECO puts on new nets. After the ECO each clock pin of a FIFO SRAM also gets
+a diode, since its leaf can reach it from TopMetal2. Diodes beyond 60 um of
+every gate on their net are removed where the net holds two or more of them
+and its gates lie within 80 um of its source. The partitions' clock ports get
+none, because the trunk drives them from buffers beside them.
 
 14 Changes from the first plan
 ==============================

@@ -172,6 +172,15 @@ R52  e8b0fd8    gadwall: port loads within 20 um GDS, whole        +0.0851   0  
                 antennas: two nets over)         mutants only)
 R53  (guards)   gadwall trial: SRAM clock pins   ECO (DRT-0206,    not read  -         -         0        0     not read
                 guarded, far diodes taken out    stopped)
+R54  (eco)      gadwall trial: SRAM clock        GDS (strict       not read  -         -         0        0     not read
+                diodes, far diodes off 138       antennas: one
+                short nets                       new net over)
+R55  bccce91    gadwall: SRAM clock diodes alone GDS (strict:      not read  -         -         0        0     not read
+                                                 rb_in[10] over,
+                                                 sign-off stopped)
+R56  8f6cba6    gadwall: far diodes off seven    GDS, whole        +0.0851   0         +0.0355   0        0     374,432
+                nets with two diodes each        sign-off (OPEN:
+                (strict antennas: none over)     mutants only)
 ==== ========== ================================ ================= ========= ========= ========= ======== ===== =================
 
 The records are r1_r2_channel_place.rst, r3_r4_top_place.rst and r5_top_cts.rst.
@@ -184,8 +193,9 @@ r32_record_interrupt_eco.rst, R33 and R34 in r33_r34_release_1_1.rst, R35 and R3
 r35_r36_release_1_2.rst, R37 to R40 in r37_r39_release_1_2_1.rst, R41 to R47 in
 r41_r47_release_1_3.rst, R48 to R50 in r48_r50_trunk_trial.rst (with the
 trial's trunk changes in r50_trunk_trial.patch), and R51 to R53 in
-r51_r53_antenna_guards.rst (with R53's changes in r53_guard_trial.patch).
-top_place.png shows the placed top of R52 (the placement of R45 and R47), and top_route.png the routed top of R52 and channel_route.png the
+r51_r53_antenna_guards.rst (with R53's changes in r53_guard_trial.patch), and
+R54 to R56 in r54_r56_antenna_eco.rst.
+top_place.png shows the placed top of R56 (the placement of R45, R47 and R52), and top_route.png the routed top of R56 and channel_route.png the
 routed partition of R44, drawn by the commands of make pictures (scripts/layout_map.py)
 with the units in colour, the SRAMs, the regions, the clock trunk, the spare
 islands in yellow and the ten worst setup paths. eco_spares.png shows the

@@ -6,19 +6,19 @@ gadwall,bench_full_start_ns,2833
 gadwall,bench_idle_end_ns,30881
 gadwall,bench_idle_start_ns,16337
 gadwall,bench_stream_pairs_per_kcycle,1000
-gadwall,cell_area_um2,374476
+gadwall,cell_area_um2,374432
 gadwall,core_area_um2,1.03432e+07
 gadwall,die_area_um2,1.0402e+07
 gadwall,excepted_endpoints,100
 gadwall,exceptions,15
-gadwall,hold_slack_ns,0.051073
+gadwall,hold_slack_ns,0.035456
 gadwall,max_delays_ns,7
 gadwall,period_ns,7.2727
-gadwall,power_mw,432.321
+gadwall,power_mw,432.33
 gadwall,setup_slack_ns,0.085056
 gadwall,synth_cells,10274
 gadwall,timed_endpoints,14021
-gadwall,wire_length_um,3.1259e+06
+gadwall,wire_length_um,3.12492e+06
 gadwall_channel,bench_command_holdoff_cycles,3
 gadwall_channel,bench_cycles,5600
 gadwall_channel,bench_full_end_ns,14250

@@ -12,14 +12,16 @@ the top gadwall.
 ![Routed partition with its spare islands in yellow, run R44 (runs/README.rst)](runs/channel_route.png)
 
 **Release 1.3.1: antenna diodes at the hardened blocks and the input
-ports, the top a new layout (R52).** The top places a diode beside each input
+ports, the top a new layout (R56).** The top places a diode beside each input
 of the partitions and the FIFO SRAMs, beside each top gate that they drive,
 and beside each top gate that an input port drives from more than 20 um away,
-before global routing and again after the ECO. A strict antenna check on the
-top's GDS stands in for sign-off's antenna check, which sees no metal inside
-the hardened blocks. Two nets stay over its limit, as listed below. The
-partition is release 1.3's (R44, rebuilt on a new machine with the same
-digests). runs/r51_r53_antenna_guards.rst records the runs (R51 to R53).
+before global routing and again after the ECO. A last ECO stage puts a diode
+beside each clock pin of the FIFO SRAMs and takes the far diodes off seven
+short read-back nets. A strict antenna check on the top's GDS stands in for
+sign-off's antenna check, which sees no metal inside the hardened blocks, and
+finds no gate over the limit. The partition is release 1.3's (R44, rebuilt on
+a new machine with the same digests). runs/r51_r53_antenna_guards.rst and
+runs/r54_r56_antenna_eco.rst record the runs (R51 to R56).
 
 **Release 1.3: release 1.2.1's COMMAND_IGNORED in the sources, four reset
 and clock faults mended, both levels new layouts.** The AXI outputs clear at
@@ -36,49 +38,43 @@ Sign-off, by the machine's `signoff` command:
 - gadwall_channel, R44 at 0c3de88: `SIGNOFF PASS gadwall_channel: 30 passed; not applicable: frozen, levels, faults, record`
   (R48 rebuilt it from the committed files at f2021c2 on a new machine, with
   R44's digests and views, and printed the same line)
-  and again in R52's session from d789504's checkout (`SIGNOFF PASS
-  gadwall_channel: 31 passed; not applicable: frozen, levels, faults`)
-- gadwall, R52 at d789504: `SIGNOFF OPEN gadwall (not signed off): 30 passed; open: mutants; not applicable: frozen, faults, record`
+  and again in R56's session from d9176e5's checkout (`SIGNOFF PASS
+  gadwall_channel: 30 passed; not applicable: frozen, levels, faults, record`)
+- gadwall, R56 at b1b869f: `SIGNOFF OPEN gadwall (not signed off): 30 passed; open: mutants; not applicable: frozen, faults, record`
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench on RTL, with the reset cases of this release | pass | pass (sign-off's bench group, 17 of 17 at the top) | CI, R52 |
+| Bench on RTL, with the reset cases of this release | pass | pass (sign-off's bench group, 17 of 17 at the top) | CI, R56 |
 | CONTROL hold-off after rst_smp_n | at most 3 clk_cfg cycles | 3 | bench (FIGURE command_holdoff_cycles) |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 24 of 30 (miss) / 18 of 20 | R52 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 24 of 30 (miss) / 18 of 20 | R56 |
 | Partition setup / hold WNS, all corners and modes | 0 at sign-off | +0.1085 / +0.0513 ns | R44 |
 | Partition power at full load / IR drop | - / 2.0% | 97.97 mW / 0.116% | R44 |
 | Partition utilization | 48% +- 2 | 48.87% | R44 |
-| clk_smp skew inside a partition, flops and banks | 0.6 ns | 0.470 ns (0.370 over flops; banks 0.071 to 0.209 ns ahead of the flops' median, 1.977 to 2.122 ns of insertion) | R52 (trunk report on R44's final layout) |
-| Top setup / hold WNS, all corners and modes | 0 at sign-off | +0.0851 / +0.0511 ns | R52 |
-| Top DRC, LVS, routing, electrical, sign-off's antenna check | clean | clean (drc 3 of 3, lvs 11 of 11, routing 6 of 6, electrical 19 of 19, antenna 1 of 1) | R52 |
-| Top antennas, strict check on the GDS with partitions and SRAMs | no gate over the ratio of 200 | two nets over (miss): 203.5 on Metal3 at the read-back hold cell on rb_in[10], 205.6 on TopMetal1 under FIFO SRAM 0's B_CLK | R52 (make top-antenna-strict) |
-| Top power at full load / IR drop | - / 1.0% | 432.32 mW, partitions included / 0.315% | R52 |
-| clk_smp skew across the block, clk_cfg and SRAM clock pins included | 0.8 ns | 0.826 ns (miss; 0.699 ns over flops alone) | R52 (trunk report) |
-| clk_mem insertion / skew over flops and FIFO SRAM A_CLK / clusters | 2.7 / 0.6 / 0.3 ns | 2.054 / 0.313 (0.313 over flops alone) / 0.043 ns | R52 (trunk report) |
-| Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.559 to 1.691 ns, within 0.132 ns | R52 (trunk report) |
-| clk_smp insertion, top flops and SRAMs / partition flops | 5.1 ns | 5.042 / 4.857 ns | R52 (trunk report) |
-| Flat timing, both levels | met | pass: setup +0.0851 ns (slow, func), hold +0.0367 ns (fast), no violating endpoint | R52 (flat_timing.sh) |
-| Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | 13.38% (41.59 of 310.91 mW), pass | R52 (idle_power.sh) |
-| Scan shift, four-state netlist, gate enables | pass | pass: 51 scan checks, 8 of 8 four-state release orders on the netlists, gate enables | R52 |
-| Spare islands | within 30 um of plan, 250 um of every flop | pass, worst flop 220.91 um from an island | R52 |
+| clk_smp skew inside a partition, flops and banks | 0.6 ns | 0.470 ns (0.370 over flops; banks 0.071 to 0.209 ns ahead of the flops' median, 1.977 to 2.122 ns of insertion) | R56 (trunk report on R44's final layout) |
+| Top setup / hold WNS, all corners and modes | 0 at sign-off | +0.0851 / +0.0355 ns | R56 |
+| Top DRC, LVS, routing, electrical, sign-off's antenna check | clean | clean (drc 3 of 3, lvs 11 of 11, routing 6 of 6, electrical 19 of 19, antenna 1 of 1) | R56 |
+| Top antennas, strict check on the GDS with partitions and SRAMs | no gate over the ratio of 200 | pass, no gate over a limit | R56 (make top-antenna-strict) |
+| Top power at full load / IR drop | - / 1.0% | 432.33 mW, partitions included / 0.315% | R56 |
+| clk_smp skew across the block, clk_cfg and SRAM clock pins included | 0.8 ns | 0.830 ns (miss; 0.698 ns over flops alone) | R56 (trunk report) |
+| clk_mem insertion / skew over flops and FIFO SRAM A_CLK / clusters | 2.7 / 0.6 / 0.3 ns | 2.054 / 0.313 (0.313 over flops alone) / 0.043 ns | R56 (trunk report) |
+| Regional gate clock pins | 1.5 to 2.0 ns, within 0.2 ns | 1.559 to 1.691 ns, within 0.132 ns | R56 (trunk report) |
+| clk_smp insertion, top flops and SRAMs / partition flops | 5.1 ns | 5.046 / 4.857 ns | R56 (trunk report) |
+| Flat timing, both levels | met | pass: setup +0.0851 ns (slow, func), hold +0.0355 ns (fast), no violating endpoint | R56 (flat_timing.sh) |
+| Idle standard-cell power, all channel gates off | <= 15% of full load at R = 4 | 13.38% (41.59 of 310.92 mW), pass | R56 (idle_power.sh) |
+| Scan shift, four-state netlist, gate enables | pass | pass: 51 scan checks, 8 of 8 four-state release orders on the netlists, gate enables | R56 |
+| Spare islands | within 30 um of plan, 250 um of every flop | pass, worst flop 220.91 um from an island | R56 |
 
 Open items of release 1.3.1, each in signoff/pending or the integration notes'
 section 10 with its cause:
 
-- Two nets over the antenna ratio of 200 in the strict check on the top's
-  GDS: 203.5 on Metal3 at the read-back hold cell on rb_in[10], whose guard
-  the legalizer could place only 125 um away in the packed read-back
-  corner, and 205.6 on TopMetal1 under FIFO SRAM 0's B_CLK, a clock leaf
-  that its driver joins only on TopMetal2 and that the guards leave alone.
-  A trial that guards the SRAM clock pins and takes out far diodes (R53,
-  runs/r53_guard_trial.patch) did not route to the end.
-- Block skew over flops and SRAM clock pins, 0.826 ns against 0.8 ns (R52;
-  R47 read 0.834 ns). The
+- Block skew over flops and SRAM clock pins, 0.830 ns against 0.8 ns (R56;
+  R52 read 0.826 ns and R47 0.834 ns). The latest sink is now FIFO SRAM 3's
+  B_CLK (4.806 ns), 4 ps later for its new diode, with the packer's
+  accumulator flops at 4.801 ns. The
   trunk aims the top's leaves at the partitions' flops as the views' derated
   clock tree path arcs give them, which leave out the banks; the banks lead
   the partition's flops by up to 0.209 ns, as the partition's tree aims
-  them, and the top's clk_cfg flops behind their inferred gate arrive last
-  (4.808 ns). A trial build (R46) that aimed the top's leaves 0.17 ns earlier
+  them. A trial build (R46) that aimed the top's leaves 0.17 ns earlier
   read 0.773 ns, but put the regional gates at 1.475 ns, below their window,
   so it was not taken; both need a new build of the top from its clock tree.
   A second trial (R50, runs/r48_r50_trunk_trial.rst) gave the ungated flops
@@ -86,8 +82,10 @@ section 10 with its cause:
   0.843 ns routed, with the packer branch 0.25 to 0.37 ns later than its
   estimate and top insertion at 5.130 ns, so it was not taken either.
 - Mutants, 24 of 30 against 26. Five survivors change nothing at the ports,
-  four of them proved so by make formal;
-  the sixth, new in this release, leaves write_e9 uncleared by rst_smp_n,
+  four of them proved so by make formal and the fifth (bank 2 written on the
+  inverted clock) on the condition that no read meets a write of its row on
+  one edge, which the merge's port_collision assertion checks in every bench
+  run and no proof covers; the sixth, new in this release, leaves write_e9 uncleared by rst_smp_n,
   which the interface specification allows (a fold in flight is written
   whole or not at all), and no better test catches it yet.
 - The top's views carry no derate, so the top's ECO times a partition input
@@ -97,7 +95,7 @@ section 10 with its cause:
 - The trunk rule, the views without derate, the partition's scan_en tree and
   the tie-low cells of 29 loads, as in release 1.2.1.
 
-![Routed top with its spare islands in yellow and its ten worst setup paths, run R52 (runs/README.rst)](runs/top_route.png)
+![Routed top with its spare islands in yellow and its ten worst setup paths, run R56 (runs/README.rst)](runs/top_route.png)
 
 ## Earlier releases
 
@@ -419,8 +417,9 @@ Sign-off's antenna check runs check_antennas, which sees no metal or gate
 inside the partition and the SRAMs and counts a driver on every layer of its
 net. The project's strict antenna check (`make top-antenna-strict`, the kit's
 antenna deck edited at run time so that a driver or diode counts only from
-the metal that joins it) stands in for it on the top's GDS, and its miss is
-a row of signoff/pending whose reason starts with 'tool:'.
+the metal that joins it) stands in for it on the top's GDS, and finds no
+gate over a limit on R56. Sign-off's blind spot stays a row of signoff/pending
+whose reason starts with 'tool:'.
 
 ## Use
 
