@@ -67,6 +67,12 @@ routed 10 nets again, with the SRAM clock diodes of R55.
     gates over a limit: 0
 
 R56 is the top of release 1.3.1 from here on, built by the flow of 8f6cba6.
+Its ECO and final stages were made in a second checkout, holding 8f6cba6's
+flow files before the commit, from a copy of R55's build folder, whose stamps
+match. A make of the strict check started there before the final stage had
+ended and ran part of that stage a second time, and its log move then failed
+the first. The second run was stopped and the final stage was made again on
+its own before any check read it.
 
 ============================ ============== ============ ============ ============
 Check                        Limit          R52          R55          R56
